@@ -1,0 +1,200 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and covering runs
+.. ---------------------------------------------------------------------------
+
+============================
+Deseronto-VRE design review
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and read only the requirements and the plan. Each finding below comes with
+the case that fails, and every one was accepted and fixed in the plan. The
+revised plan was reviewed again, and that review found the four cases S1 to
+S4. Runs are named by their testbench run (+test=NAME) or by the sign-off or
+project check. No covering run has been made yet, so every row stands as
+planned.
+
+1 First review
+==============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Tiles fetch a brick only when a ray waits for it. A wave of twelve
+       packets touches about 600 brick pairs against 256 cache words, so
+       most requests miss and wait about 100 cycles for DRAM, and the array
+       falls well short of 0.5 samples per tile per cycle.
+     - serious
+     - Prefetch of the next brick along each axis, unpinned and behind
+       demand misses. Assemblies in any order once their pairs are present.
+       Bandwidth and latency in the throughput derivation.
+     - workload, with fill and hit counts
+     - planned
+   * - R2
+     - A ray requests brick B and then terminates before B arrives. Its slot
+       is freed and given to brick C, and B's voxels land in C's slot.
+     - serious
+     - A slot stays reserved until its delivery lands. Deliveries are matched
+       by brick coordinates, and unmatched ones are dropped.
+     - termination, with an assertion that no delivery overwrites another
+       brick's slot
+     - planned
+   * - R3
+     - The stream sink holds tready low. The return chain cannot stall, so
+       pixels overflow the FIFO, and brick requests queued behind them stop
+       too. Identical tiles also cannot say which row a request came from.
+     - serious
+     - Separate request and pixel lanes, a pixel-stop bit with room for the
+       round trip, and a source row raised at every hop.
+     - stall
+     - planned
+   * - R4
+     - Done rises while a request or read of the last packet is still out.
+       The next start invalidates the cache, and the late data lands in the
+       new frame.
+     - serious
+     - Done waits until every queue, read, assembly and streamer is empty. A
+       start while busy is ignored and flagged. Tiles drop unmatched
+       deliveries.
+     - basic, termination, empty
+     - planned
+   * - R5
+     - A ray leaving through the far face needs apron pairs past the end of
+       the volume in DRAM, and an error response has no defined outcome.
+     - serious
+     - Pairs outside the volume are zeros and never read. An error fills its
+       pair with zeros, sets a sticky bit, and the frame completes.
+     - faces, sizes, errors
+     - planned
+   * - R6
+     - Software writes the next frame's table during a frame. The region
+       check reads the new table and skips bricks that the tiles still see
+       as opaque, and a new volume address redirects later misses.
+     - serious
+     - Every frame register is copied at start, and the region check uses a
+       zero-opacity mask of the copy.
+     - empty
+     - planned
+   * - R7
+     - rst_n alone is asserted with six bursts outstanding. After release the
+       master expects nothing, and the next frame receives 24 stale beats.
+     - serious
+     - rst_n is the ARESETn of both master ports, so the SoC resets the far
+       side with it. lite_rst_n is that of the slave.
+     - core_reset
+     - planned
+   * - R8
+     - The last row's return inputs must be tied and its scan chains turned
+       back south, but no space was left north of that row.
+     - serious
+     - A 10 um channel along the north side holds the ties and the scan
+       turnaround buffers.
+     - floorplan check, scan shift simulation
+     - planned
+   * - R9
+     - A one-cycle done pulse in a cycle with no lite_clk edge never sets
+       irq, and a lite strobe seen for two clk cycles starts two frames.
+     - minor
+     - Four-phase handshakes between the clocks.
+     - handshakes
+     - planned
+   * - R10
+     - One serial divider needs 48 divisions a packet and caps the array at
+       about 0.36 samples per tile per cycle.
+     - minor
+     - One pipelined divider per axis, at most 40 cycles a packet, with a
+       descriptor queue.
+     - workload, with an assertion that no free tile waits for a descriptor
+     - planned
+   * - R11
+     - The kit's SRAM model ORs writes into the old word, so every first
+       fill is unknown in netlist simulation.
+     - minor
+     - The project's own SRAM model is named as the macro's model at both
+       levels.
+     - netlist simulation at the top
+     - planned
+   * - R12
+     - About 1,380 SRAM inputs need hold buffers at every corner, 3 to 8% of
+       the top's area against the 7% limit.
+     - minor
+     - The plan clocked the SRAMs 50 ps late, which S4 showed to be wrong.
+       They are now clocked about 50 ps early.
+     - hold-buffer check, hold at the fast corner
+     - planned
+   * - R13
+     - With bumps every 40 um taken as points, the drop under the SRAM row
+       reaches 2.0 to 2.5% against the top's share.
+     - minor
+     - The budget is split 0.6% in a tile and 2.4% in the top, with bump
+       sites every 40 um on each rail.
+     - IR drop at both levels
+     - planned
+   * - R14
+     - Registers on port paths must sit within 30 ps of their clock's mean
+       arrival on ASAP7, and the plan did not say so.
+     - minor
+     - Stated in the physical design.
+     - clock check at the top
+     - planned
+
+2 Second review
+===============
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - One pixel FIFO serves all three columns. When one column's threshold
+       is reached while the other two are still filling the FIFO, their
+       pixels in flight overflow it.
+     - serious
+     - A 16-entry pixel FIFO and a stop bit for each column, with the
+       threshold at the column's round trip.
+     - stall
+     - planned
+   * - S2
+     - An asynchronous reset assertion reaches synchronous-reset flops of a
+       running domain at any point of the cycle, so some flops are reset a
+       cycle apart or not at all.
+     - serious
+     - Both edges of each reset pass the two-stage synchronizer.
+     - handshakes, core_reset, lite_reset, both_resets, four-state reset
+       check
+     - planned
+   * - S3
+     - A pair that is partly outside the volume (x from 96 to 103 with
+       nx = 100) is read from DRAM, and its bytes beyond the volume are
+       sampled as data.
+     - serious
+     - The assembler sets every voxel at or above its axis length to 0.
+     - faces
+     - planned
+   * - S4
+     - Clocking the SRAMs late moves their capture edge after the launch of
+       their input registers, which makes input hold worse, not better.
+     - serious
+     - The SRAMs are clocked about 50 ps earlier than the registers that
+       drive their inputs, which also gives the read path time. The
+       hold-buffer budget is redone in the physical design.
+     - hold-buffer check, hold at the fast corner, flat timing
+     - planned

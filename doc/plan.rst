@@ -1,0 +1,1001 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst  Specification of the volume rendering engine
+.. ---------------------------------------------------------------------------
+
+============================
+Deseronto-VRE specification
+============================
+
+1 Design
+========
+
+Deseronto-VRE is the volume rendering engine of a 4D ultrasound SoC. It casts
+orthographic rays through an 8-bit volume held in DRAM and returns one RGBA
+pixel for each ray. Twelve identical tiles, in three columns of four, do the
+sampling and compositing. A strip on the south edge holds all ten SRAMs and
+the top's logic, which includes the AXI4 read master, the brick cache, the
+region tables, the ray scheduler and one streamer for each column. The block
+runs at 1.35 GHz on the ASAP7 PDK.
+
+Each column is fed from the south by its own 256-bit bus, which every tile
+registers and passes north. Brick requests and finished pixels travel south
+on a return chain through the same tiles. Pixels leave on a 64-bit AXI4-Stream
+port, the volume arrives on a 256-bit AXI4 read port, and software loads the
+view and the tables over a 32-bit AXI4-Lite port.
+
+Two levels are hardened, vre_tile (one tile, placed 3 x TILE_ROWS times) and
+vre_top (the strip logic, the SRAMs and the tile instances). TILE_ROWS is a
+parameter of vre_top only, planned at 4 and accepted from 2 to 4. The tile
+has no parameters.
+
+The block is a rectangle of about 280 x 490 um, with the strip about 120 um
+high along the south edge and the tiles, about 80 x 80 um each, in a regular
+grid above it. The floorplan, power grid, clock tree and timing budgets are
+given in the Deseronto-VRE physical design, sections on floorplan and
+clocking.
+
+2 Operation
+===========
+
+A frame runs as follows.
+
+1. Software writes the volume and image sizes, the view vectors, the
+   threshold, the 17-entry table and the three DRAM addresses, then writes
+   CONTROL.start.
+2. The core copies every frame register into shadow registers, sends a FRAME
+   message with the table, the step vector and the threshold to every tile,
+   invalidates the brick cache and loads both region tables from DRAM.
+3. The scheduler walks the image in packets of eight rays (a 4 x 2 pixel
+   block), computes each ray's first sample inside the volume and its sample
+   count, and sends a descriptor to a free tile.
+4. Each tile requests the bricks that its rays need, samples and composites
+   them, and returns each pixel with its coordinates.
+5. The stream output sends pixels in the order in which they arrive, with
+   tlast on the frame's last transfer.
+6. STATUS.done is set once every pixel has been accepted and the request
+   queue, lookups, outstanding reads, prefetch queue, assembler and streamers
+   are all empty.
+
+All rays of a frame share one step vector. A ray ends after its last sample
+inside the volume, or after the sample that brings its opacity to the
+threshold. Sample positions are exact fixed-point sums, so a ray's samples do
+not depend on the order in which bricks arrive. Scheduling therefore changes
+only the throughput, never a pixel.
+
+Register writes during a frame act at the next start. A start written while
+busy is ignored and flagged. The port behaviour and the register map are
+specified in the Deseronto-VRE interface.
+
+3 Tile
+======
+
+3.1 Units
+---------
+
+A tile holds the units listed below, in pipeline order.
+
+=============  ============================================================
+Unit           Function
+=============  ============================================================
+Bus stage      registers the column bus and the return chain and passes both on
+Ray state      eight rays with position, count, pixel, accumulated RGBA, flags
+Brick buffer   three slots of 125 voxels (a brick and its apron) in 8 banks
+Request logic  picks the next brick to request and reserves a slot for it
+Sampler        eight bank reads and seven lerps in x, then y, then z
+Classifier     17-entry RGBA table, lerp between two entries
+Compositor     front-to-back accumulation, early termination, squash
+Pixel output   rounds RGBA to 8 bits and holds the pixel until it is sent
+=============  ============================================================
+
+The brick buffer is split into eight banks by the parity of the local voxel
+coordinates, so that the eight corners of a sample always fall in different
+banks and are read in one cycle. Bank p holds the voxels with
+p = (lz & 1) << 2 | (ly & 1) << 1 | (lx & 1), which gives banks of 27, 18,
+18, 12, 18, 12, 12 and 8 voxels. The bank layout is the BRICK message layout
+of section 8.3.
+
+3.2 Issue slots
+---------------
+
+A free-running counter, cleared by the core reset, selects ray i in every
+cycle whose count modulo 8 is i, so each ray gets one issue slot in eight. In
+its slot an active ray does one of the following.
+
+* It samples when the brick of its position (p >> 14 on each axis) is held
+  in a slot with data. The position advances by D and the count falls by 1.
+* It leaps when its brick is held in a slot marked empty. It advances by j
+  steps, where j is 1 plus the number of the positions p + D, p + 2D and
+  p + 3D that lie in the same brick without a break, capped by the remaining
+  count. Nothing is composited.
+* Otherwise the slot is a bubble.
+
+A ray with count 0 is not active. A descriptor ray with count 0 produces an
+all-zero pixel at once.
+
+3.3 Compositor loop
+-------------------
+
+The accumulated colour and opacity of a ray must be read, updated and
+written back within its eight cycles. The loop is the transmittance
+4095 - A, the first multiply (the weight), the opacity add, and the second
+multiply (weight times colour) feeding the three colour adds. Both
+multiplies get a pipeline stage of their own. The stages in front of the
+compositor are feed-forward and may be as deep as timing needs.
+
+When a sample brings a ray's opacity to the threshold, the ray ends and the
+samples of that ray already in the pipeline behind it are squashed. A ray
+also ends when its count reaches 0, once its last sample has been composited
+or leapt over.
+
+3.4 Brick slots and requests
+----------------------------
+
+A slot is free when its brick has arrived or it was never reserved, and no
+active ray is in its brick. When a slot is free and an active ray waits for
+a brick that is neither held nor requested, the request logic picks the
+front-most such brick. Front-most means the smallest depth
+sx * bx + sy * by + sz * bz, where s is the sign of the step on each axis
+(-1, 0 or +1), and ties go to the lowest ray index. The slot is reserved
+for that brick and the request is sent on the return chain.
+
+A reserved slot stays reserved until its delivery lands, even when no ray
+needs the brick any more. Deliveries are matched to slots by brick
+coordinates. A delivery that no slot is waiting for is dropped. Since the
+request logic never requests a brick that is held or requested, at most one
+slot waits for any brick.
+
+Rays never return to a brick they have left, so a slot that no active ray is
+in can be given up. Waiting cannot deadlock. Every request is answered,
+because the top never refuses or drops a request. A slot is therefore
+either waiting for a delivery that will land, or holds the brick of an
+active ray, which then samples or leaps.
+
+A FRAME message clears every slot and every ray.
+
+3.5 Pixel output and return chain
+---------------------------------
+
+When a ray ends, its accumulated RGBA is rounded to 8 bits and held in ray
+state until the pixel lane of the return chain takes it. A tile inserts its
+own item into a lane only in a cycle in which no item is forwarded from the
+north on that lane. Brick requests always move. Pixels are inserted only
+while the tile's registered pixel-stop bit is 0, and only while the tile holds
+no request that it has not yet sent, so a packet's requests reach the top no
+later than its last pixel.
+
+The scheduler takes a tile as free once all eight pixels of its packet have
+reached the top. A tile therefore never receives a descriptor while it holds
+a ray.
+
+4 Top
+=====
+
+4.1 Units
+---------
+
+The top holds the units listed below.
+
+=================  ============================================================
+Unit               Function
+=================  ============================================================
+Lite registers     AXI4-Lite slave and registers, in the lite_clk domain
+Frame control      start, shadow copy, FRAME broadcast, done, FRAME_CYCLES
+Ray scheduler      packet walk, ray setup with exact division, descriptor queue
+Request queue      brick requests from all tiles, merged by brick, front-to-back pick
+Region check       reads both region SRAMs and answers empty bricks
+Brick cache        tag store, reference counts, replacement, prefetch
+Read master        AXI4 bursts, fills, region table loads
+Apron assembler    builds the 125-voxel brick image from the cache SRAMs
+Column streamers   one per column, FRAME, descriptors and bricks north
+Return collectors  one per column, requests and pixels off the return chain
+Stream output      three 16-entry pixel FIFOs and the AXI4-Stream master
+=================  ============================================================
+
+4.2 Frame control
+-----------------
+
+The core takes a start through the handshake of section 9.3. In that cycle it
+copies the registers from VOLUME_DIM (0x10) up to REGION_MAX_ADDR_HI (0x74)
+and the table into shadow registers, and derives a 17-bit zero-opacity mask
+from the shadow table (bit i set when TABLE[i].A is 0). Every unit of the frame reads the shadow copy only.
+The FRAME message goes to every tile of every column before any descriptor.
+The brick cache is invalidated and both region tables are loaded, and brick
+requests wait in the queue until the tables are in place.
+
+Done follows the rule of section 2, step 6, and FRAME_CYCLES is counted as
+defined in the Deseronto-VRE interface, section 5.
+
+4.3 Ray scheduler
+-----------------
+
+Packets are walked in raster order, with the packet column fastest. Each ray
+is set up by the rules of section 6.2, with one pipelined divider for each
+axis, in at most 40 cycles a packet. Descriptors are computed ahead into a
+small queue, so a free tile does not wait for ray setup. Which free tile gets
+the next descriptor is not specified.
+
+4.4 Request queue
+-----------------
+
+The queue takes up to three requests a cycle, one from each column, and has
+3 x TILE_ROWS x 3 entries (36), one for every brick slot of the array. A tile
+holds at most three requests, so the queue never refuses one.
+
+A request for a brick that already has an entry, not yet handed to the
+assembler, is merged into it by setting the requester's bit in the entry's
+12-bit destination mask (column and row). One assembly then serves every tile
+that asked. A request that arrives after its brick's entry has gone to the
+assembler makes a new entry.
+
+Entries are looked up front to back, smallest depth first, by the depth of
+section 3.4, and assembled in any order once all their pairs are present. At
+most fifteen entries are between lookup and the end of their assembly.
+
+4.5 Region check
+----------------
+
+At lookup, the region check reads byte rx of word rz * 16 + ry in both region
+SRAMs, with (rx, ry, rz) = (bx >> 2, by >> 2, bz >> 2). When the brick is
+empty by the rule of section 6.7, it is answered with an EMPTY message and
+needs no pairs.
+
+4.6 Brick cache
+---------------
+
+The cache holds 256 brick pairs of 8 x 4 x 4 voxels in eight SRAMs, one for
+each parity class. A pair occupies one word address, {set, way}, in all eight
+SRAMs. The tag store is 16-way set associative in 16 sets, built as eight
+banks by {px[0], py[0], pz[0]}, so that the pairs of one request are looked
+up in parallel. The set index is {px[0], py[0], pz[0], py[1]}.
+
+Brick (bx, by, bz) with its apron covers the voxels 4b to 4b + 4 on each
+axis. It needs the pairs with px from bx >> 1 to (bx + 1) >> 1, py from by to
+by + 1 and pz from bz to bz + 1, which are four pairs when bx is even and
+eight when it is odd. Pairs outside the volume (px >= NPX, py >= NPY or
+pz >= NPZ) are never read and take no way.
+
+Every way has a reference count of the looked-up entries that still need it.
+A way with a non-zero count, or with a fill on its way, is never replaced.
+Among the other ways of the set the choice is free, and a demand lookup
+takes a free way ahead of a prefetch.
+
+No set runs out of replaceable ways. Two pairs of one request differ in bit
+0 of px, py or pz, so they lie in different sets, and a request pins at most
+one way of any set. At most fifteen requests are between lookup and
+assembly, so at most fifteen ways of a set are pinned. The sixteenth way is
+either replaceable or waits for a fill that completes without waiting for
+any request. A lookup can therefore wait for DRAM, but never for another
+request, and the waits cannot form a cycle.
+
+A lookup that finds its pair already being fetched waits for that fill, and
+the pair is not read twice.
+
+4.7 Prefetch and read master
+----------------------------
+
+A tile asks for a brick only once a ray waits for it, so prefetch hides the
+DRAM latency. When an entry is looked up, the cache also looks up the pairs
+of the three bricks that the packet enters next, one brick along each axis
+in the sign of the step (axes with a zero step are left out), and queues
+those that are missing and inside the volume. Prefetched pairs are not
+pinned, issue behind demand misses, and are dropped when the prefetch queue
+is full.
+
+The read master reads each pair with one burst of four 32-byte beats, with
+up to 16 bursts outstanding. At a start it first loads the two region tables, 32
+bursts each. When the last beat of a pair arrives, the pair is written into
+all eight SRAMs in one cycle, class c taking bytes 16c to 16c + 15. Fills
+take priority over assembly reads, and an assembly read that meets a fill
+waits a cycle. A burst with an error response fills its pair with zeros and
+sets STATUS.axi_error, and the frame completes.
+
+4.8 Apron assembler
+-------------------
+
+The assembler takes a looked-up entry whose pairs are all present. It reads
+one pair a cycle in all eight SRAMs, four or eight cycles in all, and builds
+the 125-voxel image in tile bank order. Since 4b is even, local and global
+coordinates have the same parity, so tile bank p takes its voxels from class
+SRAM p. Voxel (lx, ly, lz) is global (4bx + lx, 4by + ly, 4bz + lz), and is
+found in its pair at byte j of class c by the layout of section 7.1.
+
+Every voxel with a global coordinate at or above its axis length is set to 0,
+whether its pair was read or not, because a pair that is partly outside the
+volume can hold any byte in DRAM. When the image is complete, the reference
+counts of its pairs are lowered and the image goes to the streamers with the
+entry's destination mask.
+
+4.9 Streamers, collectors and stream output
+-------------------------------------------
+
+Each column has a streamer, which sends FRAME, DESC, BRICK and EMPTY
+messages north with a destination mask. A message is never interrupted, and
+the order between a waiting descriptor and a waiting delivery is free. A
+delivery addressed to several columns leaves on all of them in the same
+cycle. The streamer also drives the column's pixel-stop bit and, while the
+core is in reset, the reset bit.
+
+Each column has a return collector, which registers the return chain from
+the first row. Requests go to the request queue, and pixels to the column's
+own 16-entry pixel FIFO. The collector counts the pixels from each tile, so
+that the scheduler knows when a tile is free.
+
+The stream output takes the three FIFOs in turn and sends each pixel on the
+AXI4-Stream port, with tlast on the frame's last transfer. A column's stop
+bit is raised while its FIFO has fewer free entries than the column's round
+trip (section 8.5).
+
+5 Memories
+==========
+
+The ten SRAMs are the kit's fakeram_256x128, single-port, 256 words of 128
+bits with a synchronous read, each behind the wrapper vre_sram_256x128. The
+project keeps its own behavioural model of the macro, which writes the word
+as given (the kit's model ORs it into the old word), reads without X, and is
+named as the macro's model in both sign-off configurations. The instances are
+listed below.
+
+=========  ===================================  ===========================================
+Instances  Use                                  Word
+=========  ===================================  ===========================================
+8          brick cache, one per parity class c  16 voxels of class c from one brick pair
+1          region minimum                       16 regions, byte rx at bits [8rx+7:8rx]
+1          region maximum                       as region minimum
+=========  ===================================  ===========================================
+
+The brick-cache word address is {set, way}, and the region word address is
+rz * 16 + ry. Everything else is flip-flops, including each tile's brick
+buffer (3 x 1000 bits), the tables, the tag store, the request queue and the
+pixel FIFOs.
+
+6 Arithmetic and formats
+========================
+
+The rules of this section are bit-exact. The reference model and the RTL
+compute every pixel by them.
+
+6.1 Voxels and positions
+------------------------
+
+Voxels are 8-bit unsigned. The volume is nx x ny x nz voxels, each size from
+2 to 256, and voxel (x, y, z) sits at integer coordinates. A voxel with any
+coordinate at or above its axis length reads as 0, in the sampler, in the
+region tables and in the model.
+
+Positions are unsigned 8.12 fixed point on each axis (20 bits, in voxel
+units). For a position p, the integer part is p[19:12], the eight fraction
+bits used by the lerps are p[11:4], and the brick coordinate is p[19:14].
+
+6.2 Ray setup
+-------------
+
+ORIGIN, U, V and D (the STEP registers) are signed with 12 fraction bits. The
+ray of pixel (x, y) starts from P0 = ORIGIN + x * U + y * V, computed exactly
+on each axis (x and y below 1024, so P0 fits 28 signed bits). Sample k is at
+P0 + k * D, for integer k >= 0. A position is inside the volume when
+0 <= P <= L on every axis, with L = 4096 * n - 1 for that axis.
+
+A ray's samples inside the volume are k0 to k1, an interval computed on each
+axis by exact integer division, as listed below. Floor and ceiling are the
+mathematical ones, also for negative numerators.
+
+======  =====================  ===========================
+Step D  Lowest k               Highest k
+======  =====================  ===========================
+D > 0   ceil(-P0 / D)          floor((L - P0) / D)
+D < 0   ceil((P0 - L) / (-D))  floor(P0 / (-D))
+D = 0   none                   none
+======  =====================  ===========================
+
+An axis with D = 0 sets no bound when 0 <= P0 <= L, and the ray misses
+otherwise. k0 is the largest of 0 and the lowest bounds, and k1 the smallest
+of the highest bounds. When k0 > k1 the ray misses, its count is 0 and its pixel
+is all zero. Otherwise the count is min(k1 - k0 + 1, 4095) and the start
+position is P0 + k0 * D. The descriptor carries the start position and the
+count.
+
+6.3 Trilinear sampling
+----------------------
+
+Every linear interpolation is computed as below.
+
+::
+
+   lerp(a, b, f) = a + (((b - a) * f + 128) >>> 8)
+
+Here a and b are 8-bit unsigned, f from 0 to 255, and an arithmetic shift of the
+signed sum, which rounds toward minus infinity. The result lies between a
+and b, and f = 0 returns a. For example lerp(10, 200, 64) = 58,
+lerp(200, 10, 64) = 153 and lerp(200, 10, 65) = 152.
+
+At position p, let ix = p_x[19:12] and fx = p_x[11:4], and the same for y and
+z. Corner c[dx][dy][dz] is voxel (ix + dx, iy + dy, iz + dz). The sample s
+is computed in this order:
+
+1. c00 = lerp(c000, c100, fx), c10 = lerp(c010, c110, fx),
+   c01 = lerp(c001, c101, fx), c11 = lerp(c011, c111, fx)
+2. c0 = lerp(c00, c10, fy), c1 = lerp(c01, c11, fy)
+3. s = lerp(c0, c1, fz)
+
+6.4 Classification
+------------------
+
+The table holds 17 RGBA entries T[0] to T[16] of 8 bits per channel. With
+i = s >> 4 and f = (s & 15) * 16, each channel is
+lerp(T[i].ch, T[i+1].ch, f). When s & 15 is 0, the result is T[i] and
+T[i+1] is not used.
+
+6.5 Compositing and termination
+-------------------------------
+
+Each 8-bit channel is widened to 12 bits as x12 = (x8 << 4) | (x8 >> 4), so
+255 becomes 4095. Every ray keeps 12-bit unsigned accumulators R, G, B and A,
+starting at 0, and for each composited sample computes, in this order:
+
+1. T = 4095 - A
+2. w = (T * a12) >> 12
+3. A = A + w
+4. C = C + ((w * c12) >> 12) for each of R, G and B
+
+The products are truncated. A never exceeds 4094, because w < T whenever T
+is non-zero, and every colour stays at or below A, so nothing overflows. As
+an example, one sample with alpha 128 (a12 = 2056) and red 255 gives w = 2055,
+A = 2055 and R = 2054.
+
+The ray ends after the first composited sample for which the new A is at or
+above THRESHOLD, or after its last sample. Samples in empty bricks are not
+composited and are not tested against the threshold. THRESHOLD 0 therefore
+ends a ray after its first composited sample, and THRESHOLD 4095 never ends
+one early.
+
+6.6 Output
+----------
+
+Each channel of the finished ray is rounded to 8 bits as
+min(255, (v + 8) >> 4). The example above gives R = 128 and A = 128. A ray
+that misses the volume, or composites nothing, returns 0 in every channel.
+
+6.7 Empty bricks
+----------------
+
+Each 16 x 16 x 16 region of the volume has one byte in the minimum table and
+one in the maximum table (section 7.2). They cover the region and the
+one-voxel apron on its high sides, with voxels beyond the volume taken as 0.
+Brick (bx, by, bz) lies in region (bx >> 2, by >> 2, bz >> 2). With that
+region's min and max, the brick is empty when every table entry i from
+min >> 4 to (max + 15) >> 4 has zero_mask[i] = 1, that is, zero opacity in
+the frame's shadow table. Samples in an empty brick are skipped.
+
+Skipping never changes a pixel for THRESHOLD of 1 or more. The proof runs as
+follows.
+
+1. A sample in brick b uses corners from 4b to 4b + 4 on each axis. Region
+   r = b >> 2 with its apron covers 16r to 16r + 16, which contains them.
+   Voxels beyond the volume are 0 in both the sampler and the tables, so
+   every corner lies between min and max.
+2. Each lerp result lies between its inputs, so min <= s <= max.
+3. The classifier reads entry s >> 4, and entry (s >> 4) + 1 only when
+   s & 15 is not 0, so it reads only entries from min >> 4 to
+   (max + 15) >> 4. All of them have A = 0, so the sample's alpha is 0.
+4. With a12 = 0 the weight w is 0, and neither A nor any colour changes.
+5. A was below THRESHOLD before the sample, or the ray would have ended, so
+   the unchanged A does not end the ray either. The composited and the
+   skipped sample leave the ray in the same state.
+
+With THRESHOLD 0 the rule of section 6.5, which counts only composited
+samples, defines the pixel, and the model and the RTL both apply it.
+
+6.8 Packets
+-----------
+
+The image is width x height pixels, width a multiple of 4 and height a
+multiple of 2. Packet (pxb, pyb) holds rays i = 0 to 7 for pixel
+x = 4 * pxb + (i & 3), y = 2 * pyb + (i >> 2). Packets are walked in raster
+order with pxb fastest.
+
+7 DRAM layout
+=============
+
+7.1 Volume
+----------
+
+The volume is stored as brick pairs of 8 x 4 x 4 voxels, 128 bytes each,
+ordered by parity class, so that one four-beat burst fills one 128-bit word
+in each of the eight class SRAMs. With NPX = ceil(nx / 8), NPY = ceil(ny / 4)
+and NPZ = ceil(nz / 4), the byte of voxel (x, y, z) is found as listed below.
+
+===========  =======================================================
+Quantity     Value
+===========  =======================================================
+pair         px = x >> 3, py = y >> 2, pz = z >> 2
+pair offset  VOLUME_ADDR + ((pz * NPY + py) * NPX + px) * 128
+class        c = (z & 1) << 2 | (y & 1) << 1 | (x & 1)
+index        j = (hz * 2 + hy) * 4 + hx
+             hx = (x & 7) >> 1, hy = (y & 3) >> 1, hz = (z & 3) >> 1
+byte         pair offset + 16c + j
+===========  =======================================================
+
+Beat b of a burst holds bytes 32b to 32b + 31 of the pair, byte 0 of the beat
+in rdata[7:0]. Class c is therefore one 128-bit word, voxel j at bits
+[8j+7:8j], in half c & 1 of beat c >> 1. Bytes of a pair that lie beyond the
+volume may hold any value. Pairs with px >= NPX, py >= NPY or pz >= NPZ are
+never read.
+
+7.2 Region tables
+-----------------
+
+Each region table is 4096 bytes with a fixed 16 x 16 x 16 layout, whatever
+the volume size. Region (rx, ry, rz) is at byte (rz * 16 + ry) * 16 + rx. At
+every start the table is read in 32 bursts into its SRAM, word rz * 16 + ry
+holding byte rx at bits [8rx+7:8rx]. Beat b of burst k carries words
+8k + 2b (low half) and 8k + 2b + 1 (high half).
+
+The entry of region (rx, ry, rz) is the minimum, or the maximum, of the
+voxels with x from 16rx to 16rx + 16, and the same for y and z, where every
+voxel with a coordinate at or above its axis length counts as 0. Entries of
+regions wholly outside the volume are never read.
+
+8 Column bus and return chain
+=============================
+
+8.1 Bus fields
+--------------
+
+Each column has one northbound bus. Every tile registers all fields of
+bus_in and drives bus_out from those registers, with the mask shifted right
+by one. A tile takes a beat when valid and bit 0 of its registered mask are
+both 1. The fields are listed below, and the tile ports that carry them are
+in the Deseronto-VRE interface, section 7.
+
+=====  =====  ============================================================
+Field  Width  Meaning
+=====  =====  ============================================================
+valid  1      a beat is present
+kind   2      0 FRAME (3 beats), 1 DESC (3 beats), 2 BRICK (4 beats), 3 EMPTY (1 beat)
+mask   4      destination rows, bit r for row r (row 0 next to the strip)
+index  2      beat number within the message
+tag    20     DESC {pixel y of ray 0, pixel x of ray 0}, BRICK and EMPTY {00, bz, by, bx}, FRAME 0
+data   256    beat payload
+stop   1      pixel-stop level of the column, not part of a message
+reset  1      core reset level, not part of a message
+=====  =====  ============================================================
+
+A message is sent as consecutive beats 0 to n - 1 with no gap and no other
+message in between. Beat b carries bits [256b+255:256b] of the message image.
+The top drives reset = 1 on all three columns while the core is in reset, and
+row r sees it r + 1 cycles after the top.
+
+8.2 FRAME and DESC
+------------------
+
+FRAME goes to every tile of every column (mask 1111) at the start of each
+frame. DESC goes to one tile. Their images are listed below, and every bit
+not listed is 0.
+
+=======  ===============  ========================================
+Message  Bits             Field
+=======  ===============  ========================================
+FRAME    [32i+31:32i]     TABLE[i], i = 0 to 16, R in the low byte
+FRAME    [559:544]        STEP_X
+FRAME    [575:560]        STEP_Y
+FRAME    [591:576]        STEP_Z
+FRAME    [603:592]        THRESHOLD
+DESC     [96i+19:96i]     ray i start x (8.12), i = 0 to 7
+DESC     [96i+39:96i+20]  ray i start y
+DESC     [96i+59:96i+40]  ray i start z
+DESC     [96i+71:96i+60]  ray i count
+=======  ===============  ========================================
+
+Ray i of a descriptor is pixel (x0 + (i & 3), y0 + (i >> 2)), where x0 and y0
+are the tag's pixel of ray 0.
+
+8.3 BRICK and EMPTY
+-------------------
+
+A BRICK message carries the 125 voxels of a brick and its apron, local
+coordinates 0 to 4 on each axis, in tile bank order. Voxel k of the image is
+at bits [8k+7:8k], and beat 3 carries bits [999:768] in its low 232 bits with
+the rest 0. Bank p = (lz & 1) << 2 | (ly & 1) << 1 | (lx & 1) starts at the
+voxel index listed below.
+
+=====  ==  ==  ==  ==  ==  ==  ===  ====
+Bank   0   1   2   3   4   5   6    7
+=====  ==  ==  ==  ==  ==  ==  ===  ====
+Size   27  18  18  12  18  12  12   8
+Start  0   27  45  63  75  93  105  117
+=====  ==  ==  ==  ==  ==  ==  ===  ====
+
+Inside bank p, voxel (lx, ly, lz) is at start + (hz * NY + hy) * NX + hx, with
+hx = lx >> 1, hy = ly >> 1 and hz = lz >> 1. NX is 3 when bit 0 of p is 0
+(lx even) and 2 when it is 1, and NY and NZ follow bits 1 and 2 the same way.
+Local voxel (lx, ly, lz) is global voxel (4bx + lx, 4by + ly, 4bz + lz).
+
+An EMPTY message is one beat with data 0. It tells the tile that the tagged
+brick is empty.
+
+8.4 Return chain
+----------------
+
+The return chain has a request lane and a pixel lane, which move together,
+one register a hop. The fields are listed below.
+
+=========  =====  ======================================================
+Field      Width  Meaning
+=========  =====  ======================================================
+req_valid  1      a brick request is present
+req_brick  18     {bz, by, bx}
+req_row    2      source row
+pix_valid  1      a pixel is present
+pix_data   52     [31:0] RGBA (R low), [41:32] x, [51:42] y
+pix_row    2      source row
+=========  =====  ======================================================
+
+A tile forwards each item from the north with its row increased by 1, and
+inserts its own item with row 0 into an empty slot of the lane. The row
+field at the top is thus the source tile's row. The return inputs of the
+last row are tied to 0.
+
+8.5 Pixel stop
+--------------
+
+Each column has its own pixel FIFO of 16 entries in the top and its own stop
+bit. The stop bit is raised while the column's FIFO has fewer than
+2 x TILE_ROWS + 4 free entries, 12 for four rows. That is the column's round
+trip: TILE_ROWS hops for the stop bit to reach the last row, TILE_ROWS hops
+for that row's last pixel to come back, the tile's insertion register and the
+collector register, and the stop register and FIFO write in the top. At most
+one pixel a cycle arrives, so a FIFO never overflows.
+
+Only the pixel lane stops, and pixels already on the chain are kept. A
+stalled AXI4-Stream sink therefore never blocks brick requests, and a column
+whose FIFO fills does not stop the other two.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The block has one clock pin. The clocks are defined below.
+
+========  =====================================  =========  =================================
+Clock     Source                                 Period     Registers
+========  =====================================  =========  =================================
+clk       port clk                               740.7 ps   everything but the lite registers
+lite_clk  clock gate on clk, enable lite_clk_en  1481.5 ps  AXI4-Lite slave and registers
+========  =====================================  =========  =================================
+
+The gate is the wrapper vre_clock_gate around the kit's integrated clock
+gate, with test_mode on its test enable. lite_clk_en is high in every second
+clk cycle, so lite_clk rises on every second clk edge, in phase with the
+SoC's own 675 MHz clock. The gate stands in the same tree as every other
+sink, and paths between clk and lite_clk are synchronous and timed, never
+synchronized. The SRAMs are clocked about 50 ps earlier than the registers
+that drive their inputs, to ease hold at the SRAM inputs and give time to
+the read path. The clock tree is described in the Deseronto-VRE physical
+design, section on clocking.
+
+9.2 Resets
+----------
+
+Each clock has its own reset, rst_n for clk and lite_rst_n for lite_clk,
+both active low and asynchronous at the port. Each passes through
+vre_reset_sync, a two-stage synchronizer of both edges in its own domain, so
+assertion and release are both synchronous and no flop has an asynchronous
+reset. In test_mode the synchronizer is bypassed and the port value is used.
+The core reset reaches the tiles as the bus reset bit, registered at every
+hop. No port accepts a transfer while the logic behind it is in reset.
+
+What each reset does alone is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - rst_n
+     - The core returns to idle: frame control, scheduler, request queue,
+       brick cache, read master, assembler, streamers, collectors, stream
+       output and every tile. A frame in progress is abandoned, none of its
+       pixels is sent after release, and done is not set for it.
+       m_axi_arvalid, m_axi_rready and m_axis_tvalid are 0. FRAME_CYCLES is
+       cleared. The lite registers keep their values, and STATUS.busy reads
+       0 unless a start is pending. A start held in the lite domain is taken
+       when the core leaves reset.
+   * - lite_rst_n
+     - The AXI4-Lite slave and every lite register return to their reset
+       values, so IRQ_ENABLE, the sticky bits, the view registers and the
+       table read 0. A frame in progress continues with its shadow copy and
+       completes. Its done event is held by the core and sets STATUS.done
+       after release, and irq stays low because IRQ_ENABLE is 0. awready,
+       wready, arready, bvalid and rvalid are 0.
+
+A reset that cuts a handshake between the clocks has one of two outcomes in
+each case below, and STATUS shows which after release.
+
+* rst_n during a start handshake. If the lite side still holds its request,
+  the start is taken after release and the frame runs once (busy reads 1).
+  Otherwise the frame was taken and is abandoned (busy reads 0).
+* rst_n during a done handshake. If the lite side has acknowledged, done is
+  set. Otherwise it is not. Every pixel of that frame was already accepted.
+* lite_rst_n during a start handshake. If the core has taken the request,
+  the frame runs (busy reads 1). Otherwise the request is lost and no frame
+  runs (busy reads 0). The core takes a request in the first clk cycle after
+  it is raised unless the core is in reset.
+* lite_rst_n during a done handshake. A done not yet acknowledged sets
+  STATUS.done after release. One already acknowledged is cleared by the
+  reset like every other lite register.
+
+9.3 Handshakes between clocks
+-----------------------------
+
+Events between the clocks use a four-phase handshake. The sender holds its
+request until it sees the acknowledge. The receiver acts once on request
+and not acknowledge, raises the acknowledge, and lowers it when the request
+falls. Start goes from the lite side to the core and done from the core to
+the lite side. When the core takes a start, it reads the lite registers
+directly, as synchronous timed paths. Each event is acted on exactly once,
+so a done pulse cannot be missed and a start cannot be seen twice.
+
+9.4 Minimum reset lengths
+-------------------------
+
+rst_n must be low for at least 16 clk cycles, derived below.
+
+===================================================================  ==========
+Item                                                                 clk cycles
+===================================================================  ==========
+synchronizer, either edge can be taken one cycle late                2
+column round trip, 2 x TILE_ROWS + 2, to clear every hop             10
+lite side sees the core's request and acknowledge low, one lite_clk  2
+total                                                                14
+specified, with two cycles of margin                                 16
+===================================================================  ==========
+
+The reset bit reaches row r at r + 1 cycles after the top, while return
+items move south one hop a cycle. The top stays in reset for the round trip,
+so every item already on the chain meets a tile or a collector in reset and
+is dropped.
+
+lite_rst_n must be low for at least 8 lite_clk cycles (16 clk cycles),
+derived below.
+
+=========================================================  ===============
+Item                                                       lite_clk cycles
+=========================================================  ===============
+synchronizer, either edge can be taken one cycle late      2
+core lowers its start acknowledge after the request falls  1
+total                                                      3
+specified, the same 16 clk cycles as rst_n                 8
+=========================================================  ===============
+
+Both resets use the same length so that one reset generator in the SoC can
+serve both.
+
+9.5 Modes
+---------
+
+The modes are listed below. Full scan is stitched after placement, with 32
+chains: eight through each column, running north through its tiles and back
+in the north channel, and eight through the top.
+
+=====  =======  =========  ========  =======================================================
+Mode   scan_en  test_mode  clk       Behaviour
+=====  =======  =========  ========  =======================================================
+func   0        0          740.7 ps  normal operation
+shift  1        1          10 ns     chains shift, clock gates open, resets follow the ports
+=====  =======  =========  ========  =======================================================
+
+In shift mode lite_clk follows clk at 100 MHz, since its gate is open.
+
+10 Ports
+========
+
+The top ports are grouped by interface as listed below. Every port, width and
+register is specified in the Deseronto-VRE interface, and the rules for the
+SoC in the Deseronto-VRE integration notes.
+
+=====================================  ==============================================  ========
+Ports                                  Interface                                       Clock
+=====================================  ==============================================  ========
+clk, lite_clk_en                       clock and divider phase                         clk
+rst_n, lite_rst_n                      resets                                          async
+m_axi_ar*, m_axi_r*                    AXI4 read master, 256-bit data, 40-bit address  clk
+m_axis_t*                              AXI4-Stream pixel output, 64-bit                clk
+s_axil_*                               AXI4-Lite slave, 32-bit                         lite_clk
+irq                                    frame done interrupt                            lite_clk
+scan_en, test_mode, scan_in, scan_out  scan                                            clk
+=====================================  ==============================================  ========
+
+A tile has the bus and return groups on its south and north edges, the scan
+groups with them, and clk at the middle of the south edge.
+
+11 Throughput
+=============
+
+A tile retires one sample a cycle while its rays' bricks are resident. The
+requirement is an average of at least 0.5 samples per tile per cycle on the
+sustained workload: a 128 x 128 x 128 volume, a 32 x 32 image, an oblique
+orthographic view, and a step and pixel spacing of half a voxel. The test
+DRAM returns the first beat 100 cycles after the address, then one beat a
+cycle, with up to 16 bursts outstanding.
+
+The derivation below is an estimate. It was made with a short throwaway
+script that walks the rays of the workload geometry for a view along
+(0.6, 0.48, 0.64), counts every sample (empty bricks are not taken out), and
+replays each wave of twelve packets through a 16-set, 16-way cache with
+least-recently-used replacement. It models no pipeline timing. The
+testbench's workload run measures the real figure, and this section will be
+redone with it.
+
+===============================================  =============  =============================
+Quantity                                         Estimate       Basis
+===============================================  =============  =============================
+samples per ray                                  393            ray walk
+samples per frame                                402,000        1024 rays
+bricks delivered per packet                      118            ray walk
+samples per delivered brick                      26.6           ray walk
+frame at 0.5 samples per tile per cycle          67,000 cycles  402,000 / 6
+deliveries needed                                0.23 a cycle   6 / 26.6
+brick pairs touched by a wave of 12 packets      564 to 611     ray walk, against 256 words
+pair reads per assembly                          5.9            4 or 8, fewer at the faces
+fills per frame                                  6,600          cache replay
+fills per assembly                               1.4            6,600 / 4,770 assemblies
+DRAM traffic per frame                           0.84 MB        6,600 x 128 bytes
+DRAM bandwidth                                   17 GB/s        0.84 MB in 49.6 us
+share of the port (43.2 GB/s)                    39%            32 bytes at 1.35 GHz
+bursts in flight                                 10             0.098 fills a cycle x 104
+cache SRAM cycles per assembly                   7.3            5.9 reads + 1.4 fills
+assemblies the cache can deliver                 0.14 a cycle   1 / 7.3
+tiles each assembly must serve                   1.7 or more    0.23 / 0.14
+requests merged per assembly, wave in lock step  3.2            cache replay
+===============================================  =============  =============================
+
+A brick keeps a tile busy for about 27 cycles, so with three slots a request
+made two bricks ahead must be answered within about 50 cycles. A cache hit
+passes lookup, about six reads and four bus beats, which fits. A miss needs at
+least 104 cycles for its pair, so misses must be prefetched rather than
+waited for. Sixteen outstanding bursts sustain 16 x 128 bytes every 104
+cycles, about 27 GB/s, above the 17 GB/s needed. Prefetch that fetches pairs
+the rays never use raises the fills, and the replay with prefetch of every
+neighbour gave 2.1 fills an assembly (26 GB/s) as an upper bound.
+
+Ray setup takes at most 40 cycles a packet, against one packet every 525
+cycles at the required rate (3142 samples a packet over 6 samples a cycle),
+so it does not limit the array. Loading the region tables takes 64 bursts
+and 256 writes into each region SRAM, about 600 cycles at each start, or
+about 1% of the frame.
+
+12 Verification
+===============
+
+12.1 Reference model
+--------------------
+
+A Python reference model in model/ computes every pixel bit-exactly by the
+rules of sections 6 and 7, including ray setup, empty-brick skipping and
+voxels beyond the volume. Its generator writes the case folders in
+tests/cases/, with the expected pixels, the region tables and the number of
+composited samples (samples that reach the compositor and are composited,
+leaving out leaps and squashed samples).
+
+12.2 Test volume
+----------------
+
+The testbench and the model build each volume from the same integer formula,
+with the parameters cx, cy, cz, r2 and bias of the frame.
+
+::
+
+   d2 = (x - cx) * (x - cx) + (y - cy) * (y - cy) + (z - cz) * (z - cz)
+   voxel(x, y, z) = d2 < r2 ? (bias + ((x * 7 + y * 13 + z * 29) & 63)) & 255
+                            : (x ^ y ^ z) & 15
+
+The formula applies for 0 <= x < nx, and the same for y and z. In a pair
+that is read, the testbench writes 0xFF into every byte that lies beyond the
+volume, so that a design which fails to zero those voxels is caught. The
+model takes them as 0.
+
+12.3 Case files
+---------------
+
+Each case folder tests/cases/NAME/ holds the files listed below, read by the
+testbench with $readmemh. Frames are numbered from 0.
+
+=====================  ==========================================================
+File                   Content
+=====================  ==========================================================
+case.hex               word 0: number of frames
+frameN.regs.hex        64 words of 32 bits, the register at byte address 4 * line
+frameN.setup.hex       32 words of 32 bits, listed below
+frameN.pixels.hex      width x height words of RGBA (R low), line y * width + x
+frameN.region_min.hex  256 words of 128 bits, the region minimum SRAM image
+frameN.region_max.hex  256 words of 128 bits, the region maximum SRAM image
+=====================  ==========================================================
+
+From the register file the testbench writes 0x10 to 0x74 (the RW registers
+only) and the table at 0x80 to 0xC0. The region files are placed in the test
+DRAM at REGION_MIN_ADDR and REGION_MAX_ADDR. The setup words are listed
+below.
+
+========  ============================================================
+Word      Meaning
+========  ============================================================
+0 to 4    cx, cy, cz, r2, bias of the test volume
+5         composited samples of the frame, from the model
+6         E, the number of error pairs (at most 8)
+7 to 14   linear indices (pz * NPY + py) * NPX + px of the error pairs
+15        first-beat latency of the test DRAM in cycles (100 normally)
+16 to 31  0
+========  ============================================================
+
+Every read of an error pair gets SLVERR on all four beats, and the model
+takes its voxels as 0.
+
+12.4 Testbench
+--------------
+
+The testbench is a self-checking SystemVerilog bench of the whole block,
+written from this specification by an engineer other than the RTL's author.
+It drives AXI4-Lite, models DRAM with the latency above, one beat a cycle,
+16 bursts outstanding, in-order responses and injected errors, and gives the
+AXI4-Stream sink chosen backpressure. It checks every pixel by its
+coordinates, checks that each appears once, and ends with BENCH PASS. The
+tile is tested where it stands. The workload run prints
+FIGURE samples_per_tile_cycle, the composited samples of the case divided by
+3 x TILE_ROWS x FRAME_CYCLES. Each run has a watchdog, and all twelve runs
+together take under 40 seconds in the simulator.
+
+The runs are listed below, selected with +test=NAME.
+
+===========  ============================================================================  ==========================
+Run          Content                                                                       Covers
+===========  ============================================================================  ==========================
+workload     the sustained workload, prints the throughput figure                          throughput, R1, R10, power
+basic        32 x 32 x 32 volume, 8 x 4 image, axis-aligned view, two frames back to back  smoke, R4
+faces        100 x 16 x 40 volume, views leaving through each far face, three frames       R5, S3
+sizes        256 x 16 x 16 and 16 x 256 x 16 volumes, two frames                           R5
+termination  low threshold, termination at brick exits, DRAM latency 300                   R2, R4
+stall        tready low for long stretches in mid-frame and at the last pixel              R3, S1
+empty        empty regions, mid-frame rewrite of table and addresses, start while busy     R4, R6
+errors       error responses on chosen pairs, sticky bit, frame completes                  R5
+core_reset   rst_n alone at minimum length in mid-traffic, access in the first cycle       R7
+lite_reset   lite_rst_n alone at minimum length in mid-frame, access in the first cycle    section 9.2
+both_resets  both resets together at minimum length in mid-traffic, then a full frame      section 9.2
+handshakes   start and done in each phase of lite_clk_en, resets in each handshake cycle   R9, S2
+===========  ============================================================================  ==========================
+
+In core_reset the test DRAM and the stream sink are reset with rst_n, and a
+full checked frame follows. In handshakes, one start must give exactly one
+frame, and after each reset the testbench reads STATUS.busy to learn which
+outcome of section 9.2 applies. Netlist simulation from random start states
+and from all ones covers resets from an arbitrary state. The R and S numbers
+are the findings of the Deseronto-VRE design review.
+
+12.5 Coverage and mutants
+-------------------------
+
+The bench runs are also measured for line and branch coverage of the RTL and
+against mutants, to the bars of the sign-off command. A mutant that survives
+is answered with a better test, not an exclusion.
+
+12.6 Project checks
+-------------------
+
+The checks below are the project's own scripts, for targets that the
+sign-off command does not measure. Each fails when its target is missed.
+
+================  ============================================================
+Check             Target
+================  ============================================================
+scan shift        a pattern shifted through each of the 32 chains in shift mode
+four-state reset  no valid, ready, last or irq output is unknown after reset
+flat timing       setup and hold across tile and top, slow and fast corners
+clock insertion   at most 650 ps from the clk pin to every flop and SRAM
+clock skew        at most 120 ps across the array
+hold buffers      under 7% of cell area
+SLVT share        at most 32% of cells
+floorplan         utilization, channels, tile aspect, pin sides, macro orientation,
+                  chains and routing layers
+================  ============================================================
