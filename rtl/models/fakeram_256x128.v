@@ -1,0 +1,27 @@
+// -----------------------------------------------------------------------------
+// fakeram_256x128.v  Behavioural model of the 256x128 SRAM macro
+// -----------------------------------------------------------------------------
+
+// The word is written as given and read data is the word before the write.
+// rd_out holds its value in cycles without ce_in.
+
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,310 @@
+// -----------------------------------------------------------------------------
+// vre_brick_cache.sv  Tag store of the brick cache
+// -----------------------------------------------------------------------------
+
+module vre_brick_cache (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            frame_start,
+
+  input  logic            job_valid,
+  input  logic            job_demand,
+  input  logic [5:0]      job_entry,
+  input  logic [17:0]     job_brick,
+  input  logic [7:0]      job_needed,
+  input  logic [7:0]      job_py1,
+  input  logic [8*13-1:0] job_tag,
+  output logic            stall,
+  output logic            confirm,
+
+  input  logic            slots_full,
+  output logic            slot_valid,
+  output logic [5:0]      slot_entry,
+  output logic [17:0]     slot_brick,
+  output logic [7:0]      slot_needed,
+  output logic [7:0]      slot_py1,
+  output logic [8*4-1:0]  slot_way,
+  output logic [7:0]      slot_missing,
+
+  output logic [7:0]      demand_push,
+  output logic [7:0]      prefetch_push,
+  output logic [8*17-1:0] push_pair,
+  output logic [8*4-1:0]  push_way,
+  input  logic [7:0]      demand_full,
+  input  logic [7:0]      prefetch_full,
+
+  input  logic            fill_done,
+  input  logic [7:0]      fill_word,
+  input  logic            release_valid,
+  input  logic [7:0]      release_word,
+
+  output logic            busy
+);
+
+  // A bank holds the pairs with one value of {px0, py0, pz0}, as two sets
+  // (py1) of 16 ways, so the pairs of one brick fall into distinct banks and
+  // are looked up in the same cycle. The tag is {px[4:1], py[5:2], pz[5:1]}.
+  //
+  // Lookup stage 1 compares the tags and finds the first two replaceable ways
+  // after the round-robin pointer. Stage 2 corrects both for the lookup one
+  // cycle ahead, which may have pinned or allocated a way of the same set,
+  // decides, and writes the state. A demand lookup that cannot be placed
+  // stalls; the lookup behind it is cancelled and both are issued again.
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] prefix_any(input logic [31:0] vector);
+    logic [31:0] result;
+    result = vector;
+    for (int span = 1; span < 32; span = span * 2)
+      result = result | (result << span);
+    return result;
+  endfunction
+
+  // Ways with at least two set bits at or below each position
+  function automatic logic [31:0] prefix_two(input logic [31:0] vector);
+    logic [31:0] one;
+    logic [31:0] two;
+    one = vector;
+    two = '0;
+    for (int span = 1; span < 32; span = span * 2) begin
+      two = two | (two << span) | (one & (one << span));
+      one = one | (one << span);
+    end
+    return two;
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] one_hot);
+    logic [3:0] index;
+    index = '0;
+    for (int w = 0; w < 16; w++)
+      if (one_hot[w])
+        index = index | 4'(w);
+    return index;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Way state
+  // ---------------------------------------------------------------------------
+
+  logic [12:0] way_tag     [8][2][16];
+  logic [15:0] way_valid   [8][2];
+  logic [15:0] way_pending [8][2];
+  logic [3:0]  way_count   [8][2][16];
+  logic [15:0] way_upper   [8][2];
+
+  // ---------------------------------------------------------------------------
+  // Stage 1
+  // ---------------------------------------------------------------------------
+
+  logic        t2_valid;
+  logic        t2_demand;
+  logic [5:0]  t2_entry;
+  logic [17:0] t2_brick;
+  logic [7:0]  t2_needed;
+  logic [7:0]  t2_py1;
+  logic [12:0] t2_tag      [8];
+  logic [15:0] t2_hit      [8];
+  logic [15:0] t2_first    [8];
+  logic [15:0] t2_second   [8];
+  logic [7:0]  t2_same_set;
+  logic [7:0]  t2_same_pair;
+
+  logic [15:0] s1_hit    [8];
+  logic [15:0] s1_first  [8];
+  logic [15:0] s1_second [8];
+  logic [7:0]  s1_same_set;
+  logic [7:0]  s1_same_pair;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic        set;
+      logic [12:0] tag;
+      logic [15:0] free;
+      logic [15:0] upper;
+      logic [31:0] order;
+      logic [31:0] seen_one;
+      logic [31:0] seen_two;
+      logic [31:0] first;
+      logic [31:0] second;
+      set   = job_py1[b];
+      tag   = job_tag[13*b +: 13];
+      for (int w = 0; w < 16; w++)
+        free[w] = !way_valid[b][set][w] || (!way_pending[b][set][w] && way_count[b][set][w] == 4'd0);
+      upper = way_upper[b][set];
+      for (int w = 0; w < 16; w++)
+        s1_hit[b][w] = way_valid[b][set][w] && way_tag[b][set][w] == tag;
+
+      order    = {free & ~upper, free & upper};
+      seen_one = prefix_any(order << 1);
+      seen_two = prefix_two(order << 1);
+      first    = order & ~seen_one;
+      second   = order & seen_one & ~seen_two;
+      s1_first[b]  = first[15:0] | first[31:16];
+      s1_second[b] = second[15:0] | second[31:16];
+
+      s1_same_set[b]  = t2_valid && t2_needed[b] && t2_py1[b] == set;
+      s1_same_pair[b] = s1_same_set[b] && t2_tag[b] == tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      t2_valid <= 1'b0;
+    else
+      t2_valid <= job_valid && !stall;
+    t2_demand    <= job_demand;
+    t2_entry     <= job_entry;
+    t2_brick     <= job_brick;
+    t2_needed    <= job_valid ? job_needed : 8'd0;
+    t2_py1       <= job_py1;
+    t2_same_set  <= s1_same_set;
+    t2_same_pair <= s1_same_pair;
+    for (int b = 0; b < 8; b++) begin
+      t2_tag[b]    <= job_tag[13*b +: 13];
+      t2_hit[b]    <= s1_hit[b];
+      t2_first[b]  <= s1_first[b];
+      t2_second[b] <= s1_second[b];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2
+  // ---------------------------------------------------------------------------
+
+  logic [7:0]  touch_valid;
+  logic [7:0]  touch_allocate;
+  logic [15:0] touch_way [8];
+
+  logic [15:0] hit_way    [8];
+  logic [15:0] victim     [8];
+  logic [7:0]  victim_ok;
+  logic [7:0]  is_hit;
+  logic [7:0]  fail;
+  logic [7:0]  pin;
+  logic [7:0]  allocate;
+  logic [15:0] fill_way;
+  logic [15:0] release_way;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic conflict;
+      logic first_taken;
+      conflict = t2_same_set[b] && touch_valid[b];
+      if (conflict && touch_allocate[b])
+        hit_way[b] = t2_same_pair[b] ? touch_way[b] : (t2_hit[b] & ~touch_way[b]);
+      else
+        hit_way[b] = t2_hit[b];
+      first_taken  = conflict && |(t2_first[b] & touch_way[b]);
+      victim[b]    = first_taken ? t2_second[b] : t2_first[b];
+      victim_ok[b] = |victim[b];
+      is_hit[b]    = |hit_way[b];
+      fail[b]      = t2_needed[b] && !is_hit[b] && (!victim_ok[b] || demand_full[b]);
+    end
+
+    stall   = t2_valid && t2_demand && (|fail || slots_full);
+    confirm = t2_valid && t2_demand && !stall;
+
+    for (int b = 0; b < 8; b++) begin
+      pin[b]           = confirm && t2_needed[b] && is_hit[b];
+      allocate[b]      = t2_valid && t2_needed[b] && !is_hit[b] && victim_ok[b]
+                       && (t2_demand ? !stall : !prefetch_full[b]);
+      demand_push[b]   = allocate[b] && t2_demand;
+      prefetch_push[b] = allocate[b] && !t2_demand;
+      push_pair[17*b +: 17] = {t2_tag[b][4:0], 1'(b), t2_tag[b][8:5], t2_py1[b], 1'(b >> 1), t2_tag[b][12:9], 1'(b >> 2)};
+      push_way[4*b +: 4]    = encode(victim[b]);
+    end
+
+    fill_way    = 16'd1 << fill_word[3:0];
+    release_way = 16'd1 << release_word[3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (rst)
+        touch_valid[b] <= 1'b0;
+      else
+        touch_valid[b] <= pin[b] || allocate[b];
+      touch_allocate[b] <= allocate[b];
+      touch_way[b]      <= allocate[b] ? victim[b] : hit_way[b];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot record of a placed demand lookup
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    slot_valid  = confirm;
+    slot_entry  = t2_entry;
+    slot_brick  = t2_brick;
+    slot_needed = t2_needed;
+    slot_py1    = t2_py1;
+    for (int b = 0; b < 8; b++) begin
+      logic pending_hit;
+      logic filled_now;
+      pending_hit = |(hit_way[b] & way_pending[b][t2_py1[b]]);
+      filled_now  = fill_done && fill_word[7:5] == 3'(b) && fill_word[4] == t2_py1[b] && |(hit_way[b] & fill_way);
+      slot_way[4*b +: 4] = is_hit[b] ? encode(hit_way[b]) : encode(victim[b]);
+      slot_missing[b]    = t2_needed[b] && (!is_hit[b] || (pending_hit && !filled_now));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // State update
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] pinned_now    [8][2];
+  logic [15:0] allocated_now [8][2];
+  logic [15:0] filled_now    [8][2];
+  logic [15:0] released_now  [8][2];
+  logic [15:0] increment     [8][2];
+  logic [15:0] next_upper    [8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      next_upper[b] = victim[b];
+      for (int span = 1; span < 16; span = span * 2)
+        next_upper[b] = next_upper[b] | (next_upper[b] << span);
+      next_upper[b] = ~next_upper[b];
+      for (int s = 0; s < 2; s++) begin
+        pinned_now[b][s]    = (pin[b] && t2_py1[b] == 1'(s)) ? hit_way[b] : 16'd0;
+        allocated_now[b][s] = (allocate[b] && t2_py1[b] == 1'(s)) ? victim[b] : 16'd0;
+        filled_now[b][s]    = (fill_done && fill_word[7:5] == 3'(b) && fill_word[4] == 1'(s)) ? fill_way : 16'd0;
+        released_now[b][s]  = (release_valid && release_word[7:5] == 3'(b) && release_word[4] == 1'(s)) ? release_way : 16'd0;
+        increment[b][s]     = pinned_now[b][s] | (t2_demand ? allocated_now[b][s] : 16'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int w = 0; w < 16; w++) begin
+          if (allocated_now[b][s][w])
+            way_tag[b][s][w] <= t2_tag[b];
+
+          if (rst || frame_start) begin
+            way_valid[b][s][w]   <= 1'b0;
+            way_pending[b][s][w] <= 1'b0;
+            way_count[b][s][w]   <= '0;
+          end else begin
+            way_valid[b][s][w]   <= way_valid[b][s][w] || allocated_now[b][s][w];
+            way_pending[b][s][w] <= allocated_now[b][s][w] || (way_pending[b][s][w] && !filled_now[b][s][w]);
+            way_count[b][s][w]   <= way_count[b][s][w] + 4'(increment[b][s][w]) - 4'(released_now[b][s][w]);
+          end
+        end
+
+        if (rst || frame_start)
+          way_upper[b][s] <= '1;
+        else if (allocate[b] && t2_py1[b] == 1'(s))
+          way_upper[b][s] <= next_upper[b];
+      end
+    end
+  end
+
+  assign busy = t2_valid;
+
+endmodule

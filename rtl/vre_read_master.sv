@@ -1,0 +1,372 @@
+// -----------------------------------------------------------------------------
+// vre_read_master.sv  AXI4 read master for brick pairs and region tables
+// -----------------------------------------------------------------------------
+
+module vre_read_master (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic [39:7]     volume_addr,
+  input  logic [39:7]     region_min_addr,
+  input  logic [39:7]     region_max_addr,
+  input  logic [8:0]      dim_x,
+  input  logic [8:0]      dim_y,
+
+  input  logic            loading,
+  input  logic            region_request_valid,
+  input  logic [5:0]      region_request_index,
+  output logic            region_request_take,
+
+  input  logic [7:0]      demand_push,
+  input  logic [7:0]      prefetch_push,
+  input  logic [8*17-1:0] push_pair,
+  input  logic [8*4-1:0]  push_way,
+  output logic [7:0]      demand_full,
+  output logic [7:0]      prefetch_full,
+
+  output logic            beat_valid,
+  output logic [255:0]    beat_data,
+  output logic            beat_last,
+  output logic            beat_error,
+
+  output logic            fill_next,
+  output logic [7:0]      fill_next_word,
+  output logic [1023:0]   fill_data,
+  output logic            fill_done,
+  output logic [7:0]      fill_done_word,
+
+  output logic            error_pulse,
+  output logic            busy,
+
+  output logic [39:0]     m_axi_araddr,
+  output logic [7:0]      m_axi_arlen,
+  output logic [2:0]      m_axi_arsize,
+  output logic [1:0]      m_axi_arburst,
+  output logic            m_axi_arvalid,
+  input  logic            m_axi_arready,
+  input  logic [255:0]    m_axi_rdata,
+  input  logic [1:0]      m_axi_rresp,
+  input  logic            m_axi_rlast,
+  input  logic            m_axi_rvalid,
+  output logic            m_axi_rready
+);
+
+  localparam int QUEUE_DEPTH = 2;
+  localparam int OUTSTANDING = 16;
+
+  // ---------------------------------------------------------------------------
+  // Volume strides
+  // ---------------------------------------------------------------------------
+
+  logic [5:0]  pairs_x;
+  logic [6:0]  pairs_y;
+  logic [11:0] pairs_xy;
+
+  always_ff @(posedge clk) begin
+    pairs_x  <= 6'((10'(dim_x) + 10'd7) >> 3);
+    pairs_y  <= 7'((10'(dim_y) + 10'd3) >> 2);
+    pairs_xy <= pairs_x * pairs_y;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Miss queues, one demand and one prefetch queue per bank
+  // ---------------------------------------------------------------------------
+
+  logic [20:0] demand_mem   [8][QUEUE_DEPTH];
+  logic [20:0] prefetch_mem [8][QUEUE_DEPTH];
+  logic        demand_write   [8];
+  logic        demand_read    [8];
+  logic [1:0]  demand_count   [8];
+  logic        prefetch_write [8];
+  logic        prefetch_read  [8];
+  logic [1:0]  prefetch_count [8];
+  logic [7:0]  demand_ready;
+  logic [7:0]  prefetch_ready;
+  logic [7:0]  demand_pop;
+  logic [7:0]  prefetch_pop;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      demand_ready[b]   = demand_count[b] != 2'd0;
+      prefetch_ready[b] = prefetch_count[b] != 2'd0;
+      demand_full[b]    = demand_count[b] == 2'(QUEUE_DEPTH);
+      prefetch_full[b]  = prefetch_count[b] == 2'(QUEUE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (rst) begin
+        demand_write[b]   <= '0;
+        demand_read[b]    <= '0;
+        demand_count[b]   <= '0;
+        prefetch_write[b] <= '0;
+        prefetch_read[b]  <= '0;
+        prefetch_count[b] <= '0;
+      end else begin
+        if (demand_push[b])
+          demand_write[b] <= !demand_write[b];
+        if (demand_pop[b])
+          demand_read[b] <= !demand_read[b];
+        demand_count[b] <= demand_count[b] + 2'(demand_push[b]) - 2'(demand_pop[b]);
+        if (prefetch_push[b])
+          prefetch_write[b] <= !prefetch_write[b];
+        if (prefetch_pop[b])
+          prefetch_read[b] <= !prefetch_read[b];
+        prefetch_count[b] <= prefetch_count[b] + 2'(prefetch_push[b]) - 2'(prefetch_pop[b]);
+      end
+      if (demand_push[b])
+        demand_mem[b][demand_write[b]] <= {push_way[4*b +: 4], push_pair[17*b +: 17]};
+      if (prefetch_push[b])
+        prefetch_mem[b][prefetch_write[b]] <= {push_way[4*b +: 4], push_pair[17*b +: 17]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Burst selection
+  // ---------------------------------------------------------------------------
+
+  // Region bursts come first while loading, then demand misses, then
+  // prefetches, each over the banks in round-robin order. The address
+  // pipeline and the AR register stall together while arvalid waits.
+  function automatic logic [7:0] rotate_pick(input logic [7:0] ready, input logic [7:0] upper);
+    logic [15:0] order;
+    logic [15:0] below;
+    order = {ready, ready & upper};
+    below = order << 1;
+    for (int span = 1; span < 16; span = span * 2)
+      below = below | (below << span);
+    order = order & ~below;
+    return order[7:0] | order[15:8];
+  endfunction
+
+  function automatic logic [7:0] above(input logic [7:0] one_hot);
+    logic [7:0] mask;
+    mask = one_hot << 1;
+    for (int span = 1; span < 8; span = span * 2)
+      mask = mask | (mask << span);
+    return mask;
+  endfunction
+
+  logic        advance;
+  logic [4:0]  outstanding;
+  logic        pick;
+  logic        pick_region;
+  logic        pick_demand;
+  logic [7:0]  pick_bank;
+  logic [7:0]  demand_upper;
+  logic [7:0]  prefetch_upper;
+  logic [20:0] pick_item;
+  logic [8:0]  pick_meta;
+
+  assign advance = !m_axi_arvalid || m_axi_arready;
+
+  always_comb begin
+    pick_region = loading && region_request_valid;
+    pick_demand = !pick_region && |demand_ready;
+    if (pick_demand)
+      pick_bank = rotate_pick(demand_ready, demand_upper);
+    else if (!pick_region)
+      pick_bank = rotate_pick(prefetch_ready, prefetch_upper);
+    else
+      pick_bank = '0;
+    pick = advance && outstanding != 5'(OUTSTANDING) && (pick_region || |demand_ready || |prefetch_ready);
+    region_request_take = pick && pick_region;
+
+    pick_item = '0;
+    for (int b = 0; b < 8; b++)
+      if (pick_bank[b])
+        pick_item = pick_demand ? demand_mem[b][demand_read[b]] : prefetch_mem[b][prefetch_read[b]];
+
+    for (int b = 0; b < 8; b++) begin
+      demand_pop[b]   = pick && pick_demand && pick_bank[b];
+      prefetch_pop[b] = pick && !pick_region && !pick_demand && pick_bank[b];
+    end
+
+    // Response record of region flag, bank, set bit and way
+    pick_meta = '0;
+    pick_meta[8] = pick_region;
+    for (int b = 0; b < 8; b++)
+      if (pick_bank[b])
+        pick_meta[7:5] = 3'(b);
+    pick_meta[4]   = pick_item[6];
+    pick_meta[3:0] = pick_item[20:17];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      demand_upper   <= '1;
+      prefetch_upper <= '1;
+    end else if (pick && !pick_region) begin
+      if (pick_demand)
+        demand_upper <= above(pick_bank);
+      else
+        prefetch_upper <= above(pick_bank);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Address pipeline
+  // ---------------------------------------------------------------------------
+
+  // Pair address = base + ((pz * NPY + py) * NPX + px) * 128, with region
+  // bursts entering as px = burst index on their own base.
+  logic [2:0]  address_valid;
+  logic [1:0]  base_select [3];
+  logic [4:0]  stage_x;
+  logic [5:0]  stage_y;
+  logic [5:0]  stage_z;
+  logic [17:0] product_z;
+  logic [11:0] product_y;
+  logic [4:0]  product_x;
+  logic [17:0] pair_index;
+  logic [39:7] base;
+
+  always_comb begin
+    case (base_select[2])
+      2'd1:    base = region_min_addr;
+      2'd2:    base = region_max_addr;
+      default: base = volume_addr;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_valid <= '0;
+      m_axi_arvalid <= 1'b0;
+    end else if (advance) begin
+      address_valid <= {address_valid[1:0], pick};
+      m_axi_arvalid <= address_valid[2];
+    end
+    if (advance) begin
+      if (pick_region) begin
+        stage_x        <= region_request_index[4:0];
+        stage_y        <= '0;
+        stage_z        <= '0;
+        base_select[0] <= region_request_index[5] ? 2'd2 : 2'd1;
+      end else begin
+        stage_x        <= pick_item[4:0];
+        stage_y        <= pick_item[10:5];
+        stage_z        <= pick_item[16:11];
+        base_select[0] <= 2'd0;
+      end
+      product_z      <= stage_z * pairs_xy;
+      product_y      <= stage_y * pairs_x;
+      product_x      <= stage_x;
+      base_select[1] <= base_select[0];
+      pair_index     <= product_z + 18'(product_y) + 18'(product_x);
+      base_select[2] <= base_select[1];
+      m_axi_araddr   <= {base + 33'(pair_index), 7'd0};
+    end
+  end
+
+  assign m_axi_arlen   = 8'd3;
+  assign m_axi_arsize  = 3'd5;
+  assign m_axi_arburst = 2'd1;
+
+  // ---------------------------------------------------------------------------
+  // Response records
+  // ---------------------------------------------------------------------------
+
+  logic [8:0] record [OUTSTANDING];
+  logic [3:0] record_write;
+  logic [3:0] record_read;
+  logic [8:0] head;
+  logic       record_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_write <= '0;
+      record_read  <= '0;
+      outstanding  <= '0;
+    end else begin
+      if (pick)
+        record_write <= record_write + 4'd1;
+      if (record_pop)
+        record_read <= record_read + 4'd1;
+      outstanding <= outstanding + 5'(pick) - 5'(record_pop);
+    end
+    if (pick)
+      record[record_write] <= pick_meta;
+  end
+
+  assign head = record[record_read];
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  logic         beat_in;
+  logic [255:0] beat_word;
+  logic         beat_end;
+  logic         beat_fault;
+  logic         burst_fault;
+  logic         fault;
+  logic [1:0]   fill_beat;
+  logic [255:0] fill_buffer [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_rready <= 1'b0;
+      beat_in      <= 1'b0;
+    end else begin
+      m_axi_rready <= !(loading && m_axi_rvalid && m_axi_rready);
+      beat_in      <= m_axi_rvalid && m_axi_rready;
+    end
+    if (m_axi_rvalid && m_axi_rready) begin
+      beat_word  <= m_axi_rdata;
+      beat_end   <= m_axi_rlast;
+      beat_fault <= m_axi_rresp != 2'b00;
+    end
+  end
+
+  assign fault      = beat_fault || burst_fault;
+  assign record_pop = beat_in && beat_end;
+
+  assign beat_valid = beat_in && head[8];
+  assign beat_data  = beat_word;
+  assign beat_last  = beat_end;
+  assign beat_error = fault;
+
+  // A fault clears the whole pair buffer, and later beats of the burst are
+  // stored as zeros, so an erroneous pair is filled with zeros.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_fault <= 1'b0;
+      fill_beat   <= '0;
+      fill_done   <= 1'b0;
+      error_pulse <= 1'b0;
+    end else begin
+      if (beat_in)
+        burst_fault <= fault && !beat_end;
+      if (beat_in && !head[8])
+        fill_beat <= beat_end ? 2'd0 : fill_beat + 2'd1;
+      fill_done   <= fill_next;
+      error_pulse <= beat_in && beat_end && fault;
+    end
+    for (int k = 0; k < 4; k++)
+      if (beat_in && !head[8] && fault)
+        fill_buffer[k] <= '0;
+      else if (beat_in && !head[8] && fill_beat == 2'(k))
+        fill_buffer[k] <= beat_word;
+    fill_done_word <= fill_next_word;
+  end
+
+  assign fill_next      = beat_in && beat_end && !head[8];
+  assign fill_next_word = head[7:0];
+
+  always_comb begin
+    for (int c = 0; c < 8; c++)
+      fill_data[128*c +: 128] = fill_buffer[c/2][128*(c%2) +: 128];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    busy = outstanding != 5'd0 || |address_valid || m_axi_arvalid || fill_done;
+    for (int b = 0; b < 8; b++)
+      busy = busy || demand_ready[b] || prefetch_ready[b];
+  end
+
+endmodule
