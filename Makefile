@@ -1,0 +1,212 @@
+# -----------------------------------------------------------------------------
+# Makefile  Tile and top from RTL to layout, stage by stage
+# -----------------------------------------------------------------------------
+
+NUM_CORES ?= 8
+export NUM_CORES
+
+include tools/tools.mk
+
+ROOT  := $(abspath .)
+BUILD := $(ROOT)/build
+FLOW  := $(ROOT)/flow
+
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+
+TILE_RTL ?= $(call json_list,designs/vre_tile.json,files)
+TOP_RTL  ?= $(call json_list,designs/vre_top.json,files)
+
+.PHONY: all tile top model bench
+all: gds-tile gds-top
+
+# -----------------------------------------------------------------------------
+# Stage digests
+# -----------------------------------------------------------------------------
+
+# A stage runs again only where the digest of its inputs differs from the one
+# kept beside its saved database, or that database is missing. Digests chain,
+# so a change reruns its own stage and every one after it. File dates are
+# never read.
+#
+# $(call stage,LEVEL,STAGE,PREVIOUS,INPUTS,RESULT,COMMAND)
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@digest=$$( { cat $(BUILD)/$(1)/$(3).digest 2>/dev/null; sha256sum $(4); echo '$(TOOL_VERSIONS)'; } \
+	           | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(5) ] && [ "$$(cat $(BUILD)/$(1)/$(2).digest 2>/dev/null)" = "$$digest" ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  echo "$(1) $(2): running"; \
+	  rm -f $(BUILD)/$(1)/$(2).digest; \
+	  ( $(6) ) && echo $$digest > $(BUILD)/$(1)/$(2).digest; \
+	fi
+endef
+
+# -----------------------------------------------------------------------------
+# Layout flow
+# -----------------------------------------------------------------------------
+
+# $(call orfs,LEVEL) is the layout flow of one level, driven stage by stage
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# $(call write_def,LEVEL,DATABASE,DEF)
+write_def = ODB_FILE=$(2) DEF_FILE=$(3) $(call layout_script,$(FLOW)/common/write_def.tcl) \
+            > $(BUILD)/$(1)/$(notdir $(3)).log 2>&1
+
+COMMON_FLOW := $(filter-out %/check_floorplan.tcl,$(wildcard $(FLOW)/common/*.tcl))
+
+# -----------------------------------------------------------------------------
+# Tile
+# -----------------------------------------------------------------------------
+
+TILE_SDC   := constraints/vre_tile_func.sdc
+TILE_FLOW  := $(FLOW)/vre_tile/config.mk $(wildcard $(FLOW)/vre_tile/*.tcl) $(COMMON_FLOW)
+TILE_OUT   := $(call results,vre_tile)
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile
+tile: views-tile
+
+synth-tile:
+	$(call stage,vre_tile,synth,,$(TILE_RTL) $(TILE_SDC) $(SYNTH_INPUTS),$(BUILD)/vre_tile/synth.v, \
+	  $(call synthesize,vre_tile,$(BUILD)/vre_tile,$(TILE_SDC),$(TILE_RTL)))
+
+floorplan-tile: synth-tile
+	$(call stage,vre_tile,floorplan,synth,$(TILE_FLOW) $(TILE_SDC),$(TILE_OUT)/2_floorplan.odb, \
+	  mkdir -p $(TILE_OUT) && \
+	  cp $(BUILD)/vre_tile/synth.v $(TILE_OUT)/1_2_yosys.v && \
+	  cp $(TILE_SDC) $(TILE_OUT)/1_2_yosys.sdc && \
+	  $(call orfs,vre_tile) do-1_synth do-floorplan && \
+	  $(call write_def,vre_tile,$(TILE_OUT)/2_floorplan.odb,$(BUILD)/vre_tile/floorplan.def))
+
+place-tile: floorplan-tile
+	$(call stage,vre_tile,place,floorplan,$(TILE_FLOW),$(TILE_OUT)/3_place.odb, \
+	  $(call orfs,vre_tile) do-place && \
+	  $(call write_def,vre_tile,$(TILE_OUT)/3_place.odb,$(BUILD)/vre_tile/placed.def))
+
+cts-tile: place-tile
+	$(call stage,vre_tile,cts,place,$(TILE_FLOW),$(TILE_OUT)/4_cts.odb, \
+	  $(call orfs,vre_tile) do-cts && \
+	  $(call write_def,vre_tile,$(TILE_OUT)/4_cts.odb,$(BUILD)/vre_tile/cts.def))
+
+route-tile: cts-tile
+	$(call stage,vre_tile,route,cts,$(TILE_FLOW),$(TILE_OUT)/5_route.odb, \
+	  $(call orfs,vre_tile) do-route && \
+	  $(call write_def,vre_tile,$(TILE_OUT)/5_route.odb,$(BUILD)/vre_tile/routed.def))
+
+gds-tile: route-tile
+	$(call stage,vre_tile,gds,route,$(TILE_FLOW),$(TILE_OUT)/6_final.gds, \
+	  $(call orfs,vre_tile) do-finish do-gds && \
+	  $(call write_def,vre_tile,$(TILE_OUT)/6_final.odb,$(BUILD)/vre_tile/final.def))
+
+# Abstract and timing views for the top, one session a corner. With both
+# corners loaded the fast view would take the slow clock-to-output. The
+# views are written from constraints without the ports' driving cell, which
+# would otherwise enter every arc of the model.
+views-tile: gds-tile
+	$(call stage,vre_tile,views,gds,$(TILE_FLOW),$(TILE_OUT)/vre_tile.lef, \
+	  cp $(TILE_OUT)/6_final.odb $(TILE_OUT)/6_views.odb && \
+	  cp $(TILE_OUT)/6_final.spef $(TILE_OUT)/6_views.spef && \
+	  grep -v set_driving_cell $(TILE_OUT)/6_final.sdc > $(TILE_OUT)/6_views.sdc && \
+	  $(call orfs,vre_tile) ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract && \
+	  $(call orfs,vre_tile) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract)
+
+$(addprefix $(TILE_OUT)/vre_tile,.lef _slow.lib _fast.lib): | views-tile
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+
+# The top takes the tile as a hardened block, by its abstract and its timing
+# views, one Liberty file a corner.
+TILE_VIEWS ?= $(call results,vre_tile)
+TILE_LIBS  := $(TILE_VIEWS)/vre_tile_slow.lib $(TILE_VIEWS)/vre_tile_fast.lib
+TILE_LEF   := $(TILE_VIEWS)/vre_tile.lef
+SRAM_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+TOP_SDC       := constraints/vre_top_func.sdc
+TOP_SYNTH_RTL := $(filter-out rtl/vre_tile.sv rtl/vre_tile_%.sv,$(TOP_RTL))
+TOP_FLOW      := $(FLOW)/vre_top/config.mk $(wildcard $(FLOW)/vre_top/*.tcl) $(COMMON_FLOW)
+TOP_OUT       := $(call results,vre_top)
+
+orfs_top = $(call orfs,vre_top) TILE_VIEWS=$(TILE_VIEWS)
+
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top early-top
+top: gds-top
+
+# The tile is no part of the top's synthesis. Its slow Liberty view stands
+# for it, and the SRAM's view comes last.
+synth-top: | $(TILE_LIBS)
+	$(call stage,vre_top,synth,,$(TOP_SYNTH_RTL) $(TOP_SDC) $(SYNTH_INPUTS) $(TILE_VIEWS)/vre_tile_slow.lib,$(BUILD)/vre_top/synth.v, \
+	  MACRO_LIBS="$(TILE_VIEWS)/vre_tile_slow.lib $(SRAM_LIB)" \
+	  $(call synthesize,vre_top,$(BUILD)/vre_top,$(TOP_SDC),$(TOP_SYNTH_RTL)))
+
+floorplan-top: synth-top | $(TILE_LEF) $(TILE_LIBS)
+	$(call stage,vre_top,floorplan,synth,$(TOP_FLOW) $(TOP_SDC) $(TILE_LEF) $(TILE_LIBS),$(TOP_OUT)/2_floorplan.odb, \
+	  mkdir -p $(TOP_OUT) && \
+	  cp $(BUILD)/vre_top/synth.v $(TOP_OUT)/1_2_yosys.v && \
+	  cp $(TOP_SDC) $(TOP_OUT)/1_2_yosys.sdc && \
+	  $(orfs_top) do-1_synth do-floorplan && \
+	  $(call write_def,vre_top,$(TOP_OUT)/2_floorplan.odb,$(BUILD)/vre_top/floorplan.def))
+
+place-top: floorplan-top
+	$(call stage,vre_top,place,floorplan,$(TOP_FLOW),$(TOP_OUT)/3_place.odb, \
+	  $(orfs_top) do-place && \
+	  $(call write_def,vre_top,$(TOP_OUT)/3_place.odb,$(BUILD)/vre_top/placed.def))
+
+cts-top: place-top
+	$(call stage,vre_top,cts,place,$(TOP_FLOW),$(TOP_OUT)/4_cts.odb, \
+	  $(orfs_top) do-cts && \
+	  $(call write_def,vre_top,$(TOP_OUT)/4_cts.odb,$(BUILD)/vre_top/cts.def))
+
+route-top: cts-top
+	$(call stage,vre_top,route,cts,$(TOP_FLOW),$(TOP_OUT)/5_route.odb, \
+	  $(orfs_top) do-route && \
+	  $(call write_def,vre_top,$(TOP_OUT)/5_route.odb,$(BUILD)/vre_top/routed.def))
+
+gds-top: route-top
+	$(call stage,vre_top,gds,route,$(TOP_FLOW),$(TOP_OUT)/6_final.gds, \
+	  $(orfs_top) do-finish do-gds && \
+	  $(call write_def,vre_top,$(TOP_OUT)/6_final.odb,$(BUILD)/vre_top/final.def))
+
+# Constraints and taps of the placed top, judged before routing
+early-top: place-top
+	signoff run signoff/vre_top.toml -D tile_views=$(TILE_VIEWS) \
+	  --early $(BUILD)/vre_top/placed.def --out $(BUILD)/signoff/vre_top.early
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+.PHONY: check-floorplan-tile early-tile
+KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+              asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+
+# $(call check_floorplan,LEVEL) holds the placed level to its floorplan and scan targets
+check_floorplan = tclsh $(FLOW)/common/check_floorplan.tcl $(1) $(FLOW)/$(1)/config.mk \
+                  $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/placed.def $(KIT_LEFS)
+
+check-floorplan-tile: place-tile
+	$(call check_floorplan,vre_tile)
+
+early-tile: place-tile
+	signoff run signoff/vre_tile.toml --early $(BUILD)/vre_tile/placed.def --out $(BUILD)/vre_tile/signoff_early
+
+# -----------------------------------------------------------------------------
+# Model and bench
+# -----------------------------------------------------------------------------
+
+model:
+	@echo "model: no protocol model yet"; false
+
+bench:
+	@echo "bench: no testbench yet"; false
+
+.PHONY: clean-tile clean-top
+clean-tile:
+	rm -rf $(BUILD)/vre_tile
+
+clean-top:
+	rm -rf $(BUILD)/vre_top

@@ -1,0 +1,349 @@
+==============================
+Deseronto-VRE physical design
+==============================
+
+1 Floorplan
+===========
+
+The block is a rectangle of about 280 x 490 um on the ASAP7 PDK. A strip
+about 120 um high runs along the south edge and holds the top's logic and all
+ten SRAMs. The tiles stand above it in three columns of TILE_ROWS tiles, with
+plain 10 um channels between the columns, between the rows, between the strip
+and the first row, and along the west, east and north sides. Every interface
+and the clock enter on the south edge.
+
+The ten SRAMs (fakeram_256x128, 16.72 x 84 um) stand in one row across the
+strip, 167 um of its width, with their pins facing a logic channel. The AXI4
+and AXI4-Stream logic lies between the south edge and the SRAM row. The
+assembler, scheduler and streamers lie between the SRAM row and the first
+tile row, each streamer under its own column.
+
+The outline follows from the tile and the channels. With the planned tile of
+80 x 80 um and four rows, the block is 3 x 80 + 4 x 10 = 280 um wide and
+120 + 4 x 80 + 5 x 10 = 490 um high. The tile measured in section 8 gives
+3 x 75.654 + 4 x 10 = 267.0 um and 120 + 4 x 75.600 + 5 x 10 = 472.4 um.
+
+The regions of the block are listed below.
+
+===================  ==================  =====================================================
+Region               Size                Contents
+===================  ==================  =====================================================
+South strip          full width x 120    AXI4 read master, stream output, SRAM row, assembler,
+                                         scheduler, streamers, collectors, lite registers
+Tile array           3 x TILE_ROWS       identical tiles, each on its own clock buffer
+Vertical channels    10 um wide          clock trunks and scan returns, no cells
+Horizontal channels  10 um high          bus and return hops, one clock buffer under each tile
+North channel        10 um high          ties of the last row's return inputs, scan turn-back
+===================  ==================  =====================================================
+
+Rows in the vertical channels are too short for taps, so these channels carry
+wires only. Nothing of the top routes over a tile. The column bus and the
+return chain cross each horizontal channel as straight 10 um wires, because a
+tile's in and out pins stand at the same offsets on its two edges.
+
+The tiles route signals on M2 to M6, with M1 inside the cells, and their
+power pins are their M6 straps. The top routes signals on M2 to M7, and
+carries power on M7 to M9, with M8 and M9 as the mesh.
+
+2 Tile
+======
+
+2.1 Size
+--------
+
+The tile's core is sized from its synthesized area at a starting
+utilization of 68%. Every flop is counted at the area of its scan twin,
+which it takes after the floorplan, so that the 68% holds once scan is in.
+The core is made as near square as whole rows (0.27 um) and sites
+(0.054 um) allow, and a margin of 1.08 um (four rows) is kept on every side
+for the pins.
+
+The derivation for the tile of section 8 is given below.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Synthesized cells                  19,120, of which 5,863 flops, 342 gates
+Synthesized area                   3,242.7 um2
+Area with scan twins               3,670.1 um2
+Core area at 68%                   5,397 um2
+Rows                               272 (73.440 um)
+Sites                              1,361 (73.494 um)
+Die                                75.654 x 75.600 um
+Aspect                             1:1.001 (limit 1:1.2)
+=================================  ==========================================
+
+2.2 Pins
+--------
+
+The tile's ports are found by name and placed on two edges. The south edge
+takes bus_in_*, ret_out_*, scan_in_* and clk. The north edge takes bus_out_*,
+ret_in_* and scan_out_*. Each in port and its out twin (bus_in_data[5] and
+bus_out_data[5], ret_out_pix_row[1] and ret_in_pix_row[1], scan_in_en and
+scan_out_en) stand at the same x offset, so the groups keep the same order on
+both edges.
+
+The edge is cut into one slot for every pair, every scan chain and the clock
+(374 slots). Slots sit on M5 tracks at a pitch of three tracks (0.144 um),
+leaving a free track between neighbouring pins, with 2 um kept clear at each
+corner. Where the pitch falls under three tracks the pins alternate between M3
+and M5. The slots are filled as follows.
+
+=========================  =========================================================
+Slots                      Contents
+=========================  =========================================================
+Middle slot                clk on the south edge, empty on the north edge
+Middle of stripe k of 8    scan_in_data[k] and scan_out_data[k], k = 0 to 7
+All others, west to east   bus fields (valid, kind, mask, index, tag, data, stop,
+                           reset), then scan_in_en/scan_out_en and
+                           scan_in_test/scan_out_test, then the return chain
+                           (req_valid, req_brick, req_row, pix_valid, pix_data,
+                           pix_row), each bus in ascending bit order
+=========================  =========================================================
+
+2.3 Taps and routing layers
+---------------------------
+
+Tap cells stand at both ends of every row and on a 25 um grid between them,
+alternate rows taking alternate grid points. Sign-off found every cell within
+the kit's 30 um of a tap on both of its wells. The flow routes signals on M2 to M6 and the clock
+on M4 to M6. Nothing of the tile is drawn on M7 or above.
+
+3 Power grid
+============
+
+The static IR drop of each rail is held to 3% of the supply, shared out as
+0.6% inside a tile and 2.4% in the top, because the two drops add. The top
+feeds its mesh from bump sites every 40 um on each rail.
+
+The tile's grid is listed below. The M6 straps are the tile's power pins. The
+top joins them from its M7 straps, so a tile needs no ring and draws no metal
+above M6.
+
+=========  ==========  =========  =========  ===============================
+Layer      Direction   Width      Pitch      Use
+=========  ==========  =========  =========  ===============================
+M1         horizontal  0.018 um   0.27 um    rails under the cells
+M2         horizontal  0.018 um   0.27 um    rails over M1, vias down to M1
+M5         vertical    0.120 um   2.16 um    straps, via stacks to every M2 rail
+M6         horizontal  0.288 um   4.32 um    straps and power pins
+=========  ==========  =========  =========  ===============================
+
+The M5 pitch was first 4.32 um. Fed on all M6 straps, with switching activity
+of 0.1 and power at the slow corner (48 mW), that grid dropped 33 mV on VDD at
+worst (5.3%), in the northern half of the tile. At 2.16 um the worst drop
+fell to 12.7 mV (2.0%), with a mean of 0.8 mV (0.13%). Both figures rest on
+an activity that is not the workload's, so the tile's drop against its 0.6%
+stands open until sign-off measures it with the workload's power.
+
+4 Clocking
+==========
+
+The block has one clock pin, at the middle of the south edge. Trunks rise in
+the vertical channels to a buffer in the horizontal channel under each tile,
+which drives the tile's clk pin at the middle of its south edge. Each tile
+builds its own tree from that pin.
+
+The budget of the clock is given below. The insertion delay is counted from
+the block's clock pin to every flop and SRAM clock pin. The 650 ps cap comes
+from the scan converter and display engine beside the block, which balance to
+that figure.
+
+==================================  ==============  ==========================
+Item                                Budget          Measured (tile run 1)
+==================================  ==============  ==========================
+Trunk, block pin to tile pin        about 250 ps    not built yet
+Tile tree, tile pin to flops        about 150 ps    169 ps mean at SS
+Insertion delay                     650 ps at most  not built yet
+Skew across the array               120 ps at most  not built yet
+Skew inside one tile                30 ps           22.1 ps
+Neighbouring tiles' mean arrivals   40 ps           not built yet
+Port registers from the mean        30 ps           13.6 ps
+Clock slew at registers, TT         60 ps           28.4 ps
+==================================  ==============  ==========================
+
+The tile tree is built with LVT buffers (BUFx4, BUFx8 and BUFx12) under a
+skew limit of 30 ps. It came out about 20 ps over its 150 ps budget, which
+the trunk's 250 ps absorbs with 230 ps to spare under the cap.
+
+The SRAM clock pins are joined to the register tree after it is built, about
+50 ps earlier than the registers that drive their inputs. Their inputs then
+have 50 ps more for hold, which spares most of the hold buffers that 1,380
+SRAM inputs would need, and the read path gains 50 ps after the SRAM's 240 ps
+clock-to-output. The inputs' setup pays the 50 ps from its own slack.
+
+5 Timing budgets
+================
+
+5.1 Hop between tiles
+---------------------
+
+Every bus_out and ret_out port is driven from a flop, and every bus_in port
+goes straight into a flop. A hop is therefore a flop in one tile, its output
+buffer, 10 um of channel, the input buffer and a flop in the neighbouring
+tile. The figures of the hop are listed below, at the slow corner for setup
+and the fast corner for hold.
+
+==================================  =========  ===========================================
+Item                                Value      Source
+==================================  =========  ===========================================
+Period                              740.7 ps   specification
+Setup uncertainty                   22 ps      specification
+Hold uncertainty                    10 ps      specification
+Channel wire, 10 um of M5           3 ps       19 ohm/um and 0.17 fF/um, pin loads
+Skew of neighbouring tiles          40 ps      estimate: one trunk step of 85.6 um (20 ps)
+                                               and 5% of a 400 ps path from the block pin
+Flop and output buffer, fast        44 ps      SDFHx1 and BUFx4 into 5 fF
+Flop and output buffer, slow        87 ps      SDFHx1 and BUFx4 into 5 fF
+==================================  =========  ===========================================
+
+For setup, the period less uncertainty, channel and skew leaves
+740.7 - 22 - 3 - 40 = 675.7 ps, which is split evenly between the sending
+tile (flop to pin) and the receiving tile (pin to flop), 337.8 ps each. Each
+tile's port delay is the other side's half with the channel and the skew
+added, 337.8 + 3 + 40 = 380.8 ps, for inputs and outputs alike.
+
+For hold, a tile's outputs must keep their old value until 30 ps after the
+tile's mean clock arrival, and its hold check adds the 10 ps uncertainty, so
+nothing changes before 40 ps. The flop and output buffer take 44 ps at the
+fast corner, so outputs need no hold buffers. The receiving tile's mean
+arrival may be up to 40 ps later, so its inputs can change at its own mean
+arrival and no earlier. Its input delay is therefore 0 ps at minimum.
+
+The budgets of every port are listed below. All count from the mean clock
+arrival at the tile's registers (at_mean_arrival in the constraints).
+
+==================================  ==========  ==========  ==================================
+Ports                               Max         Min         Mode
+==================================  ==========  ==========  ==================================
+bus_in_*, ret_in_*, scan_in_data*   380.8 ps    0 ps        func and shift
+bus_out_*, ret_out_*,               380.8 ps    -30 ps      func and shift
+scan_out_data*
+scan_in_en, scan_in_test            held low    held low    func
+scan_in_en, scan_in_test            held high   held high   shift
+scan_out_en, scan_out_test          constant    constant    func and shift
+==================================  ==========  ==========  ==================================
+
+The shift mode keeps the functional hop budgets. A hop's delays do not depend
+on the period, and its hold check is the same in both modes.
+
+5.2 Scan controls
+-----------------
+
+scan_in_en and scan_in_test pass each tile on buffered feedthroughs, so a
+column's controls cross every tile of the column without a register. Sign-off
+holds them low in the functional mode and high in the shift mode. The flow
+times them against the whole period inside the tile (port delays of 0 ps),
+so that the enable tree is built and sized and the shift paths get hold
+repair at the functional clock. The path through a whole column is the top's
+to time.
+
+6 Scan
+======
+
+Every flop of a tile is a mux-scan flop (SDFH), and every clock gate takes
+scan_in_test on its test enable, so all gates are open in shift mode. A tile
+holds eight chains, and each runs from its scan_in_data pin on the south
+edge to its scan_out_data pin on the north edge. The column's eight chains
+run north through all its tiles and turn back south in the north channel and
+a vertical channel. The top adds eight chains of its own, for 32 in all.
+
+The chains are built in three steps, listed below.
+
+=====================  ===================  ============================================
+Step                   When                 What
+=====================  ===================  ============================================
+Swap                   after the floorplan  each flop rebuilt as its scan twin under its
+                                            own name, SE on scan_in_en, clock gates' SE
+                                            on scan_in_test
+Stitch                 after global         flops split west to east into eight stripes
+                       placement            of equal count, each ordered south to north,
+                                            with a buffer at each end's port
+Reorder                after the tree       inside each chain, flops of one clock leaf
+                                            kept together, leaves south to north
+=====================  ===================  ============================================
+
+ASAP7's scan flop has only an inverted output, so every chain inverts at
+each flop, and a shift simulation must allow for that. The reorder keeps most
+shift paths on one leaf of the tree, where they share their clock up to the
+leaf buffer. In tile run 1 the chains needed 257 hold buffers after the
+tree, against 1,852 in an earlier run whose chains were stitched by location
+alone.
+
+7 Flow
+======
+
+The flow is OpenROAD-flow-scripts with the project's own scripts as hooks,
+run one stage at a time from the Makefile. The tools behind each step are
+given in tools/README.rst.
+
+Each stage saves its database in build/LEVEL/results and a DEF copy in
+build/LEVEL. Beside each saved database stands a digest of the stage's
+inputs (their contents, the previous stage's digest and the tool versions).
+A stage runs again only where that digest changes or its database is
+missing, so a change reruns its own stage and every later one, and no file
+date is read. The stages are listed below.
+
+==============  ==========================================  ======================
+Stage           Work                                        Saved
+==============  ==========================================  ======================
+synth           synthesis at the slow corner                synth.v
+floorplan       outline, pins, scan swap, taps, grid        2_floorplan.odb
+place           global placement, scan stitch, repair,      3_place.odb
+                detailed placement
+cts             tree, scan reorder, port budgets on the     4_cts.odb
+                tree, setup and hold repair
+route           global route and repair, detailed route     5_route.odb
+gds             fill, final report, GDS merge               6_final.gds
+==============  ==========================================  ======================
+
+The flow repairs at two corners (slow and fast) with a hold margin of 6 ps,
+because hold inside a block read 4 to 6 ps worse in flat timing than alone.
+After the tree the constraints are read again with the tree marked as built,
+so that port delays count from the tree's mean arrival.
+
+The floorplan check (make check-floorplan-tile) holds the placed tile to its
+targets: utilization at the start, aspect, cells inside the core, routing
+layers, pin sides and offsets, the clock pin's place, macro orientation and
+whole scan chains. It fails on a DEF with one north pin moved 1.44 um, and on
+one with a single scan input cut.
+
+8 Measured results
+==================
+
+The figures below come from tile run 1, the first run of the tile RTL to GDS
+through all stages of section 7. Slack is the worst over the slow and fast
+corners, with 5% derates, from the flow's own timing (ideal clocks up to
+placement, estimated wires up to global routing, the flow's extraction at the
+end), and in the last row from sign-off on the final layout.
+
+========================  ==========  ==========  ========  ========  ======
+Stage                     Setup WNS   Setup TNS   Hold WS   Cells     Use
+========================  ==========  ==========  ========  ========  ======
+Synthesis (estimate)      -19 ps      n/a         n/a       19,120    n/a
+Placement                 -5.1 ps     -13.3 ps    n/a       20,937    71.2%
+Tree and repair           +17.7 ps    0           +6.1 ps   22,328    74.1%
+Global route and repair   +9.4 ps     0           +7.6 ps   n/a       n/a
+Final                     +12.2 ps    0           +2.7 ps   22,506    74.5%
+Sign-off, final           +15.8 ps    0           +3.6 ps   22,506    74.5%
+========================  ==========  ==========  ========  ========  ======
+
+Sign-off was run on the final layout for placement, routing, slack, clocks
+and electrical only, and passed all five in both modes. Its worst setup slack
+is at the slow corner in the functional mode, and its worst hold slack at
+the fast corner. The bench, equivalence, power, IR drop and the decks were
+not run on the tile.
+
+The final tile holds 1,056 hold buffers (2.3% of its cell area), and 17.9% of
+its cells are SLVT. Detailed routing ended with no violation. The early
+sign-off run on the placed DEF passed its lock, placement, constrained,
+exceptions and sdc checks.
+
+The latest path after global routing runs in the ray state from
+u_rays.step[16] to u_rays.step_thrice[35], in 29 cells and 650 ps. The next
+runs in the compositor from u_compositor.weight_colour to
+u_compositor.blend_add, through the 12 x 12 product of one colour channel.
+Synthesis first
+reported the hop outputs (bus_data to bus_out_data) as its latest paths,
+because its estimate counts output delays from the clock source rather than
+from the mean arrival. The layout meets them with margin.
