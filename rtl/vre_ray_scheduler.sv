@@ -1,0 +1,633 @@
+// -----------------------------------------------------------------------------
+// vre_ray_scheduler.sv  Packet walk, ray setup and descriptor dispatch
+// -----------------------------------------------------------------------------
+
+module vre_ray_scheduler
+  import vre_pkg::COLUMNS, vre_pkg::ROW_W, vre_pkg::TAG_W, vre_pkg::BUS_W, vre_pkg::STEP_W,
+         vre_pkg::POSITION_W, vre_pkg::COUNT_W, vre_pkg::RAYS;
+#(
+  parameter int TILE_ROWS = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic                    frame_go,
+  input  logic [3*24-1:0]         origin,
+  input  logic [3*STEP_W-1:0]     step_u,
+  input  logic [3*STEP_W-1:0]     step_v,
+  input  logic [3*STEP_W-1:0]     step_d,
+  input  logic [3*9-1:0]          volume_dim,
+  input  logic [9:0]              image_width,
+  input  logic [9:0]              image_height,
+
+  input  logic [COLUMNS-1:0]      pixel_valid,
+  input  logic [COLUMNS*ROW_W-1:0] pixel_row,
+
+  output logic [COLUMNS-1:0]      desc_valid,
+  output logic [ROW_W-1:0]        desc_row,
+  output logic [TAG_W-1:0]        desc_tag,
+  output logic [3*BUS_W-1:0]      desc_image,
+  input  logic [COLUMNS-1:0]      desc_taken,
+
+  output logic                    desc_sent,
+  output logic                    idle
+);
+
+  localparam int AXES        = 3;
+  localparam int POS_W       = 28;
+  localparam int K_W         = 28;
+  localparam int RECORD_W    = 3 * POSITION_W + COUNT_W;
+  localparam int RECORD_BITS = 96;
+  localparam int MAX_COUNT   = (1 << COUNT_W) - 1;
+
+  // ---------------------------------------------------------------------------
+  // Frame constants
+  // ---------------------------------------------------------------------------
+
+  logic signed [POS_W-1:0]      origin_axis [AXES];
+  logic signed [POS_W-1:0]      u_axis      [AXES];
+  logic signed [POS_W-1:0]      v_axis      [AXES];
+  logic signed [STEP_W-1:0]     d_axis      [AXES];
+  logic        [POSITION_W-1:0] limit_axis  [AXES];
+  logic        [STEP_W-1:0]     d_magnitude [AXES];
+  logic        [AXES-1:0]       d_up;
+  logic        [AXES-1:0]       d_zero;
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_constant
+    assign origin_axis[axis] = POS_W'($signed(origin[axis*24 +: 24]));
+    assign u_axis[axis]      = POS_W'($signed(step_u[axis*STEP_W +: STEP_W]));
+    assign v_axis[axis]      = POS_W'($signed(step_v[axis*STEP_W +: STEP_W]));
+    assign d_axis[axis]      = $signed(step_d[axis*STEP_W +: STEP_W]);
+
+    // L = n*4096 - 1, with n - 1 at most 255
+    assign limit_axis[axis]  = {8'(volume_dim[axis*9 +: 9] - 9'd1), 12'hfff};
+
+    // The step is fixed from the shadow copy until the frame ends, so the
+    // dividers may take its magnitude as a constant.
+    always_ff @(posedge clk) begin
+      d_magnitude[axis] <= d_axis[axis][STEP_W-1] ? STEP_W'(-d_axis[axis]) : d_axis[axis];
+      d_up[axis]        <= !d_axis[axis][STEP_W-1];
+      d_zero[axis]      <= (d_axis[axis] == '0);
+    end
+  end
+
+  logic [7:0] last_packet_x;
+  logic [8:0] last_packet_y;
+
+  assign last_packet_x = 8'(image_width[9:2] - 8'd1);
+  assign last_packet_y = 9'(image_height[9:1] - 9'd1);
+
+  // Width is a multiple of 4 and height a multiple of 2
+  logic unused_image_bits;
+
+  assign unused_image_bits = ^{image_width[1:0], image_height[0]};
+
+  // ---------------------------------------------------------------------------
+  // Descriptor queue state
+  // ---------------------------------------------------------------------------
+
+  // An entry is reserved when its packet starts to issue and freed when its
+  // descriptor is sent. Issue, results and dispatch each keep a pointer.
+  localparam int QUEUE = 2;
+
+  logic [RECORD_W-1:0]   queue_record [QUEUE][RAYS];
+  logic [TAG_W-1:0]      queue_tag    [QUEUE];
+  logic [POSITION_W-1:0] queue_base   [QUEUE][AXES];
+  logic [QUEUE-1:0]      queue_valid;
+  logic [1:0]            reserved;
+  logic                  issue_entry;
+  logic                  build_entry;
+  logic                  head_entry;
+  logic                  entry_done;
+  logic                  dispatch_taken;
+
+  // ---------------------------------------------------------------------------
+  // Packet walk
+  // ---------------------------------------------------------------------------
+
+  // A packet issues two divisions per ray and axis in 16 cycles. The next
+  // packet may start while the results of this one are still in the dividers.
+  typedef enum logic {
+    WALK_WAIT,
+    WALK_ISSUE
+  } walk_state_t;
+
+  walk_state_t             walk_state;
+  logic                    running;
+  logic [7:0]              packet_x;
+  logic [8:0]              packet_y;
+  logic signed [POS_W-1:0] row_base     [AXES];
+  logic signed [POS_W-1:0] packet_base  [AXES];
+  logic signed [POS_W-1:0] ray_position [AXES];
+  logic [3:0]              issue_count;
+  logic                    packet_begin;
+  logic                    packet_last_issue;
+  logic                    last_packet;
+  logic [2:0]              issue_ray;
+  logic                    issue_half;
+
+  assign issue_ray         = issue_count[3:1];
+  assign issue_half        = issue_count[0];
+  assign packet_begin      = (walk_state == WALK_WAIT) && running && (reserved != 2'(QUEUE));
+  assign packet_last_issue = (walk_state == WALK_ISSUE) && (issue_count == 4'd15);
+  assign last_packet       = (packet_x == last_packet_x) && (packet_y == last_packet_y);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_state  <= WALK_WAIT;
+      running     <= 1'b0;
+      issue_count <= '0;
+    end else begin
+      if (frame_go) begin
+        running <= 1'b1;
+      end else if (packet_last_issue && last_packet) begin
+        running <= 1'b0;
+      end
+
+      case (walk_state)
+        WALK_WAIT: begin
+          if (packet_begin) begin
+            walk_state  <= WALK_ISSUE;
+            issue_count <= '0;
+          end
+        end
+        default: begin
+          issue_count <= issue_count + 4'd1;
+          if (packet_last_issue) begin
+            walk_state <= WALK_WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_go) begin
+      packet_x <= '0;
+      packet_y <= '0;
+    end else if (packet_last_issue) begin
+      if (packet_x == last_packet_x) begin
+        packet_x <= '0;
+        packet_y <= packet_y + 9'd1;
+      end else begin
+        packet_x <= packet_x + 8'd1;
+      end
+    end
+  end
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_walk
+    always_ff @(posedge clk) begin
+      if (frame_go) begin
+        row_base[axis]    <= origin_axis[axis];
+        packet_base[axis] <= origin_axis[axis];
+      end else if (packet_last_issue) begin
+        if (packet_x == last_packet_x) begin
+          row_base[axis]    <= row_base[axis] + (v_axis[axis] <<< 1);
+          packet_base[axis] <= row_base[axis] + (v_axis[axis] <<< 1);
+        end else begin
+          packet_base[axis] <= packet_base[axis] + (u_axis[axis] <<< 2);
+        end
+      end
+    end
+
+    // Ray i sits at x offset i & 3 and y offset i >> 2 within its packet.
+    // The start of the second pixel row is formed ahead, off the ray path.
+    logic signed [POS_W-1:0] second_row;
+
+    always_ff @(posedge clk) begin
+      second_row <= packet_base[axis] + v_axis[axis];
+    end
+
+    always_ff @(posedge clk) begin
+      if (packet_begin) begin
+        ray_position[axis] <= packet_base[axis];
+      end else if (walk_state == WALK_ISSUE && issue_half) begin
+        if (issue_ray == 3'd3) begin
+          ray_position[axis] <= second_row;
+        end else begin
+          ray_position[axis] <= ray_position[axis] + u_axis[axis];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Division requests
+  // ---------------------------------------------------------------------------
+
+  // Even cycles ask for the lowest k inside (numerator A), odd cycles for the
+  // highest (numerator B). D > 0: A = -P0, B = L - P0. D < 0: A = P0 - L,
+  // B = P0. A zero step is treated as D > 0 for the flags.
+  logic [K_W-1:0] divide_numerator [AXES];
+  logic [1:0]     divide_tag       [AXES];
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_request
+    logic signed [POS_W:0] offset;
+    logic signed [POS_W:0] position;
+    logic signed [POS_W:0] numerator;
+    logic                  no_bound;
+    logic                  miss;
+
+    always_comb begin
+      position = (POS_W+1)'(ray_position[axis]);
+      if (issue_half == d_up[axis]) begin
+        offset = (POS_W+1)'($signed({1'b0, limit_axis[axis]}));
+      end else begin
+        offset = '0;
+      end
+      if (d_up[axis]) begin
+        numerator = offset - position;
+      end else begin
+        numerator = position - offset;
+      end
+
+      if (!issue_half) begin
+        no_bound = d_zero[axis] || numerator[POS_W] || (numerator == '0);
+        miss     = 1'b0;
+      end else begin
+        no_bound = d_zero[axis];
+        miss     = numerator[POS_W] || (d_zero[axis] && position[POS_W]);
+      end
+    end
+
+    assign divide_numerator[axis] = numerator[K_W-1:0];
+    assign divide_tag[axis]       = {no_bound, miss};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dividers
+  // ---------------------------------------------------------------------------
+
+  logic [AXES-1:0]   quotient_valid;
+  logic [K_W-1:0]    quotient     [AXES];
+  logic [STEP_W-1:0] remainder    [AXES];
+  logic [1:0]        quotient_tag [AXES];
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_divider
+    vre_divider #(
+      .NUMERATOR_W (K_W),
+      .DIVISOR_W   (STEP_W),
+      .TAG_W       (2)
+    ) u_divider (
+      .clk           (clk),
+      .rst           (rst),
+      .divisor       (d_magnitude[axis]),
+      .in_valid      (walk_state == WALK_ISSUE),
+      .in_numerator  (divide_numerator[axis]),
+      .in_tag        (divide_tag[axis]),
+      .out_valid     (quotient_valid[axis]),
+      .out_quotient  (quotient[axis]),
+      .out_remainder (remainder[axis]),
+      .out_tag       (quotient_tag[axis])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: interval ends per axis
+  // ---------------------------------------------------------------------------
+
+  // Results leave the dividers in issue order, so a count names the ray.
+  // The three dividers run in step, so the valid of axis 0 serves all three.
+  logic            result_valid;
+  logic [3:0]      result_count;
+  logic [K_W-1:0]  lowest  [AXES];
+  logic [K_W-1:0]  highest [AXES];
+  logic [AXES-1:0] axis_miss;
+  logic            stage1_valid;
+  logic [2:0]      stage1_ray;
+
+  assign result_valid = quotient_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (quotient_valid == '0 || quotient_valid == '1)
+        else $error("vre_ray_scheduler: dividers out of step");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_go) begin
+      result_count <= '0;
+      stage1_valid <= 1'b0;
+    end else begin
+      if (result_valid) begin
+        result_count <= result_count + 4'd1;
+      end
+      stage1_valid <= result_valid && result_count[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid && result_count[0]) begin
+      stage1_ray <= result_count[3:1];
+    end
+  end
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_stage1
+    always_ff @(posedge clk) begin
+      if (result_valid && !result_count[0]) begin
+        if (quotient_tag[axis][1]) begin
+          lowest[axis] <= '0;
+        end else begin
+          lowest[axis] <= quotient[axis] + K_W'(remainder[axis] != '0);
+        end
+      end
+      if (result_valid && result_count[0]) begin
+        if (quotient_tag[axis][1]) begin
+          highest[axis] <= '1;
+        end else begin
+          highest[axis] <= quotient[axis];
+        end
+        axis_miss[axis] <= quotient_tag[axis][0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: first and last step of the ray
+  // ---------------------------------------------------------------------------
+
+  logic [K_W-1:0] first_step;
+  logic [K_W-1:0] last_step;
+  logic           stage2_miss;
+  logic           stage2_valid;
+  logic [2:0]     stage2_ray;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      first_step  <= (lowest[0] > lowest[1]) ? ((lowest[0] > lowest[2]) ? lowest[0] : lowest[2])
+                                             : ((lowest[1] > lowest[2]) ? lowest[1] : lowest[2]);
+      last_step   <= (highest[0] < highest[1]) ? ((highest[0] < highest[2]) ? highest[0] : highest[2])
+                                               : ((highest[1] < highest[2]) ? highest[1] : highest[2]);
+      stage2_miss <= |axis_miss;
+      stage2_ray  <= stage1_ray;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: interval length
+  // ---------------------------------------------------------------------------
+
+  logic [K_W:0]          span;
+  logic [POSITION_W-1:0] stage3_first;
+  logic                  stage3_miss;
+  logic                  stage3_valid;
+  logic [2:0]            stage3_ray;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      span         <= {1'b0, last_step} - {1'b0, first_step};
+      stage3_first <= first_step[POSITION_W-1:0];
+      stage3_miss  <= stage2_miss;
+      stage3_ray   <= stage2_ray;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: step count and partial products of k0 * D
+  // ---------------------------------------------------------------------------
+
+  logic                  stage4_hit;
+  logic [COUNT_W-1:0]    stage4_count;
+  logic [POSITION_W-1:0] product_low  [AXES];
+  logic [9:0]            product_high [AXES];
+  logic [POSITION_W-1:0] stage4_position [AXES];
+  logic                  stage4_valid;
+  logic [2:0]            stage4_ray;
+  logic                  hit;
+
+  assign hit = !stage3_miss && !span[K_W];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid) begin
+      stage4_hit <= hit;
+      stage4_ray <= stage3_ray;
+      if (!hit) begin
+        stage4_count <= '0;
+      end else if (span[K_W-1:0] >= K_W'(MAX_COUNT - 1)) begin
+        stage4_count <= COUNT_W'(MAX_COUNT);
+      end else begin
+        stage4_count <= span[COUNT_W-1:0] + COUNT_W'(1);
+      end
+    end
+  end
+
+  // k0 * D modulo 2^20, split at bit 10 of k0 to halve the adder tree.
+  // P0 of the ray is formed again from its packet base, in ray order and
+  // modulo 2^20, because the start position of a ray that hits lies in 0..L.
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_product
+    logic [POSITION_W-1:0] step_wide;
+    logic [POSITION_W-1:0] base;
+
+    assign step_wide = POSITION_W'(d_axis[axis]);
+    assign base      = queue_base[build_entry][axis];
+
+    always_ff @(posedge clk) begin
+      if (stage3_valid) begin
+        product_low[axis]  <= POSITION_W'(stage3_first[9:0] * step_wide);
+        product_high[axis] <= 10'(stage3_first[19:10] * step_wide[9:0]);
+        if (stage3_ray == 3'd0) begin
+          stage4_position[axis] <= base;
+        end else if (stage3_ray == 3'd4) begin
+          stage4_position[axis] <= base + POSITION_W'(v_axis[axis]);
+        end else begin
+          stage4_position[axis] <= stage4_position[axis] + POSITION_W'(u_axis[axis]);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: start position into the queue
+  // ---------------------------------------------------------------------------
+
+  logic [RECORD_W-1:0] record;
+
+  always_comb begin
+    record = '0;
+    record[RECORD_W-1 -: COUNT_W] = stage4_count;
+    for (int axis = 0; axis < AXES; axis++) begin
+      if (stage4_hit) begin
+        record[axis*POSITION_W +: POSITION_W] = stage4_position[axis]
+                                              + product_low[axis]
+                                              + {product_high[axis], 10'd0};
+      end
+    end
+  end
+
+  assign entry_done = stage4_valid && (stage4_ray == 3'd7);
+
+  // ---------------------------------------------------------------------------
+  // Descriptor queue
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (stage4_valid) begin
+      queue_record[build_entry][stage4_ray] <= record;
+    end
+    if (packet_begin) begin
+      queue_tag[issue_entry] <= {packet_y, 1'b0, packet_x, 2'b00};
+      for (int axis = 0; axis < AXES; axis++) begin
+        queue_base[issue_entry][axis] <= packet_base[axis][POSITION_W-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_go) begin
+      queue_valid <= '0;
+      reserved    <= '0;
+      issue_entry <= 1'b0;
+      build_entry <= 1'b0;
+      head_entry  <= 1'b0;
+    end else begin
+      if (packet_begin && !dispatch_taken) begin
+        reserved <= reserved + 2'd1;
+      end else if (dispatch_taken && !packet_begin) begin
+        reserved <= reserved - 2'd1;
+      end
+      if (packet_begin) begin
+        issue_entry <= !issue_entry;
+      end
+      if (entry_done) begin
+        queue_valid[build_entry] <= 1'b1;
+        build_entry              <= !build_entry;
+      end
+      if (dispatch_taken) begin
+        queue_valid[head_entry] <= 1'b0;
+        head_entry              <= !head_entry;
+      end
+    end
+  end
+
+  always_comb begin
+    desc_image = '0;
+    for (int ray = 0; ray < RAYS; ray++) begin
+      desc_image[ray*RECORD_BITS +: RECORD_W] = queue_record[head_entry][ray];
+    end
+  end
+
+  assign desc_tag = queue_tag[head_entry];
+
+  // ---------------------------------------------------------------------------
+  // Tile choice
+  // ---------------------------------------------------------------------------
+
+  logic [COLUMNS-1:0] tile_busy [TILE_ROWS];
+  logic               dispatch_valid;
+  logic [1:0]         dispatch_column;
+  logic               free_found;
+  logic [1:0]         free_column;
+  logic [ROW_W-1:0]   free_row;
+
+  // Nearest row first, then west to east
+  always_comb begin
+    free_found  = 1'b0;
+    free_column = '0;
+    free_row    = '0;
+    for (int row = TILE_ROWS - 1; row >= 0; row--) begin
+      for (int column = COLUMNS - 1; column >= 0; column--) begin
+        if (!tile_busy[row][column]) begin
+          free_found  = 1'b1;
+          free_column = 2'(column);
+          free_row    = ROW_W'(row);
+        end
+      end
+    end
+  end
+
+  assign dispatch_taken = |(desc_valid & desc_taken);
+  assign desc_sent      = dispatch_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_go) begin
+      dispatch_valid <= 1'b0;
+    end else if (dispatch_taken) begin
+      dispatch_valid <= 1'b0;
+    end else if (!dispatch_valid && queue_valid[head_entry] && free_found) begin
+      dispatch_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dispatch_valid) begin
+      dispatch_column <= free_column;
+      desc_row        <= free_row;
+    end
+  end
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_desc_valid
+    assign desc_valid[column] = dispatch_valid && (dispatch_column == 2'(column));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tile busy bits
+  // ---------------------------------------------------------------------------
+
+  // A tile is free again once the eighth pixel of its packet has arrived.
+  logic [2:0] pixels_back [TILE_ROWS][COLUMNS];
+
+  for (genvar row = 0; row < TILE_ROWS; row++) begin : g_busy_row
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_busy_column
+      logic arrival;
+      logic assigned;
+
+      assign arrival  = pixel_valid[column] && (pixel_row[column*ROW_W +: ROW_W] == ROW_W'(row));
+      assign assigned = dispatch_taken && (dispatch_column == 2'(column)) && (desc_row == ROW_W'(row));
+
+      always_ff @(posedge clk) begin
+        if (rst || frame_go) begin
+          tile_busy[row][column]   <= 1'b0;
+          pixels_back[row][column] <= '0;
+        end else begin
+          if (assigned) begin
+            tile_busy[row][column] <= 1'b1;
+          end else if (arrival && pixels_back[row][column] == 3'd7) begin
+            tile_busy[row][column] <= 1'b0;
+          end
+          if (arrival) begin
+            pixels_back[row][column] <= pixels_back[row][column] + 3'd1;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst && !frame_go) begin
+          assert (!arrival || tile_busy[row][column])
+            else $error("vre_ray_scheduler: pixel from a tile without a packet");
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame end
+  // ---------------------------------------------------------------------------
+
+  assign idle = !running && (walk_state == WALK_WAIT) && (reserved == '0);
+
+endmodule
