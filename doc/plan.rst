@@ -11,7 +11,7 @@ Deseronto-VRE specification
 
 Deseronto-VRE is the volume rendering engine of a 4D ultrasound SoC. It casts
 orthographic rays through an 8-bit volume held in DRAM and returns one RGBA
-pixel for each ray. Twelve identical tiles, in three columns of four, do the
+pixel for each ray. Nine identical tiles, in three columns of three, do the
 sampling and compositing. A strip on the south edge holds all ten SRAMs and
 the top's logic, which includes the AXI4 read master, the brick cache, the
 region tables, the ray scheduler and one streamer for each column. The block
@@ -25,10 +25,13 @@ view and the tables over a 32-bit AXI4-Lite port.
 
 Two levels are hardened, vre_tile (one tile, placed 3 x TILE_ROWS times) and
 vre_top (the strip logic, the SRAMs and the tile instances). TILE_ROWS is a
-parameter of vre_top only, planned at 4 and accepted from 2 to 4. The tile
-has no parameters.
+parameter of vre_top only, planned at 4 and accepted from 2 to 4. It is set
+to 3, because the first synthesis gave about 22,500 cells a tile and about
+112,000 in the top's own logic: three rows come to about 315,000 cells in
+all, nearest the planned 320,000, where four rows would give about 382,000.
+The tile has no parameters.
 
-The block is a rectangle of about 280 x 490 um, with the strip about 120 um
+The block is a rectangle of about 280 x 400 um, with the strip about 120 um
 high along the south edge and the tiles, about 80 x 80 um each, in a regular
 grid above it. The floorplan, power grid, clock tree and timing budgets are
 given in the Deseronto-VRE physical design, sections on floorplan and

@@ -7,7 +7,7 @@ module vre_top
          vre_pkg::KIND_W, vre_pkg::INDEX_W, vre_pkg::TAG_W, vre_pkg::BRICK_ID_W, vre_pkg::ROW_W,
          vre_pkg::PIX_DATA_W, vre_pkg::BRICK_IMAGE_W, vre_pkg::TABLE_ENTRIES, vre_pkg::STEP_W;
 #(
-  parameter int TILE_ROWS = 4
+  parameter int TILE_ROWS = 3
 ) (
   input  logic          clk,
   input  logic          lite_clk_en,
