@@ -1,0 +1,1093 @@
+// -----------------------------------------------------------------------------
+// vre_tb.sv  Self-checking testbench of the whole block
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module vre_tb;
+
+  import vre_tb_pkg::*;
+
+  localparam int MAX_FRAMES      = 8;
+  localparam int RESET_CYCLES    = 16;
+  localparam int RESET_LAG       = 4;
+  localparam int IDLE_LIMIT      = 20000;
+  localparam int IRQ_GRACE       = 4;
+  localparam int START_OFFSETS   = 8;
+
+  // ---------------------------------------------------------------------------
+  // Clock, phase and resets
+  // ---------------------------------------------------------------------------
+
+  real    period_ns      = 0.7407;
+  real    drive_delay_ns = 0.185;
+  logic   clk            = 1'b0;
+  logic   lite_clk_en    = 1'b0;
+  logic   rst_n          = 1'b0;
+  logic   lite_rst_n     = 1'b0;
+  longint cycle          = 0;
+
+  task automatic run_clock();
+    forever begin
+      #(period_ns / 2);
+      clk = 1'b1;
+      #(period_ns - period_ns / 2);
+      clk = 1'b0;
+    end
+  endtask
+
+  // Every bench output, lite_clk_en and the cycle count change a quarter
+  // period after the rising edge, so none of them races the design's gated
+  // clocks. The count reads as the number of earlier edges at a rising edge
+  // and includes the last edge at a falling one.
+  always @(posedge clk) begin
+    #(drive_delay_ns);
+    cycle++;
+    lite_clk_en = !lite_clk_en;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [63:0]  m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic         m_axis_tlast;
+  logic [7:0]   s_axil_awaddr;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [7:0]   s_axil_araddr;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         irq;
+  logic [31:0]  scan_out;
+
+  vre_top dut (
+    .clk            (clk),
+    .lite_clk_en    (lite_clk_en),
+    .rst_n          (rst_n),
+    .lite_rst_n     (lite_rst_n),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .irq            (irq),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (32'd0),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Port models
+  // ---------------------------------------------------------------------------
+
+  vre_tb_lite_master u_lite (
+    .clk         (clk),
+    .cycle       (cycle),
+    .lite_clk_en (lite_clk_en),
+    .lite_rst_n  (lite_rst_n),
+    .awaddr      (s_axil_awaddr),
+    .awvalid     (s_axil_awvalid),
+    .awready     (s_axil_awready),
+    .wdata       (s_axil_wdata),
+    .wstrb       (s_axil_wstrb),
+    .wvalid      (s_axil_wvalid),
+    .wready      (s_axil_wready),
+    .bresp       (s_axil_bresp),
+    .bvalid      (s_axil_bvalid),
+    .bready      (s_axil_bready),
+    .araddr      (s_axil_araddr),
+    .arvalid     (s_axil_arvalid),
+    .arready     (s_axil_arready),
+    .rdata       (s_axil_rdata),
+    .rresp       (s_axil_rresp),
+    .rvalid      (s_axil_rvalid),
+    .rready      (s_axil_rready)
+  );
+
+  vre_tb_dram u_dram (
+    .clk     (clk),
+    .cycle   (cycle),
+    .rst_n   (rst_n),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready)
+  );
+
+  vre_tb_stream_sink u_sink (
+    .clk    (clk),
+    .cycle  (cycle),
+    .rst_n  (rst_n),
+    .tdata  (m_axis_tdata),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready),
+    .tlast  (m_axis_tlast)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+
+  string       test_name;
+  string       case_name;
+  string       case_folder;
+  int          frame_count = 0;
+  logic [31:0] frame_regs  [MAX_FRAMES][64];
+  logic [31:0] frame_setup [MAX_FRAMES][32];
+
+  function automatic bit file_present(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  function automatic string frame_file(input int frame, input string kind);
+    return $sformatf("%s/frame%0d.%s.hex", case_folder, frame, kind);
+  endfunction
+
+  function automatic bit load_case();
+    logic [32:0] words [64];
+    if (!$value$plusargs("case_folder=%s", case_folder))
+      case_folder = {"tests/cases/", case_name};
+    if (!file_present({case_folder, "/case.hex"})) begin
+      fail("case", $sformatf("%s/case.hex is missing", case_folder));
+      return 0;
+    end
+    words[0] = {1'b1, 32'd0};
+    $readmemh({case_folder, "/case.hex"}, words, 0, 0);
+    frame_count = int'(words[0][31:0]);
+    if (words[0][32] || frame_count < 1 || frame_count > MAX_FRAMES) begin
+      fail("case", $sformatf("%s/case.hex gives no usable frame count", case_folder));
+      return 0;
+    end
+
+    for (int frame = 0; frame < frame_count; frame++) begin
+      foreach (words[i])
+        words[i] = {1'b1, 32'd0};
+      if (!file_present(frame_file(frame, "regs")) || !file_present(frame_file(frame, "setup"))
+          || !file_present(frame_file(frame, "pixels")) || !file_present(frame_file(frame, "region_min"))
+          || !file_present(frame_file(frame, "region_max"))) begin
+        fail("case", $sformatf("a file of frame %0d is missing in %s", frame, case_folder));
+        return 0;
+      end
+      $readmemh(frame_file(frame, "regs"), words, 0, 63);
+      for (int i = 0; i < 64; i++) begin
+        if (words[i][32]) begin
+          fail("case", $sformatf("%s is short", frame_file(frame, "regs")));
+          return 0;
+        end
+        frame_regs[frame][i] = words[i][31:0];
+      end
+      foreach (words[i])
+        words[i] = {1'b1, 32'd0};
+      $readmemh(frame_file(frame, "setup"), words, 0, 31);
+      for (int i = 0; i < 32; i++) begin
+        if (words[i][32]) begin
+          fail("case", $sformatf("%s is short", frame_file(frame, "setup")));
+          return 0;
+        end
+        frame_setup[frame][i] = words[i][31:0];
+      end
+    end
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Frame fields
+  // ---------------------------------------------------------------------------
+
+  function automatic int image_width(input int frame);
+    return int'(frame_regs[frame][REG_IMAGE_DIM / 4][9:0]);
+  endfunction
+
+  function automatic int image_height(input int frame);
+    return int'(frame_regs[frame][REG_IMAGE_DIM / 4][25:16]);
+  endfunction
+
+  function automatic logic [39:0] frame_address(input int frame, input logic [7:0] low_register);
+    return {frame_regs[frame][low_register / 4 + 1][7:0], frame_regs[frame][low_register / 4][31:7], 7'd0};
+  endfunction
+
+  function automatic volume_t frame_volume(input int frame);
+    volume_t volume;
+    volume.nx   = int'(frame_regs[frame][REG_VOLUME_DIM / 4][8:0]);
+    volume.ny   = int'(frame_regs[frame][REG_VOLUME_DIM / 4][18:10]);
+    volume.nz   = int'(frame_regs[frame][REG_VOLUME_DIM / 4][28:20]);
+    volume.cx   = int'(frame_setup[frame][0]);
+    volume.cy   = int'(frame_setup[frame][1]);
+    volume.cz   = int'(frame_setup[frame][2]);
+    volume.r2   = int'(frame_setup[frame][3]);
+    volume.bias = int'(frame_setup[frame][4]);
+    return volume;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+
+  bit     frame_running       = 0;
+  bit     start_outstanding   = 0;
+  bit     done_uncleared      = 0;
+  bit     irq_enable_expected = 0;
+  longint irq_grace_until     = 0;
+  longint irq_rise            = 0;
+  longint start_cycle         = 0;
+  longint run_limit           = 250000;
+  longint frame_limit         = 100000;
+  int     frames_checked      = 0;
+  int     last_frame_cycles   = 0;
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("frames checked %0d, clk cycles %0d", frames_checked, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed in run %s", failures, test_name);
+      $error("testbench checks failed");
+    end
+    $finish;
+  endtask
+
+  task automatic abandon_run(input string reason);
+    fail("bench", reason);
+    finish_run();
+  endtask
+
+  task automatic need_frames(input int frames);
+    if (frame_count < frames)
+      abandon_run($sformatf("run %s needs %0d frames, case %s has %0d", test_name, frames, case_name, frame_count));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+
+  task automatic check_status(input logic [31:0] status);
+    if (status[STATUS_DONE] && frame_running && !u_sink.complete)
+      fail("status", $sformatf("STATUS.done reads 1 with %0d of %0d pixels accepted", u_sink.received, u_sink.total));
+    if (start_outstanding && !status[STATUS_BUSY] && !status[STATUS_DONE])
+      fail("status", $sformatf("a started frame reads neither busy nor done, %0d of %0d pixels accepted",
+                               u_sink.received, u_sink.total));
+    if (status[31:4] != 0)
+      fail("status", $sformatf("unused STATUS bits read 0x%08h", status));
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data,
+                                input logic [3:0] strobes = 4'hF, input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] response;
+    bit         done;
+    u_lite.write(address, data, strobes, response, done);
+    if (!done)
+      fail("lite", $sformatf("write of 0x%08h to 0x%02h did not complete", data, address));
+    else if (response != expected)
+      fail("lite", $sformatf("write to 0x%02h answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data,
+                               input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] response;
+    bit         done;
+    u_lite.read(address, data, response, done);
+    if (!done)
+      fail("lite", $sformatf("read of 0x%02h did not complete", address));
+    else if (response != expected)
+      fail("lite", $sformatf("read of 0x%02h answered %0d, expected %0d", address, response, expected));
+    else if (address == REG_STATUS)
+      check_status(data);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input string why);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data != value)
+      fail("register", $sformatf("0x%02h reads 0x%08h, expected 0x%08h (%s)", address, data, value, why));
+  endtask
+
+  task automatic set_irq_enable(input bit enable);
+    if (enable)
+      irq_enable_expected = 1;
+    write_register(REG_IRQ_ENABLE, {31'd0, enable});
+    irq_grace_until     = cycle + IRQ_GRACE;
+    irq_enable_expected = enable;
+  endtask
+
+  task automatic program_frame(input int frame);
+    for (int address = 'h10; address < 'hC4; address += 4)
+      if (writable_bits(8'(address)) != 0)
+        write_register(8'(address), frame_regs[frame][address / 4]);
+  endtask
+
+  task automatic check_program(input int frame);
+    logic [31:0] data;
+    logic [31:0] stored;
+    for (int address = 'h10; address < 'hC4; address += 4) begin
+      stored = writable_bits(8'(address));
+      if (stored == 0)
+        continue;
+      read_register(8'(address), data);
+      if (data != (frame_regs[frame][address / 4] & stored))
+        fail("register", $sformatf("0x%02h reads 0x%08h after writing 0x%08h", address, data,
+                                   frame_regs[frame][address / 4]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frame steps
+  // ---------------------------------------------------------------------------
+
+  task automatic prepare_frame(input int frame);
+    int errors [$];
+    for (int i = 0; i < int'(frame_setup[frame][6]) && i < 8; i++)
+      errors.push_back(int'(frame_setup[frame][7 + i]));
+    u_dram.map_volume(frame_address(frame, REG_VOLUME_ADDR_LO), frame_volume(frame), errors);
+    if (!u_dram.map_regions(frame_address(frame, REG_REGION_MIN_LO), frame_address(frame, REG_REGION_MAX_LO),
+                            frame_file(frame, "region_min"), frame_file(frame, "region_max")))
+      fail("case", $sformatf("region table files of frame %0d are short", frame));
+    u_dram.latency = frame_setup[frame][15] > 0 ? int'(frame_setup[frame][15]) : 100;
+    u_dram.clear_counters();
+    if (!u_sink.arm(frame_file(frame, "pixels"), image_width(frame), image_height(frame)))
+      fail("case", $sformatf("pixel file of frame %0d is short", frame));
+    u_sink.stall_cycles = 0;
+  endtask
+
+  task automatic start_frame();
+    u_dram.reads_allowed = 1;
+    frame_running        = 1;
+    start_cycle          = cycle;
+    write_register(REG_CONTROL, 32'd1);
+    start_outstanding    = 1;
+  endtask
+
+  function automatic void frame_ended();
+    frame_running        = 0;
+    start_outstanding    = 0;
+    done_uncleared       = 1;
+    u_dram.reads_allowed = 0;
+    if (u_dram.open != 0)
+      fail("done", $sformatf("done with %0d read bursts outstanding", u_dram.open));
+  endfunction
+
+  function automatic longint idle_cycles();
+    longint latest;
+    latest = u_dram.last_activity > u_sink.last_activity ? u_dram.last_activity : u_sink.last_activity;
+    latest = latest > start_cycle ? latest : start_cycle;
+    return cycle - latest;
+  endfunction
+
+  task automatic wait_irq();
+    longint deadline;
+    deadline = cycle + frame_limit;
+    while (!irq) begin
+      @(negedge clk);
+      if (cycle > deadline)
+        abandon_run($sformatf("no irq within %0d cycles, %0d of %0d pixels accepted", frame_limit,
+                              u_sink.received, u_sink.total));
+      if (idle_cycles() > IDLE_LIMIT)
+        abandon_run($sformatf("no port activity for %0d cycles, %0d of %0d pixels accepted", IDLE_LIMIT,
+                              u_sink.received, u_sink.total));
+    end
+    if (!u_sink.complete)
+      fail("irq", $sformatf("irq with %0d of %0d pixels accepted", u_sink.received, u_sink.total));
+    frame_ended();
+  endtask
+
+  // Polls STATUS every 24 cycles until the last pixel, then back to back with
+  // an extra lite_clk cycle after every second read, so that the reads after
+  // the last pixel land on both phases and catch busy falling before done.
+  task automatic wait_done_polled();
+    logic [31:0] status;
+    longint      deadline;
+    int          polls;
+    deadline = cycle + frame_limit;
+    polls    = 0;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[STATUS_DONE])
+        break;
+      if (cycle > deadline)
+        abandon_run($sformatf("STATUS.done not set within %0d cycles, %0d of %0d pixels accepted",
+                              frame_limit, u_sink.received, u_sink.total));
+      if (idle_cycles() > IDLE_LIMIT)
+        abandon_run($sformatf("no port activity for %0d cycles, %0d of %0d pixels accepted", IDLE_LIMIT,
+                              u_sink.received, u_sink.total));
+      for (int wait_cycles = 0; wait_cycles < 24 && !u_sink.complete; wait_cycles++)
+        @(posedge clk);
+      if (u_sink.complete) begin
+        polls++;
+        if (polls % 2 == 0)
+          repeat (2) @(posedge clk);
+      end
+    end
+    frame_ended();
+  endtask
+
+  task automatic close_frame(input int frame, input bit ignored_expected = 0);
+    logic [31:0] status;
+    logic [31:0] frame_cycles;
+    bit          error_expected;
+
+    if (!u_sink.complete)
+      fail("frame", $sformatf("frame %0d done with %0d of %0d pixels", frame, u_sink.received, u_sink.total));
+    error_expected = u_dram.error_bursts > 0;
+    read_register(REG_STATUS, status);
+    if (status[3:0] != {error_expected, ignored_expected, 2'b10})
+      fail("status", $sformatf("frame %0d ends with STATUS 0x%01h, expected 0x%01h", frame, status[3:0],
+                               {error_expected, ignored_expected, 2'b10}));
+    if (irq != irq_enable_expected)
+      fail("irq", $sformatf("irq is %0d after frame %0d with IRQ_ENABLE %0d", irq, frame, irq_enable_expected));
+
+    read_register(REG_FRAME_CYCLES, frame_cycles);
+    if (frame_cycles == 0 || longint'(frame_cycles) > u_sink.last_accept - start_cycle + 1)
+      fail("frame", $sformatf("FRAME_CYCLES %0d outside 1 to %0d", frame_cycles, u_sink.last_accept - start_cycle + 1));
+    last_frame_cycles = int'(frame_cycles);
+
+    write_register(REG_STATUS, 32'hE);
+    irq_grace_until = cycle + IRQ_GRACE;
+    done_uncleared  = 0;
+    read_register(REG_STATUS, status);
+    if (status[3:0] != 4'h0)
+      fail("status", $sformatf("STATUS reads 0x%01h after clearing its sticky bits", status[3:0]));
+    u_sink.disarm();
+    frames_checked++;
+    $display("frame %0d of %s: %0d x %0d pixels, FRAME_CYCLES %0d, bursts %0d (%0d region, %0d with errors), stall cycles %0d",
+             frame, case_name, u_sink.width, u_sink.height, frame_cycles, u_dram.bursts, u_dram.region_bursts,
+             u_dram.error_bursts, u_sink.stall_cycles);
+  endtask
+
+  task automatic run_frame(input int frame, input bit use_irq);
+    prepare_frame(frame);
+    program_frame(frame);
+    set_irq_enable(use_irq);
+    start_frame();
+    if (use_irq)
+      wait_irq();
+    else
+      wait_done_polled();
+    close_frame(frame);
+  endtask
+
+  // No read, pixel or busy may follow a finished or abandoned frame.
+  task automatic expect_quiet(input int cycles);
+    logic [31:0] status;
+    u_dram.reads_allowed = 0;
+    u_sink.disarm();
+    repeat (cycles) @(posedge clk);
+    read_register(REG_STATUS, status);
+    if (status[STATUS_BUSY])
+      fail("status", "busy without a start");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // Assertion lands in the middle of a clk cycle, an eighth of a period after
+  // a falling edge, either the next one or the one just passed.
+  task automatic pulse_reset(input bit core, input bit lite, input bit next_fall = 1);
+    if (next_fall)
+      @(negedge clk);
+    #(period_ns / 8);
+    if (core) begin
+      rst_n             = 1'b0;
+      frame_running     = 0;
+      start_outstanding = 0;
+    end
+    if (lite) begin
+      lite_rst_n          = 1'b0;
+      irq_enable_expected = 0;
+      done_uncleared      = 0;
+    end
+    #(period_ns * RESET_CYCLES);
+    if (core)
+      rst_n = 1'b1;
+    if (lite)
+      lite_rst_n = 1'b1;
+    irq_grace_until = cycle + 2 * RESET_LAG;
+  endtask
+
+  // The sink holds the frame's last pixel, so the frame cannot end before the
+  // reset is placed.
+  task automatic wait_mid_traffic();
+    longint deadline;
+    deadline = cycle + frame_limit;
+    while (!(u_dram.open > 0 && u_sink.received > 0) && !(u_sink.received == u_sink.total - 1 && m_axis_tvalid)) begin
+      @(posedge clk);
+      if (cycle > deadline || idle_cycles() > IDLE_LIMIT)
+        abandon_run("no traffic to place the reset in");
+    end
+    $display("reset placed with %0d read bursts open, %0d of %0d pixels accepted, tvalid %0d",
+             u_dram.open, u_sink.received, u_sink.total, m_axis_tvalid);
+  endtask
+
+  task automatic hold_last_pixel(input bit hold);
+    u_sink.hold_last = hold ? 1 << 30 : 0;
+    u_sink.hold_left = u_sink.hold_last;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Monitors
+  // ---------------------------------------------------------------------------
+
+  int core_reset_edges = 0;
+  int lite_reset_edges = 0;
+
+  always @(posedge clk) begin
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    if (lite_clk_en)
+      lite_reset_edges = lite_rst_n ? 0 : lite_reset_edges + 1;
+  end
+
+  // ports idle while their logic is in reset
+  always @(negedge clk) begin
+    if (core_reset_edges >= RESET_LAG && (m_axi_arvalid || m_axi_rready || m_axis_tvalid))
+      fail("reset", $sformatf("arvalid %0d rready %0d tvalid %0d while rst_n is low",
+                              m_axi_arvalid, m_axi_rready, m_axis_tvalid));
+    if (lite_reset_edges >= RESET_LAG
+        && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq))
+      fail("reset", "an AXI4-Lite ready or valid, or irq, is high while lite_rst_n is low");
+  end
+
+  // irq only for a finished frame with IRQ_ENABLE set
+  always @(negedge clk) begin
+    if (lite_rst_n && cycle > irq_grace_until && irq) begin
+      if (!irq_enable_expected)
+        fail("irq", "irq is high while IRQ_ENABLE is 0");
+      else if (frame_running && !u_sink.complete)
+        fail("irq", $sformatf("irq with %0d of %0d pixels accepted", u_sink.received, u_sink.total));
+      else if (!frame_running && !done_uncleared)
+        fail("irq", "irq is high with no finished frame");
+    end
+  end
+
+  always @(posedge irq)
+    irq_rise = cycle;
+
+  always @(posedge clk)
+    if (cycle > run_limit)
+      abandon_run($sformatf("watchdog: run longer than %0d cycles", run_limit));
+
+  always @(posedge clk)
+    if (failures >= 200)
+      abandon_run("too many failed checks");
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    logic [31:0] params;
+    int          tiles;
+    real         samples_per_tile_cycle;
+
+    run_frame(0, 1);
+    read_register(REG_PARAMS, params);
+    tiles = int'(params[7:0]) * int'(params[15:8]);
+    if (tiles == 0 || last_frame_cycles == 0)
+      abandon_run("no throughput figure, PARAMS or FRAME_CYCLES reads 0");
+    samples_per_tile_cycle = real'(frame_setup[0][5]) / (real'(tiles) * real'(last_frame_cycles));
+    $display("tiles %0d, composited samples %0d", tiles, frame_setup[0][5]);
+    $display("dram bursts %0d, beats %0d, most open %0d, address wait cycles %0d, data wait cycles %0d",
+             u_dram.bursts, u_dram.beats, u_dram.most_open, u_dram.address_waits, u_dram.data_waits);
+    $display("stream pixels %0d, stall cycles %0d", u_sink.pixels_total, u_sink.stall_cycles);
+    $display("FIGURE samples_per_tile_cycle %0.4f", samples_per_tile_cycle);
+    $display("FIGURE cycles %0d", last_frame_cycles);
+  endtask
+
+  task automatic run_basic();
+    logic [31:0] data;
+
+    // reset values
+    for (int address = 0; address < 'h100; address += 4)
+      if (address != REG_CONTROL && address != REG_PARAMS && is_mapped(8'(address)))
+        expect_register(8'(address), 32'd0, "reset value");
+    read_register(REG_PARAMS, data);
+    if (data[31:16] != 0 || data[15:8] != 8'd3 || data[7:0] < 8'd2 || data[7:0] > 8'd4)
+      fail("register", $sformatf("PARAMS reads 0x%08h", data));
+    expect_register(REG_CONTROL, 32'd0, "CONTROL reads 0");
+
+    // byte strobes
+    write_register(REG_THRESHOLD, 32'h0000_0ABC);
+    write_register(REG_THRESHOLD, 32'h0000_0F00, 4'b0001);
+    expect_register(REG_THRESHOLD, 32'h0000_0A00, "low byte written alone");
+    write_register(REG_THRESHOLD, 32'h0000_05FF, 4'b0010);
+    expect_register(REG_THRESHOLD, 32'h0000_0500, "second byte written alone");
+    write_register(REG_TABLE + 8'd64, 32'h1122_3344);
+    write_register(REG_TABLE + 8'd64, 32'hAA00_0000, 4'b1000);
+    expect_register(REG_TABLE + 8'd64, 32'hAA22_3344, "top byte written alone");
+    write_register(REG_CONTROL, 32'h0000_0001, 4'b1110);
+    expect_quiet(64);
+
+    // two frames back to back
+    prepare_frame(0);
+    program_frame(0);
+    check_program(0);
+    set_irq_enable(1);
+    start_frame();
+    wait_irq();
+    close_frame(0);
+    for (int frame = 1; frame < frame_count; frame++)
+      run_frame(frame, 0);
+    expect_quiet(200);
+  endtask
+
+  task automatic run_frames();
+    for (int frame = 0; frame < frame_count; frame++) begin
+      run_frame(frame, frame % 2 == 0);
+      expect_quiet(100);
+    end
+  endtask
+
+  task automatic run_stall();
+    u_sink.ready_percent     = 70;
+    u_sink.stretch_length    = 1500;
+    u_sink.hold_last         = 400;
+    u_dram.ready_gap_percent = 20;
+    u_dram.beat_gap_percent  = 10;
+    u_lite.response_delay_max = 3;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      u_sink.stretch_every = image_width(frame) * image_height(frame) / 4;
+      prepare_frame(frame);
+      program_frame(frame);
+      set_irq_enable(1);
+      start_frame();
+      wait_done_polled();
+      close_frame(frame);
+      expect_quiet(100);
+    end
+  endtask
+
+  task automatic run_empty();
+    logic [31:0] status;
+
+    need_frames(2);
+
+    // running frame rewritten in mid-frame and started again while busy
+    prepare_frame(0);
+    program_frame(0);
+    set_irq_enable(1);
+    start_frame();
+    program_frame(1);
+    expect_register(REG_VOLUME_ADDR_HI, frame_regs[1][REG_VOLUME_ADDR_HI / 4], "rewritten in mid-frame");
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_BUSY] || u_sink.complete)
+      abandon_run("frame 0 ended before the rewrite and second start, so neither was tested");
+    write_register(REG_CONTROL, 32'd1);
+    wait_irq();
+    close_frame(0, 1);
+    expect_quiet(300);
+
+    // the rewritten registers act from the next start
+    prepare_frame(1);
+    start_frame();
+    wait_irq();
+    close_frame(1);
+    expect_quiet(100);
+
+    for (int frame = 2; frame < frame_count; frame++) begin
+      run_frame(frame, 0);
+      expect_quiet(100);
+    end
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] data;
+    int          error_bursts;
+
+    // unmapped and read-only addresses
+    write_register(8'h2C, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    read_register(8'h2C, data, RESP_SLVERR);
+    if (data != 0)
+      fail("register", $sformatf("unmapped 0x2C reads 0x%08h", data));
+    write_register(8'hFC, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    read_register(8'hC4, data, RESP_SLVERR);
+    if (data != 0)
+      fail("register", $sformatf("unmapped 0xC4 reads 0x%08h", data));
+    read_register(REG_PARAMS, data);
+    write_register(REG_PARAMS, ~data, 4'hF, RESP_SLVERR);
+    expect_register(REG_PARAMS, data, "read-only");
+    write_register(REG_FRAME_CYCLES, 32'h1234, 4'hF, RESP_SLVERR);
+    expect_register(REG_FRAME_CYCLES, 32'd0, "read-only, no frame yet");
+
+    error_bursts = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      run_frame(frame, 1);
+      error_bursts += u_dram.error_bursts;
+      if (frame_setup[frame][6] > 0 && u_dram.error_bursts == 0)
+        fail("errors", $sformatf("frame %0d never read one of its %0d error pairs", frame, frame_setup[frame][6]));
+      expect_quiet(100);
+    end
+    $display("error bursts answered %0d", error_bursts);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] status;
+
+    need_frames(2);
+
+    // a finished frame leaves FRAME_CYCLES set
+    run_frame(1, 1);
+
+    // frame abandoned with nothing pending
+    u_sink.ready_percent = 60;
+    hold_last_pixel(1);
+    prepare_frame(0);
+    program_frame(0);
+    set_irq_enable(1);
+    start_frame();
+    wait_mid_traffic();
+    fork
+      pulse_reset(1, 0);
+      begin
+        repeat (RESET_LAG + 2) @(posedge clk);
+        read_register(REG_STATUS, status);
+        if (status[STATUS_BUSY])
+          fail("status", "busy reads 1 while the core is in reset with no start pending");
+      end
+    join
+    hold_last_pixel(0);
+    u_sink.disarm();
+    u_dram.reads_allowed = 0;
+    expect_register(REG_STATUS, 32'd0, "first access after the core reset");
+    expect_register(REG_FRAME_CYCLES, 32'd0, "cleared by the core reset");
+    expect_quiet(300);
+
+    // Frame 1 is written in mid-frame and started during the reset, so a
+    // pixel or read of the abandoned frame 0 after release is caught.
+    hold_last_pixel(1);
+    prepare_frame(0);
+    u_dram.reads_allowed = 1;
+    start_frame();
+    program_frame(1);
+    wait_mid_traffic();
+    fork
+      pulse_reset(1, 0);
+      begin
+        repeat (RESET_LAG + 2) @(posedge clk);
+        hold_last_pixel(0);
+        prepare_frame(1);
+        write_register(REG_CONTROL, 32'd1);
+        frame_running     = 1;
+        start_outstanding = 1;
+        u_dram.reads_allowed = 1;
+        read_register(REG_STATUS, status);
+        if (!status[STATUS_BUSY])
+          fail("status", "busy reads 0 with a start pending");
+      end
+    join
+    wait_irq();
+    close_frame(1);
+    expect_quiet(300);
+  endtask
+
+  // Reads STATUS until a read is cut by the lite reset.
+  task automatic poll_until_cut();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    do
+      u_lite.read(REG_STATUS, data, response, done);
+    while (done);
+  endtask
+
+  task automatic run_lite_reset();
+    need_frames(2);
+    hold_last_pixel(1);
+    prepare_frame(0);
+    program_frame(0);
+    set_irq_enable(1);
+    start_frame();
+    wait_mid_traffic();
+    fork
+      pulse_reset(0, 1);
+      poll_until_cut();
+    join
+    hold_last_pixel(0);
+
+    // reset values, then the frame completes on its shadow copy
+    expect_register(REG_IRQ_ENABLE, 32'd0, "first access after the lite reset");
+    expect_register(REG_VOLUME_DIM, 32'd0, "reset by lite_rst_n");
+    expect_register(REG_TABLE + 8'd12, 32'd0, "reset by lite_rst_n");
+    expect_register(REG_VOLUME_ADDR_LO, 32'd0, "reset by lite_rst_n");
+    wait_done_polled();
+    close_frame(0);
+    expect_quiet(100);
+
+    run_frame(1, 1);
+    expect_quiet(100);
+  endtask
+
+  task automatic run_both_resets();
+    need_frames(2);
+    hold_last_pixel(1);
+    prepare_frame(0);
+    program_frame(0);
+    set_irq_enable(1);
+    start_frame();
+    wait_mid_traffic();
+    fork
+      pulse_reset(1, 1);
+      poll_until_cut();
+    join
+    hold_last_pixel(0);
+    u_sink.disarm();
+    u_dram.reads_allowed = 0;
+    expect_register(REG_STATUS, 32'd0, "first access after both resets");
+    expect_register(REG_IRQ_ENABLE, 32'd0, "reset by lite_rst_n");
+    expect_register(REG_FRAME_CYCLES, 32'd0, "cleared by the core reset");
+    expect_quiet(300);
+
+    run_frame(1, 1);
+    expect_quiet(100);
+  endtask
+
+  // Outcome of a reset in the start handshake, read from STATUS.busy after
+  // release.
+  task automatic settle_start(input int frame, input string where, input bit frame_required,
+                              input bit frame_forbidden, output bit frame_ran);
+    logic [31:0] status;
+    repeat (24) @(posedge clk);
+    read_register(REG_STATUS, status);
+    frame_ran = status[STATUS_BUSY];
+    $display("%s: busy %0d", where, frame_ran);
+    if (frame_required && !frame_ran)
+      fail("handshake", $sformatf("%s: busy reads 0, but the frame must run", where));
+    if (frame_forbidden && frame_ran)
+      fail("handshake", $sformatf("%s: busy reads 1, but the start must be lost", where));
+    if (frame_ran) begin
+      frame_running     = 1;
+      start_outstanding = 1;
+      wait_done_polled();
+      close_frame(frame);
+    end else begin
+      if (status[STATUS_DONE])
+        fail("handshake", $sformatf("%s: done reads 1 with no frame run", where));
+      frame_running = 0;
+      u_sink.disarm();
+    end
+    expect_quiet(64);
+  endtask
+
+  // Outcome of a reset in the done handshake. The frame's pixels are all in,
+  // so only busy falling and done are left to settle.
+  task automatic settle_done(input string where);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      repeat (8) @(posedge clk);
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_BUSY] && polls < 40);
+    if (status[STATUS_BUSY])
+      fail("handshake", $sformatf("%s: busy still reads 1 after %0d polls", where, polls));
+    $display("%s: done %0d", where, status[STATUS_DONE]);
+    write_register(REG_STATUS, 32'hE);
+    irq_grace_until = cycle + IRQ_GRACE;
+    done_uncleared  = 0;
+    expect_quiet(64);
+  endtask
+
+  task automatic run_handshakes();
+    bit    frame_ran;
+    bit    accepted;
+    bit    programmed;
+    int    writes;
+    longint base;
+    logic [1:0] response;
+    bit    written;
+    string where;
+    string kind_name [3] = '{"core", "lite", "both"};
+
+    // done in both phases of lite_clk_en
+    for (int hold = 0; hold < 2; hold++) begin
+      u_sink.hold_last = hold;
+      run_frame(0, 1);
+      expect_quiet(64);
+      $display("last pixel held %0d cycles, irq %0d cycles after it", hold, irq_rise - u_sink.last_accept);
+    end
+    u_sink.hold_last = 0;
+    u_lite.response_delay_max = 2;
+    programmed = 1;
+
+    // a reset in each cycle of the start handshake
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < START_OFFSETS; offset++) begin
+        where = $sformatf("%s reset %0d cycles after the start write", kind_name[kind], offset);
+        prepare_frame(0);
+        if (!programmed)
+          program_frame(0);
+        programmed = kind == 0;
+        set_irq_enable(0);
+        u_dram.reads_allowed = 1;
+        frame_running        = 1;
+        start_cycle          = cycle;
+        writes               = u_lite.accepted_writes;
+        fork
+          u_lite.write(REG_CONTROL, 32'd1, 4'hF, response, written);
+          begin
+            @(negedge clk);
+            base = cycle;
+            while (cycle < base + offset)
+              @(negedge clk);
+            accepted = u_lite.accepted_writes != writes;
+            pulse_reset(kind != 1, kind != 0, 0);
+          end
+        join
+        settle_start(0, where, kind == 1 && accepted, kind == 2, frame_ran);
+      end
+
+    // A reset in each cycle of the done handshake. The sink holds the last
+    // pixel and lets it go at a set cycle, so that a lite reset can be placed
+    // before the done event as well. A core reset also resets the sink, so it
+    // starts from the cycle after the last pixel.
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = kind == 0 ? 0 : -4; offset <= (kind == 0 ? 2 : 1); offset++) begin
+        prepare_frame(0);
+        if (!programmed)
+          program_frame(0);
+        programmed = kind == 0;
+        set_irq_enable(1);
+        hold_last_pixel(1);
+        start_frame();
+        while (!(u_sink.received == u_sink.total - 1 && m_axis_tvalid)) begin
+          @(negedge clk);
+          if (idle_cycles() > IDLE_LIMIT)
+            abandon_run("no port activity before the last pixel");
+        end
+        base = cycle + 8;
+        fork
+          begin
+            while (cycle < base)
+              @(negedge clk);
+            hold_last_pixel(0);
+          end
+          begin
+            while (cycle < base + 2 + offset)
+              @(negedge clk);
+            if (kind == 0 && !u_sink.complete)
+              fail("handshake", "the last pixel was not accepted before the core reset");
+            frame_running     = 0;
+            start_outstanding = 0;
+            done_uncleared    = 1;
+            pulse_reset(kind == 0, kind == 1, 0);
+          end
+        join
+        if (!u_sink.complete && kind == 1)
+          fail("handshake", "the last pixel was not accepted around the lite reset");
+        where = $sformatf("%s reset %0d cycles after the last pixel", kind_name[kind], base + 1 + offset - u_sink.last_accept);
+        settle_done(where);
+        frames_checked++;
+      end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.7407;
+    drive_delay_ns        = period_ns / 4;
+    u_dram.drive_delay_ns = drive_delay_ns;
+    u_sink.drive_delay_ns = drive_delay_ns;
+    u_lite.drive_delay_ns = drive_delay_ns;
+    fork
+      run_clock();
+    join_none
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    $display("run %s on case %s, clk period %0.4f ns", test_name, case_name, period_ns);
+    if (!load_case())
+      finish_run();
+
+    // power-up reset of both domains
+    repeat (RESET_CYCLES + 4) @(posedge clk);
+    #(period_ns / 3);
+    rst_n      = 1'b1;
+    lite_rst_n = 1'b1;
+
+    case (test_name)
+      "workload":    run_workload();
+      "basic":       run_basic();
+      "faces":       run_frames();
+      "sizes":       run_frames();
+      "termination": run_frames();
+      "stall":       run_stall();
+      "empty":       run_empty();
+      "errors":      run_errors();
+      "core_reset":  run_core_reset();
+      "lite_reset":  run_lite_reset();
+      "both_resets": run_both_resets();
+      "handshakes":  run_handshakes();
+      default:       fail("bench", $sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
