@@ -88,6 +88,7 @@ module vre_lite_regs
   // ---------------------------------------------------------------------------
 
   logic        status_done;
+  logic        status_busy;
   logic        status_ignored;
   logic        status_error;
   logic        irq_enable;
@@ -118,7 +119,7 @@ module vre_lite_regs
     mapped[ADDR_CONTROL]        = 1'b1;
     writable[ADDR_CONTROL]      = 1'b1;
 
-    image[ADDR_STATUS]          = {28'd0, status_error, status_ignored, status_done, core_busy || start_req};
+    image[ADDR_STATUS]          = {28'd0, status_error, status_ignored, status_done, status_busy};
     mapped[ADDR_STATUS]         = 1'b1;
     writable[ADDR_STATUS]       = 1'b1;
 
@@ -322,11 +323,11 @@ module vre_lite_regs
     end else begin
       if (start_req && start_ack) begin
         start_req <= 1'b0;
-      end else if (start_write && !core_busy && !start_req && !start_ack) begin
+      end else if (start_write && !status_busy && !start_ack) begin
         start_req <= 1'b1;
       end
 
-      if (start_write && (core_busy || start_req || start_ack)) begin
+      if (start_write && (status_busy || start_ack)) begin
         status_ignored <= 1'b1;
       end else if (status_write && write_data[2]) begin
         status_ignored <= 1'b0;
@@ -359,6 +360,10 @@ module vre_lite_regs
       end
     end
   end
+
+  // Busy covers a done event not yet taken here, so that it falls at the
+  // lite_clk edge that sets done and never reads 0 together with done.
+  assign status_busy = core_busy || start_req || (done_req && !done_ack);
 
   assign irq = status_done && irq_enable;
 
