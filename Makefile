@@ -111,9 +111,11 @@ views-tile: gds-tile
 	  cp $(TILE_OUT)/6_final.spef $(TILE_OUT)/6_views.spef && \
 	  grep -v set_driving_cell $(TILE_OUT)/6_final.sdc > $(TILE_OUT)/6_views.sdc && \
 	  $(call orfs,vre_tile) ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract && \
-	  $(call orfs,vre_tile) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract)
+	  $(call orfs,vre_tile) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract && \
+	  VIEW_DIR=$(TILE_OUT) VIEW_NAME=vre_tile $(call layout_script,$(FLOW)/common/typical_view.tcl) \
+	    > $(BUILD)/vre_tile/typical_view.log 2>&1)
 
-$(addprefix $(TILE_OUT)/vre_tile,.lef _slow.lib _fast.lib): | views-tile
+$(addprefix $(TILE_OUT)/vre_tile,.lef _slow.lib _fast.lib _typical.lib): | views-tile
 
 # -----------------------------------------------------------------------------
 # Top
@@ -195,14 +197,87 @@ early-tile: place-tile
 	signoff run signoff/vre_tile.toml --early $(BUILD)/vre_tile/placed.def --out $(BUILD)/vre_tile/signoff_early
 
 # -----------------------------------------------------------------------------
-# Model and bench
+# Reference model and cases
 # -----------------------------------------------------------------------------
 
-model:
-	@echo "model: no protocol model yet"; false
+PYTHON ?= python3
 
-bench:
-	@echo "bench: no testbench yet"; false
+.PHONY: cases check-model
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+check-model:
+	$(PYTHON) -m unittest discover -s model -q
+	$(PYTHON) model/make_cases.py --check --out tests/cases
+
+# -----------------------------------------------------------------------------
+# Function sign-off: design, testbench and mutants
+# -----------------------------------------------------------------------------
+
+.PHONY: function-tile function-top
+function-tile:
+	signoff run signoff/vre_tile.toml --only lock,design,bench --out $(BUILD)/signoff/vre_tile.function
+
+function-top:
+	signoff run signoff/vre_top.toml -D tile_views=$(TILE_VIEWS) \
+	  --only lock,design,bench,mutants --out $(BUILD)/signoff/vre_top.function
+
+# -----------------------------------------------------------------------------
+# Flow gates
+# -----------------------------------------------------------------------------
+
+# The stage each level has reached so far: CI takes the flow that far
+CI_TILE_STAGE ?= final
+CI_TOP_STAGE  ?= place
+
+flow_logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
+flow_gate = $(PYTHON) signoff/checks/flow_gate.py $(1) $(call flow_logs,$(1)) signoff/pending --stage $(2)
+
+stage_target_final = gds
+stage_target_route = route
+stage_target_grt   = route
+stage_target_cts   = cts
+stage_target_place = place
+
+.PHONY: flow-tile flow-top
+flow-tile:
+	$(MAKE) --no-print-directory $(stage_target_$(CI_TILE_STAGE))-tile views-tile
+	$(call flow_gate,vre_tile,$(CI_TILE_STAGE))
+
+flow-top: flow-tile
+	$(MAKE) --no-print-directory $(stage_target_$(CI_TOP_STAGE))-top
+	$(call flow_gate,vre_top,$(CI_TOP_STAGE))
+
+# -----------------------------------------------------------------------------
+# Layout pictures for runs/
+# -----------------------------------------------------------------------------
+
+PICTURE_LEFS := $(KIT_LEFS)
+
+# $(call picture,DEF,PNG,WIDTH,EXTRA_LEFS) draws a layout with the open timer's viewer
+picture = LEF_FILES="$(PICTURE_LEFS) $(4)" DEF_FILE=$(1) IMAGE_FILE=$(2) IMAGE_WIDTH=$(3) \
+          QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW)/common/picture.tcl > $(BUILD)/$(notdir $(2)).log 2>&1
+
+.PHONY: picture-tile picture-top
+picture-tile:
+	$(call picture,$(BUILD)/vre_tile/final.def,runs/vre_tile.png,600,)
+
+picture-top:
+	$(call picture,$(BUILD)/vre_top/$(PICTURE_TOP_DEF),runs/vre_top.png,700,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_VIEWS)/vre_tile.lef)
+
+PICTURE_TOP_DEF ?= placed.def
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Everything that a landing must pass, in the order that fails soonest
+.PHONY: check
+check: check-model function-tile function-top flow-tile check-floorplan-tile early-tile equiv-tile \
+       flow-top check-floorplan-top early-top equiv-top-synth
+	@echo "check: every step passed"
+
+include signoff/checks.mk
 
 .PHONY: clean-tile clean-top
 clean-tile:

@@ -30,23 +30,25 @@
     "top": "vre_tb",
     "files": [
       "rtl/models/fakeram_256x128.v",
-      "rtl/vre_clock_gate.sv",
-      "rtl/vre_reset_sync.sv",
-      "rtl/vre_sram_256x128.sv",
-      "rtl/vre_lite_regs.sv",
-      "rtl/vre_frame_control.sv",
-      "rtl/vre_divider.sv",
-      "rtl/vre_ray_scheduler.sv",
-      "rtl/vre_column_streamer.sv",
-      "rtl/vre_return_collector.sv",
-      "rtl/vre_pixel_fifo.sv",
-      "rtl/vre_stream_output.sv",
-      "rtl/vre_region_loader.sv",
-      "rtl/vre_region_check.sv",
-      "rtl/vre_request_queue.sv",
-      "rtl/vre_prefetch.sv",
-      "rtl/vre_read_master.sv",
+      "rtl/vre_apron_assembler.sv",
       "rtl/vre_brick_cache.sv",
+      "rtl/vre_brick_path.sv",
+      "rtl/vre_clock_gate.sv",
+      "rtl/vre_column_streamer.sv",
+      "rtl/vre_divider.sv",
+      "rtl/vre_frame_control.sv",
+      "rtl/vre_lite_regs.sv",
+      "rtl/vre_pixel_fifo.sv",
+      "rtl/vre_prefetch.sv",
+      "rtl/vre_ray_scheduler.sv",
+      "rtl/vre_read_master.sv",
+      "rtl/vre_region_check.sv",
+      "rtl/vre_region_loader.sv",
+      "rtl/vre_request_queue.sv",
+      "rtl/vre_reset_sync.sv",
+      "rtl/vre_return_collector.sv",
+      "rtl/vre_sram_256x128.sv",
+      "rtl/vre_stream_output.sv",
       "rtl/vre_top.sv",
       "tb/vre_tb_pkg.sv",
       "tb/vre_tb_dram.sv",
