@@ -182,7 +182,7 @@ early-top: place-top
 # Checks
 # -----------------------------------------------------------------------------
 
-.PHONY: check-floorplan-tile early-tile
+.PHONY: check-floorplan-tile check-floorplan-top early-tile
 KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
               asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 
@@ -192,6 +192,9 @@ check_floorplan = tclsh $(FLOW)/common/check_floorplan.tcl $(1) $(FLOW)/$(1)/con
 
 check-floorplan-tile: place-tile
 	$(call check_floorplan,vre_tile)
+
+check-floorplan-top: place-top
+	$(call check_floorplan,vre_top) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_VIEWS)/vre_tile.lef
 
 early-tile: place-tile
 	signoff run signoff/vre_tile.toml --early $(BUILD)/vre_tile/placed.def --out $(BUILD)/vre_tile/signoff_early

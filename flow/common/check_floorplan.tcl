@@ -32,13 +32,14 @@ proc read_text {path} {
 
 set targets {
   vre_tile {
-    utilization 68  aspect 1.2  top_layer M6  chains 8  macros {}
+    utilization 68  aspect 1.2  top_layer M6  supply_layer M6  chains 8  macros {}
     south {bus_in_* ret_out_* scan_in_* clk}
     north {bus_out_* ret_in_* scan_out_*}
     pairs {{bus_in_ bus_out_} {ret_out_ ret_in_} {scan_in_ scan_out_}}
   }
   vre_top {
-    utilization {}  aspect {}  top_layer M7  chains 32  macros {fakeram_256x128 {R0 MY}}
+    utilization {}  aspect {}  top_layer M7  supply_layer M9  chains 32
+    macros {fakeram_256x128 {N FN} vre_tile {N}}
     south {clk lite_clk_en rst_n lite_rst_n m_axi_* m_axis_* s_axil_* irq scan_*}
     north {}
     pairs {}
@@ -64,6 +65,7 @@ foreach lef $lef_files {
     }
     if {$macro ne "" && [regexp {^\s+SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
       set cell_area($macro) [expr {$width * $height}]
+      set cell_size($macro) [list $width $height]
     }
   }
 }
@@ -231,12 +233,13 @@ foreach {pin layer} [array get placed::pin_layer] {
     lappend high $pin
   }
 }
+set supply_top [dict get $target supply_layer]
 foreach layer [array names placed::supply_layer] {
-  if {[layer_number $layer] > [layer_number $top_layer]} {
+  if {[layer_number $layer] > [layer_number $supply_top]} {
     lappend high "supply on $layer"
   }
 }
-verdict [expr {![llength $high]}] "pins and supply wires up to $top_layer ([llength $high] above)"
+verdict [expr {![llength $high]}] "pins up to $top_layer and supply wires up to $supply_top ([llength $high] above)"
 
 # -----------------------------------------------------------------------------
 # Pin sides and offsets
@@ -252,6 +255,9 @@ proc on_side {pin side} {
 }
 
 foreach side {south north} {
+  if {![llength [dict get $target $side]]} {
+    continue
+  }
   set wrong {}
   set count 0
   foreach pattern [dict get $target $side] {
@@ -309,6 +315,39 @@ foreach {name component} [array get placed::component] {
 verdict [expr {![llength $turned]}] "$macros macros, [llength $turned] in an orientation not allowed [lrange $turned 0 4]"
 
 # -----------------------------------------------------------------------------
+# Tile grid and channels
+# -----------------------------------------------------------------------------
+
+# Tiles stand in a regular grid, each within 1:1.2, with plain channels of at
+# most 10 um between neighbours.
+set tile_x {}
+set tile_y {}
+foreach {name component} [array get placed::component] {
+  lassign $component master x y orient
+  if {$master eq "vre_tile"} {
+    lappend tile_x [um $x]
+    lappend tile_y [um $y]
+  }
+}
+if {[llength $tile_x] && [info exists cell_size(vre_tile)]} {
+  lassign $cell_size(vre_tile) tile_width tile_height
+  set ratio [expr {max($tile_width, $tile_height) / min($tile_width, $tile_height)}]
+  verdict [expr {$ratio <= 1.2}] [format "tile aspect 1:%.3f, limit 1:1.2" $ratio]
+  set columns [lsort -real -unique $tile_x]
+  set rows [lsort -real -unique $tile_y]
+  verdict [expr {[llength $columns] * [llength $rows] == [llength $tile_x]}] \
+    "[llength $tile_x] tiles in a grid of [llength $columns] columns by [llength $rows] rows"
+  set widest 0.0
+  foreach {axis size} [list $columns $tile_width $rows $tile_height] {
+    for {set k 1} {$k < [llength $axis]} {incr k} {
+      set gap [expr {[lindex $axis $k] - [lindex $axis [expr {$k - 1}]] - $size}]
+      set widest [expr {max($widest, $gap)}]
+    }
+  }
+  verdict [expr {$widest <= 10.0 + 1e-6 && $widest > 0}] [format "widest channel between tiles %.3f um, limit 10 um" $widest]
+}
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 
@@ -324,9 +363,20 @@ foreach {net terms} [array get placed::net_terms] {
   }
 }
 
-# The next scan flop after a net, or END at a scan-out pin
+# A hardened tile carries each chain from its scan_in_data pin to the
+# scan_out_data pin of the same index; its own check traces the inside.
+foreach {net terms} [array get placed::net_terms] {
+  foreach term $terms {
+    lassign $term inst pin
+    if {[regexp {^scan_out_data\[(\d+)\]$} $pin -> index] && $inst ne "PIN"} {
+      set tile_out($inst,$index) $net
+    }
+  }
+}
+
+# The next scan flop or tile after a net, or END at a scan-out pin
 proc next_in_chain {net} {
-  global driven_by
+  global driven_by tile_out
   set nets [list $net]
   for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set further {}
@@ -341,6 +391,9 @@ proc next_in_chain {net} {
         }
         if {$inst eq "PIN"} {
           continue
+        }
+        if {[regexp {^scan_in_data\[(\d+)\]$} $pin -> index] && [info exists tile_out($inst,$index)]} {
+          return [list TILE $inst $index]
         }
         set master [lindex $placed::component($inst) 0]
         if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master] && [info exists driven_by($inst)]} {
@@ -373,14 +426,27 @@ for {set k 0} {$k < $chains} {incr k} {
   }
   set length 0
   set next [expr {$start eq "" ? "" : [next_in_chain $start]}]
-  while {$next ne "" && $next ne "END" && [info exists on_chain($next)] && $on_chain($next) == 0} {
+  while {$next ne "" && $next ne "END"} {
+    if {[lindex $next 0] eq "TILE"} {
+      lassign $next - tile index
+      if {[info exists tile_used($tile,$index)]} {
+        break
+      }
+      set tile_used($tile,$index) 1
+      incr length
+      set next [next_in_chain $tile_out($tile,$index)]
+      continue
+    }
+    if {![info exists on_chain($next)] || $on_chain($next) != 0} {
+      break
+    }
     set on_chain($next) 1
     incr length
+    incr flops_on_chains
     set next [expr {[info exists driven_by($next)] ? [next_in_chain $driven_by($next)] : ""}]
   }
   if {$next eq "END" && $length > 0} {
     incr whole
-    incr flops_on_chains $length
   }
 }
 verdict [expr {$whole == $chains && $flops_on_chains == [array size on_chain]}] \
