@@ -110,7 +110,16 @@ def case_basic():
                        u=(0, 0, fixed(3.75)), v=(0, fixed(7.25), 0), step=(fixed(-1), 0, 0),
                        threshold=3000, table=make_table(lambda i: 6 * i, *COOL, transparent=(0, 1)),
                        sphere=vre.Sphere(20, 12, 14, 169, 120), **addresses(1))
-    return [first, second]
+
+    # One packet of identical rays, then the same packet on nine tiles over a
+    # volume with other voxel values at the same places.
+    single = vre.Frame(dims=(32, 32, 64), width=4, height=2,
+                       origin=(fixed(13.4), fixed(17.6), fixed(-1.3)), u=(0, 0, 0), v=(0, 0, 0),
+                       step=(0, 0, fixed(0.25)), threshold=vre.FULL,
+                       table=make_table(lambda i: 1 + i // 4, *GREEN),
+                       sphere=vre.Sphere(16, 16, 32, 144, 40), **addresses(2))
+    repeated = replace(single, width=12, height=6, sphere=vre.Sphere(16, 16, 32, 144, 170), **addresses(3))
+    return [first, second, single, repeated]
 
 
 def case_faces():
@@ -161,7 +170,15 @@ def case_sizes():
                          u=(vre.ONE, 0, 0), v=(0, vre.ONE, 0), step=(0, 0, 128),
                          threshold=vre.FULL, table=make_table(lambda i: 2, *COOL, transparent=(0, 1)),
                          sphere=vre.Sphere(8, 8, 140, 400, 128), **addresses(2))
-    return [long_x, long_y, capped_z]
+
+    # Rays along -x end on their first sample in an even brick, so only
+    # prefetch reads the pair of the next brick down.
+    short_x = vre.Frame(dims=(44, 4, 4), width=4, height=2,
+                        origin=(fixed(41.5), fixed(1.3), fixed(0.7)),
+                        u=(0, fixed(0.5), 0), v=(0, 0, fixed(1.5)), step=(-vre.ONE, 0, 0),
+                        threshold=0, table=make_table(lambda i: 60 + 10 * i, *WARM, transparent=(0,)),
+                        sphere=vre.Sphere(8, 2, 2, 16, 200), **addresses(3))
+    return [long_x, long_y, capped_z, short_x]
 
 
 def last_packet(frame):

@@ -285,6 +285,95 @@ module vre_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Bricks and ray setup
+  // ---------------------------------------------------------------------------
+
+  function automatic longint signed_field(input logic [31:0] word, input int bits);
+    longint value;
+    value = longint'(word) & ((longint'(1) << bits) - 1);
+    if (value >= (longint'(1) << (bits - 1)))
+      value -= longint'(1) << bits;
+    return value;
+  endfunction
+
+  function automatic longint step_of(input int frame, input int axis);
+    return signed_field(frame_regs[frame][(8'h50 + 4 * axis) / 4], 16);
+  endfunction
+
+  function automatic int axis_length(input int frame, input int axis);
+    return int'((frame_regs[frame][REG_VOLUME_DIM / 4] >> (10 * axis)) & 32'h1FF);
+  endfunction
+
+  function automatic longint floor_div(input longint numerator, input longint divisor);
+    if (numerator >= 0)
+      return numerator / divisor;
+    return -((-numerator + divisor - 1) / divisor);
+  endfunction
+
+  function automatic bit zero_opacity(input int frame, input int entry);
+    return frame_regs[frame][REG_TABLE / 4 + entry][31:24] == 8'd0;
+  endfunction
+
+  // Region bytes as the frame reads them. A failed region burst reads as 0.
+  function automatic bit brick_empty(input int frame, input int bx, input int by, input int bz);
+    int word;
+    int shift;
+    int low;
+    int high;
+    word  = (bz >> 2) * 16 + (by >> 2);
+    shift = 8 * (bx >> 2);
+    low   = u_dram.region_errors ? 0 : int'(u_dram.region_min[word][shift +: 8]);
+    high  = u_dram.region_errors ? 0 : int'(u_dram.region_max[word][shift +: 8]);
+    for (int entry = low >> 4; entry <= (high + 15) >> 4; entry++)
+      if (!zero_opacity(frame, entry))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit every_brick_empty(input int frame);
+    for (int bz = 0; bz < (axis_length(frame, 2) + 3) / 4; bz++)
+      for (int by = 0; by < (axis_length(frame, 1) + 3) / 4; by++)
+        for (int bx = 0; bx < (axis_length(frame, 0) + 3) / 4; bx++)
+          if (!brick_empty(frame, bx, by, bz))
+            return 0;
+    return 1;
+  endfunction
+
+  // Brick of a ray's first sample, or 0 when the ray misses the volume.
+  function automatic bit first_brick(input int frame, input int x, input int y, output int brick [3]);
+    longint origin;
+    longint step;
+    longint limit;
+    longint lowest;
+    longint highest;
+    longint start [3];
+    lowest  = 0;
+    highest = 64'h7FFF_FFFF_FFFF;
+    for (int axis = 0; axis < 3; axis++) begin
+      start[axis] = signed_field(frame_regs[frame][(8'h20 + 4 * axis) / 4], 24)
+                    + x * signed_field(frame_regs[frame][(8'h30 + 4 * axis) / 4], 16)
+                    + y * signed_field(frame_regs[frame][(8'h40 + 4 * axis) / 4], 16);
+      origin = start[axis];
+      step   = step_of(frame, axis);
+      limit  = 4096 * longint'(axis_length(frame, axis)) - 1;
+      if (step > 0) begin
+        lowest  = -floor_div(origin, step) > lowest ? -floor_div(origin, step) : lowest;
+        highest = floor_div(limit - origin, step) < highest ? floor_div(limit - origin, step) : highest;
+      end else if (step < 0) begin
+        lowest  = -floor_div(limit - origin, -step) > lowest ? -floor_div(limit - origin, -step) : lowest;
+        highest = floor_div(origin, -step) < highest ? floor_div(origin, -step) : highest;
+      end else if (origin < 0 || origin > limit) begin
+        return 0;
+      end
+    end
+    if (lowest > highest)
+      return 0;
+    for (int axis = 0; axis < 3; axis++)
+      brick[axis] = int'((start[axis] + lowest * step_of(frame, axis)) >> 14);
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Bench state
   // ---------------------------------------------------------------------------
 
@@ -299,6 +388,7 @@ module vre_tb;
   longint frame_limit         = 100000;
   int     frames_checked      = 0;
   int     last_frame_cycles   = 0;
+  int     cycles_of_frame [MAX_FRAMES];
 
   task automatic finish_run();
     if (failures == 0) begin
@@ -392,6 +482,77 @@ module vre_tb;
         fail("register", $sformatf("0x%02h reads 0x%08h after writing 0x%08h", address, data,
                                    frame_regs[frame][address / 4]));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DRAM reads
+  // ---------------------------------------------------------------------------
+
+  function automatic bit pair_inside(input int px, input int py, input int pz);
+    return px >= 0 && py >= 0 && pz >= 0 && px < u_dram.pairs_x && py < u_dram.pairs_y && pz < u_dram.pairs_z;
+  endfunction
+
+  function automatic bit pair_of_brick(input int brick [3], input int px, input int py, input int pz);
+    return px >= brick[0] >> 1 && px <= (brick[0] + 1) >> 1 && py >= brick[1] && py <= brick[1] + 1
+           && pz >= brick[2] && pz <= brick[2] + 1;
+  endfunction
+
+  task automatic check_reads(input int frame);
+    int brick [3];
+    int first [3];
+    int neighbour [3];
+    int axis;
+    int moving;
+    bit found;
+    bit wanted;
+    bit read;
+
+    // empty bricks need no pairs
+    if (every_brick_empty(frame) && u_dram.volume_bursts != 0)
+      fail("dram", $sformatf("frame %0d read %0d brick pairs, but every brick is empty", frame, u_dram.volume_bursts));
+
+    // With one step axis and one starting brick, the first lookup finds the
+    // prefetch queue empty. A pair of the next brick along that axis must
+    // then be read, whether or not a ray ever reaches it.
+    moving = 0;
+    axis   = 0;
+    for (int a = 0; a < 3; a++)
+      if (step_of(frame, a) != 0) begin
+        moving++;
+        axis = a;
+      end
+    if (moving != 1 || u_dram.region_errors)
+      return;
+    found = 0;
+    for (int y = 0; y < image_height(frame); y++)
+      for (int x = 0; x < image_width(frame); x++)
+        if (first_brick(frame, x, y, brick)) begin
+          if (found && (brick[0] != first[0] || brick[1] != first[1] || brick[2] != first[2]))
+            return;
+          first = brick;
+          found = 1;
+        end
+    if (!found || brick_empty(frame, first[0], first[1], first[2]))
+      return;
+    neighbour        = first;
+    neighbour[axis] += step_of(frame, axis) > 0 ? 1 : -1;
+    if (neighbour[axis] < 0)
+      return;
+
+    wanted = 0;
+    read   = 0;
+    for (int pz = neighbour[2]; pz <= neighbour[2] + 1; pz++)
+      for (int py = neighbour[1]; py <= neighbour[1] + 1; py++)
+        for (int px = neighbour[0] >> 1; px <= (neighbour[0] + 1) >> 1; px++)
+          if (pair_inside(px, py, pz) && !pair_of_brick(first, px, py, pz)) begin
+            wanted = 1;
+            read  |= u_dram.pair_read(px, py, pz);
+          end
+    if (wanted && !read)
+      fail("prefetch", $sformatf("frame %0d starts in brick (%0d, %0d, %0d), but no pair of brick (%0d, %0d, %0d) was read",
+                                 frame, first[0], first[1], first[2], neighbour[0], neighbour[1], neighbour[2]));
+    else if (wanted)
+      $display("frame %0d: prefetch of brick (%0d, %0d, %0d) seen", frame, neighbour[0], neighbour[1], neighbour[2]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -502,7 +663,9 @@ module vre_tb;
     read_register(REG_FRAME_CYCLES, frame_cycles);
     if (frame_cycles == 0 || longint'(frame_cycles) > u_sink.last_accept - start_cycle + 1)
       fail("frame", $sformatf("FRAME_CYCLES %0d outside 1 to %0d", frame_cycles, u_sink.last_accept - start_cycle + 1));
-    last_frame_cycles = int'(frame_cycles);
+    last_frame_cycles       = int'(frame_cycles);
+    cycles_of_frame[frame]  = int'(frame_cycles);
+    check_reads(frame);
 
     write_register(REG_STATUS, 32'hE);
     irq_grace_until = cycle + IRQ_GRACE;
@@ -691,6 +854,38 @@ module vre_tb;
     for (int frame = 1; frame < frame_count; frame++)
       run_frame(frame, 0);
     expect_quiet(200);
+
+    need_frames(4);
+    check_side_by_side(2, 3);
+  endtask
+
+  // The second frame repeats the one packet of the first on several tiles
+  // at once. U and V are 0, so every ray of both frames crosses the same
+  // bricks, and requests that meet are served by one assembly. No packet
+  // waits for another when there are no more packets than tiles, so a lost
+  // tile, which doubles the time, is caught with half a packet time to spare.
+  task automatic check_side_by_side(input int single, input int repeated);
+    logic [31:0] params;
+    int          tiles;
+    int          packets;
+    bit          same;
+
+    read_register(REG_PARAMS, params);
+    tiles   = int'(params[7:0]) * int'(params[15:8]);
+    packets = image_width(repeated) * image_height(repeated) / 8;
+    same    = image_width(single) * image_height(single) == 8 && packets > 1 && packets <= tiles;
+    for (int address = 'h10; address < 'hC4; address += 4)
+      if (address != REG_IMAGE_DIM && (address < 'h60 || address >= 'h80))
+        same &= frame_regs[single][address / 4] == frame_regs[repeated][address / 4]
+                && (address < 'h30 || address >= 'h50 || frame_regs[single][address / 4] == 0);
+    if (!same)
+      abandon_run($sformatf("frames %0d and %0d of case %s are not one packet and its copies on %0d tiles",
+                            single, repeated, case_name, tiles));
+    $display("one packet in %0d cycles, %0d packets side by side in %0d cycles", cycles_of_frame[single], packets,
+             cycles_of_frame[repeated]);
+    if (2 * cycles_of_frame[repeated] > 3 * cycles_of_frame[single])
+      fail("scheduler", $sformatf("%0d packets on %0d tiles took %0d cycles, over 1.5 times the %0d of one packet",
+                                  packets, tiles, cycles_of_frame[repeated], cycles_of_frame[single]));
   endtask
 
   task automatic run_frames();
@@ -704,6 +899,7 @@ module vre_tb;
     u_sink.ready_percent     = 70;
     u_sink.stretch_length    = 1500;
     u_sink.hold_last         = 400;
+    u_sink.hold_second_last  = 300;
     u_dram.ready_gap_percent = 20;
     u_dram.beat_gap_percent  = 10;
     u_lite.response_delay_max = 3;
@@ -780,6 +976,17 @@ module vre_tb;
       expect_quiet(100);
     end
     $display("error bursts answered %0d", error_bursts);
+
+    // Every region burst fails, so every region reads as 0. With TABLE[0]
+    // transparent every brick is then empty. The pixels are not specified.
+    if (!zero_opacity(frame_count - 1, 0))
+      abandon_run($sformatf("the last frame of case %s has an opaque TABLE[0]", case_name));
+    u_dram.region_errors = 1;
+    u_sink.check_values  = 0;
+    run_frame(frame_count - 1, 0);
+    u_dram.region_errors = 0;
+    u_sink.check_values  = 1;
+    expect_quiet(100);
   endtask
 
   task automatic run_core_reset();

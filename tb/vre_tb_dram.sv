@@ -34,6 +34,7 @@ module vre_tb_dram (
   int    ready_gap_percent = 0;
   int    beat_gap_percent  = 0;
   bit    reads_allowed     = 0;
+  bit    region_errors     = 0;
 
   // ---------------------------------------------------------------------------
   // Memory image
@@ -65,6 +66,7 @@ module vre_tb_dram (
   int     most_open        = 0;
   int     frame_bursts     = 0;
   longint last_activity    = 0;
+  bit     pairs_read [longint];
 
   // ---------------------------------------------------------------------------
   // Open bursts, in order of acceptance
@@ -73,6 +75,7 @@ module vre_tb_dram (
   logic [1023:0] burst_data  [MAX_OPEN];
   bit            burst_error [MAX_OPEN];
   longint        burst_due   [MAX_OPEN];
+  logic [39:0]   burst_start [MAX_OPEN];
   int            head        = 0;
   int            open        = 0;
   int            beat        = 0;
@@ -145,6 +148,11 @@ module vre_tb_dram (
     data_waits    = 0;
     most_open     = 0;
     frame_bursts  = 0;
+    pairs_read.delete();
+  endfunction
+
+  function automatic bit pair_read(input int px, input int py, input int pz);
+    return pairs_read.exists((longint'(pz) * pairs_y + py) * pairs_x + px);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -214,18 +222,24 @@ module vre_tb_dram (
     if (address >= region_min_base && address < region_min_base + 40'd4096) begin
       for (int k = 0; k < 8; k++)
         image[128 * k +: 128] = region_min[(address - region_min_base) / 16 + k];
+      error = region_errors;
       region_bursts++;
     end else if (address >= region_max_base && address < region_max_base + 40'd4096) begin
       for (int k = 0; k < 8; k++)
         image[128 * k +: 128] = region_max[(address - region_max_base) / 16 + k];
+      error = region_errors;
       region_bursts++;
     end else if (address >= volume_base && longint'(address - volume_base) < volume_pairs * 128) begin
       pair = longint'(address - volume_base) / 128;
+      for (int i = 0; i < open; i++)
+        if (burst_start[(head + i) % MAX_OPEN] == address)
+          fail("dram", $sformatf("pair at 0x%010h read again while its first burst is outstanding", address));
       foreach (error_pairs[i])
         if (longint'(error_pairs[i]) == pair)
           error = 1;
       if (!error)
         image = pair_image(pair);
+      pairs_read[pair] = 1;
       volume_bursts++;
     end else begin
       fail("dram", $sformatf("burst 0x%010h lies outside the volume and both region tables", address));
@@ -235,6 +249,7 @@ module vre_tb_dram (
     burst_data[slot]  = image;
     burst_error[slot] = error;
     burst_due[slot]   = cycle + latency;
+    burst_start[slot] = address;
     open++;
     bursts++;
     if (error)

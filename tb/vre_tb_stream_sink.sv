@@ -22,11 +22,13 @@ module vre_tb_stream_sink (
   // Settings
   // ---------------------------------------------------------------------------
 
-  real drive_delay_ns = 0.1;
-  int  ready_percent  = 100;
-  int  stretch_every  = 0;
-  int  stretch_length = 0;
-  int  hold_last      = 0;
+  real drive_delay_ns   = 0.1;
+  int  ready_percent    = 100;
+  int  stretch_every    = 0;
+  int  stretch_length   = 0;
+  int  hold_last        = 0;
+  int  hold_second_last = 0;
+  bit  check_values     = 1;
 
   // ---------------------------------------------------------------------------
   // Expected frame
@@ -52,6 +54,7 @@ module vre_tb_stream_sink (
   int     next_stretch   = 0;
   int     stretch_left   = 0;
   int     hold_left      = 0;
+  int     second_left    = 0;
   bit     cleared        = 1;
 
   logic        tready_q  = 1'b0;
@@ -93,6 +96,7 @@ module vre_tb_stream_sink (
     next_stretch = stretch_every;
     stretch_left = 0;
     hold_left    = hold_last;
+    second_left  = hold_second_last;
     cleared      = 1;
   endfunction
 
@@ -126,7 +130,7 @@ module vre_tb_stream_sink (
       fail("sink", $sformatf("pixel (%0d, %0d) arrived twice", x, y));
     seen[index] = 1;
     cleared     = 0;
-    if (data[31:0] != expected[index][31:0])
+    if (check_values && data[31:0] != expected[index][31:0])
       fail("sink", $sformatf("pixel (%0d, %0d) is RGBA 0x%08h, expected 0x%08h", x, y, data[31:0], expected[index][31:0]));
     received++;
     if (last && received != total)
@@ -182,6 +186,13 @@ module vre_tb_stream_sink (
         next_ready = 1'b0;
         if (tvalid && !tready_q)
           hold_left--;
+      end
+
+      // The last pixel can then only wait behind the second last one.
+      if (armed && received == total - 2 && second_left > 0) begin
+        next_ready = 1'b0;
+        if (tvalid && !tready_q)
+          second_left--;
       end
     end
 
