@@ -17,7 +17,8 @@ the final layout read +15.8 ps setup and +3.6 ps hold; the early check
 passed. Insertion delay 210 ps, skew 26 ps, hold buffers 1.7% of area, SLVT
 15.9%, eight of eight chains shift.
 
-Top run 1 placed the top (97,896 synthesized cells, die 291.3 x 453.6 um)
+Top run 1 was synthesized from a working tree that held uncommitted brick
+path changes, so it does not rebuild exactly from a commit. It placed the top (97,896 synthesized cells, die 291.3 x 453.6 um)
 on its floorplan. The worst path runs from the read master's burst record
 through a decode to the enables of the 1,024-bit fill buffer, so the fix
 is in the RTL: register the per-beat enables a cycle ahead. The early

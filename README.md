@@ -9,8 +9,11 @@ AXI4-Stream pixel output and the AXI4-Lite registers.
 
 ![tile layout](runs/vre_tile.png)
 
-The design is **not signed off**. The figures below come from commit
-f3d834e and the runs named in runs/runs.rst.
+The design is **not signed off**. The figures below come from the runs
+named in runs/runs.rst. Tile run 1 used the tile RTL as committed (unchanged
+up to cc271f0). Top run 1 was synthesized from the working tree at fbec0b6,
+which then held uncommitted changes to the brick path, so its figures are
+indicative only until the top is rerun from a commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,8 +31,10 @@ f3d834e and the runs named in runs/runs.rst.
 Closed: specification (doc/), reference model and cases, full RTL, the
 testbench (all twelve runs pass), tile to GDS, top through placement,
 floorplan, early sign-off and equivalence checks of the tile.
-Open: top timing, throughput, mutants at the top, clock tree and routing
-of the top, whole sign-off runs. Every open item stands in signoff/pending.
+The mutant check at the top passes (27 of 30 over all modules, 16 of 20
+in control logic, in a fresh clone of cc271f0).
+Open: top timing, throughput, clock tree and routing of the top, whole
+sign-off runs. Every open item stands in signoff/pending.
 
 Test command: `make check` (CI runs it through `.ci/run`). It needs the
 sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`,
