@@ -12,6 +12,7 @@ module vre_apron_assembler (
   input  logic            slot_valid,
   input  logic [5:0]      slot_entry,
   input  logic [17:0]     slot_brick,
+  input  logic [7:0]      slot_depth,
   input  logic [7:0]      slot_needed,
   input  logic [7:0]      slot_py1,
   input  logic [8*4-1:0]  slot_way,
@@ -118,14 +119,97 @@ module vre_apron_assembler (
   logic             picked;
   logic [SLOTS-1:0] picked_slot;
   logic             load;
+  logic [SLOTS-1:0] ready;
+  logic [SLOTS-1:0] nearest;
 
   always_comb begin
-    logic [SLOTS-1:0] ready;
     slot_free_pick = first_one(~slot_used);
     for (int s = 0; s < SLOTS; s++)
       ready[s] = slot_used[s] && !slot_started[s] && slot_wait[s] == 8'd0;
-    slot_ready_pick = (picked && !load) ? '0 : first_one(ready);
+    // An idle sequencer does not wait for the order to catch up
+    if (picked && !load)
+      slot_ready_pick = '0;
+    else if (|(nearest & ready))
+      slot_ready_pick = nearest & ready;
+    else if (!active)
+      slot_ready_pick = first_one(ready);
+    else
+      slot_ready_pick = '0;
   end
+
+  // ---------------------------------------------------------------------------
+  // Front-to-back choice among ready slots
+  // ---------------------------------------------------------------------------
+
+  // The nearest ready slot by depth along the step is assembled first, so
+  // tiles ahead of the others wait and their requests for the same bricks
+  // merge. The minimum takes three registered stages, the ready slots, four
+  // groups and then the groups, and the choice is checked against the ready
+  // slots of the cycle in which it is used.
+  logic [7:0]      held_depth [SLOTS];
+  logic [3:0]      group_valid;
+  logic [7:0]      group_depth [4];
+  logic [3:0]      group_slot  [4];
+
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] depth;
+    logic [3:0] slot;
+  } choice_t;
+
+  // Lower index wins a tie
+  function automatic choice_t nearer(input choice_t a, input choice_t b);
+    if (a.valid && (!b.valid || a.depth <= b.depth))
+      return a;
+    else
+      return b;
+  endfunction
+
+  choice_t    member [16];
+  choice_t    leader [4];
+  choice_t    best;
+  logic       nearest_valid;
+  logic [3:0] nearest_slot;
+  logic       unused_best_depth;
+
+  assign unused_best_depth = ^best.depth;
+
+  logic [SLOTS-1:0] ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready_seen <= '0;
+    else
+      ready_seen <= ready;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      member[s].valid = s < SLOTS && ready_seen[s % SLOTS];
+      member[s].depth = held_depth[s % SLOTS];
+      member[s].slot  = 4'(s);
+    end
+    for (int g = 0; g < 4; g++) begin
+      leader[g].valid = group_valid[g];
+      leader[g].depth = group_depth[g];
+      leader[g].slot  = group_slot[g];
+    end
+    best = nearer(nearer(leader[0], leader[1]), nearer(leader[2], leader[3]));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      choice_t group;
+      group = nearer(nearer(member[4*g], member[4*g+1]), nearer(member[4*g+2], member[4*g+3]));
+      group_valid[g] <= !rst && group.valid;
+      group_depth[g] <= group.depth;
+      group_slot[g]  <= group.slot;
+    end
+    nearest_valid <= !rst && best.valid;
+    nearest_slot  <= best.slot;
+  end
+
+  assign nearest = nearest_valid ? SLOTS'(1) << nearest_slot : '0;
 
   assign slots_full = slot_count == 4'(SLOTS);
 
@@ -150,6 +234,7 @@ module vre_apron_assembler (
       end
 
       if (slot_valid && slot_free_pick[s]) begin
+        held_depth[s] <= slot_depth;
         slot_owner[s] <= slot_entry;
         slot_coord[s] <= slot_brick;
         slot_read[s]  <= slot_needed;
@@ -193,6 +278,7 @@ module vre_apron_assembler (
   logic             step_y;
   logic             step_z;
   logic [2:0]       bank;
+  logic [5:0]       picked_entry;
   logic [17:0]      picked_brick;
   logic [7:0]       picked_read;
   logic [7:0]       picked_set;
@@ -250,7 +336,7 @@ module vre_apron_assembler (
 
     if (load) begin
       active_slot  <= picked_slot;
-      active_entry <= close_entry;
+      active_entry <= picked_entry;
       active_brick <= picked_brick;
       active_read  <= picked_read;
       active_set   <= picked_set;
@@ -258,10 +344,8 @@ module vre_apron_assembler (
     end
   end
 
-  // Assembly begins here, so the request queue closes the entry to merging
   always_comb begin
-    close_valid  = load;
-    close_entry  = '0;
+    picked_entry = '0;
     picked_brick = '0;
     picked_read  = '0;
     picked_set   = '0;
@@ -269,7 +353,7 @@ module vre_apron_assembler (
       picked_index[b] = '0;
     for (int s = 0; s < SLOTS; s++)
       if (picked_slot[s]) begin
-        close_entry  = close_entry | slot_owner[s];
+        picked_entry = picked_entry | slot_owner[s];
         picked_brick = picked_brick | slot_coord[s];
         picked_read  = picked_read | slot_read[s];
         picked_set   = picked_set | slot_set[s];
@@ -343,6 +427,12 @@ module vre_apron_assembler (
 
   assign write_last      = read_valid[1] && read_last[1];
   assign write_last_next = read_valid[0] && read_last[0];
+
+  // Requests merge into the entry until its image is complete. The entry
+  // closes with the last write, so its destination is final a cycle later,
+  // before the delivery register can read it.
+  assign close_valid = write_last;
+  assign close_entry = read_entry_q[1];
 
   logic [999:0] image;
   logic [17:0]  image_brick;

@@ -14,6 +14,7 @@ module vre_brick_cache (
   input  logic [7:0]      job_needed,
   input  logic [7:0]      job_py1,
   input  logic [8*13-1:0] job_tag,
+  input  logic [7:0]      job_depth,
   output logic            stall,
   output logic            confirm,
 
@@ -21,6 +22,7 @@ module vre_brick_cache (
   output logic            slot_valid,
   output logic [5:0]      slot_entry,
   output logic [17:0]     slot_brick,
+  output logic [7:0]      slot_depth,
   output logic [7:0]      slot_needed,
   output logic [7:0]      slot_py1,
   output logic [8*4-1:0]  slot_way,
@@ -46,9 +48,10 @@ module vre_brick_cache (
   // are looked up in the same cycle. The tag is {px[4:1], py[5:2], pz[5:1]}.
   //
   // Lookup stage 1 compares the tags and finds the first two replaceable ways
-  // after the round-robin pointer. Stage 2 corrects both for the lookup one
-  // cycle ahead, which may have pinned or allocated a way of the same set,
-  // decides, and writes the state. A demand lookup that cannot be placed
+  // after the round-robin pointer, taking ways that no demand lookup has used
+  // since the set was last aged ahead of recently used ones. Stage 2 corrects
+  // both for the lookup one cycle ahead, which may have pinned or allocated a
+  // way of the same set, decides, and writes the state. A demand lookup that cannot be placed
   // stalls; the lookup behind it is cancelled and both are issued again.
 
   // ---------------------------------------------------------------------------
@@ -94,6 +97,7 @@ module vre_brick_cache (
   logic [15:0] way_pending [8][2];
   logic [3:0]  way_count   [8][2][16];
   logic [15:0] way_upper   [8][2];
+  logic [15:0] way_recent  [8][2];
 
   // ---------------------------------------------------------------------------
   // Stage 1
@@ -103,18 +107,21 @@ module vre_brick_cache (
   logic        t2_demand;
   logic [5:0]  t2_entry;
   logic [17:0] t2_brick;
+  logic [7:0]  t2_depth;
   logic [7:0]  t2_needed;
   logic [7:0]  t2_py1;
   logic [12:0] t2_tag      [8];
   logic [15:0] t2_hit      [8];
   logic [15:0] t2_first    [8];
   logic [15:0] t2_second   [8];
+  logic [15:0] t2_free     [8];
   logic [7:0]  t2_same_set;
   logic [7:0]  t2_same_pair;
 
   logic [15:0] s1_hit    [8];
   logic [15:0] s1_first  [8];
   logic [15:0] s1_second [8];
+  logic [15:0] s1_free   [8];
   logic [7:0]  s1_same_set;
   logic [7:0]  s1_same_pair;
 
@@ -124,6 +131,8 @@ module vre_brick_cache (
       logic [12:0] tag;
       logic [15:0] free;
       logic [15:0] upper;
+      logic [15:0] unused;
+      logic [15:0] choice;
       logic [31:0] order;
       logic [31:0] seen_one;
       logic [31:0] seen_two;
@@ -137,13 +146,18 @@ module vre_brick_cache (
       for (int w = 0; w < 16; w++)
         s1_hit[b][w] = way_valid[b][set][w] && way_tag[b][set][w] == tag;
 
-      order    = {free & ~upper, free & upper};
+      // Replaceable ways that no demand has used since the set was last aged
+      // are searched alone when there are any, from the pointer on
+      unused   = free & ~way_recent[b][set];
+      choice   = |unused ? unused : free;
+      order    = {choice & ~upper, choice & upper};
       seen_one = prefix_any(order << 1);
       seen_two = prefix_two(order << 1);
       first    = order & ~seen_one;
       second   = order & seen_one & ~seen_two;
       s1_first[b]  = first[15:0] | first[31:16];
       s1_second[b] = second[15:0] | second[31:16];
+      s1_free[b]   = free;
 
       s1_same_set[b]  = t2_valid && t2_needed[b] && t2_py1[b] == set;
       s1_same_pair[b] = s1_same_set[b] && t2_tag[b] == tag;
@@ -158,6 +172,7 @@ module vre_brick_cache (
     t2_demand    <= job_demand;
     t2_entry     <= job_entry;
     t2_brick     <= job_brick;
+    t2_depth     <= job_depth;
     t2_needed    <= job_valid ? job_needed : 8'd0;
     t2_py1       <= job_py1;
     t2_same_set  <= s1_same_set;
@@ -167,6 +182,7 @@ module vre_brick_cache (
       t2_hit[b]    <= s1_hit[b];
       t2_first[b]  <= s1_first[b];
       t2_second[b] <= s1_second[b];
+      t2_free[b]   <= s1_free[b];
     end
   end
 
@@ -177,6 +193,9 @@ module vre_brick_cache (
   logic [7:0]  touch_valid;
   logic [7:0]  touch_allocate;
   logic [15:0] touch_way [8];
+  logic [7:0]  touch_set;
+  logic [15:0] touch_free [8];
+  logic        touch_demand;
 
   logic [15:0] hit_way    [8];
   logic [15:0] victim     [8];
@@ -229,7 +248,10 @@ module vre_brick_cache (
         touch_valid[b] <= pin[b] || allocate[b];
       touch_allocate[b] <= allocate[b];
       touch_way[b]      <= allocate[b] ? victim[b] : hit_way[b];
+      touch_set[b]      <= t2_py1[b];
+      touch_free[b]     <= t2_free[b];
     end
+    touch_demand <= t2_demand;
   end
 
   // ---------------------------------------------------------------------------
@@ -240,6 +262,7 @@ module vre_brick_cache (
     slot_valid  = confirm;
     slot_entry  = t2_entry;
     slot_brick  = t2_brick;
+    slot_depth  = t2_depth;
     slot_needed = t2_needed;
     slot_py1    = t2_py1;
     for (int b = 0; b < 8; b++) begin
@@ -262,13 +285,14 @@ module vre_brick_cache (
   logic [15:0] released_now  [8][2];
   logic [15:0] increment     [8][2];
   logic [15:0] next_upper    [8];
+  logic [7:0]  aged;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      next_upper[b] = victim[b];
+      next_upper[b] = victim[b] << 1;
       for (int span = 1; span < 16; span = span * 2)
         next_upper[b] = next_upper[b] | (next_upper[b] << span);
-      next_upper[b] = ~next_upper[b];
+      aged[b] = touch_allocate[b] && !(|(touch_way[b] & ~way_recent[b][touch_set[b]]));
       for (int s = 0; s < 2; s++) begin
         pinned_now[b][s]    = (pin[b] && t2_py1[b] == 1'(s)) ? hit_way[b] : 16'd0;
         allocated_now[b][s] = (allocate[b] && t2_py1[b] == 1'(s)) ? victim[b] : 16'd0;
@@ -301,6 +325,21 @@ module vre_brick_cache (
           way_upper[b][s] <= '1;
         else if (allocate[b] && t2_py1[b] == 1'(s))
           way_upper[b][s] <= next_upper[b];
+
+        // A demand use marks its way. When a victim has to be taken from the
+        // marked ways, the marks of every other replaceable way are cleared.
+        // The marks follow the lookup by a cycle, off the stall path, and
+        // only steer the choice of victims.
+        if (rst || frame_start)
+          way_recent[b][s] <= '0;
+        else if (touch_valid[b] && touch_set[b] == 1'(s)) begin
+          if (aged[b])
+            way_recent[b][s] <= (way_recent[b][s] & ~touch_free[b] & ~touch_way[b]) | (touch_demand ? touch_way[b] : 16'd0);
+          else if (touch_allocate[b])
+            way_recent[b][s] <= (way_recent[b][s] & ~touch_way[b]) | (touch_demand ? touch_way[b] : 16'd0);
+          else
+            way_recent[b][s] <= way_recent[b][s] | touch_way[b];
+        end
       end
     end
   end

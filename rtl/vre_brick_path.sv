@@ -180,6 +180,7 @@ module vre_brick_path #(
   logic [7:0]      job_needed;
   logic [7:0]      job_py1;
   logic [8*13-1:0] job_tag;
+  logic [7:0]      job_depth;
   logic            prefetch_busy;
 
   vre_prefetch u_prefetch (
@@ -203,6 +204,7 @@ module vre_brick_path #(
     .job_needed   (job_needed),
     .job_py1      (job_py1),
     .job_tag      (job_tag),
+    .job_depth    (job_depth),
     .busy         (prefetch_busy)
   );
 
@@ -210,6 +212,7 @@ module vre_brick_path #(
   logic            slot_valid;
   logic [5:0]      slot_entry;
   logic [17:0]     slot_brick;
+  logic [7:0]      slot_depth;
   logic [7:0]      slot_needed;
   logic [7:0]      slot_py1;
   logic [8*4-1:0]  slot_way;
@@ -240,12 +243,14 @@ module vre_brick_path #(
     .job_needed    (job_needed),
     .job_py1       (job_py1),
     .job_tag       (job_tag),
+    .job_depth     (job_depth),
     .stall         (stall),
     .confirm       (confirm),
     .slots_full    (slots_full),
     .slot_valid    (slot_valid),
     .slot_entry    (slot_entry),
     .slot_brick    (slot_brick),
+    .slot_depth    (slot_depth),
     .slot_needed   (slot_needed),
     .slot_py1      (slot_py1),
     .slot_way      (slot_way),
@@ -346,6 +351,7 @@ module vre_brick_path #(
     .slot_valid     (slot_valid),
     .slot_entry     (slot_entry),
     .slot_brick     (slot_brick),
+    .slot_depth     (slot_depth),
     .slot_needed    (slot_needed),
     .slot_py1       (slot_py1),
     .slot_way       (slot_way),

@@ -46,7 +46,7 @@ package vre_pkg;
   // ---------------------------------------------------------------------------
 
   localparam int RAYS           = 8;
-  localparam int BRICK_SLOTS    = 3;
+  localparam int BRICK_SLOTS    = 5;
   localparam int BRICK_IMAGE_W  = 1000;
   localparam int TABLE_ENTRIES  = 17;
   localparam int POSITION_W     = 20;

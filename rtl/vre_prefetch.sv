@@ -26,14 +26,18 @@ module vre_prefetch (
   output logic [7:0]      job_needed,
   output logic [7:0]      job_py1,
   output logic [8*13-1:0] job_tag,
+  output logic [7:0]      job_depth,
 
   output logic            busy
 );
 
-  // A request is looked up as its own brick, then as the next brick along
-  // each axis with a non-zero step, one a cycle. The next request is taken
-  // only once the demand lookup has been placed, because a stall sends the
-  // whole sequence back to its start.
+  // Demand lookups issue back to back. A demand stays held here until the
+  // tag store places it, and a stall sends every held demand back to be
+  // issued again in order, because the lookup behind a stalled one is
+  // cancelled. Lookups of the next brick along each axis with a non-zero step
+  // fill the cycles in which no demand is waiting, for the latest demand
+  // only, and are dropped when a newer demand issues.
+  localparam int HELD = 3;
 
   // ---------------------------------------------------------------------------
   // Volume limits
@@ -54,32 +58,69 @@ module vre_prefetch (
   end
 
   // ---------------------------------------------------------------------------
-  // Current request
+  // Held demands
   // ---------------------------------------------------------------------------
 
-  logic        current_valid;
-  logic [5:0]  current_entry;
-  logic [17:0] current_brick;
-  logic        demand_due;
-  logic        placed;
-  logic [2:0]  neighbour_all;
-  logic [2:0]  neighbour_left;
-  logic [17:0] neighbour_brick [3];
+  logic [5:0]  held_entry [HELD];
+  logic [17:0] held_brick [HELD];
+  logic [1:0]  held_count;
+  logic [1:0]  issued_count;
 
-  logic        finished;
-  logic        issue;
   logic        issue_demand;
+  logic        issue_held;
+  logic [5:0]  issue_entry;
+  logic [17:0] demand_brick;
   logic [2:0]  issue_neighbour;
+  logic        issue;
   logic [17:0] issue_brick;
 
+  logic [2:0]  neighbour_left;
+  logic [17:0] neighbour_brick [3];
   logic [2:0]  next_neighbour_all;
   logic [17:0] next_neighbour_brick [3];
+
+  // The choice of lookup does not depend on the stall, which arrives late
+  // from the tag store and only withholds the issue.
+  logic       held_due;
+  logic       next_due;
+  logic [2:0] neighbour_next;
+
+  always_comb begin
+    held_due     = issued_count < held_count;
+    next_due     = !held_due && lookup_valid && held_count < 2'(HELD);
+    issue_held   = !stall && held_due;
+    lookup_pop   = !stall && next_due;
+    issue_demand = issue_held || lookup_pop;
+    issue_entry  = lookup_entry;
+    demand_brick = lookup_brick;
+    for (int h = 0; h < HELD; h++)
+      if (held_due && issued_count == 2'(h)) begin
+        issue_entry  = held_entry[h];
+        demand_brick = held_brick[h];
+      end
+
+    neighbour_next = '0;
+    if (!held_due && !next_due) begin
+      if (neighbour_left[0])
+        neighbour_next = 3'b001;
+      else if (neighbour_left[1])
+        neighbour_next = 3'b010;
+      else if (neighbour_left[2])
+        neighbour_next = 3'b100;
+    end
+    issue_neighbour = stall ? 3'b000 : neighbour_next;
+    issue = issue_demand || |issue_neighbour;
+    issue_brick = demand_brick;
+    for (int a = 0; a < 3; a++)
+      if (neighbour_next[a])
+        issue_brick = neighbour_brick[a];
+  end
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       logic [5:0] coordinate;
-      coordinate = lookup_brick[6*a +: 6];
-      next_neighbour_brick[a] = lookup_brick;
+      coordinate = demand_brick[6*a +: 6];
+      next_neighbour_brick[a] = demand_brick;
       if (step_pos[a]) begin
         next_neighbour_brick[a][6*a +: 6] = coordinate + 6'd1;
         next_neighbour_all[a] = 7'(coordinate) + 7'd1 < bricks[a];
@@ -92,55 +133,42 @@ module vre_prefetch (
     end
   end
 
-  always_comb begin
-    issue_demand    = current_valid && demand_due && !stall;
-    issue_neighbour = '0;
-    if (current_valid && !demand_due && !stall) begin
-      if (neighbour_left[0])
-        issue_neighbour = 3'b001;
-      else if (neighbour_left[1])
-        issue_neighbour = 3'b010;
-      else if (neighbour_left[2])
-        issue_neighbour = 3'b100;
-    end
-    finished   = !current_valid || (!demand_due && (neighbour_left & ~issue_neighbour) == 3'd0 && placed);
-    lookup_pop = finished && lookup_valid && !stall;
-    issue = issue_demand || |issue_neighbour;
-    issue_brick = current_brick;
-    for (int a = 0; a < 3; a++)
-      if (issue_neighbour[a])
-        issue_brick = neighbour_brick[a];
-  end
-
+  // A placed demand is always the oldest held one
   always_ff @(posedge clk) begin
     if (rst) begin
-      current_valid  <= 1'b0;
-      demand_due     <= 1'b0;
-      placed         <= 1'b0;
+      held_count     <= '0;
+      issued_count   <= '0;
       neighbour_left <= '0;
-    end else if (lookup_pop) begin
-      current_valid  <= 1'b1;
-      demand_due     <= 1'b1;
-      placed         <= 1'b0;
-      neighbour_left <= next_neighbour_all;
-    end else if (finished) begin
-      current_valid  <= 1'b0;
-    end else if (stall) begin
-      demand_due     <= 1'b1;
-      neighbour_left <= neighbour_all;
     end else begin
+      held_count <= held_count + 2'(lookup_pop) - 2'(confirm);
+      if (stall)
+        issued_count <= '0;
+      else
+        issued_count <= issued_count + 2'(issue_demand) - 2'(confirm);
       if (issue_demand)
-        demand_due <= 1'b0;
-      neighbour_left <= neighbour_left & ~issue_neighbour;
-      if (confirm)
-        placed <= 1'b1;
+        neighbour_left <= next_neighbour_all;
+      else
+        neighbour_left <= neighbour_left & ~issue_neighbour;
     end
-    if (lookup_pop) begin
-      current_entry   <= lookup_entry;
-      current_brick   <= lookup_brick;
-      neighbour_all   <= next_neighbour_all;
+
+    for (int h = 0; h < HELD; h++) begin
+      if (confirm) begin
+        if (h + 1 < HELD) begin
+          held_entry[h] <= held_entry[h+1];
+          held_brick[h] <= held_brick[h+1];
+        end
+        if (lookup_pop && 2'(h) == held_count - 2'd1) begin
+          held_entry[h] <= lookup_entry;
+          held_brick[h] <= lookup_brick;
+        end
+      end else if (lookup_pop && 2'(h) == held_count) begin
+        held_entry[h] <= lookup_entry;
+        held_brick[h] <= lookup_brick;
+      end
+    end
+
+    if (issue_demand)
       neighbour_brick <= next_neighbour_brick;
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -177,13 +205,27 @@ module vre_prefetch (
     end
   end
 
+  // Depth along the step, for the assembler's front-to-back order
+  function automatic logic [7:0] depth_term(input logic [5:0] coordinate, input logic positive, input logic negative);
+    if (positive)
+      return {2'b00, coordinate};
+    else if (negative)
+      return {2'b00, 6'd63 - coordinate};
+    else
+      return 8'd0;
+  endfunction
+
+  assign job_depth = depth_term(job_brick[5:0], step_pos[0], step_neg[0])
+                   + depth_term(job_brick[11:6], step_pos[1], step_neg[1])
+                   + depth_term(job_brick[17:12], step_pos[2], step_neg[2]);
+
   always_ff @(posedge clk) begin
     if (rst)
       job_valid <= 1'b0;
     else
       job_valid <= issue;
     job_demand <= issue_demand;
-    job_entry  <= current_entry;
+    job_entry  <= issue_entry;
     job_brick  <= issue_brick;
     job_needed <= issue_needed;
     job_py1    <= issue_py1;
@@ -191,6 +233,6 @@ module vre_prefetch (
       job_tag[13*b +: 13] <= issue_tag[b];
   end
 
-  assign busy = current_valid || job_valid;
+  assign busy = held_count != '0 || neighbour_left != '0 || job_valid;
 
 endmodule

@@ -88,16 +88,17 @@ module vre_ray_scheduler
 
   // An entry is reserved when its packet starts to issue and freed when its
   // descriptor is sent. Issue, results and dispatch each keep a pointer.
-  localparam int QUEUE = 2;
+  localparam int QUEUE   = 4;
+  localparam int QUEUE_W = $clog2(QUEUE);
 
   logic [RECORD_W-1:0]   queue_record [QUEUE][RAYS];
   logic [TAG_W-1:0]      queue_tag    [QUEUE];
   logic [POSITION_W-1:0] queue_base   [QUEUE][AXES];
   logic [QUEUE-1:0]      queue_valid;
-  logic [1:0]            reserved;
-  logic                  issue_entry;
-  logic                  build_entry;
-  logic                  head_entry;
+  logic [QUEUE_W:0]      reserved;
+  logic [QUEUE_W-1:0]    issue_entry;
+  logic [QUEUE_W-1:0]    build_entry;
+  logic [QUEUE_W-1:0]    head_entry;
   logic                  entry_done;
   logic                  dispatch_taken;
 
@@ -128,7 +129,7 @@ module vre_ray_scheduler
 
   assign issue_ray         = issue_count[3:1];
   assign issue_half        = issue_count[0];
-  assign packet_begin      = (walk_state == WALK_WAIT) && running && (reserved != 2'(QUEUE));
+  assign packet_begin      = (walk_state == WALK_WAIT) && running && (reserved != (QUEUE_W+1)'(QUEUE));
   assign packet_last_issue = (walk_state == WALK_ISSUE) && (issue_count == 4'd15);
   assign last_packet       = (packet_x == last_packet_x) && (packet_y == last_packet_y);
 
@@ -481,13 +482,32 @@ module vre_ray_scheduler
 
   assign entry_done = stage4_valid && (stage4_ray == 3'd7);
 
+  // The record is registered once before it fans out to every queue entry
+  logic                  stage5_valid;
+  logic                  stage5_last;
+  logic [2:0]            stage5_ray;
+  logic [QUEUE_W-1:0]    stage5_entry;
+  logic [RECORD_W-1:0]   stage5_record;
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_go) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+    end
+    stage5_last   <= entry_done;
+    stage5_ray    <= stage4_ray;
+    stage5_entry  <= build_entry;
+    stage5_record <= record;
+  end
+
   // ---------------------------------------------------------------------------
   // Descriptor queue
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (stage4_valid) begin
-      queue_record[build_entry][stage4_ray] <= record;
+    if (stage5_valid) begin
+      queue_record[stage5_entry][stage5_ray] <= stage5_record;
     end
     if (packet_begin) begin
       queue_tag[issue_entry] <= {packet_y, 1'b0, packet_x, 2'b00};
@@ -501,25 +521,27 @@ module vre_ray_scheduler
     if (rst || frame_go) begin
       queue_valid <= '0;
       reserved    <= '0;
-      issue_entry <= 1'b0;
-      build_entry <= 1'b0;
-      head_entry  <= 1'b0;
+      issue_entry <= '0;
+      build_entry <= '0;
+      head_entry  <= '0;
     end else begin
       if (packet_begin && !dispatch_taken) begin
-        reserved <= reserved + 2'd1;
+        reserved <= reserved + 1'b1;
       end else if (dispatch_taken && !packet_begin) begin
-        reserved <= reserved - 2'd1;
+        reserved <= reserved - 1'b1;
       end
       if (packet_begin) begin
-        issue_entry <= !issue_entry;
+        issue_entry <= issue_entry + 1'b1;
       end
       if (entry_done) begin
-        queue_valid[build_entry] <= 1'b1;
-        build_entry              <= !build_entry;
+        build_entry <= build_entry + 1'b1;
+      end
+      if (stage5_valid && stage5_last) begin
+        queue_valid[stage5_entry] <= 1'b1;
       end
       if (dispatch_taken) begin
         queue_valid[head_entry] <= 1'b0;
-        head_entry              <= !head_entry;
+        head_entry              <= head_entry + 1'b1;
       end
     end
   end
@@ -537,27 +559,47 @@ module vre_ray_scheduler
   // Tile choice
   // ---------------------------------------------------------------------------
 
-  logic [COLUMNS-1:0] tile_busy [TILE_ROWS];
+  // A tile holds one packet that runs and one descriptor that waits, so it
+  // takes a second descriptor once half the pixels of its packet are back.
+  // Idle tiles come first, then those, nearest row first, then west to east.
+  logic [1:0]         tile_packets [TILE_ROWS][COLUMNS];
+  logic [2:0]         pixels_back  [TILE_ROWS][COLUMNS];
   logic               dispatch_valid;
   logic [1:0]         dispatch_column;
   logic               free_found;
   logic [1:0]         free_column;
   logic [ROW_W-1:0]   free_row;
 
-  // Nearest row first, then west to east
   always_comb begin
-    free_found  = 1'b0;
-    free_column = '0;
-    free_row    = '0;
+    logic             idle_found;
+    logic [1:0]       idle_column;
+    logic [ROW_W-1:0] idle_row;
+    logic             late_found;
+    logic [1:0]       late_column;
+    logic [ROW_W-1:0] late_row;
+    idle_found  = 1'b0;
+    idle_column = '0;
+    idle_row    = '0;
+    late_found  = 1'b0;
+    late_column = '0;
+    late_row    = '0;
     for (int row = TILE_ROWS - 1; row >= 0; row--) begin
       for (int column = COLUMNS - 1; column >= 0; column--) begin
-        if (!tile_busy[row][column]) begin
-          free_found  = 1'b1;
-          free_column = 2'(column);
-          free_row    = ROW_W'(row);
+        if (tile_packets[row][column] == 2'd0) begin
+          idle_found  = 1'b1;
+          idle_column = 2'(column);
+          idle_row    = ROW_W'(row);
+        end
+        if (tile_packets[row][column] == 2'd1 && pixels_back[row][column][2]) begin
+          late_found  = 1'b1;
+          late_column = 2'(column);
+          late_row    = ROW_W'(row);
         end
       end
     end
+    free_found  = idle_found | late_found;
+    free_column = idle_found ? idle_column : late_column;
+    free_row    = idle_found ? idle_row : late_row;
   end
 
   assign dispatch_taken = |(desc_valid & desc_taken);
@@ -585,30 +627,26 @@ module vre_ray_scheduler
   end
 
   // ---------------------------------------------------------------------------
-  // Tile busy bits
+  // Packets per tile
   // ---------------------------------------------------------------------------
 
-  // A tile is free again once the eighth pixel of its packet has arrived.
-  logic [2:0] pixels_back [TILE_ROWS][COLUMNS];
-
+  // Pixels return in packet order, so the count belongs to the older packet.
   for (genvar row = 0; row < TILE_ROWS; row++) begin : g_busy_row
     for (genvar column = 0; column < COLUMNS; column++) begin : g_busy_column
       logic arrival;
       logic assigned;
+      logic retired;
 
       assign arrival  = pixel_valid[column] && (pixel_row[column*ROW_W +: ROW_W] == ROW_W'(row));
       assign assigned = dispatch_taken && (dispatch_column == 2'(column)) && (desc_row == ROW_W'(row));
+      assign retired  = arrival && (pixels_back[row][column] == 3'd7);
 
       always_ff @(posedge clk) begin
         if (rst || frame_go) begin
-          tile_busy[row][column]   <= 1'b0;
-          pixels_back[row][column] <= '0;
+          tile_packets[row][column] <= '0;
+          pixels_back[row][column]  <= '0;
         end else begin
-          if (assigned) begin
-            tile_busy[row][column] <= 1'b1;
-          end else if (arrival && pixels_back[row][column] == 3'd7) begin
-            tile_busy[row][column] <= 1'b0;
-          end
+          tile_packets[row][column] <= tile_packets[row][column] + 2'(assigned) - 2'(retired);
           if (arrival) begin
             pixels_back[row][column] <= pixels_back[row][column] + 3'd1;
           end
@@ -617,8 +655,10 @@ module vre_ray_scheduler
 
       always_ff @(posedge clk) begin
         if (!rst && !frame_go) begin
-          assert (!arrival || tile_busy[row][column])
+          assert (!arrival || tile_packets[row][column] != 2'd0)
             else $error("vre_ray_scheduler: pixel from a tile without a packet");
+          assert (!assigned || tile_packets[row][column] != 2'd2)
+            else $error("vre_ray_scheduler: descriptor for a tile that holds two packets");
         end
       end
     end

@@ -83,15 +83,19 @@ module vre_read_master (
   logic [7:0]  prefetch_ready;
   logic [7:0]  demand_pop;
   logic [7:0]  prefetch_pop;
+  logic        advance;
+  logic [7:0]  demand_take;
+  logic [7:0]  prefetch_take;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      demand_ready[b]   = demand_count[b] != 2'd0;
-      prefetch_ready[b] = prefetch_count[b] != 2'd0;
-      demand_full[b]    = demand_count[b] == 2'(QUEUE_DEPTH);
-      prefetch_full[b]  = prefetch_count[b] == 2'(QUEUE_DEPTH);
-    end
-  end
+  // The ready and full flags are registers of their own, so that the late
+  // push and pop only select between values prepared from the count.
+  function automatic logic [3:0] queue_next(input logic [1:0] count, input logic push, input logic pop);
+    case ({push, pop})
+      2'b10:   return {count + 2'd1, count != 2'd3, count == 2'(QUEUE_DEPTH - 1)};
+      2'b01:   return {count - 2'd1, count != 2'd1, count == 2'(QUEUE_DEPTH + 1)};
+      default: return {count, count != 2'd0, count == 2'(QUEUE_DEPTH)};
+    endcase
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
@@ -99,20 +103,30 @@ module vre_read_master (
         demand_write[b]   <= '0;
         demand_read[b]    <= '0;
         demand_count[b]   <= '0;
+        demand_ready[b]   <= 1'b0;
+        demand_full[b]    <= 1'b0;
         prefetch_write[b] <= '0;
         prefetch_read[b]  <= '0;
         prefetch_count[b] <= '0;
+        prefetch_ready[b] <= 1'b0;
+        prefetch_full[b]  <= 1'b0;
       end else begin
         if (demand_push[b])
           demand_write[b] <= !demand_write[b];
         if (demand_pop[b])
           demand_read[b] <= !demand_read[b];
-        demand_count[b] <= demand_count[b] + 2'(demand_push[b]) - 2'(demand_pop[b]);
+        if (advance)
+          {demand_count[b], demand_ready[b], demand_full[b]} <= queue_next(demand_count[b], demand_push[b], demand_take[b]);
+        else
+          {demand_count[b], demand_ready[b], demand_full[b]} <= queue_next(demand_count[b], demand_push[b], 1'b0);
         if (prefetch_push[b])
           prefetch_write[b] <= !prefetch_write[b];
         if (prefetch_pop[b])
           prefetch_read[b] <= !prefetch_read[b];
-        prefetch_count[b] <= prefetch_count[b] + 2'(prefetch_push[b]) - 2'(prefetch_pop[b]);
+        if (advance)
+          {prefetch_count[b], prefetch_ready[b], prefetch_full[b]} <= queue_next(prefetch_count[b], prefetch_push[b], prefetch_take[b]);
+        else
+          {prefetch_count[b], prefetch_ready[b], prefetch_full[b]} <= queue_next(prefetch_count[b], prefetch_push[b], 1'b0);
       end
       if (demand_push[b])
         demand_mem[b][demand_write[b]] <= {push_way[4*b +: 4], push_pair[17*b +: 17]};
@@ -147,9 +161,9 @@ module vre_read_master (
     return mask;
   endfunction
 
-  logic        advance;
   logic [4:0]  outstanding;
   logic        pick;
+  logic        pick_open;
   logic        pick_region;
   logic        pick_demand;
   logic [7:0]  pick_bank;
@@ -169,7 +183,8 @@ module vre_read_master (
       pick_bank = rotate_pick(prefetch_ready, prefetch_upper);
     else
       pick_bank = '0;
-    pick = advance && outstanding != 5'(OUTSTANDING) && (pick_region || |demand_ready || |prefetch_ready);
+    pick_open = outstanding != 5'(OUTSTANDING) && (pick_region || |demand_ready || |prefetch_ready);
+    pick      = advance && pick_open;
     region_request_take = pick && pick_region;
 
     pick_item = '0;
@@ -178,8 +193,10 @@ module vre_read_master (
         pick_item = pick_demand ? demand_mem[b][demand_read[b]] : prefetch_mem[b][prefetch_read[b]];
 
     for (int b = 0; b < 8; b++) begin
-      demand_pop[b]   = pick && pick_demand && pick_bank[b];
-      prefetch_pop[b] = pick && !pick_region && !pick_demand && pick_bank[b];
+      demand_take[b]   = pick_open && pick_demand && pick_bank[b];
+      prefetch_take[b] = pick_open && !pick_region && !pick_demand && pick_bank[b];
+      demand_pop[b]    = advance && demand_take[b];
+      prefetch_pop[b]  = advance && prefetch_take[b];
     end
 
     // Response record of region flag, bank, set bit and way
@@ -270,7 +287,9 @@ module vre_read_master (
   logic [8:0] record [OUTSTANDING];
   logic [3:0] record_write;
   logic [3:0] record_read;
+  logic [3:0] head_read;
   logic [8:0] head;
+  logic [8:0] head_next;
   logic       record_pop;
 
   always_ff @(posedge clk) begin
@@ -289,31 +308,59 @@ module vre_read_master (
       record[record_write] <= pick_meta;
   end
 
-  assign head = record[record_read];
+  // The head record is kept in a register, so that the fill controls of the
+  // next beat can be decided a cycle early. A record written into the head
+  // slot in the same cycle is taken straight from the pick.
+  always_comb begin
+    head_read = record_pop ? record_read + 4'd1 : record_read;
+    if (pick && record_write == head_read)
+      head_next = pick_meta;
+    else if (record_pop)
+      head_next = record[record_read + 4'd1];
+    else
+      head_next = head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      head <= '0;
+    else
+      head <= head_next;
+  end
 
   // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
 
+  logic         beat_take;
   logic         beat_in;
   logic [255:0] beat_word;
+  logic [255:0] west_word;
   logic         beat_end;
   logic         beat_fault;
   logic         burst_fault;
+  logic         burst_fault_next;
   logic         fault;
+  logic         fault_next;
   logic [1:0]   fill_beat;
+  logic [1:0]   fill_beat_next;
+  logic [3:0]   fill_write;
+  logic [3:0]   fill_clear;
   logic [255:0] fill_buffer [4];
+
+  assign beat_take = m_axi_rvalid && m_axi_rready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axi_rready <= 1'b0;
       beat_in      <= 1'b0;
     end else begin
-      m_axi_rready <= !(loading && m_axi_rvalid && m_axi_rready);
-      beat_in      <= m_axi_rvalid && m_axi_rready;
+      m_axi_rready <= !(loading && beat_take);
+      beat_in      <= beat_take;
     end
-    if (m_axi_rvalid && m_axi_rready) begin
+    if (beat_take) begin
       beat_word  <= m_axi_rdata;
+      west_word  <= m_axi_rdata;
       beat_end   <= m_axi_rlast;
       beat_fault <= m_axi_rresp != 2'b00;
     end
@@ -327,31 +374,48 @@ module vre_read_master (
   assign beat_last  = beat_end;
   assign beat_error = fault;
 
-  // A fault clears the whole pair buffer, and later beats of the burst are
-  // stored as zeros, so an erroneous pair is filled with zeros.
+  // Pair buffer controls of the next cycle
+  always_comb begin
+    burst_fault_next = burst_fault;
+    fill_beat_next   = fill_beat;
+    if (beat_in)
+      burst_fault_next = fault && !beat_end;
+    if (beat_in && !head[8])
+      fill_beat_next = beat_end ? 2'd0 : fill_beat + 2'd1;
+    fault_next = m_axi_rresp != 2'b00 || burst_fault_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       burst_fault <= 1'b0;
       fill_beat   <= '0;
+      fill_write  <= '0;
+      fill_next   <= 1'b0;
       fill_done   <= 1'b0;
       error_pulse <= 1'b0;
     end else begin
-      if (beat_in)
-        burst_fault <= fault && !beat_end;
-      if (beat_in && !head[8])
-        fill_beat <= beat_end ? 2'd0 : fill_beat + 2'd1;
+      burst_fault <= burst_fault_next;
+      fill_beat   <= fill_beat_next;
+      for (int k = 0; k < 4; k++)
+        fill_write[k] <= beat_take && !head_next[8] && (fault_next || fill_beat_next == 2'(k));
+      fill_next   <= beat_take && m_axi_rlast && !head_next[8];
       fill_done   <= fill_next;
       error_pulse <= beat_in && beat_end && fault;
     end
-    for (int k = 0; k < 4; k++)
-      if (beat_in && !head[8] && fault)
-        fill_buffer[k] <= '0;
-      else if (beat_in && !head[8] && fill_beat == 2'(k))
-        fill_buffer[k] <= beat_word;
+    fill_clear     <= {4{fault_next}};
     fill_done_word <= fill_next_word;
   end
 
-  assign fill_next      = beat_in && beat_end && !head[8];
+  // A fault clears the whole pair buffer, and later beats of the burst are
+  // stored as zeros, so an erroneous pair is filled with zeros. Beats 0 and
+  // 1 are written from a second copy of the read data, because their SRAMs
+  // stand at the far end of the row from the read data pins.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      if (fill_write[k])
+        fill_buffer[k] <= fill_clear[k] ? '0 : (k < 2 ? west_word : beat_word);
+  end
+
   assign fill_next_word = head[7:0];
 
   always_comb begin

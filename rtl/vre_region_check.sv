@@ -84,6 +84,8 @@ module vre_region_check (
   logic [17:0] stage_brick [4];
   logic [3:0]  region_min;
   logic [7:0]  region_max;
+  logic [3:0]  min_slot;
+  logic [3:0]  max_slot;
   logic        stage_empty;
   logic [2:0]  lookup_count;
   logic [2:0]  in_flight;
@@ -106,6 +108,7 @@ module vre_region_check (
         empty_now = 1'b0;
   end
 
+  // Each table's read select has a register of its own beside the SRAM
   always_ff @(posedge clk) begin
     if (rst)
       stage_valid <= '0;
@@ -117,8 +120,10 @@ module vre_region_check (
       stage_entry[s] <= stage_entry[s-1];
       stage_brick[s] <= stage_brick[s-1];
     end
-    region_min  <= min_rdata[8 * stage_brick[1][5:2] + 4 +: 4];
-    region_max  <= max_rdata[8 * stage_brick[1][5:2] +: 8];
+    min_slot    <= stage_brick[0][5:2];
+    max_slot    <= stage_brick[0][5:2];
+    region_min  <= min_rdata[8 * min_slot + 4 +: 4];
+    region_max  <= max_rdata[8 * max_slot +: 8];
     stage_empty <= empty_now;
   end
 
@@ -134,21 +139,33 @@ module vre_region_check (
   logic [17:0] queue_brick [LOOKUP_DEPTH];
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
+  logic [1:0]  head_read;
   logic        queue_push;
+  logic [2:0]  lookup_count_next;
+  logic [3:0]  stage_valid_next;
 
   assign queue_push = stage_valid[3] && !stage_empty;
+
+  always_comb begin
+    lookup_count_next = lookup_count + 3'(queue_push) - 3'(lookup_pop);
+    stage_valid_next  = {stage_valid[2:0], pick_take};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write  <= '0;
       queue_read   <= '0;
       lookup_count <= '0;
+      lookup_valid <= 1'b0;
+      busy         <= 1'b0;
     end else begin
       if (queue_push)
         queue_write <= queue_write + 2'd1;
       if (lookup_pop)
         queue_read <= queue_read + 2'd1;
-      lookup_count <= lookup_count + 3'(queue_push) - 3'(lookup_pop);
+      lookup_count <= lookup_count_next;
+      lookup_valid <= lookup_count_next != 3'd0;
+      busy         <= |stage_valid_next || lookup_count_next != 3'd0;
     end
     if (queue_push) begin
       queue_entry[queue_write] <= stage_entry[3];
@@ -156,10 +173,22 @@ module vre_region_check (
     end
   end
 
-  assign lookup_valid = lookup_count != 3'd0;
-  assign lookup_entry = queue_entry[queue_read];
-  assign lookup_brick = queue_brick[queue_read];
+  // The queue head is held in registers that feed the lookup outputs
+  // directly. An entry pushed into the head slot is taken from the last
+  // check stage in the same cycle.
+  assign head_read = lookup_pop ? queue_read + 2'd1 : queue_read;
 
-  assign busy = |stage_valid || lookup_count != 3'd0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_entry <= '0;
+      lookup_brick <= '0;
+    end else if (queue_push && queue_write == head_read) begin
+      lookup_entry <= stage_entry[3];
+      lookup_brick <= stage_brick[3];
+    end else if (lookup_pop) begin
+      lookup_entry <= queue_entry[queue_read + 2'd1];
+      lookup_brick <= queue_brick[queue_read + 2'd1];
+    end
+  end
 
 endmodule

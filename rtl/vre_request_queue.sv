@@ -2,7 +2,9 @@
 // vre_request_queue.sv  Brick request queue with merging and depth pick
 // -----------------------------------------------------------------------------
 
-module vre_request_queue #(
+module vre_request_queue
+  import vre_pkg::BRICK_SLOTS;
+#(
   parameter int TILE_ROWS = 4
 ) (
   input  logic             clk,
@@ -45,11 +47,12 @@ module vre_request_queue #(
   // Every entry holds the destination bit of at least one tile slot of the
   // column whose bank allocated it, and that slot stays reserved until the
   // brick has been delivered and has landed in the tile. A column has
-  // 3*TILE_ROWS slots, so a bank of 3*TILE_ROWS entries can never overflow and
-  // a request is never refused.
-  localparam int BANK_ENTRIES = 3 * TILE_ROWS;
+  // BRICK_SLOTS*TILE_ROWS slots, so a bank of that many entries can never
+  // overflow and a request is never refused. The pick tree is built for the
+  // largest array and the entries above ENTRIES are left idle.
+  localparam int BANK_ENTRIES = BRICK_SLOTS * TILE_ROWS;
   localparam int ENTRIES      = 3 * BANK_ENTRIES;
-  localparam int PICK_ENTRIES = 36;
+  localparam int PICK_ENTRIES = 64;
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -307,25 +310,19 @@ module vre_request_queue #(
   // Front-to-back pick
   // ---------------------------------------------------------------------------
 
-  // Three-stage minimum over 36 keys: 36 to 12, 12 to 4, 4 to 1. The key is
+  // Three-stage minimum over 64 keys: 64 to 16, 16 to 4, 4 to 1. The key is
   // the depth with a leading bit that is set for entries not waiting, whose
   // depth is forced to all ones so that no unwritten depth enters a compare.
   // Ties go to the lower entry index. The result is one to three cycles old,
-  // so the winner is checked against entry_wait when it is taken.
+  // so the winner is checked against entry_wait when it is taken, and an
+  // entry taken in this cycle is marked idle in every stage it is held in.
+  // The next winner is then ready a cycle later instead of after the tree
+  // has refilled.
   typedef struct packed {
     logic       idle;
     logic [7:0] depth;
     logic [5:0] entry;
   } key_t;
-
-  function automatic int unsigned lowest_key3(input logic [8:0] a, input logic [8:0] b, input logic [8:0] c);
-    if (a <= b && a <= c)
-      return 0;
-    else if (b < a && b <= c)
-      return 1;
-    else
-      return 2;
-  endfunction
 
   function automatic int unsigned lowest_key4(input logic [8:0] a, input logic [8:0] b, input logic [8:0] c, input logic [8:0] d);
     if (a <= b && a <= c && a <= d)
@@ -338,8 +335,16 @@ module vre_request_queue #(
       return 3;
   endfunction
 
+  function automatic key_t drop_taken(input key_t key, input logic take, input logic [5:0] taken);
+    key_t result;
+    result = key;
+    if (take && key.entry == taken)
+      result.idle = 1'b1;
+    return result;
+  endfunction
+
   key_t key0 [PICK_ENTRIES];
-  key_t key1 [12];
+  key_t key1 [16];
   key_t key2 [4];
   logic       winner_idle;
   logic [5:0] winner_entry;
@@ -358,14 +363,14 @@ module vre_request_queue #(
   end
 
   logic [8:0] order0 [PICK_ENTRIES];
-  logic [8:0] order1 [12];
+  logic [8:0] order1 [16];
   logic [8:0] order2 [4];
   logic [1:0] last_pick;
 
   always_comb begin
     for (int e = 0; e < PICK_ENTRIES; e++)
       order0[e] = {key0[e].idle, key0[e].depth};
-    for (int g = 0; g < 12; g++)
+    for (int g = 0; g < 16; g++)
       order1[g] = {key1[g].idle, key1[g].depth};
     for (int g = 0; g < 4; g++)
       order2[g] = {key2[g].idle, key2[g].depth};
@@ -373,19 +378,19 @@ module vre_request_queue #(
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 12; g++)
-      key1[g] <= key0[3*g + lowest_key3(order0[3*g], order0[3*g+1], order0[3*g+2])];
+    for (int g = 0; g < 16; g++)
+      key1[g] <= drop_taken(key0[4*g + lowest_key4(order0[4*g], order0[4*g+1], order0[4*g+2], order0[4*g+3])], pick_take, pick_entry);
     for (int g = 0; g < 4; g++)
-      key2[g] <= key1[3*g + lowest_key3(order1[3*g], order1[3*g+1], order1[3*g+2])];
+      key2[g] <= drop_taken(key1[4*g + lowest_key4(order1[4*g], order1[4*g+1], order1[4*g+2], order1[4*g+3])], pick_take, pick_entry);
     winner_entry <= key2[last_pick].entry;
     if (rst) begin
-      for (int g = 0; g < 12; g++)
+      for (int g = 0; g < 16; g++)
         key1[g].idle <= 1'b1;
       for (int g = 0; g < 4; g++)
         key2[g].idle <= 1'b1;
       winner_idle <= 1'b1;
     end else begin
-      winner_idle <= key2[last_pick].idle;
+      winner_idle <= key2[last_pick].idle || (pick_take && key2[last_pick].entry == pick_entry);
     end
   end
 

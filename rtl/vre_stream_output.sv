@@ -109,18 +109,28 @@ module vre_stream_output
   // Frame pixel count
   // ---------------------------------------------------------------------------
 
-  logic [19:0] last_index;
-  logic [19:0] popped_count;
+  // Pixels are numbered from 1, so that the frame size compares without a
+  // decrement. The number is split in two halves, and the carry between
+  // them is prepared a pop ahead.
+  logic [19:0] pixel_total;
+  logic [9:0]  number_low;
+  logic [9:0]  number_high;
+  logic        low_wraps;
 
   always_ff @(posedge clk) begin
-    last_index <= 20'(image_width * image_height) - 20'd1;
+    pixel_total <= image_width * image_height;
   end
 
   always_ff @(posedge clk) begin
     if (rst || frame_begin) begin
-      popped_count <= '0;
+      number_low  <= 10'd1;
+      number_high <= '0;
+      low_wraps   <= 1'b0;
     end else if (pop) begin
-      popped_count <= popped_count + 20'd1;
+      number_low <= number_low + 10'd1;
+      if (low_wraps)
+        number_high <= number_high + 10'd1;
+      low_wraps <= number_low == 10'd1022;
     end
   end
 
@@ -145,7 +155,7 @@ module vre_stream_output
   end
 
   assign picked_beat = {6'd0, picked[51:42], 6'd0, picked[41:32], picked[31:0]};
-  assign picked_last = (popped_count == last_index);
+  assign picked_last = ({number_high, number_low} == pixel_total);
   assign stream_load = !m_axis_tvalid || m_axis_tready;
 
   always_ff @(posedge clk) begin

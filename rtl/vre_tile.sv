@@ -141,6 +141,9 @@ module vre_tile
   logic                                   packet_start;
   logic [RAYS-1:0]                        ray_active;
   logic [RAYS-1:0][BRICK_ID_W-1:0]        ray_brick;
+  logic [RAYS-1:0]                        ray_ahead_valid;
+  logic [RAYS-1:0][BRICK_ID_W-1:0]        ray_ahead;
+  logic [RAYS-1:0]                        rays_nearly_opaque;
   logic [2:0]                             step_positive;
   logic [2:0]                             step_negative;
 
@@ -152,6 +155,7 @@ module vre_tile
   logic [2:0][2:0]                        sample_even_select;
   logic [2:0][1:0]                        sample_odd_select;
   logic [RAYS-1:0]                        issue_in_flight;
+  logic                                   packet_done;
 
   vre_tile_rays u_rays (
     .clk                (clk),
@@ -164,11 +168,14 @@ module vre_tile
     .slot_arrived       (slot_arrived),
     .slot_empty         (slot_empty),
     .slot_brick         (slot_brick),
+    .packet_done        (packet_done),
     .terminate_valid    (terminate_valid),
     .terminate_ray      (terminate_ray),
     .packet_start       (packet_start),
     .ray_active         (ray_active),
     .ray_brick          (ray_brick),
+    .ray_ahead_valid    (ray_ahead_valid),
+    .ray_ahead          (ray_ahead),
     .step_positive      (step_positive),
     .step_negative      (step_negative),
     .sample_valid       (sample_valid),
@@ -216,23 +223,27 @@ module vre_tile
   // ---------------------------------------------------------------------------
 
   vre_tile_requests u_requests (
-    .clk             (clk),
-    .rst             (rst),
-    .frame_clear     (frame_clear),
-    .ray_active      (ray_active),
-    .ray_brick       (ray_brick),
-    .step_positive   (step_positive),
-    .step_negative   (step_negative),
-    .slot_valid      (slot_valid),
-    .slot_arrived    (slot_arrived),
-    .slot_brick      (slot_brick),
-    .reserve_valid   (reserve_valid),
-    .reserve_slot    (reserve_slot),
-    .reserve_brick   (reserve_brick),
-    .request_pending (request_pending),
-    .request_valid   (request_valid),
-    .request_brick   (request_brick),
-    .request_sent    (request_sent)
+    .clk               (clk),
+    .rst               (rst),
+    .frame_clear       (frame_clear),
+    .ray_active        (ray_active),
+    .ray_brick         (ray_brick),
+    .ray_ahead_valid   (ray_ahead_valid),
+    .ray_ahead         (ray_ahead),
+    .ray_nearly_opaque (rays_nearly_opaque),
+    .step_positive     (step_positive),
+    .step_negative     (step_negative),
+    .slot_valid        (slot_valid),
+    .slot_arrived      (slot_arrived),
+    .slot_empty        (slot_empty),
+    .slot_brick        (slot_brick),
+    .reserve_valid     (reserve_valid),
+    .reserve_slot      (reserve_slot),
+    .reserve_brick     (reserve_brick),
+    .request_pending   (request_pending),
+    .request_valid     (request_valid),
+    .request_brick     (request_brick),
+    .request_sent      (request_sent)
   );
 
   // ---------------------------------------------------------------------------
@@ -292,20 +303,21 @@ module vre_tile
   logic [RAYS-1:0]                   compositor_in_flight;
 
   vre_tile_compositor u_compositor (
-    .clk               (clk),
-    .rst               (rst),
-    .message_valid     (message_valid),
-    .message_kind      (message_kind),
-    .message_index     (message_index),
-    .message_threshold (message_data[91:80]),
-    .packet_start      (packet_start),
-    .colour_valid      (colour_valid),
-    .colour_ray        (colour_ray),
-    .colour            (colour),
-    .terminate_valid   (terminate_valid),
-    .terminate_ray     (terminate_ray),
-    .accumulator       (accumulator),
-    .rays_in_flight    (compositor_in_flight)
+    .clk                (clk),
+    .rst                (rst),
+    .message_valid      (message_valid),
+    .message_kind       (message_kind),
+    .message_index      (message_index),
+    .message_threshold  (message_data[91:80]),
+    .packet_start       (packet_start),
+    .colour_valid       (colour_valid),
+    .colour_ray         (colour_ray),
+    .colour             (colour),
+    .terminate_valid    (terminate_valid),
+    .terminate_ray      (terminate_ray),
+    .accumulator        (accumulator),
+    .rays_in_flight     (compositor_in_flight),
+    .rays_nearly_opaque (rays_nearly_opaque)
   );
 
   // ---------------------------------------------------------------------------
@@ -313,6 +325,7 @@ module vre_tile
   // ---------------------------------------------------------------------------
 
   logic [RAYS-1:0] rays_in_flight;
+  logic            pixels_clear;
 
   assign rays_in_flight = issue_in_flight | sampler_in_flight | classifier_in_flight | compositor_in_flight;
 
@@ -330,7 +343,12 @@ module vre_tile
     .request_pending (request_pending),
     .pixel_valid     (pixel_valid),
     .pixel_data      (pixel_data),
-    .pixel_sent      (pixel_sent)
+    .pixel_sent      (pixel_sent),
+    .pixels_clear    (pixels_clear)
   );
+
+  // The next packet may start once every ray has ended, no sample is left in
+  // the pipeline and every pixel has left the tile
+  assign packet_done = ~(|ray_active) & ~(|rays_in_flight) & pixels_clear;
 
 endmodule

@@ -22,7 +22,8 @@ module vre_tile_compositor
   output logic [2:0]                        terminate_ray,
   output logic [RAYS-1:0][3:0][ACCUM_W-1:0] accumulator,
 
-  output logic [RAYS-1:0]                   rays_in_flight
+  output logic [RAYS-1:0]                   rays_in_flight,
+  output logic [RAYS-1:0]                   rays_nearly_opaque
 );
 
   logic frame_clear;
@@ -172,6 +173,18 @@ module vre_tile_compositor
           accumulator[r][2:0] <= colour_sum;
         end
       end
+    end
+  end
+
+  // A ray whose transmittance has fallen below twice what termination
+  // leaves is likely to end within a few samples, so it looks no further
+  // ahead. The bound is 2 * threshold - 4095, kept from the frame message.
+  logic signed [ACCUM_W+1:0] opaque_bound;
+
+  always_ff @(posedge clk) begin
+    opaque_bound <= ($signed({2'b00, threshold}) <<< 1) - (ACCUM_W+2)'(4095);
+    for (int r = 0; r < RAYS; r++) begin
+      rays_nearly_opaque[r] <= $signed({2'b00, accumulator[r][3]}) >= opaque_bound;
     end
   end
 

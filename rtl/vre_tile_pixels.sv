@@ -21,7 +21,8 @@ module vre_tile_pixels
 
   output logic                              pixel_valid,
   output logic [PIX_DATA_W-1:0]             pixel_data,
-  input  logic                              pixel_sent
+  input  logic                              pixel_sent,
+  output logic                              pixels_clear
 );
 
   logic frame_clear;
@@ -32,13 +33,20 @@ module vre_tile_pixels
   // Packet origin
   // ---------------------------------------------------------------------------
 
+  // The origin of a waiting descriptor takes over when its packet starts
+  logic [9:0] next_origin_x;
+  logic [9:0] next_origin_y;
   logic [9:0] origin_x;
   logic [9:0] origin_y;
 
   always_ff @(posedge clk) begin
     if (message_valid & (message_kind == KIND_DESC) & (message_index == '0)) begin
-      origin_x <= message_tag[9:0];
-      origin_y <= message_tag[19:10];
+      next_origin_x <= message_tag[9:0];
+      next_origin_y <= message_tag[19:10];
+    end
+    if (packet_start) begin
+      origin_x <= next_origin_x;
+      origin_y <= next_origin_y;
     end
   end
 
@@ -114,7 +122,8 @@ module vre_tile_pixels
 
   // A packet's pixel waits while the tile holds an unsent request, so the
   // request reaches the top no later than the pixel.
-  assign pixel_valid = hold_valid & ~request_pending & ~pixel_sent;
-  assign pixel_data  = hold_data;
+  assign pixel_valid  = hold_valid & ~request_pending & ~pixel_sent;
+  assign pixels_clear = ~(|unsent) & ~hold_valid;
+  assign pixel_data   = hold_data;
 
 endmodule

@@ -18,12 +18,16 @@ module vre_tile_rays
   input  logic [BRICK_SLOTS-1:0]                  slot_empty,
   input  logic [BRICK_SLOTS-1:0][BRICK_ID_W-1:0]  slot_brick,
 
+  input  logic                                    packet_done,
+
   input  logic                                    terminate_valid,
   input  logic [2:0]                              terminate_ray,
 
   output logic                                    packet_start,
   output logic [RAYS-1:0]                         ray_active,
   output logic [RAYS-1:0][BRICK_ID_W-1:0]         ray_brick,
+  output logic [RAYS-1:0]                         ray_ahead_valid,
+  output logic [RAYS-1:0][BRICK_ID_W-1:0]         ray_ahead,
   output logic [2:0]                              step_positive,
   output logic [2:0]                              step_negative,
 
@@ -58,6 +62,10 @@ module vre_tile_rays
   logic [2:0][POSITION_W-1:0] step_twice;
   logic [2:0][POSITION_W-1:0] step_thrice;
   logic [2:0][POSITION_W-1:0] step_four;
+  logic [2:0][POSITION_W-1:0] step_seven;
+  logic [2:0][POSITION_W-1:0] step_eight;
+  logic [2:0][POSITION_W-1:0] step_fifteen;
+  logic [2:0][POSITION_W-1:0] step_sixteen;
 
   always_ff @(posedge clk) begin
     if (frame_clear & (message_index == INDEX_W'(FRAME_BEATS - 1))) begin
@@ -67,11 +75,13 @@ module vre_tile_rays
     end
   end
 
-  // Three steps are kept in a register because the step only changes on a
-  // frame message, long before any ray of the frame issues.
+  // Odd multiples of the step are kept in registers because the step only
+  // changes on a frame message, long before any ray of the frame issues.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
-      step_thrice[a] <= step_once[a] + step_twice[a];
+      step_thrice[a]  <= step_once[a] + step_twice[a];
+      step_seven[a]   <= step_eight[a] - step_once[a];
+      step_fifteen[a] <= step_sixteen[a] - step_once[a];
     end
   end
 
@@ -80,6 +90,8 @@ module vre_tile_rays
       step_once[a]     = POSITION_W'(signed'(step[a]));
       step_twice[a]    = step_once[a] << 1;
       step_four[a]     = step_once[a] << 2;
+      step_eight[a]    = step_once[a] << 3;
+      step_sixteen[a]  = step_once[a] << 4;
       step_positive[a] = ~step[a][STEP_W-1] & (step[a] != '0);
       step_negative[a] = step[a][STEP_W-1];
     end
@@ -91,10 +103,15 @@ module vre_tile_rays
 
   // A record is x, y, z and count at a pitch of 96 bits in the descriptor
   // image, so some fields straddle two beats and every bit loads from its
-  // own beat.
+  // own beat. A descriptor is held in its own register until the packet
+  // before it has finished and sent every pixel, so the scheduler can send
+  // it while that packet is still running.
   logic [RAYS-1:0][RecordW-1:0] record;
+  logic [RAYS-1:0][RecordW-1:0] next_record;
   logic [RAYS-1:0][RecordW-1:0] desc_bits;
   logic [RAYS-1:0][RecordW-1:0] desc_load;
+  logic                         desc_held;
+  logic                         packet_load;
 
   for (genvar r = 0; r < RAYS; r++) begin : g_desc_ray
     for (genvar k = 0; k < RecordW; k++) begin : g_desc_bit
@@ -105,10 +122,32 @@ module vre_tile_rays
   end
 
   always_ff @(posedge clk) begin
+    for (int r = 0; r < RAYS; r++) begin
+      for (int k = 0; k < RecordW; k++) begin
+        if (desc_load[r][k]) begin
+          next_record[r][k] <= desc_bits[r][k];
+        end
+      end
+    end
+  end
+
+  assign packet_load = desc_held & packet_done;
+
+  always_ff @(posedge clk) begin
+    if (rst | frame_clear) begin
+      desc_held <= 1'b0;
+    end else if (desc_last) begin
+      desc_held <= 1'b1;
+    end else if (packet_load) begin
+      desc_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       packet_start <= 1'b0;
     end else begin
-      packet_start <= desc_last;
+      packet_start <= packet_load;
     end
   end
 
@@ -159,6 +198,11 @@ module vre_tile_rays
   // Residency
   // ---------------------------------------------------------------------------
 
+  // Emptiness is decided for a whole 16-voxel region, so a slot marked empty
+  // holds every brick of its region.
+  logic [11:0]                        region;
+  logic [BRICK_SLOTS-1:0][11:0]       slot_region;
+
   logic [2:0][POSITION_W-1:0] position;
   logic [COUNT_W-1:0]         count;
   logic [BRICK_ID_W-1:0]      brick;
@@ -174,8 +218,11 @@ module vre_tile_rays
     end
     count = issue_record[3*POSITION_W +: COUNT_W];
     brick = {position[2][19:14], position[1][19:14], position[0][19:14]};
+    region = {position[2][19:16], position[1][19:16], position[0][19:16]};
     for (int s = 0; s < BRICK_SLOTS; s++) begin
-      hit[s] = slot_valid[s] & slot_arrived[s] & (slot_brick[s] == brick);
+      slot_region[s] = {slot_brick[s][17:14], slot_brick[s][11:8], slot_brick[s][5:2]};
+      hit[s] = slot_valid[s] & slot_arrived[s] & (slot_empty[s] ? (slot_region[s] == region)
+                                                                 : (slot_brick[s] == brick));
     end
   end
 
@@ -188,61 +235,81 @@ module vre_tile_rays
   // Next positions and leap length
   // ---------------------------------------------------------------------------
 
+  // A leap skips samples of an empty region only. Regions are boxes, so
+  // every sample between the ray and a later position in the same region
+  // lies in that region too, and one compare at the far end is enough.
   logic [2:0][POSITION_W-1:0] ahead_one;
   logic [2:0][POSITION_W-1:0] ahead_two;
   logic [2:0][POSITION_W-1:0] ahead_three;
   logic [2:0][POSITION_W-1:0] ahead_four;
+  logic [2:0][POSITION_W-1:0] ahead_seven;
+  logic [2:0][POSITION_W-1:0] ahead_eight;
+  logic [2:0][POSITION_W-1:0] ahead_fifteen;
+  logic [2:0][POSITION_W-1:0] ahead_sixteen;
   logic                       inside_one;
   logic                       inside_two;
   logic                       inside_three;
+  logic                       inside_seven;
+  logic                       inside_fifteen;
 
   always_comb begin
-    inside_one   = 1'b1;
-    inside_two   = 1'b1;
-    inside_three = 1'b1;
+    inside_one     = 1'b1;
+    inside_two     = 1'b1;
+    inside_three   = 1'b1;
+    inside_seven   = 1'b1;
+    inside_fifteen = 1'b1;
     for (int a = 0; a < 3; a++) begin
-      ahead_one[a]   = position[a] + step_once[a];
-      ahead_two[a]   = position[a] + step_twice[a];
-      ahead_three[a] = position[a] + step_thrice[a];
-      ahead_four[a]  = position[a] + step_four[a];
-      inside_one     = inside_one & (ahead_one[a][19:14] == position[a][19:14]);
-      inside_two     = inside_two & (ahead_two[a][19:14] == position[a][19:14]);
-      inside_three   = inside_three & (ahead_three[a][19:14] == position[a][19:14]);
+      ahead_one[a]     = position[a] + step_once[a];
+      ahead_two[a]     = position[a] + step_twice[a];
+      ahead_three[a]   = position[a] + step_thrice[a];
+      ahead_four[a]    = position[a] + step_four[a];
+      ahead_seven[a]   = position[a] + step_seven[a];
+      ahead_eight[a]   = position[a] + step_eight[a];
+      ahead_fifteen[a] = position[a] + step_fifteen[a];
+      ahead_sixteen[a] = position[a] + step_sixteen[a];
+      inside_one       = inside_one & (ahead_one[a][19:16] == position[a][19:16]);
+      inside_two       = inside_two & (ahead_two[a][19:16] == position[a][19:16]);
+      inside_three     = inside_three & (ahead_three[a][19:16] == position[a][19:16]);
+      inside_seven     = inside_seven & (ahead_seven[a][19:16] == position[a][19:16]);
+      inside_fifteen   = inside_fifteen & (ahead_fifteen[a][19:16] == position[a][19:16]);
     end
   end
 
-  logic count_two_up;
-  logic count_three_up;
-  logic count_four_up;
-  logic leap_two;
-  logic leap_three;
-  logic leap_four;
-  logic [2:0] advance_length;
+  logic                       count_two_up;
+  logic                       count_three_up;
+  logic                       count_four_up;
+  logic                       count_eight_up;
+  logic                       count_sixteen_up;
+  logic [4:0]                 advance_length;
   logic [2:0][POSITION_W-1:0] next_position;
-  logic [COUNT_W-1:0] next_count;
-  logic last_step;
-  logic advance;
+  logic [COUNT_W-1:0]         next_count;
+  logic                       last_step;
+  logic                       advance;
 
-  assign count_four_up  = |count[COUNT_W-1:2];
-  assign count_three_up = count_four_up | (count[1:0] == 2'd3);
-  assign count_two_up   = count_four_up | count[1];
-
-  assign leap_four  = do_leap & count_four_up & inside_one & inside_two & inside_three;
-  assign leap_three = do_leap & count_three_up & inside_one & inside_two & ~leap_four;
-  assign leap_two   = do_leap & count_two_up & inside_one & ~leap_three & ~leap_four;
+  assign count_sixteen_up = |count[COUNT_W-1:4];
+  assign count_eight_up   = |count[COUNT_W-1:3];
+  assign count_four_up    = |count[COUNT_W-1:2];
+  assign count_three_up   = count_four_up | (count[1:0] == 2'd3);
+  assign count_two_up     = count_four_up | count[1];
 
   always_comb begin
-    if (leap_four) begin
-      advance_length = 3'd4;
+    if (do_leap & count_sixteen_up & inside_fifteen) begin
+      advance_length = 5'd16;
+      next_position  = ahead_sixteen;
+    end else if (do_leap & count_eight_up & inside_seven) begin
+      advance_length = 5'd8;
+      next_position  = ahead_eight;
+    end else if (do_leap & count_four_up & inside_three) begin
+      advance_length = 5'd4;
       next_position  = ahead_four;
-    end else if (leap_three) begin
-      advance_length = 3'd3;
+    end else if (do_leap & count_three_up & inside_two) begin
+      advance_length = 5'd3;
       next_position  = ahead_three;
-    end else if (leap_two) begin
-      advance_length = 3'd2;
+    end else if (do_leap & count_two_up & inside_one) begin
+      advance_length = 5'd2;
       next_position  = ahead_two;
     end else begin
-      advance_length = 3'd1;
+      advance_length = 5'd1;
       next_position  = ahead_one;
     end
   end
@@ -257,13 +324,10 @@ module vre_tile_rays
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < RAYS; r++) begin
-      if (advance & issue_onehot[r]) begin
+      if (packet_load) begin
+        record[r] <= next_record[r];
+      end else if (advance & issue_onehot[r]) begin
         record[r] <= {next_count, next_position[2], next_position[1], next_position[0]};
-      end
-      for (int k = 0; k < RecordW; k++) begin
-        if (desc_load[r][k]) begin
-          record[r][k] <= desc_bits[r][k];
-        end
       end
     end
   end
@@ -291,6 +355,36 @@ module vre_tile_rays
   always_comb begin
     for (int r = 0; r < RAYS; r++) begin
       ray_brick[r] = {record[r][59:54], record[r][39:34], record[r][19:14]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Look-ahead brick
+  // ---------------------------------------------------------------------------
+
+  // Every issue notes the brick that the ray reaches eight steps on, so that
+  // the request logic can ask for it before the ray gets there. The count
+  // check keeps the position inside the volume.
+  logic [BRICK_ID_W-1:0] eight_brick;
+  logic                  eight_valid;
+
+  assign eight_brick = {ahead_eight[2][19:14], ahead_eight[1][19:14], ahead_eight[0][19:14]};
+  assign eight_valid = issue_valid & (count > COUNT_W'(8)) & (eight_brick != brick);
+
+  always_ff @(posedge clk) begin
+    if (rst | frame_clear | packet_start) begin
+      ray_ahead_valid <= '0;
+    end else begin
+      for (int r = 0; r < RAYS; r++) begin
+        if (issue_valid & issue_onehot[r]) begin
+          ray_ahead_valid[r] <= eight_valid;
+        end
+      end
+    end
+    for (int r = 0; r < RAYS; r++) begin
+      if (issue_valid & issue_onehot[r]) begin
+        ray_ahead[r] <= eight_brick;
+      end
     end
   end
 

@@ -11,11 +11,15 @@ module vre_tile_requests
 
   input  logic [RAYS-1:0]                         ray_active,
   input  logic [RAYS-1:0][BRICK_ID_W-1:0]         ray_brick,
+  input  logic [RAYS-1:0]                         ray_ahead_valid,
+  input  logic [RAYS-1:0][BRICK_ID_W-1:0]         ray_ahead,
+  input  logic [RAYS-1:0]                         ray_nearly_opaque,
   input  logic [2:0]                              step_positive,
   input  logic [2:0]                              step_negative,
 
   input  logic [BRICK_SLOTS-1:0]                  slot_valid,
   input  logic [BRICK_SLOTS-1:0]                  slot_arrived,
+  input  logic [BRICK_SLOTS-1:0]                  slot_empty,
   input  logic [BRICK_SLOTS-1:0][BRICK_ID_W-1:0]  slot_brick,
 
   output logic                                    reserve_valid,
@@ -29,25 +33,47 @@ module vre_tile_requests
 );
 
   localparam int DepthW = 9;
+  localparam int KeyW   = DepthW + 1;
 
   // ---------------------------------------------------------------------------
   // Rays against slots
   // ---------------------------------------------------------------------------
 
+  // A slot that holds an empty brick covers its whole region, because the
+  // region tables decide emptiness for a region.
+  logic [BRICK_SLOTS-1:0] covers_region;
+
+  assign covers_region = slot_arrived & slot_empty;
+
+  function automatic logic holds(input logic [BRICK_ID_W-1:0] slot, input logic region_wide,
+                                 input logic [BRICK_ID_W-1:0] brick);
+    if (region_wide) begin
+      return (slot[17:14] == brick[17:14]) & (slot[11:8] == brick[11:8]) & (slot[5:2] == brick[5:2]);
+    end else begin
+      return slot == brick;
+    end
+  endfunction
+
   logic [RAYS-1:0][BRICK_SLOTS-1:0] same_brick;
+  logic [RAYS-1:0][BRICK_SLOTS-1:0] same_ahead;
   logic [RAYS-1:0]                  held;
+  logic [RAYS-1:0]                  ahead_held;
   logic [BRICK_SLOTS-1:0]           in_use;
   logic [RAYS-1:0]                  waiting;
+  logic [RAYS-1:0]                  wanted;
 
   always_comb begin
     in_use = '0;
     for (int r = 0; r < RAYS; r++) begin
       for (int s = 0; s < BRICK_SLOTS; s++) begin
-        same_brick[r][s] = (ray_brick[r] == slot_brick[s]);
+        same_brick[r][s] = holds(slot_brick[s], covers_region[s], ray_brick[r]);
+        same_ahead[r][s] = holds(slot_brick[s], covers_region[s], ray_ahead[r]);
         in_use[s]        = in_use[s] | (ray_active[r] & same_brick[r][s]);
       end
-      held[r]    = |(same_brick[r] & slot_valid);
-      waiting[r] = ray_active[r] & ~held[r];
+      held[r]       = |(same_brick[r] & slot_valid);
+      ahead_held[r] = |(same_ahead[r] & slot_valid);
+      waiting[r]    = ray_active[r] & ~held[r];
+      wanted[r]     = ray_active[r] & ray_ahead_valid[r] & ~ray_nearly_opaque[r] & ~ahead_held[r];
     end
   end
 
@@ -55,32 +81,102 @@ module vre_tile_requests
   // Depth along the step
   // ---------------------------------------------------------------------------
 
+  function automatic logic signed [DepthW-1:0] depth_of(input logic [BRICK_ID_W-1:0] brick,
+                                                         input logic [2:0] positive,
+                                                         input logic [2:0] negative);
+    logic signed [DepthW-1:0] depth;
+    depth = '0;
+    for (int a = 0; a < 3; a++) begin
+      if (positive[a]) begin
+        depth = depth + DepthW'({3'b000, brick[6*a +: 6]});
+      end else if (negative[a]) begin
+        depth = depth - DepthW'({3'b000, brick[6*a +: 6]});
+      end
+    end
+    return depth;
+  endfunction
+
   logic signed [DepthW-1:0] depth [RAYS];
 
   always_comb begin
     for (int r = 0; r < RAYS; r++) begin
-      depth[r] = '0;
-      for (int a = 0; a < 3; a++) begin
-        if (step_positive[a]) begin
-          depth[r] = depth[r] + DepthW'({3'b000, ray_brick[r][6*a +: 6]});
-        end else if (step_negative[a]) begin
-          depth[r] = depth[r] - DepthW'({3'b000, ray_brick[r][6*a +: 6]});
+      depth[r] = depth_of(ray_brick[r], step_positive, step_negative);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slots that no ray can reach
+  // ---------------------------------------------------------------------------
+
+  // A ray's brick coordinates only move in the sign of the step. Counted in
+  // that sign, the rear corner of the active rays is the least coordinate
+  // on each axis, and a held brick below it on some axis will never be
+  // entered again. An axis with a zero step is not used. An empty slot is
+  // judged by its region. The corner is a cycle old, and it only decides
+  // which free slots a look-ahead may take.
+  function automatic logic [5:0] forward(input logic [5:0] coordinate, input logic positive,
+                                         input logic negative);
+    if (positive) begin
+      return coordinate;
+    end else if (negative) begin
+      return 6'd63 - coordinate;
+    end else begin
+      return 6'd0;
+    end
+  endfunction
+
+  logic [2:0][5:0]        corner;
+  logic [2:0][5:0]        least;
+  logic [BRICK_SLOTS-1:0] reachable;
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      least[a] = 6'd63;
+      for (int r = 0; r < RAYS; r++) begin
+        if (ray_active[r] & (forward(ray_brick[r][6*a +: 6], step_positive[a], step_negative[a]) < least[a])) begin
+          least[a] = forward(ray_brick[r][6*a +: 6], step_positive[a], step_negative[a]);
         end
       end
     end
   end
 
-  logic [RAYS-1:0]                    candidate;
-  logic signed [DepthW-1:0] candidate_depth [RAYS];
+  always_ff @(posedge clk) begin
+    corner <= least;
+  end
+
+  always_comb begin
+    for (int s = 0; s < BRICK_SLOTS; s++) begin
+      reachable[s] = 1'b1;
+      for (int a = 0; a < 3; a++) begin
+        logic [5:0] place;
+        place = forward(slot_brick[s][6*a +: 6], step_positive[a], step_negative[a]);
+        if (covers_region[s]) begin
+          reachable[s] = reachable[s] & (place[5:2] >= corner[a][5:2]);
+        end else begin
+          reachable[s] = reachable[s] & (place >= corner[a]);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Candidates
+  // ---------------------------------------------------------------------------
+
+  // A ray waiting for its own brick comes before every look-ahead, and
+  // look-aheads follow the depth of their ray. The key is the kind above the
+  // depth in offset binary, so one unsigned compare orders both.
+  logic [RAYS-1:0]           candidate;
+  logic [RAYS-1:0][KeyW-1:0] candidate_key;
 
   always_ff @(posedge clk) begin
     if (rst | frame_clear) begin
       candidate <= '0;
     end else begin
-      candidate <= waiting;
+      candidate <= waiting | wanted;
     end
     for (int r = 0; r < RAYS; r++) begin
-      candidate_depth[r] <= depth[r];
+      candidate_key[r] <= {~waiting[r], ~depth[r][DepthW-1], depth[r][DepthW-2:0]};
     end
   end
 
@@ -89,24 +185,24 @@ module vre_tile_requests
   // ---------------------------------------------------------------------------
 
   // Pairs are reduced with the lower index winning ties, over two cycles.
-  logic [1:0]                   half_valid;
-  logic [1:0][2:0]              half_ray;
-  logic signed [DepthW-1:0]     half_depth [2];
+  logic [1:0]           half_valid;
+  logic [1:0][2:0]      half_ray;
+  logic [1:0][KeyW-1:0] half_key;
 
-  logic [3:0]                   quarter_valid;
-  logic [3:0][2:0]              quarter_ray;
-  logic signed [DepthW-1:0]     quarter_depth [4];
+  logic [3:0]           quarter_valid;
+  logic [3:0][2:0]      quarter_ray;
+  logic [3:0][KeyW-1:0] quarter_key;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      if (candidate[2*q] & (~candidate[2*q+1] | (candidate_depth[2*q] <= candidate_depth[2*q+1]))) begin
+      if (candidate[2*q] & (~candidate[2*q+1] | (candidate_key[2*q] <= candidate_key[2*q+1]))) begin
         quarter_valid[q] = 1'b1;
         quarter_ray[q]   = 3'(2*q);
-        quarter_depth[q] = candidate_depth[2*q];
+        quarter_key[q]   = candidate_key[2*q];
       end else begin
         quarter_valid[q] = candidate[2*q+1];
         quarter_ray[q]   = 3'(2*q+1);
-        quarter_depth[q] = candidate_depth[2*q+1];
+        quarter_key[q]   = candidate_key[2*q+1];
       end
     end
   end
@@ -118,17 +214,18 @@ module vre_tile_requests
       end else begin
         half_valid[h] <= quarter_valid[2*h] | quarter_valid[2*h+1];
       end
-      if (quarter_valid[2*h] & (~quarter_valid[2*h+1] | (quarter_depth[2*h] <= quarter_depth[2*h+1]))) begin
-        half_ray[h]   <= quarter_ray[2*h];
-        half_depth[h] <= quarter_depth[2*h];
+      if (quarter_valid[2*h] & (~quarter_valid[2*h+1] | (quarter_key[2*h] <= quarter_key[2*h+1]))) begin
+        half_ray[h] <= quarter_ray[2*h];
+        half_key[h] <= quarter_key[2*h];
       end else begin
-        half_ray[h]   <= quarter_ray[2*h+1];
-        half_depth[h] <= quarter_depth[2*h+1];
+        half_ray[h] <= quarter_ray[2*h+1];
+        half_key[h] <= quarter_key[2*h+1];
       end
     end
   end
 
   logic       pick_valid;
+  logic       pick_ahead;
   logic [2:0] pick_ray;
 
   always_ff @(posedge clk) begin
@@ -137,10 +234,12 @@ module vre_tile_requests
     end else begin
       pick_valid <= |half_valid;
     end
-    if (half_valid[0] & (~half_valid[1] | (half_depth[0] <= half_depth[1]))) begin
-      pick_ray <= half_ray[0];
+    if (half_valid[0] & (~half_valid[1] | (half_key[0] <= half_key[1]))) begin
+      pick_ray   <= half_ray[0];
+      pick_ahead <= half_key[0][KeyW-1];
     end else begin
-      pick_ray <= half_ray[1];
+      pick_ray   <= half_ray[1];
+      pick_ahead <= half_key[1][KeyW-1];
     end
   end
 
@@ -152,26 +251,38 @@ module vre_tile_requests
   // and checked against the slots as they are now before a slot is taken.
   // A slot may be taken in the cycle in which its last sample reads it. The
   // new image arrives a request round trip later, so that read is safe.
+  // A look-ahead only takes a spare slot, one that no ray will enter again,
+  // while a waiting ray takes any free slot, spare ones first.
   logic [BRICK_ID_W-1:0]  pick_brick;
+  logic                   pick_live;
   logic                   pick_held;
   logic [BRICK_SLOTS-1:0] free;
+  logic [BRICK_SLOTS-1:0] spare;
+  logic [BRICK_SLOTS-1:0] usable;
 
   always_comb begin
-    pick_brick = ray_brick[pick_ray];
+    pick_brick = pick_ahead ? ray_ahead[pick_ray] : ray_brick[pick_ray];
+    pick_live  = ray_active[pick_ray] & (~pick_ahead | ray_ahead_valid[pick_ray]);
     pick_held  = 1'b0;
     for (int s = 0; s < BRICK_SLOTS; s++) begin
-      pick_held = pick_held | (slot_valid[s] & (slot_brick[s] == pick_brick));
+      pick_held = pick_held | (slot_valid[s] & holds(slot_brick[s], covers_region[s], pick_brick));
       free[s]   = ~slot_valid[s] | (slot_arrived[s] & ~in_use[s]);
+      spare[s]  = free[s] & (~slot_valid[s] | ~reachable[s]);
+    end
+    if (pick_ahead | (|spare)) begin
+      usable = spare;
+    end else begin
+      usable = free;
     end
   end
 
-  assign reserve_valid = pick_valid & ray_active[pick_ray] & ~pick_held & (|free) & ~request_pending;
+  assign reserve_valid = pick_valid & pick_live & ~pick_held & (|usable) & ~request_pending;
   assign reserve_brick = pick_brick;
 
   always_comb begin
     reserve_slot = '0;
     for (int s = BRICK_SLOTS - 1; s >= 0; s--) begin
-      if (free[s]) begin
+      if (usable[s]) begin
         reserve_slot = '0;
         reserve_slot[s] = 1'b1;
       end
