@@ -252,3 +252,26 @@ checks:
 	@rm -f $(CHECKS)/vre_tile/*.result $(CHECKS)/vre_top/*.result
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(TILE_CHECKS) $(TOP_CHECKS); \
 	  $(call summarize,$(TILE_RESULTS) $(TOP_RESULTS))
+
+# -----------------------------------------------------------------------------
+# Whole sign-off
+# -----------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, then every project
+# check. A failing step stops nothing after it, and the target fails at the
+# end if any step failed. Misses are the next work and stand in
+# signoff/pending.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); \
+	status=0; \
+	$(MAKE) --no-print-directory gds-tile views-tile gds-top || status=1; \
+	signoff run signoff/vre_tile.toml --out $(SIGNOFF_OUT)/vre_tile.full > $(SIGNOFF_OUT)/vre_tile.full.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/vre_tile.full.log; \
+	signoff run signoff/vre_top.toml -D tile_views=$(TILE_VIEWS) --out $(SIGNOFF_OUT)/vre_top.full > $(SIGNOFF_OUT)/vre_top.full.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/vre_top.full.log; \
+	$(MAKE) --no-print-directory -k check-floorplan-tile check-floorplan-top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
