@@ -25,11 +25,9 @@ view and the tables over a 32-bit AXI4-Lite port.
 
 Two levels are hardened, vre_tile (one tile, placed 3 x TILE_ROWS times) and
 vre_top (the strip logic, the SRAMs and the tile instances). TILE_ROWS is a
-parameter of vre_top only, planned at 4 and accepted from 2 to 4. It is set
-to 3, because the first synthesis gave about 22,500 cells a tile and about
-112,000 in the top's own logic: three rows come to about 315,000 cells in
-all, nearest the planned 320,000, where four rows would give about 382,000.
-The tile has no parameters.
+parameter of vre_top only, planned at 4 and accepted from 2 to 4, and is set
+to 3 from the cell count of section 11.6. The tile has no parameters. Its
+number of brick slots is the package constant BRICK_SLOTS, which is 5.
 
 The block is a rectangle of about 280 x 400 um, with the strip about 120 um
 high along the south edge and the tiles, about 80 x 80 um each, in a regular
@@ -50,7 +48,7 @@ A frame runs as follows.
    invalidates the brick cache and loads both region tables from DRAM.
 3. The scheduler walks the image in packets of eight rays (a 4 x 2 pixel
    block), computes each ray's first sample inside the volume and its sample
-   count, and sends a descriptor to a free tile.
+   count, and sends a descriptor to a tile that can take one.
 4. Each tile requests the bricks that its rays need, samples and composites
    them, and returns each pixel with its coordinates.
 5. The stream output sends pixels in the order in which they arrive, with
@@ -81,9 +79,9 @@ A tile holds the units listed below, in pipeline order.
 Unit           Function
 =============  ============================================================
 Bus stage      registers the column bus and the return chain and passes both on
-Ray state      eight rays with position, count, pixel, accumulated RGBA, flags
-Brick buffer   three slots of 125 voxels (a brick and its apron) in 8 banks
-Request logic  picks the next brick to request and reserves a slot for it
+Ray state      eight rays, flags and the descriptor of the next packet
+Brick buffer   five slots of 125 voxels (a brick and its apron) in 8 banks
+Request logic  requests bricks for waiting rays and ahead of rays
 Sampler        eight bank reads and seven lerps in x, then y, then z
 Classifier     17-entry RGBA table, lerp between two entries
 Compositor     front-to-back accumulation, early termination, squash
@@ -104,16 +102,31 @@ A free-running counter, cleared by the core reset, selects ray i in every
 cycle whose count modulo 8 is i, so each ray gets one issue slot in eight. In
 its slot an active ray does one of the following.
 
-* It samples when the brick of its position (p >> 14 on each axis) is held
-  in a slot with data. The position advances by D and the count falls by 1.
-* It leaps when its brick is held in a slot marked empty. It advances by j
-  steps, where j is 1 plus the number of the positions p + D, p + 2D and
-  p + 3D that lie in the same brick without a break, capped by the remaining
-  count. Nothing is composited.
+* It samples when its brick (p >> 14 on each axis) is held in a slot with
+  data. The position advances by D and the count falls by 1.
+* It leaps when its region (p >> 16 on each axis) is covered by a slot
+  marked empty (section 3.4). The ray advances by j steps, and nothing is
+  composited.
 * Otherwise the slot is a bubble.
 
+The leap length j is the first entry of the table below for which both
+conditions hold. Because a region is a box, a ray that lies in it at p and
+at p + (j - 1)D lies in it at every step between, and the count condition
+keeps every step inside the volume.
+
+==  ==============  =================================
+j   Count at least  Also in the region of p
+==  ==============  =================================
+16  16              p + 15D
+8   8               p + 7D
+4   4               p + 3D
+3   3               p + 2D
+2   2               p + D
+1   1               no condition
+==  ==============  =================================
+
 A ray with count 0 is not active. A descriptor ray with count 0 produces an
-all-zero pixel at once.
+all-zero pixel as soon as its packet starts.
 
 3.3 Compositor loop
 -------------------
@@ -133,42 +146,90 @@ or leapt over.
 3.4 Brick slots and requests
 ----------------------------
 
-A slot is free when its brick has arrived or it was never reserved, and no
-active ray is in its brick. When a slot is free and an active ray waits for
-a brick that is neither held nor requested, the request logic picks the
-front-most such brick. Front-most means the smallest depth
-sx * bx + sy * by + sz * bz, where s is the sign of the step on each axis
-(-1, 0 or +1), and ties go to the lowest ray index. The slot is reserved
-for that brick and the request is sent on the return chain.
+The tile has five brick slots (BRICK_SLOTS). A slot is unreserved, waiting
+for a delivery, or holding a brick that has landed. A slot that holds an
+EMPTY brick covers every brick of that brick's region, because the rule of
+section 6.7 decides emptiness for a whole region. A brick is covered when a
+waiting or holding slot is reserved for exactly that brick, or when a slot
+holding an empty brick covers its region.
+
+The request logic chooses among the candidates listed below, in this order
+of priority.
+
+* A waiting ray is an active ray whose own brick is not covered.
+* A look-ahead is the brick of p + 8D. In each issue slot of a ray it is
+  noted when the count is above 8 and that brick differs from the ray's own,
+  and cleared otherwise. It is a candidate while the ray is active, the
+  brick is not covered, and the ray is not nearly opaque, which means
+  A >= 2 x THRESHOLD - 4095.
+
+The nearly-opaque test stops the look-ahead of a ray that is likely to end
+within a few samples. Note that with THRESHOLD at 2047 or below every ray
+counts as nearly opaque, and the tile then requests bricks for waiting rays
+only.
+
+Among candidates of one kind, the ray whose own brick has the smallest depth
+comes first. The depth is sx * bx + sy * by + sz * bz, where s is the sign
+of the step on each axis (-1, 0 or +1), so a look-ahead is ordered by the
+depth of its ray, not of the brick ahead. Ties go to the lowest ray index.
+The choice is registered over three cycles, and the chosen brick is checked
+again against the slots before one is reserved.
+
+A slot is free when it is unreserved, or when it holds a brick that covers
+no active ray's brick. A free slot is spare when it is unreserved or when no
+active ray can enter its brick again. Ray brick coordinates only move in the
+sign of the step. On each axis with a non-zero step, the rear corner of
+the active rays is their least brick coordinate counted in that sign (c for
+a positive step, 63 - c for a negative one). A free holding slot whose
+coordinate, counted the same way, lies below the corner on any such axis is
+spare. A slot marked empty is judged by its region coordinate. The corner is
+one cycle old.
+
+A look-ahead may take only a spare slot. A waiting ray takes a spare slot
+when there is one, and otherwise any free slot. The lowest-numbered slot
+that may be taken is reserved for the brick, and the request is sent on the
+return chain. No further slot is reserved until that request has entered
+the chain, so a tile holds at most one unsent request and at most five
+unanswered ones.
 
 A reserved slot stays reserved until its delivery lands, even when no ray
-needs the brick any more. Deliveries are matched to slots by brick
-coordinates. A delivery that no slot is waiting for is dropped. Since the
-request logic never requests a brick that is held or requested, at most one
-slot waits for any brick.
+needs the brick any more. Deliveries are matched to waiting slots by brick
+coordinates, and a delivery that no slot is waiting for is dropped. A brick
+is requested only while it is not covered, so at most one slot waits for
+any brick.
 
-Rays never return to a brick they have left, so a slot that no active ray is
-in can be given up. Waiting cannot deadlock. Every request is answered,
-because the top never refuses or drops a request. A slot is therefore
-either waiting for a delivery that will land, or holds the brick of an
-active ray, which then samples or leaps.
+Waiting cannot deadlock. Every request is answered, because the top never
+refuses or drops one. A slot therefore either waits for a delivery that will
+land, holds the brick of an active ray, which then samples or leaps, or is
+free. A waiting ray may take any free slot, so look-ahead slots that have
+landed and hold no active ray's brick never keep it waiting.
 
-A FRAME message clears every slot and every ray.
+A FRAME message clears every slot, every ray and a waiting descriptor.
 
 3.5 Pixel output and return chain
 ---------------------------------
 
-When a ray ends, its accumulated RGBA is rounded to 8 bits and held in ray
-state until the pixel lane of the return chain takes it. A tile inserts its
-own item into a lane only in a cycle in which no item is forwarded from the
-north on that lane. Brick requests always move. Pixels are inserted only
-while the tile's registered pixel-stop bit is 0, and only while the tile holds
-no request that it has not yet sent, so a packet's requests reach the top no
-later than its last pixel.
+A ray is finished when it has ended and none of its samples is left in the
+pipeline. Its accumulated RGBA is then rounded to 8 bits and held in ray
+state until the pixel lane of the return chain takes it, and finished rays
+are sent lowest index first. A tile inserts its own item into a lane only in
+a cycle in which no item is forwarded from the north on that lane. Brick
+requests always move. Pixels are inserted only while the tile's registered
+pixel-stop bit is 0, and only while the tile holds no request that it has
+not yet sent, so a packet's requests reach the top no later than its last
+pixel.
 
-The scheduler takes a tile as free once all eight pixels of its packet have
-reached the top. A tile therefore never receives a descriptor while it holds
-a ray.
+3.6 Packets and descriptors
+---------------------------
+
+A tile holds one running packet and at most one waiting descriptor. A
+descriptor that arrives while a packet runs is stored beside the ray state.
+The stored packet starts when every ray of the running packet has ended, no
+sample is left in the pipeline and all eight pixels have left the tile. A
+descriptor that arrives at an idle tile starts the same way at once. Every
+pixel of a packet therefore leaves the tile before any pixel of its next
+packet. The scheduler never sends a descriptor to a tile that holds a
+running packet and a waiting one (section 4.3).
 
 4 Top
 =====
@@ -184,7 +245,7 @@ Unit               Function
 Lite registers     AXI4-Lite slave and registers, in the lite_clk domain
 Frame control      start, shadow copy, FRAME broadcast, done, FRAME_CYCLES
 Ray scheduler      packet walk, ray setup with exact division, descriptor queue
-Request queue      brick requests from all tiles, merged by brick, front-to-back pick
+Request queue      brick requests from all tiles, merged by brick, front to back
 Region check       reads both region SRAMs and answers empty bricks
 Brick cache        tag store, reference counts, replacement, prefetch
 Read master        AXI4 bursts, fills, region table loads
@@ -214,25 +275,44 @@ defined in the Deseronto-VRE interface, section 5.
 Packets are walked in raster order, with the packet column fastest. Each ray
 is set up by the rules of section 6.2, with one pipelined divider for each
 axis, in at most 40 cycles a packet. Descriptors are computed ahead into a
-small queue, so a free tile does not wait for ray setup. Which free tile gets
-the next descriptor is not specified.
+queue of four, so a tile does not wait for ray setup.
+
+The scheduler counts the packets that each tile holds and the pixels of the
+older one that have reached the top. A tile is idle when it holds no packet,
+and can take a second descriptor when it holds one packet of which at least
+four pixels are back. The next descriptor goes to an idle tile when there is
+one, and otherwise to a tile that can take a second. Among tiles of the same
+kind the nearest row comes first (row 0 next to the strip), then the lowest
+column, from west to east. A tile that holds two packets gets no
+descriptor. Its count falls when the eighth pixel of its older packet
+arrives, which is correct because a tile returns the pixels of its packets
+in order (section 3.6).
 
 4.4 Request queue
 -----------------
 
-The queue takes up to three requests a cycle, one from each column, and has
-3 x TILE_ROWS x 3 entries (36), one for every brick slot of the array. A tile
-holds at most three requests, so the queue never refuses one.
+The queue takes up to three requests a cycle, one from each column. It has
+one bank for each column, of BRICK_SLOTS x TILE_ROWS entries (15, and 45 in
+all). A new entry is made in the bank of the requesting column, or in the
+bank of the lowest column when several columns ask for the same new brick in
+one cycle. Every entry therefore carries the request of at least one
+reserved slot of its bank's column. That slot stays reserved until the brick
+has landed, which is after the entry is freed, so a bank never holds more
+entries than its column has slots and no request is refused.
 
-A request for a brick that already has an entry, not yet handed to the
-assembler, is merged into it by setting the requester's bit in the entry's
-12-bit destination mask (column and row). One assembly then serves every tile
-that asked. A request that arrives after its brick's entry has gone to the
-assembler makes a new entry.
+A request for a brick that has an open entry is merged into it by setting
+the requester's bit in the entry's 12-bit destination mask (column and row).
+An entry stays open until the last write of its image (section 4.8), so one
+assembly serves every tile that asked before then. A request after that
+makes a new entry.
 
-Entries are looked up front to back, smallest depth first, by the depth of
-section 3.4, and assembled in any order once all their pairs are present. At
-most fifteen entries are between lookup and the end of their assembly.
+Entries are passed to lookup front to back, once the region tables are
+loaded. The depth of brick (bx, by, bz) in the top is the sum over the axes
+of b for a positive step, 63 - b for a negative step and 0 for a zero step.
+It orders bricks in the same way as the depth of section 3.4. The entry with
+the smallest depth among those not yet looked up goes next, with ties to the
+lower entry index. The minimum is registered in three stages, and an entry
+taken while a result is on its way is skipped.
 
 4.5 Region check
 ----------------
@@ -246,10 +326,11 @@ needs no pairs.
 ---------------
 
 The cache holds 256 brick pairs of 8 x 4 x 4 voxels in eight SRAMs, one for
-each parity class. A pair occupies one word address, {set, way}, in all eight
-SRAMs. The tag store is 16-way set associative in 16 sets, built as eight
-banks by {px[0], py[0], pz[0]}, so that the pairs of one request are looked
-up in parallel. The set index is {px[0], py[0], pz[0], py[1]}.
+each parity class. A pair occupies one word address in all eight SRAMs. The
+tag store is built as eight banks by {px[0], py[0], pz[0]}, each of two sets
+(py[1]) of 16 ways, so that the pairs of one brick fall into different banks
+and are looked up in the same cycle. The word address is
+{px[0], py[0], pz[0], py[1], way}, and the tag is {px[4:1], py[5:2], pz[5:1]}.
 
 Brick (bx, by, bz) with its apron covers the voxels 4b to 4b + 4 on each
 axis. It needs the pairs with px from bx >> 1 to (bx + 1) >> 1, py from by to
@@ -257,56 +338,85 @@ by + 1 and pz from bz to bz + 1, which are four pairs when bx is even and
 eight when it is odd. Pairs outside the volume (px >= NPX, py >= NPY or
 pz >= NPZ) are never read and take no way.
 
-Every way has a reference count of the looked-up entries that still need it.
-A way with a non-zero count, or with a fill on its way, is never replaced.
-Among the other ways of the set the choice is free, and a demand lookup
-takes a free way ahead of a prefetch.
+Every way has a reference count of the placed demand lookups whose
+assembly has not yet read it. A way is replaceable when it is invalid, or
+when its count is 0 and no fill is on its way to it. Each way also has a
+recent mark, which a demand lookup sets when it hits or allocates the way.
+The victim is taken from the replaceable ways of the set that have no mark,
+or from all replaceable ways when none is unmarked, in round-robin order
+after the set's last victim. When the victim is a marked way, the set is
+aged, which clears the marks of its other replaceable ways. A prefetch
+allocation clears the mark of its way, and a prefetch hit changes nothing.
+The marks steer the choice of victim only.
 
-No set runs out of replaceable ways. Two pairs of one request differ in bit
-0 of px, py or pz, so they lie in different sets, and a request pins at most
-one way of any set. At most fifteen requests are between lookup and
-assembly, so at most fifteen ways of a set are pinned. The sixteenth way is
-either replaceable or waits for a fill that completes without waiting for
-any request. A lookup can therefore wait for DRAM, but never for another
-request, and the waits cannot form a cycle.
+A demand lookup is placed when each pair that it needs either hits or finds
+a victim, the demand miss queue of each bank with a miss has room, and the
+assembler has a free slot (section 4.8). Otherwise it stalls, the lookup
+behind it is cancelled, and both are issued again in order. A placed lookup
+adds 1 to the count of each of its ways.
+
+No set runs out of replaceable ways for good. Two pairs of one request lie
+in different banks, so a request pins at most one way of any set. At most
+fifteen lookups are placed and not yet read, so at most fifteen ways of a
+set are pinned. The sixteenth way is either replaceable or waits for a fill
+that completes without waiting for any request. A lookup can therefore wait
+for DRAM, but never for another request, and the waits cannot form a cycle.
 
 A lookup that finds its pair already being fetched waits for that fill, and
-the pair is not read twice.
+the pair is not read twice. Every way is invalidated at the start of each
+frame.
 
 4.7 Prefetch and read master
 ----------------------------
 
-A tile asks for a brick only once a ray waits for it, so prefetch hides the
-DRAM latency. When an entry is looked up, the cache also looks up the pairs
-of the three bricks that the packet enters next, one brick along each axis
-in the sign of the step (axes with a zero step are left out), and queues
-those that are missing and inside the volume. Prefetched pairs are not
-pinned, issue behind demand misses, and are dropped when the prefetch queue
-is full.
+Demand lookups are issued back to back, in the order in which the region
+check passes them on. In each cycle with no demand to issue, one lookup is
+issued for a neighbour of the latest demand, the brick one step on along an
+axis in the sign of the step, x first, then y, then z. Axes with a zero step
+and neighbours outside the volume are left out, and neighbours not yet
+looked up are dropped when a newer demand issues. A neighbour lookup
+allocates a way for each missing pair inside the volume when its set has a
+replaceable way and its bank's prefetch queue has room, and drops the pair
+otherwise. Prefetched pairs are not pinned.
 
-The read master reads each pair with one burst of four 32-byte beats, with
-up to 16 bursts outstanding. At a start it first loads the two region tables, 32
-bursts each. When the last beat of a pair arrives, the pair is written into
-all eight SRAMs in one cycle, class c taking bytes 16c to 16c + 15. Fills
-take priority over assembly reads, and an assembly read that meets a fill
-waits a cycle. A burst with an error response fills its pair with zeros and
-sets STATUS.axi_error, and the frame completes.
+Each bank of the tag store has a demand miss queue and a prefetch queue of
+two entries. The read master reads each pair with one burst of four 32-byte
+beats, with up to 16 bursts outstanding. At a start it first loads the two
+region tables, 32 bursts each, and then takes demand misses before
+prefetches, each over the banks in round-robin order. When the last beat of
+a pair arrives, the pair is written into all eight SRAMs in one cycle, class
+c taking bytes 16c to 16c + 15. Fills take priority over assembly reads, and
+an assembly read that meets a fill waits a cycle. A burst with an error
+response fills its pair with zeros and sets STATUS.axi_error, and the frame
+completes.
 
 4.8 Apron assembler
 -------------------
 
-The assembler takes a looked-up entry whose pairs are all present. It reads
-one pair a cycle in all eight SRAMs, four or eight cycles in all, and builds
-the 125-voxel image in tile bank order. Since 4b is even, local and global
-coordinates have the same parity, so tile bank p takes its voxels from class
-SRAM p. Voxel (lx, ly, lz) is global (4bx + lx, 4by + ly, 4bz + lz), and is
-found in its pair at byte j of class c by the layout of section 7.1.
+A placed demand lookup holds one of fifteen assembler slots until its last
+pair has been read. A slot is ready when all its pairs are present. The
+nearest ready slot, by the depth of section 4.4, is assembled first, so that
+tiles ahead of the others wait and their requests for the same bricks merge.
+The minimum is registered in three stages. When its result is no longer
+ready and the assembler is idle, the lowest-numbered ready slot is taken
+instead.
+
+The assembler reads one pair a cycle in all eight SRAMs, four cycles for an
+even bx and eight for an odd one, and builds the 125-voxel image in tile
+bank order. A pair outside the volume is not read, but keeps its cycle.
+Each pair read lowers the reference count of its way. Since 4b is even,
+local and global coordinates have the same parity, so tile bank p takes its
+voxels from class SRAM p. Voxel (lx, ly, lz) is global
+(4bx + lx, 4by + ly, 4bz + lz), and is found in its pair at byte j of class
+c by the layout of section 7.1.
 
 Every voxel with a global coordinate at or above its axis length is set to 0,
 whether its pair was read or not, because a pair that is partly outside the
-volume can hold any byte in DRAM. When the image is complete, the reference
-counts of its pairs are lowered and the image goes to the streamers with the
-entry's destination mask.
+volume can hold any byte in DRAM. The entry closes with the last write of
+its image. Its destination mask is read when the image moves to the delivery
+register, at least a cycle later, and the image goes to the streamers with
+that mask. An EMPTY answer uses the same delivery register, in a cycle in
+which no image is complete or in its last writes, so images go first.
 
 4.9 Streamers, collectors and stream output
 -------------------------------------------
@@ -320,8 +430,8 @@ core is in reset, the reset bit.
 
 Each column has a return collector, which registers the return chain from
 the first row. Requests go to the request queue, and pixels to the column's
-own 16-entry pixel FIFO. The collector counts the pixels from each tile, so
-that the scheduler knows when a tile is free.
+own 16-entry pixel FIFO. The scheduler counts the pixels of each tile as
+they leave the collector (section 4.3).
 
 The stream output takes the three FIFOs in turn and sends each pixel on the
 AXI4-Stream port, with tlast on the frame's last transfer. A column's stop
@@ -348,7 +458,7 @@ Instances  Use                                  Word
 
 The brick-cache word address is {set, way}, and the region word address is
 rz * 16 + ry. Everything else is flip-flops, including each tile's brick
-buffer (3 x 1000 bits), the tables, the tag store, the request queue and the
+buffer (5 x 1000 bits), the tables, the tag store, the request queue and the
 pixel FIFOs.
 
 6 Arithmetic and formats
