@@ -927,58 +927,144 @@ groups with them, and clk at the middle of the south edge.
 11 Throughput
 =============
 
+11.1 Requirement and workload
+-----------------------------
+
 A tile retires one sample a cycle while its rays' bricks are resident. The
-requirement is an average of at least 0.5 samples per tile per cycle on the
-sustained workload: a 128 x 128 x 128 volume, a 32 x 32 image, an oblique
-orthographic view, and a step and pixel spacing of half a voxel. The test
-DRAM returns the first beat 100 cycles after the address, then one beat a
-cycle, with up to 16 bursts outstanding.
+requirement is an average of at least 0.5 composited samples per tile per
+cycle on the sustained workload: a 128 x 128 x 128 volume, a 32 x 32 image,
+an oblique orthographic view along (0.6, 0.5, 0.62), a step and pixel
+spacing of half a voxel, and THRESHOLD 4000. The test DRAM returns the first
+beat 100 cycles after the address, then one beat a cycle, with up to 16
+bursts outstanding. The figure is the model's count of composited samples
+divided by 3 x TILE_ROWS x FRAME_CYCLES.
 
-The derivation below is an estimate. It was made with a short throwaway
-script that walks the rays of the workload geometry for a view along
-(0.6, 0.48, 0.64), counts every sample (empty bricks are not taken out), and
-replays each wave of twelve packets through a 16-set, 16-way cache with
-least-recently-used replacement. It models no pipeline timing. The
-testbench's workload run measures the real figure, and this section will be
-redone with it.
+11.2 Measured figures
+---------------------
 
-===============================================  =============  =============================
-Quantity                                         Estimate       Basis
-===============================================  =============  =============================
-samples per ray                                  393            ray walk
-samples per frame                                402,000        1024 rays
-bricks delivered per packet                      118            ray walk
-samples per delivered brick                      26.6           ray walk
-frame at 0.5 samples per tile per cycle          67,000 cycles  402,000 / 6
-deliveries needed                                0.23 a cycle   6 / 26.6
-brick pairs touched by a wave of 12 packets      564 to 611     ray walk, against 256 words
-pair reads per assembly                          5.9            4 or 8, fewer at the faces
-fills per frame                                  6,600          cache replay
-fills per assembly                               1.4            6,600 / 4,770 assemblies
-DRAM traffic per frame                           0.84 MB        6,600 x 128 bytes
-DRAM bandwidth                                   17 GB/s        0.84 MB in 49.6 us
-share of the port (43.2 GB/s)                    39%            32 bytes at 1.35 GHz
-bursts in flight                                 10             0.098 fills a cycle x 104
-cache SRAM cycles per assembly                   7.3            5.9 reads + 1.4 fills
-assemblies the cache can deliver                 0.14 a cycle   1 / 7.3
-tiles each assembly must serve                   1.7 or more    0.23 / 0.14
-requests merged per assembly, wave in lock step  3.2            cache replay
-===============================================  =============  =============================
+The figures below come from two runs of the workload on commit 198c475
+with TILE_ROWS = 3. Run A is the testbench's own workload run, and its
+output gives the frame cycles, the figure and the DRAM counts. Run B repeats
+run A in the simulator with event counters bound to the brick path and the
+tiles, and gives the remaining rows. Both runs give the same frame cycles
+and burst count. The counters are not part of the testbench.
 
-A brick keeps a tile busy for about 27 cycles, so with three slots a request
-made two bricks ahead must be answered within about 50 cycles. A cache hit
-passes lookup, about six reads and four bus beats, which fits. A miss needs at
-least 104 cycles for its pair, so misses must be prefetched rather than
-waited for. Sixteen outstanding bursts sustain 16 x 128 bytes every 104
-cycles, about 27 GB/s, above the 17 GB/s needed. Prefetch that fetches pairs
-the rays never use raises the fills, and the replay with prefetch of every
-neighbour gave 2.1 fills an assembly (26 GB/s) as an upper bound.
+====================================================  ==========  ===
+Quantity                                              Value       Run
+====================================================  ==========  ===
+rays, packets                                         1024, 128   A
+composited samples (from the model)                   71,037      A
+FRAME_CYCLES                                          15,063      A
+samples per tile per cycle                            0.524       A
+frame cycles allowed at 0.5 (71,037 / 4.5)            15,786      A
+DRAM bursts (64 of them region table bursts)          623         A
+most bursts open at once                              16          A
+tile requests, for a waiting ray                      1,290       B
+tile requests, look-ahead                             2,636       B
+assemblies                                            1,891       B
+BRICK deliveries to tiles                             2,973       B
+EMPTY messages, and deliveries to tiles               805, 953    B
+samples issued (composited plus squashed)             72,013      B
+samples per BRICK delivered to a tile                 24.2        B
+pair reads                                            11,144      B
+pair fills, from demand lookups                       54          B
+pair fills, from neighbour prefetch                   505         B
+pairs missing or still in flight at demand lookup     306         B
+====================================================  ==========  ===
 
-Ray setup takes at most 40 cycles a packet, against one packet every 525
-cycles at the required rate (3142 samples a packet over 6 samples a cycle),
-so it does not limit the array. Loading the region tables takes 64 bursts
-and 256 writes into each region SRAM, about 600 cycles at each start, or
-about 1% of the frame.
+11.3 Derivation
+---------------
+
+At 0.5 samples per tile per cycle, nine tiles retire 4.5 samples a cycle.
+At 24.2 samples for each brick delivered to a tile, they need 0.186 BRICK
+deliveries a cycle, and run A received 0.197 (2,973 in 15,063 cycles). The
+assembler takes the nearest ready entry first, so tiles ahead of the others
+wait and their requests merge, and each assembly served 1.57 tiles on
+average. The cache therefore delivered 0.126 assemblies a cycle.
+
+An assembly reads 5.89 pairs on average (4 or 8, fewer at the faces) and
+brings 0.30 fills with it (559 fills over 1,891 assemblies), so it holds the
+cache SRAMs for 6.19 cycles. At 0.126 assemblies a cycle the SRAMs are busy
+in 78% of the frame's cycles, and their limit is about 0.16 assemblies a
+cycle. The SRAM port is thus the next limit of the array, ahead of DRAM.
+
+The frame read 623 bursts of 128 bytes, 79,744 bytes in 11.16 us, which is
+7.1 GB/s, or 16.5% of the port's 43.2 GB/s (32 bytes at 1.35 GHz). A burst
+takes 104 cycles from address to last beat, so 16 outstanding bursts
+sustain about 27 GB/s. Of the 11,144 pairs that demand lookups needed, 306
+(2.7%) were missing or still being filled, and 505 of the 559 fills came
+from neighbour prefetch.
+
+A ray looks 8 steps ahead, which it reaches 64 cycles later at one issue
+slot in eight. A miss needs at least 104 cycles for its pair, plus the
+assembly and four bus beats, so the look-ahead covers a cache hit but not a
+miss. Misses must be fetched by the neighbour prefetch before a tile asks,
+and in run A that held for all but 54 fills.
+
+The tiles' issue slots over the frame were spent as listed below (run B,
+against 9 x 15,063 tile cycles).
+
+=====================================  =====
+Issue slot                             Share
+=====================================  =====
+sample (including 976 squashed)        53.1%
+leap (9,086 leaps over 72,427 steps)   6.7%
+bubble, the ray's brick not resident   31.5%
+no active ray in the slot              8.7%
+=====================================  =====
+
+11.4 Brick slots
+----------------
+
+The number of brick slots sets how far a tile can look ahead while it keeps
+the bricks of its rays. The runs below are workload runs of commit 198c475
+with BRICK_SLOTS changed in the package, and of commit 26eef68, which had
+three slots, no look-ahead and none of the brick path changes of that
+commit.
+
+=====================  ===========  ============  ===========
+RTL                    BRICK_SLOTS  FRAME_CYCLES  Samples per
+                                                  tile cycle
+=====================  ===========  ============  ===========
+commit 26eef68         3            33,454        0.236
+commit 198c475         3            18,058        0.437
+commit 198c475         4            15,855        0.498
+commit 198c475         5            15,063        0.524
+=====================  ===========  ============  ===========
+
+The older RTL read 4,338 bursts in its frame against 621 to 623 for every
+slot count of commit 198c475, so most of the gain comes from the brick path,
+and the fourth and fifth slots add 14% and 5%. Five slots are the smallest
+count that meets the requirement, with 4.8% of margin.
+
+11.5 Ray setup and table load
+-----------------------------
+
+Ray setup takes at most 40 cycles a packet. The array took a packet every
+118 cycles in run A (15,063 cycles for 128 packets), so setup does not limit
+it. Loading the region tables takes 64 bursts, the first
+beat after 100 cycles and then 256 beats at one every second cycle, so
+brick lookups wait about 600 cycles at each start, about 4% of the frame.
+
+11.6 Cell count
+---------------
+
+TILE_ROWS sets the size of the array, planned at 4 and accepted from 2 to
+4. It is set to 3 from the counts below. At the first synthesis the top's
+own logic, without the tiles, gave 98,000 to 112,000 cells, so three rows
+came to about 315,000 cells against the planned 320,000, where four would
+have given about 382,000. The counts of the tile are listed below.
+
+==================  =================  =====================  ===============
+Tile                Cells per tile     Array of nine and top  Source
+==================  =================  =====================  ===============
+three brick slots   about 22,500       about 315,000          first synthesis
+five brick slots    not yet measured   not yet measured
+==================  =================  =====================  ===============
+
+Each added slot holds 1,000 bits of brick image in flip-flops, with the
+bank read multiplexers widened to match, so the five-slot tile will be
+larger than the first count.
 
 12 Verification
 ===============
