@@ -1148,29 +1148,84 @@ together take under 40 seconds in the simulator.
 
 The runs are listed below, selected with +test=NAME.
 
-===========  ============================================================================  ==========================
-Run          Content                                                                       Covers
-===========  ============================================================================  ==========================
-workload     the sustained workload, prints the throughput figure                          throughput, R1, R10, power
-basic        32 x 32 x 32 volume, 8 x 4 image, axis-aligned view, two frames back to back  smoke, R4
-faces        100 x 16 x 40 volume, views leaving through each far face, three frames       R5, S3
-sizes        256 x 16 x 16 and 16 x 256 x 16 volumes, two frames                           R5
-termination  low threshold, termination at brick exits, DRAM latency 300                   R2, R4
-stall        tready low for long stretches in mid-frame and at the last pixel              R3, S1
-empty        empty regions, mid-frame rewrite of table and addresses, start while busy     R4, R6
-errors       error responses on chosen pairs, sticky bit, frame completes                  R5
-core_reset   rst_n alone at minimum length in mid-traffic, access in the first cycle       R7
-lite_reset   lite_rst_n alone at minimum length in mid-frame, access in the first cycle    section 9.2
-both_resets  both resets together at minimum length in mid-traffic, then a full frame      section 9.2
-handshakes   start and done in each phase of lite_clk_en, resets in each handshake cycle   R9, S2
-===========  ============================================================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
 
-In core_reset the test DRAM and the stream sink are reset with rst_n, and a
-full checked frame follows. In handshakes, one start must give exactly one
-frame, and after each reset the testbench reads STATUS.busy to learn which
-outcome of section 9.2 applies. Netlist simulation from random start states
-and from all ones covers resets from an arbitrary state. The R and S numbers
-are the findings of the Deseronto-VRE design review.
+   * - Run
+     - Content
+     - Covers
+   * - workload
+     - the sustained workload, prints the throughput figure and the DRAM
+       counts
+     - throughput, R1, R10, power
+   * - basic
+     - reset values, byte strobes and a start write with its strobe off,
+       then four frames back to back: two 8 x 4 frames on a 32 x 32 x 32
+       volume with axis-aligned views, one packet on a 32 x 32 x 64 volume,
+       and the same packet on nine tiles at once
+     - smoke, R4, scheduler
+   * - faces
+     - 100 x 16 x 40 volume, views leaving through each far face, three
+       frames
+     - R5, S3
+   * - sizes
+     - 256 x 16 x 16, 16 x 256 x 16 and 16 x 16 x 256 volumes, the last
+       with a ray count capped at 4095, and a 44 x 4 x 4 volume whose rays
+       end on their first sample, four frames
+     - R5, prefetch
+   * - termination
+     - threshold chosen from 1000 to 2000 for the most terminations at
+       brick exits, DRAM latency 300, two frames
+     - R2, R4
+   * - stall
+     - tready low for long stretches in mid-frame and at the last two
+       pixels, with gaps in arready and in the read beats
+     - R3, S1
+   * - empty
+     - mid-frame rewrite of the table and addresses and a start while busy,
+       then the rewritten frame and a frame whose table is transparent
+     - R4, R6
+   * - errors
+     - unmapped and read-only addresses, error responses on chosen pairs, a
+       clean frame, then a frame in which every region burst fails
+     - R5
+   * - core_reset
+     - a full frame, then rst_n alone at minimum length in mid-traffic
+       twice, the second time with a start written during the reset, and an
+       access in the first cycle after each
+     - R7
+   * - lite_reset
+     - lite_rst_n alone at minimum length in mid-frame, access in the first
+       cycle
+     - section 9.2
+   * - both_resets
+     - both resets together at minimum length in mid-traffic, then a full
+       frame
+     - section 9.2
+   * - handshakes
+     - done in both phases of lite_clk_en, a core, lite or double reset in
+       each of the eight clk cycles after a start write, and resets around
+       the last pixel
+     - R9, S2
+
+In core_reset the test DRAM and the stream sink are reset with rst_n. In
+handshakes, one start must give exactly one frame, and after each reset the
+testbench reads STATUS.busy to learn which outcome of section 9.2 applies.
+Netlist simulation from random start states and from all ones covers resets
+from an arbitrary state. The R and S numbers are the findings of the
+Deseronto-VRE design review.
+
+The testbench also applies the rules below.
+
+* In basic, the packet on nine tiles must finish within 1.5 times the
+  cycles of the single packet, so a tile that is never used is caught.
+* In errors, the frame whose region bursts all fail has a transparent
+  TABLE[0], so every brick is empty, and its pixels are not checked.
+* A frame in which every brick is empty must read no brick pair.
+* When the step has one non-zero axis and every ray starts in the same
+  non-empty brick, a pair of the next brick along that axis must be read,
+  whether a ray reaches it or not (section 4.7).
 
 12.5 Coverage and mutants
 -------------------------
