@@ -1033,8 +1033,9 @@ commit 198c475         5            15,063        0.524
 =====================  ===========  ============  ===========
 
 The older RTL read 4,338 bursts in its frame against 621 to 623 for every
-slot count of commit 198c475, so most of the gain comes from the brick path,
-and the fourth and fifth slots add 14% and 5%. Five slots are the smallest
+slot count of commit 198c475. Most of the gain therefore comes from the
+changes other than the slot count, and the fourth and fifth slots add 14%
+and 5%. Five slots are the smallest
 count that meets the requirement, with 4.8% of margin.
 
 11.5 Ray setup and table load
