@@ -11,8 +11,14 @@ it and read only the requirements and the plan. Each finding below comes with
 the case that fails, and every one was accepted and fixed in the plan. The
 revised plan was reviewed again, and that review found the four cases S1 to
 S4. Runs are named by their testbench run (+test=NAME) or by the sign-off or
-project check. No covering run has been made yet, so every row stands as
-planned.
+project check.
+
+The Status column gives the outcome of the covering runs made so far. All
+twelve testbench runs pass on commit 198c475, and the workload run gives
+0.524 samples per tile per cycle. The mutant check passed on commit
+cc271f0. The tile was taken to GDS on the RTL before commit 198c475 (tile
+run 1), and the top has only been placed (top run 1). A row whose covering
+run has not been made stands as planned.
 
 1 First review
 ==============
@@ -21,7 +27,7 @@ The findings of the first review are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 27 8 27 18 15
 
    * - Id
      - Failing case
@@ -39,7 +45,8 @@ The findings of the first review are listed below.
        demand misses. Assemblies in any order once their pairs are present.
        Bandwidth and latency in the throughput derivation.
      - workload, with fill and hit counts
-     - planned
+     - passes on commit 198c475, 0.524 after the change of section 3
+       (0.236 before), bursts counted but not hits
    * - R2
      - A ray requests brick B and then terminates before B arrives. Its slot
        is freed and given to brick C, and B's voxels land in C's slot.
@@ -48,7 +55,8 @@ The findings of the first review are listed below.
        by brick coordinates, and unmatched ones are dropped.
      - termination, with an assertion that no delivery overwrites another
        brick's slot
-     - planned
+     - termination passes on commit 198c475, the assertion is not yet
+       written
    * - R3
      - The stream sink holds tready low. The return chain cannot stall, so
        pixels overflow the FIFO, and brick requests queued behind them stop
@@ -57,7 +65,7 @@ The findings of the first review are listed below.
      - Separate request and pixel lanes, a pixel-stop bit with room for the
        round trip, and a source row raised at every hop.
      - stall
-     - planned
+     - stall passes on commit 198c475
    * - R4
      - Done rises while a request or read of the last packet is still out.
        The next start invalidates the cache, and the late data lands in the
@@ -67,7 +75,7 @@ The findings of the first review are listed below.
        start while busy is ignored and flagged. Tiles drop unmatched
        deliveries.
      - basic, termination, empty
-     - planned
+     - passes on commit 198c475
    * - R5
      - A ray leaving through the far face needs apron pairs past the end of
        the volume in DRAM, and an error response has no defined outcome.
@@ -75,7 +83,7 @@ The findings of the first review are listed below.
      - Pairs outside the volume are zeros and never read. An error fills its
        pair with zeros, sets a sticky bit, and the frame completes.
      - faces, sizes, errors
-     - planned
+     - passes on commit 198c475
    * - R6
      - Software writes the next frame's table during a frame. The region
        check reads the new table and skips bricks that the tiles still see
@@ -84,7 +92,7 @@ The findings of the first review are listed below.
      - Every frame register is copied at start, and the region check uses a
        zero-opacity mask of the copy.
      - empty
-     - planned
+     - empty passes on commit 198c475
    * - R7
      - rst_n alone is asserted with six bursts outstanding. After release the
        master expects nothing, and the next frame receives 24 stale beats.
@@ -92,7 +100,7 @@ The findings of the first review are listed below.
      - rst_n is the ARESETn of both master ports, so the SoC resets the far
        side with it. lite_rst_n is that of the slave.
      - core_reset
-     - planned
+     - core_reset passes on commit 198c475
    * - R8
      - The last row's return inputs must be tied and its scan chains turned
        back south, but no space was left north of that row.
@@ -100,14 +108,14 @@ The findings of the first review are listed below.
      - A 10 um channel along the north side holds the ties and the scan
        turnaround buffers.
      - floorplan check, scan shift simulation
-     - planned
+     - planned, the top is only placed
    * - R9
      - A one-cycle done pulse in a cycle with no lite_clk edge never sets
        irq, and a lite strobe seen for two clk cycles starts two frames.
      - minor
      - Four-phase handshakes between the clocks.
      - handshakes
-     - planned
+     - handshakes passes on commit 198c475
    * - R10
      - One serial divider needs 48 divisions a packet and caps the array at
        about 0.36 samples per tile per cycle.
@@ -115,7 +123,8 @@ The findings of the first review are listed below.
      - One pipelined divider per axis, at most 40 cycles a packet, with a
        descriptor queue.
      - workload, with an assertion that no free tile waits for a descriptor
-     - planned
+     - workload passes on commit 198c475, the assertion is not yet
+       written
    * - R11
      - The kit's SRAM model ORs writes into the old word, so every first
        fill is unknown in netlist simulation.
@@ -131,7 +140,7 @@ The findings of the first review are listed below.
      - The plan clocked the SRAMs 50 ps late, which S4 showed to be wrong.
        They are now clocked about 50 ps early.
      - hold-buffer check, hold at the fast corner
-     - planned
+     - planned, waits for the top's clock tree
    * - R13
      - With bumps every 40 um taken as points, the drop under the SRAM row
        reaches 2.0 to 2.5% against the top's share.
@@ -146,7 +155,7 @@ The findings of the first review are listed below.
      - minor
      - Stated in the physical design.
      - clock check at the top
-     - planned
+     - planned, waits for the top's clock tree
 
 2 Second review
 ===============
@@ -155,7 +164,7 @@ The cases of the second review are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 27 8 27 18 15
 
    * - Id
      - Failing case
@@ -171,7 +180,7 @@ The cases of the second review are listed below.
      - A 16-entry pixel FIFO and a stop bit for each column, with the
        threshold at the column's round trip.
      - stall
-     - planned
+     - stall passes on commit 198c475
    * - S2
      - An asynchronous reset assertion reaches synchronous-reset flops of a
        running domain at any point of the cycle, so some flops are reset a
@@ -180,7 +189,8 @@ The cases of the second review are listed below.
      - Both edges of each reset pass the two-stage synchronizer.
      - handshakes, core_reset, lite_reset, both_resets, four-state reset
        check
-     - planned
+     - the four runs pass on commit 198c475, the four-state check is not
+       yet run
    * - S3
      - A pair that is partly outside the volume (x from 96 to 103 with
        nx = 100) is read from DRAM, and its bytes beyond the volume are
@@ -188,7 +198,7 @@ The cases of the second review are listed below.
      - serious
      - The assembler sets every voxel at or above its axis length to 0.
      - faces
-     - planned
+     - faces passes on commit 198c475
    * - S4
      - Clocking the SRAMs late moves their capture edge after the launch of
        their input registers, which makes input hold worse, not better.
@@ -197,4 +207,60 @@ The cases of the second review are listed below.
        drive their inputs, which also gives the read path time. The
        hold-buffer budget is redone in the physical design.
      - hold-buffer check, hold at the fast corner, flat timing
-     - planned
+     - planned, waits for the top's clock tree
+
+3 Throughput change
+===================
+
+The first workload run, on commit 26eef68, gave 0.236 samples per tile per
+cycle against the required 0.5, with 4,338 DRAM bursts in a frame of 33,454
+cycles. R1 named a tile look-ahead with more brick slots as the fallback for
+this case, and commit 198c475 takes it, together with changes to the brick
+path that cut refetches and let requests merge. The changes are listed
+below, and the Deseronto-VRE specification, sections 3, 4 and 11, gives
+them in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Unit
+     - Before
+     - After
+   * - Brick slots
+     - three
+     - five (BRICK_SLOTS)
+   * - Tile requests
+     - only for a ray that waits for its brick
+     - also for the brick 8 steps ahead of a ray, into spare slots only,
+       and not for a nearly opaque ray
+   * - Descriptors
+     - one packet a tile, the next sent after its eighth pixel
+     - a second descriptor held while the packet drains, sent once four of
+       its pixels are back, idle tiles first
+   * - Leaps
+     - up to 4 steps within an empty brick
+     - up to 16 steps within an empty region
+   * - Request queue
+     - 3 x TILE_ROWS x 3 entries, merging until assembly starts
+     - BRICK_SLOTS x TILE_ROWS entries a column, merging until the image
+       is complete
+   * - Assembly order
+     - any order once the pairs are present
+     - nearest ready entry by depth along the step
+   * - Prefetch
+     - neighbours of every lookup, behind demand misses
+     - neighbours of the latest demand, in cycles with no demand to issue
+   * - Replacement
+     - free choice among unpinned ways
+     - ways no demand has used since the set was aged, in round-robin order
+
+The same commit with three, four and five slots gave 0.437, 0.498 and 0.524
+and read 621 to 623 bursts a frame. Most of the gain therefore comes from
+the changes other than the slot count, and five slots are the least that
+meet the requirement.
+Layout timing of the changed RTL has not been measured.
+
+This change gets the same review as the plan, by reviewers who had no part
+in it. Its findings are not yet in, and will be listed here in the form of
+sections 1 and 2.
