@@ -243,8 +243,15 @@ testbench must accept every one.
      - The requests are merged into one entry. One assembly serves every
        tile that asked, and the brick leaves on every addressed column in
        the same cycle, with the mask of the requesting rows.
-   * - A tile requests a brick whose assembly has already started
+   * - A tile requests a brick whose entry is still open, because the last
+       voxels of its image are not yet written
+     - The request is merged, and the brick reaches that tile with the
+       others.
+   * - A tile requests a brick whose image is complete
      - The request makes a new entry and gets its own assembly.
+   * - A DESC reaches a tile whose packet is still running
+     - The tile stores it, and the new packet starts after the running
+       packet's eighth pixel has left the tile.
    * - Requests arrive from all three columns in one cycle
      - All three are taken. The request queue never refuses one.
    * - A fill and an assembly read want the brick-cache SRAMs in one cycle
@@ -340,3 +347,25 @@ tiles is one register to register path across a channel.
   inserts its own items with row 0. At the top, the row field is therefore
   the source tile's row, counted from 0 at the row next to the strip.
 * The return inputs of the last row are tied to 0 in the north channel.
+
+A tile takes and sends messages by the rules below, on which the top
+relies.
+
+* A tile holds one running packet and at most one waiting descriptor. A
+  DESC may reach a tile that holds no packet, or that holds a running packet
+  and no waiting descriptor, and must never reach a tile that holds both.
+  The top counts a packet as held until its eighth pixel reaches the top.
+* The waiting packet starts once every pixel of the running packet has left
+  on ret_out_pix, so the pixels of a tile's packets leave in packet order.
+  Of the rays that are finished when the tile's pixel register is free, the
+  lowest index leaves first.
+* A tile has five brick slots, and every request that it sends reserves one
+  until the BRICK or EMPTY message for that brick lands. It therefore has at
+  most five requests unanswered, and the top must answer every one.
+* A request names the brick that an active ray is in, or the brick 8 steps
+  on from an active ray's position at its latest issue slot. It never names a brick for which the tile
+  holds a reserved slot, nor a brick in the region of an EMPTY brick that
+  the tile holds.
+* A BRICK or EMPTY message that matches no slot waiting for that brick is
+  dropped, and changes nothing in the tile.
+* A FRAME message clears every slot, every ray and a waiting descriptor.
