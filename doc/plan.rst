@@ -965,7 +965,7 @@ assemblies                                            1,891       B
 BRICK deliveries to tiles                             2,973       B
 EMPTY messages, and deliveries to tiles               805, 953    B
 samples issued (composited plus squashed)             72,013      B
-samples per BRICK delivered to a tile                 24.2        B
+composited samples per BRICK delivered to a tile      23.9        A, B
 pair reads                                            11,144      B
 pair fills, from demand lookups                       54          B
 pair fills, from neighbour prefetch                   505         B
@@ -976,8 +976,8 @@ pairs missing or still in flight at demand lookup     306         B
 ---------------
 
 At 0.5 samples per tile per cycle, nine tiles retire 4.5 samples a cycle.
-At 24.2 samples for each brick delivered to a tile, they need 0.186 BRICK
-deliveries a cycle, and run A received 0.197 (2,973 in 15,063 cycles). The
+At 23.9 composited samples for each brick delivered to a tile, they need
+0.188 BRICK deliveries a cycle, and run A received 0.197 (2,973 in 15,063 cycles). The
 assembler takes the nearest ready entry first, so tiles ahead of the others
 wait and their requests merge, and each assembly served 1.57 tiles on
 average. The cache therefore delivered 0.126 assemblies a cycle.
@@ -997,9 +997,9 @@ from neighbour prefetch.
 
 A ray looks 8 steps ahead, which it reaches 64 cycles later at one issue
 slot in eight. A miss needs at least 104 cycles for its pair, plus the
-assembly and four bus beats, so the look-ahead covers a cache hit but not a
-miss. Misses must be fetched by the neighbour prefetch before a tile asks,
-and in run A that held for all but 54 fills.
+assembly and four bus beats, which is longer than that warning. Misses must
+therefore be fetched by the neighbour prefetch before a tile asks, and in
+run A that held for all but 54 fills.
 
 The tiles' issue slots over the frame were spent as listed below (run B,
 against 9 x 15,063 tile cycles).
@@ -1019,8 +1019,7 @@ no active ray in the slot              8.7%
 The number of brick slots sets how far a tile can look ahead while it keeps
 the bricks of its rays. The runs below are workload runs of commit 198c475
 with BRICK_SLOTS changed in the package, and of commit 26eef68, which had
-three slots, no look-ahead and none of the brick path changes of that
-commit.
+three slots and none of the other changes of commit 198c475.
 
 =====================  ===========  ============  ===========
 RTL                    BRICK_SLOTS  FRAME_CYCLES  Samples per
@@ -1035,17 +1034,17 @@ commit 198c475         5            15,063        0.524
 The older RTL read 4,338 bursts in its frame against 621 to 623 for every
 slot count of commit 198c475. Most of the gain therefore comes from the
 changes other than the slot count, and the fourth and fifth slots add 14%
-and 5%. Five slots are the smallest
-count that meets the requirement, with 4.8% of margin.
+and 5%. Five slots are the smallest count that meets the requirement, with
+4.8% of margin.
 
 11.5 Ray setup and table load
 -----------------------------
 
 Ray setup takes at most 40 cycles a packet. The array took a packet every
 118 cycles in run A (15,063 cycles for 128 packets), so setup does not limit
-it. Loading the region tables takes 64 bursts, the first
-beat after 100 cycles and then 256 beats at one every second cycle, so
-brick lookups wait about 600 cycles at each start, about 4% of the frame.
+it. Loading the region tables takes 64 bursts, the first beat after 100
+cycles and then 256 beats at one every second cycle, so brick lookups wait
+about 600 cycles at each start, about 4% of the frame.
 
 11.6 Cell count
 ---------------
