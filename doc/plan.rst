@@ -285,8 +285,8 @@ one, and otherwise to a tile that can take a second. Among tiles of the same
 kind the nearest row comes first (row 0 next to the strip), then the lowest
 column, from west to east. A tile that holds two packets gets no
 descriptor. Its count falls when the eighth pixel of its older packet
-arrives, which is correct because a tile returns the pixels of its packets
-in order (section 3.6).
+arrives, since a tile returns the pixels of its packets in order (section
+3.6).
 
 4.4 Request queue
 -----------------
@@ -303,8 +303,9 @@ entries than its column has slots and no request is refused.
 A request for a brick that has an open entry is merged into it by setting
 the requester's bit in the entry's 12-bit destination mask (column and row).
 An entry stays open until the last write of its image (section 4.8), so one
-assembly serves every tile that asked before then. A request after that
-makes a new entry.
+assembly serves every tile that asked before then. An entry answered as
+empty closes when its EMPTY message is taken for delivery. A request after
+an entry has closed makes a new entry.
 
 Entries are passed to lookup front to back, once the region tables are
 loaded. The depth of brick (bx, by, bz) in the top is the sum over the axes
