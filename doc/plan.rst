@@ -25,11 +25,9 @@ view and the tables over a 32-bit AXI4-Lite port.
 
 Two levels are hardened, vre_tile (one tile, placed 3 x TILE_ROWS times) and
 vre_top (the strip logic, the SRAMs and the tile instances). TILE_ROWS is a
-parameter of vre_top only, planned at 4 and accepted from 2 to 4. It is set
-to 3, because the first synthesis gave about 22,500 cells a tile and about
-112,000 in the top's own logic: three rows come to about 315,000 cells in
-all, nearest the planned 320,000, where four rows would give about 382,000.
-The tile has no parameters.
+parameter of vre_top only, planned at 4 and accepted from 2 to 4, and is set
+to 3 from the cell count of section 11.6. The tile has no parameters. Its
+number of brick slots is the package constant BRICK_SLOTS, which is 5.
 
 The block is a rectangle of about 280 x 400 um, with the strip about 120 um
 high along the south edge and the tiles, about 80 x 80 um each, in a regular
@@ -50,7 +48,7 @@ A frame runs as follows.
    invalidates the brick cache and loads both region tables from DRAM.
 3. The scheduler walks the image in packets of eight rays (a 4 x 2 pixel
    block), computes each ray's first sample inside the volume and its sample
-   count, and sends a descriptor to a free tile.
+   count, and sends a descriptor to a tile that can take one.
 4. Each tile requests the bricks that its rays need, samples and composites
    them, and returns each pixel with its coordinates.
 5. The stream output sends pixels in the order in which they arrive, with
@@ -81,9 +79,9 @@ A tile holds the units listed below, in pipeline order.
 Unit           Function
 =============  ============================================================
 Bus stage      registers the column bus and the return chain and passes both on
-Ray state      eight rays with position, count, pixel, accumulated RGBA, flags
-Brick buffer   three slots of 125 voxels (a brick and its apron) in 8 banks
-Request logic  picks the next brick to request and reserves a slot for it
+Ray state      eight rays, flags and the descriptor of the next packet
+Brick buffer   five slots of 125 voxels (a brick and its apron) in 8 banks
+Request logic  requests bricks for waiting rays and ahead of rays
 Sampler        eight bank reads and seven lerps in x, then y, then z
 Classifier     17-entry RGBA table, lerp between two entries
 Compositor     front-to-back accumulation, early termination, squash
@@ -104,16 +102,31 @@ A free-running counter, cleared by the core reset, selects ray i in every
 cycle whose count modulo 8 is i, so each ray gets one issue slot in eight. In
 its slot an active ray does one of the following.
 
-* It samples when the brick of its position (p >> 14 on each axis) is held
-  in a slot with data. The position advances by D and the count falls by 1.
-* It leaps when its brick is held in a slot marked empty. It advances by j
-  steps, where j is 1 plus the number of the positions p + D, p + 2D and
-  p + 3D that lie in the same brick without a break, capped by the remaining
-  count. Nothing is composited.
+* It samples when its brick (p >> 14 on each axis) is held in a slot with
+  data. The position advances by D and the count falls by 1.
+* It leaps when its region (p >> 16 on each axis) is covered by a slot
+  marked empty (section 3.4). The ray advances by j steps, and nothing is
+  composited.
 * Otherwise the slot is a bubble.
 
+The leap length j is the first entry of the table below for which both
+conditions hold. Because a region is a box, a ray that lies in it at p and
+at p + (j - 1)D lies in it at every step between, and the count condition
+keeps every step inside the volume.
+
+==  ==============  =================================
+j   Count at least  Also in the region of p
+==  ==============  =================================
+16  16              p + 15D
+8   8               p + 7D
+4   4               p + 3D
+3   3               p + 2D
+2   2               p + D
+1   1               no condition
+==  ==============  =================================
+
 A ray with count 0 is not active. A descriptor ray with count 0 produces an
-all-zero pixel at once.
+all-zero pixel as soon as its packet starts.
 
 3.3 Compositor loop
 -------------------
@@ -133,42 +146,90 @@ or leapt over.
 3.4 Brick slots and requests
 ----------------------------
 
-A slot is free when its brick has arrived or it was never reserved, and no
-active ray is in its brick. When a slot is free and an active ray waits for
-a brick that is neither held nor requested, the request logic picks the
-front-most such brick. Front-most means the smallest depth
-sx * bx + sy * by + sz * bz, where s is the sign of the step on each axis
-(-1, 0 or +1), and ties go to the lowest ray index. The slot is reserved
-for that brick and the request is sent on the return chain.
+The tile has five brick slots (BRICK_SLOTS). A slot is unreserved, waiting
+for a delivery, or holding a brick that has landed. A slot that holds an
+EMPTY brick covers every brick of that brick's region, because the rule of
+section 6.7 decides emptiness for a whole region. A brick is covered when a
+waiting or holding slot is reserved for exactly that brick, or when a slot
+holding an empty brick covers its region.
+
+The request logic chooses among the candidates listed below, in this order
+of priority.
+
+* A waiting ray is an active ray whose own brick is not covered.
+* A look-ahead is the brick of p + 8D. In each issue slot of a ray it is
+  noted when the count is above 8 and that brick differs from the ray's own,
+  and cleared otherwise. It is a candidate while the ray is active, the
+  brick is not covered, and the ray is not nearly opaque, which means
+  A >= 2 x THRESHOLD - 4095.
+
+The nearly-opaque test stops the look-ahead of a ray that is likely to end
+within a few samples. Note that with THRESHOLD at 2047 or below every ray
+counts as nearly opaque, and the tile then requests bricks for waiting rays
+only.
+
+Among candidates of one kind, the ray whose own brick has the smallest depth
+comes first. The depth is sx * bx + sy * by + sz * bz, where s is the sign
+of the step on each axis (-1, 0 or +1), so a look-ahead is ordered by the
+depth of its ray, not of the brick ahead. Ties go to the lowest ray index.
+The choice is registered over three cycles, and the chosen brick is checked
+again against the slots before one is reserved.
+
+A slot is free when it is unreserved, or when it holds a brick that covers
+no active ray's brick. A free slot is spare when it is unreserved or when no
+active ray can enter its brick again. Ray brick coordinates only move in the
+sign of the step. On each axis with a non-zero step, the rear corner of
+the active rays is their least brick coordinate counted in that sign (c for
+a positive step, 63 - c for a negative one). A free holding slot whose
+coordinate, counted the same way, lies below the corner on any such axis is
+spare. A slot marked empty is judged by its region coordinate. The corner is
+one cycle old.
+
+A look-ahead may take only a spare slot. A waiting ray takes a spare slot
+when there is one, and otherwise any free slot. The lowest-numbered slot
+that may be taken is reserved for the brick, and the request is sent on the
+return chain. No further slot is reserved until that request has entered
+the chain, so a tile holds at most one unsent request and at most five
+unanswered ones.
 
 A reserved slot stays reserved until its delivery lands, even when no ray
-needs the brick any more. Deliveries are matched to slots by brick
-coordinates. A delivery that no slot is waiting for is dropped. Since the
-request logic never requests a brick that is held or requested, at most one
-slot waits for any brick.
+needs the brick any more. Deliveries are matched to waiting slots by brick
+coordinates, and a delivery that no slot is waiting for is dropped. A brick
+is requested only while it is not covered, so at most one slot waits for
+any brick.
 
-Rays never return to a brick they have left, so a slot that no active ray is
-in can be given up. Waiting cannot deadlock. Every request is answered,
-because the top never refuses or drops a request. A slot is therefore
-either waiting for a delivery that will land, or holds the brick of an
-active ray, which then samples or leaps.
+Waiting cannot deadlock. Every request is answered, because the top never
+refuses or drops one. A slot therefore either waits for a delivery that will
+land, holds the brick of an active ray, which then samples or leaps, or is
+free. A waiting ray may take any free slot, so look-ahead slots that have
+landed and hold no active ray's brick never keep it waiting.
 
-A FRAME message clears every slot and every ray.
+A FRAME message clears every slot, every ray and a waiting descriptor.
 
 3.5 Pixel output and return chain
 ---------------------------------
 
-When a ray ends, its accumulated RGBA is rounded to 8 bits and held in ray
-state until the pixel lane of the return chain takes it. A tile inserts its
-own item into a lane only in a cycle in which no item is forwarded from the
-north on that lane. Brick requests always move. Pixels are inserted only
-while the tile's registered pixel-stop bit is 0, and only while the tile holds
-no request that it has not yet sent, so a packet's requests reach the top no
-later than its last pixel.
+A ray is finished when it has ended and none of its samples is left in the
+pipeline. Its accumulated RGBA is then rounded to 8 bits and held in ray
+state until the pixel lane of the return chain takes it, and finished rays
+are sent lowest index first. A tile inserts its own item into a lane only in
+a cycle in which no item is forwarded from the north on that lane. Brick
+requests always move. Pixels are inserted only while the tile's registered
+pixel-stop bit is 0, and only while the tile holds no request that it has
+not yet sent, so a packet's requests reach the top no later than its last
+pixel.
 
-The scheduler takes a tile as free once all eight pixels of its packet have
-reached the top. A tile therefore never receives a descriptor while it holds
-a ray.
+3.6 Packets and descriptors
+---------------------------
+
+A tile holds one running packet and at most one waiting descriptor. A
+descriptor that arrives while a packet runs is stored beside the ray state.
+The stored packet starts when every ray of the running packet has ended, no
+sample is left in the pipeline and all eight pixels have left the tile. A
+descriptor that arrives at an idle tile starts the same way at once. Every
+pixel of a packet therefore leaves the tile before any pixel of its next
+packet. The scheduler never sends a descriptor to a tile that holds a
+running packet and a waiting one (section 4.3).
 
 4 Top
 =====
@@ -184,7 +245,7 @@ Unit               Function
 Lite registers     AXI4-Lite slave and registers, in the lite_clk domain
 Frame control      start, shadow copy, FRAME broadcast, done, FRAME_CYCLES
 Ray scheduler      packet walk, ray setup with exact division, descriptor queue
-Request queue      brick requests from all tiles, merged by brick, front-to-back pick
+Request queue      brick requests from all tiles, merged by brick, front to back
 Region check       reads both region SRAMs and answers empty bricks
 Brick cache        tag store, reference counts, replacement, prefetch
 Read master        AXI4 bursts, fills, region table loads
@@ -214,25 +275,45 @@ defined in the Deseronto-VRE interface, section 5.
 Packets are walked in raster order, with the packet column fastest. Each ray
 is set up by the rules of section 6.2, with one pipelined divider for each
 axis, in at most 40 cycles a packet. Descriptors are computed ahead into a
-small queue, so a free tile does not wait for ray setup. Which free tile gets
-the next descriptor is not specified.
+queue of four, so a tile does not wait for ray setup.
+
+The scheduler counts the packets that each tile holds and the pixels of the
+older one that have reached the top. A tile is idle when it holds no packet,
+and can take a second descriptor when it holds one packet of which at least
+four pixels are back. The next descriptor goes to an idle tile when there is
+one, and otherwise to a tile that can take a second. Among tiles of the same
+kind the nearest row comes first (row 0 next to the strip), then the lowest
+column, from west to east. A tile that holds two packets gets no
+descriptor. Its count falls when the eighth pixel of its older packet
+arrives, since a tile returns the pixels of its packets in order (section
+3.6).
 
 4.4 Request queue
 -----------------
 
-The queue takes up to three requests a cycle, one from each column, and has
-3 x TILE_ROWS x 3 entries (36), one for every brick slot of the array. A tile
-holds at most three requests, so the queue never refuses one.
+The queue takes up to three requests a cycle, one from each column. It has
+one bank for each column, of BRICK_SLOTS x TILE_ROWS entries (15, and 45 in
+all). A new entry is made in the bank of the requesting column, or in the
+bank of the lowest column when several columns ask for the same new brick in
+one cycle. Every entry therefore carries the request of at least one
+reserved slot of its bank's column. That slot stays reserved until the brick
+has landed, which is after the entry is freed, so a bank never holds more
+entries than its column has slots and no request is refused.
 
-A request for a brick that already has an entry, not yet handed to the
-assembler, is merged into it by setting the requester's bit in the entry's
-12-bit destination mask (column and row). One assembly then serves every tile
-that asked. A request that arrives after its brick's entry has gone to the
-assembler makes a new entry.
+A request for a brick that has an open entry is merged into it by setting
+the requester's bit in the entry's 12-bit destination mask (column and row).
+An entry stays open until the last write of its image (section 4.8), so one
+assembly serves every tile that asked before then. An entry answered as
+empty closes when its EMPTY message is taken for delivery. A request after
+an entry has closed makes a new entry.
 
-Entries are looked up front to back, smallest depth first, by the depth of
-section 3.4, and assembled in any order once all their pairs are present. At
-most fifteen entries are between lookup and the end of their assembly.
+Entries are passed to lookup front to back, once the region tables are
+loaded. The depth of brick (bx, by, bz) in the top is the sum over the axes
+of b for a positive step, 63 - b for a negative step and 0 for a zero step.
+It orders bricks in the same way as the depth of section 3.4. The entry with
+the smallest depth among those not yet looked up goes next, with ties to the
+lower entry index. The minimum is registered in three stages, and an entry
+taken while a result is on its way is skipped.
 
 4.5 Region check
 ----------------
@@ -246,10 +327,11 @@ needs no pairs.
 ---------------
 
 The cache holds 256 brick pairs of 8 x 4 x 4 voxels in eight SRAMs, one for
-each parity class. A pair occupies one word address, {set, way}, in all eight
-SRAMs. The tag store is 16-way set associative in 16 sets, built as eight
-banks by {px[0], py[0], pz[0]}, so that the pairs of one request are looked
-up in parallel. The set index is {px[0], py[0], pz[0], py[1]}.
+each parity class. A pair occupies one word address in all eight SRAMs. The
+tag store is built as eight banks by {px[0], py[0], pz[0]}, each of two sets
+(py[1]) of 16 ways, so that the pairs of one brick fall into different banks
+and are looked up in the same cycle. The word address is
+{px[0], py[0], pz[0], py[1], way}, and the tag is {px[4:1], py[5:2], pz[5:1]}.
 
 Brick (bx, by, bz) with its apron covers the voxels 4b to 4b + 4 on each
 axis. It needs the pairs with px from bx >> 1 to (bx + 1) >> 1, py from by to
@@ -257,56 +339,85 @@ by + 1 and pz from bz to bz + 1, which are four pairs when bx is even and
 eight when it is odd. Pairs outside the volume (px >= NPX, py >= NPY or
 pz >= NPZ) are never read and take no way.
 
-Every way has a reference count of the looked-up entries that still need it.
-A way with a non-zero count, or with a fill on its way, is never replaced.
-Among the other ways of the set the choice is free, and a demand lookup
-takes a free way ahead of a prefetch.
+Every way has a reference count of the placed demand lookups whose
+assembly has not yet read it. A way is replaceable when it is invalid, or
+when its count is 0 and no fill is on its way to it. Each way also has a
+recent mark, which a demand lookup sets when it hits or allocates the way.
+The victim is taken from the replaceable ways of the set that have no mark,
+or from all replaceable ways when none is unmarked, in round-robin order
+after the set's last victim. When the victim is a marked way, the set is
+aged, which clears the marks of its other replaceable ways. A prefetch
+allocation clears the mark of its way, and a prefetch hit changes nothing.
+The marks steer the choice of victim only.
 
-No set runs out of replaceable ways. Two pairs of one request differ in bit
-0 of px, py or pz, so they lie in different sets, and a request pins at most
-one way of any set. At most fifteen requests are between lookup and
-assembly, so at most fifteen ways of a set are pinned. The sixteenth way is
-either replaceable or waits for a fill that completes without waiting for
-any request. A lookup can therefore wait for DRAM, but never for another
-request, and the waits cannot form a cycle.
+A demand lookup is placed when each pair that it needs either hits or finds
+a victim, the demand miss queue of each bank with a miss has room, and the
+assembler has a free slot (section 4.8). Otherwise it stalls, the lookup
+behind it is cancelled, and both are issued again in order. A placed lookup
+adds 1 to the count of each of its ways.
+
+No set runs out of replaceable ways for good. Two pairs of one request lie
+in different banks, so a request pins at most one way of any set. At most
+fifteen lookups are placed and not yet read, so at most fifteen ways of a
+set are pinned. The sixteenth way is either replaceable or waits for a fill
+that completes without waiting for any request. A lookup can therefore wait
+for DRAM, but never for another request, and the waits cannot form a cycle.
 
 A lookup that finds its pair already being fetched waits for that fill, and
-the pair is not read twice.
+the pair is not read twice. Every way is invalidated at the start of each
+frame.
 
 4.7 Prefetch and read master
 ----------------------------
 
-A tile asks for a brick only once a ray waits for it, so prefetch hides the
-DRAM latency. When an entry is looked up, the cache also looks up the pairs
-of the three bricks that the packet enters next, one brick along each axis
-in the sign of the step (axes with a zero step are left out), and queues
-those that are missing and inside the volume. Prefetched pairs are not
-pinned, issue behind demand misses, and are dropped when the prefetch queue
-is full.
+Demand lookups are issued back to back, in the order in which the region
+check passes them on. In each cycle with no demand to issue, one lookup is
+issued for a neighbour of the latest demand, the brick one step on along an
+axis in the sign of the step, x first, then y, then z. Axes with a zero step
+and neighbours outside the volume are left out, and neighbours not yet
+looked up are dropped when a newer demand issues. A neighbour lookup
+allocates a way for each missing pair inside the volume when its set has a
+replaceable way and its bank's prefetch queue has room, and drops the pair
+otherwise. Prefetched pairs are not pinned.
 
-The read master reads each pair with one burst of four 32-byte beats, with
-up to 16 bursts outstanding. At a start it first loads the two region tables, 32
-bursts each. When the last beat of a pair arrives, the pair is written into
-all eight SRAMs in one cycle, class c taking bytes 16c to 16c + 15. Fills
-take priority over assembly reads, and an assembly read that meets a fill
-waits a cycle. A burst with an error response fills its pair with zeros and
-sets STATUS.axi_error, and the frame completes.
+Each bank of the tag store has a demand miss queue and a prefetch queue of
+two entries. The read master reads each pair with one burst of four 32-byte
+beats, with up to 16 bursts outstanding. At a start it first loads the two
+region tables, 32 bursts each, and then takes demand misses before
+prefetches, each over the banks in round-robin order. When the last beat of
+a pair arrives, the pair is written into all eight SRAMs in one cycle, class
+c taking bytes 16c to 16c + 15. Fills take priority over assembly reads, and
+an assembly read that meets a fill waits a cycle. A burst with an error
+response fills its pair with zeros and sets STATUS.axi_error, and the frame
+completes.
 
 4.8 Apron assembler
 -------------------
 
-The assembler takes a looked-up entry whose pairs are all present. It reads
-one pair a cycle in all eight SRAMs, four or eight cycles in all, and builds
-the 125-voxel image in tile bank order. Since 4b is even, local and global
-coordinates have the same parity, so tile bank p takes its voxels from class
-SRAM p. Voxel (lx, ly, lz) is global (4bx + lx, 4by + ly, 4bz + lz), and is
-found in its pair at byte j of class c by the layout of section 7.1.
+A placed demand lookup holds one of fifteen assembler slots until its last
+pair has been read. A slot is ready when all its pairs are present. The
+nearest ready slot, by the depth of section 4.4, is assembled first, so that
+tiles ahead of the others wait and their requests for the same bricks merge.
+The minimum is registered in three stages. When its result is no longer
+ready and the assembler is idle, the lowest-numbered ready slot is taken
+instead.
+
+The assembler reads one pair a cycle in all eight SRAMs, four cycles for an
+even bx and eight for an odd one, and builds the 125-voxel image in tile
+bank order. A pair outside the volume is not read, but keeps its cycle.
+Each pair read lowers the reference count of its way. Since 4b is even,
+local and global coordinates have the same parity, so tile bank p takes its
+voxels from class SRAM p. Voxel (lx, ly, lz) is global
+(4bx + lx, 4by + ly, 4bz + lz), and is found in its pair at byte j of class
+c by the layout of section 7.1.
 
 Every voxel with a global coordinate at or above its axis length is set to 0,
 whether its pair was read or not, because a pair that is partly outside the
-volume can hold any byte in DRAM. When the image is complete, the reference
-counts of its pairs are lowered and the image goes to the streamers with the
-entry's destination mask.
+volume can hold any byte in DRAM. The entry closes with the last write of
+its image. Its destination mask is read when the image moves to the delivery
+register, at least a cycle later, and the image goes to the streamers with
+that mask. An EMPTY answer uses the same delivery register, in a cycle in
+which no image is complete or in its last writes, so images go first.
 
 4.9 Streamers, collectors and stream output
 -------------------------------------------
@@ -320,8 +431,8 @@ core is in reset, the reset bit.
 
 Each column has a return collector, which registers the return chain from
 the first row. Requests go to the request queue, and pixels to the column's
-own 16-entry pixel FIFO. The collector counts the pixels from each tile, so
-that the scheduler knows when a tile is free.
+own 16-entry pixel FIFO. The scheduler counts the pixels of each tile as
+they leave the collector (section 4.3).
 
 The stream output takes the three FIFOs in turn and sends each pixel on the
 AXI4-Stream port, with tlast on the frame's last transfer. A column's stop
@@ -348,7 +459,7 @@ Instances  Use                                  Word
 
 The brick-cache word address is {set, way}, and the region word address is
 rz * 16 + ry. Everything else is flip-flops, including each tile's brick
-buffer (3 x 1000 bits), the tables, the tag store, the request queue and the
+buffer (5 x 1000 bits), the tables, the tag store, the request queue and the
 pixel FIFOs.
 
 6 Arithmetic and formats
@@ -817,58 +928,144 @@ groups with them, and clk at the middle of the south edge.
 11 Throughput
 =============
 
+11.1 Requirement and workload
+-----------------------------
+
 A tile retires one sample a cycle while its rays' bricks are resident. The
-requirement is an average of at least 0.5 samples per tile per cycle on the
-sustained workload: a 128 x 128 x 128 volume, a 32 x 32 image, an oblique
-orthographic view, and a step and pixel spacing of half a voxel. The test
-DRAM returns the first beat 100 cycles after the address, then one beat a
-cycle, with up to 16 bursts outstanding.
+requirement is an average of at least 0.5 composited samples per tile per
+cycle on the sustained workload: a 128 x 128 x 128 volume, a 32 x 32 image,
+an oblique orthographic view along (0.6, 0.5, 0.62), a step and pixel
+spacing of half a voxel, and THRESHOLD 4000. The test DRAM returns the first
+beat 100 cycles after the address, then one beat a cycle, with up to 16
+bursts outstanding. The figure is the model's count of composited samples
+divided by 3 x TILE_ROWS x FRAME_CYCLES.
 
-The derivation below is an estimate. It was made with a short throwaway
-script that walks the rays of the workload geometry for a view along
-(0.6, 0.48, 0.64), counts every sample (empty bricks are not taken out), and
-replays each wave of twelve packets through a 16-set, 16-way cache with
-least-recently-used replacement. It models no pipeline timing. The
-testbench's workload run measures the real figure, and this section will be
-redone with it.
+11.2 Measured figures
+---------------------
 
-===============================================  =============  =============================
-Quantity                                         Estimate       Basis
-===============================================  =============  =============================
-samples per ray                                  393            ray walk
-samples per frame                                402,000        1024 rays
-bricks delivered per packet                      118            ray walk
-samples per delivered brick                      26.6           ray walk
-frame at 0.5 samples per tile per cycle          67,000 cycles  402,000 / 6
-deliveries needed                                0.23 a cycle   6 / 26.6
-brick pairs touched by a wave of 12 packets      564 to 611     ray walk, against 256 words
-pair reads per assembly                          5.9            4 or 8, fewer at the faces
-fills per frame                                  6,600          cache replay
-fills per assembly                               1.4            6,600 / 4,770 assemblies
-DRAM traffic per frame                           0.84 MB        6,600 x 128 bytes
-DRAM bandwidth                                   17 GB/s        0.84 MB in 49.6 us
-share of the port (43.2 GB/s)                    39%            32 bytes at 1.35 GHz
-bursts in flight                                 10             0.098 fills a cycle x 104
-cache SRAM cycles per assembly                   7.3            5.9 reads + 1.4 fills
-assemblies the cache can deliver                 0.14 a cycle   1 / 7.3
-tiles each assembly must serve                   1.7 or more    0.23 / 0.14
-requests merged per assembly, wave in lock step  3.2            cache replay
-===============================================  =============  =============================
+The figures below come from two runs of the workload on commit 198c475
+with TILE_ROWS = 3. Run A is the testbench's own workload run, and its
+output gives the frame cycles, the figure and the DRAM counts. Run B repeats
+run A in the simulator with event counters bound to the brick path and the
+tiles, and gives the remaining rows. Both runs give the same frame cycles
+and burst count. The counters are not part of the testbench.
 
-A brick keeps a tile busy for about 27 cycles, so with three slots a request
-made two bricks ahead must be answered within about 50 cycles. A cache hit
-passes lookup, about six reads and four bus beats, which fits. A miss needs at
-least 104 cycles for its pair, so misses must be prefetched rather than
-waited for. Sixteen outstanding bursts sustain 16 x 128 bytes every 104
-cycles, about 27 GB/s, above the 17 GB/s needed. Prefetch that fetches pairs
-the rays never use raises the fills, and the replay with prefetch of every
-neighbour gave 2.1 fills an assembly (26 GB/s) as an upper bound.
+====================================================  ==========  ===
+Quantity                                              Value       Run
+====================================================  ==========  ===
+rays, packets                                         1024, 128   A
+composited samples (from the model)                   71,037      A
+FRAME_CYCLES                                          15,063      A
+samples per tile per cycle                            0.524       A
+frame cycles allowed at 0.5 (71,037 / 4.5)            15,786      A
+DRAM bursts (64 of them region table bursts)          623         A
+most bursts open at once                              16          A
+tile requests, for a waiting ray                      1,290       B
+tile requests, look-ahead                             2,636       B
+assemblies                                            1,891       B
+BRICK deliveries to tiles                             2,973       B
+EMPTY messages, and deliveries to tiles               805, 953    B
+samples issued (composited plus squashed)             72,013      B
+composited samples per BRICK delivered to a tile      23.9        A, B
+pair reads                                            11,144      B
+pair fills, from demand lookups                       54          B
+pair fills, from neighbour prefetch                   505         B
+pairs missing or still in flight at demand lookup     306         B
+====================================================  ==========  ===
 
-Ray setup takes at most 40 cycles a packet, against one packet every 525
-cycles at the required rate (3142 samples a packet over 6 samples a cycle),
-so it does not limit the array. Loading the region tables takes 64 bursts
-and 256 writes into each region SRAM, about 600 cycles at each start, or
-about 1% of the frame.
+11.3 Derivation
+---------------
+
+At 0.5 samples per tile per cycle, nine tiles retire 4.5 samples a cycle.
+At 23.9 composited samples for each brick delivered to a tile, they need
+0.188 BRICK deliveries a cycle, and run A received 0.197 (2,973 in 15,063 cycles). The
+assembler takes the nearest ready entry first, so tiles ahead of the others
+wait and their requests merge, and each assembly served 1.57 tiles on
+average. The cache therefore delivered 0.126 assemblies a cycle.
+
+An assembly reads 5.89 pairs on average (4 or 8, fewer at the faces) and
+brings 0.30 fills with it (559 fills over 1,891 assemblies), so it holds the
+cache SRAMs for 6.19 cycles. At 0.126 assemblies a cycle the SRAMs are busy
+in 78% of the frame's cycles, and their limit is about 0.16 assemblies a
+cycle. The SRAM port is thus the next limit of the array, ahead of DRAM.
+
+The frame read 623 bursts of 128 bytes, 79,744 bytes in 11.16 us, which is
+7.1 GB/s, or 16.5% of the port's 43.2 GB/s (32 bytes at 1.35 GHz). A burst
+takes 104 cycles from address to last beat, so 16 outstanding bursts
+sustain about 27 GB/s. Of the 11,144 pairs that demand lookups needed, 306
+(2.7%) were missing or still being filled, and 505 of the 559 fills came
+from neighbour prefetch.
+
+A ray looks 8 steps ahead, which it reaches 64 cycles later at one issue
+slot in eight. A miss needs at least 104 cycles for its pair, plus the
+assembly and four bus beats, which is longer than that warning. Misses must
+therefore be fetched by the neighbour prefetch before a tile asks, and in
+run A that held for all but 54 fills.
+
+The tiles' issue slots over the frame were spent as listed below (run B,
+against 9 x 15,063 tile cycles).
+
+=====================================  =====
+Issue slot                             Share
+=====================================  =====
+sample (including 976 squashed)        53.1%
+leap (9,086 leaps over 72,427 steps)   6.7%
+bubble, the ray's brick not resident   31.5%
+no active ray in the slot              8.7%
+=====================================  =====
+
+11.4 Brick slots
+----------------
+
+The number of brick slots sets how far a tile can look ahead while it keeps
+the bricks of its rays. The runs below are workload runs of commit 198c475
+with BRICK_SLOTS changed in the package, and of commit 26eef68, which had
+three slots and none of the other changes of commit 198c475.
+
+=====================  ===========  ============  ===========
+RTL                    BRICK_SLOTS  FRAME_CYCLES  Samples per
+                                                  tile cycle
+=====================  ===========  ============  ===========
+commit 26eef68         3            33,454        0.236
+commit 198c475         3            18,058        0.437
+commit 198c475         4            15,855        0.498
+commit 198c475         5            15,063        0.524
+=====================  ===========  ============  ===========
+
+The older RTL read 4,338 bursts in its frame against 621 to 623 for every
+slot count of commit 198c475. Most of the gain therefore comes from the
+changes other than the slot count, and the fourth and fifth slots add 14%
+and 5%. Five slots are the smallest count that meets the requirement, with
+4.8% of margin.
+
+11.5 Ray setup and table load
+-----------------------------
+
+Ray setup takes at most 40 cycles a packet. The array took a packet every
+118 cycles in run A (15,063 cycles for 128 packets), so setup does not limit
+it. Loading the region tables takes 64 bursts, the first beat after 100
+cycles and then 256 beats at one every second cycle, so brick lookups wait
+about 600 cycles at each start, about 4% of the frame.
+
+11.6 Cell count
+---------------
+
+TILE_ROWS sets the size of the array, planned at 4 and accepted from 2 to
+4. It is set to 3 from the counts below. At the first synthesis the top's
+own logic, without the tiles, gave 98,000 to 112,000 cells, so three rows
+came to about 315,000 cells against the planned 320,000, where four would
+have given about 382,000. The counts of the tile are listed below.
+
+==================  =================  =====================  ===============
+Tile                Cells per tile     Array of nine and top  Source
+==================  =================  =====================  ===============
+three brick slots   about 22,500       about 315,000          first synthesis
+five brick slots    not yet measured   not yet measured
+==================  =================  =====================  ===============
+
+Each added slot holds 1,000 bits of brick image in flip-flops, with the
+bank read multiplexers widened to match, so the five-slot tile will be
+larger than the first count.
 
 12 Verification
 ===============
@@ -952,29 +1149,84 @@ together take under 40 seconds in the simulator.
 
 The runs are listed below, selected with +test=NAME.
 
-===========  ============================================================================  ==========================
-Run          Content                                                                       Covers
-===========  ============================================================================  ==========================
-workload     the sustained workload, prints the throughput figure                          throughput, R1, R10, power
-basic        32 x 32 x 32 volume, 8 x 4 image, axis-aligned view, two frames back to back  smoke, R4
-faces        100 x 16 x 40 volume, views leaving through each far face, three frames       R5, S3
-sizes        256 x 16 x 16 and 16 x 256 x 16 volumes, two frames                           R5
-termination  low threshold, termination at brick exits, DRAM latency 300                   R2, R4
-stall        tready low for long stretches in mid-frame and at the last pixel              R3, S1
-empty        empty regions, mid-frame rewrite of table and addresses, start while busy     R4, R6
-errors       error responses on chosen pairs, sticky bit, frame completes                  R5
-core_reset   rst_n alone at minimum length in mid-traffic, access in the first cycle       R7
-lite_reset   lite_rst_n alone at minimum length in mid-frame, access in the first cycle    section 9.2
-both_resets  both resets together at minimum length in mid-traffic, then a full frame      section 9.2
-handshakes   start and done in each phase of lite_clk_en, resets in each handshake cycle   R9, S2
-===========  ============================================================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
 
-In core_reset the test DRAM and the stream sink are reset with rst_n, and a
-full checked frame follows. In handshakes, one start must give exactly one
-frame, and after each reset the testbench reads STATUS.busy to learn which
-outcome of section 9.2 applies. Netlist simulation from random start states
-and from all ones covers resets from an arbitrary state. The R and S numbers
-are the findings of the Deseronto-VRE design review.
+   * - Run
+     - Content
+     - Covers
+   * - workload
+     - the sustained workload, prints the throughput figure and the DRAM
+       counts
+     - throughput, R1, R10, power
+   * - basic
+     - reset values, byte strobes and a start write with its strobe off,
+       then four frames back to back: two 8 x 4 frames on a 32 x 32 x 32
+       volume with axis-aligned views, one packet on a 32 x 32 x 64 volume,
+       and the same packet on nine tiles at once
+     - smoke, R4, scheduler
+   * - faces
+     - 100 x 16 x 40 volume, views leaving through each far face, three
+       frames
+     - R5, S3
+   * - sizes
+     - 256 x 16 x 16, 16 x 256 x 16 and 16 x 16 x 256 volumes, the last
+       with a ray count capped at 4095, and a 44 x 4 x 4 volume whose rays
+       end on their first sample, four frames
+     - R5, prefetch
+   * - termination
+     - threshold chosen from 1000 to 2000 for the most terminations at
+       brick exits, DRAM latency 300, two frames
+     - R2, R4
+   * - stall
+     - tready low for long stretches in mid-frame and at the last two
+       pixels, with gaps in arready and in the read beats
+     - R3, S1
+   * - empty
+     - mid-frame rewrite of the table and addresses and a start while busy,
+       then the rewritten frame and a frame whose table is transparent
+     - R4, R6
+   * - errors
+     - unmapped and read-only addresses, error responses on chosen pairs, a
+       clean frame, then a frame in which every region burst fails
+     - R5
+   * - core_reset
+     - a full frame, then rst_n alone at minimum length in mid-traffic
+       twice, the second time with a start written during the reset, and an
+       access in the first cycle after each
+     - R7
+   * - lite_reset
+     - lite_rst_n alone at minimum length in mid-frame, access in the first
+       cycle
+     - section 9.2
+   * - both_resets
+     - both resets together at minimum length in mid-traffic, then a full
+       frame
+     - section 9.2
+   * - handshakes
+     - done in both phases of lite_clk_en, a core, lite or double reset in
+       each of the eight clk cycles after a start write, and resets around
+       the last pixel
+     - R9, S2
+
+In core_reset the test DRAM and the stream sink are reset with rst_n. In
+handshakes, one start must give exactly one frame, and after each reset the
+testbench reads STATUS.busy to learn which outcome of section 9.2 applies.
+Netlist simulation from random start states and from all ones covers resets
+from an arbitrary state. The R and S numbers are the findings of the
+Deseronto-VRE design review.
+
+The testbench also applies the rules below.
+
+* In basic, the packet on nine tiles must finish within 1.5 times the
+  cycles of the single packet, so a tile that is never used is caught.
+* In errors, the frame whose region bursts all fail has a transparent
+  TABLE[0], so every brick is empty, and its pixels are not checked.
+* A frame in which every brick is empty must read no brick pair.
+* When the step has one non-zero axis and every ray starts in the same
+  non-empty brick, a pair of the next brick along that axis must be read,
+  whether a ray reaches it or not (section 4.7).
 
 12.5 Coverage and mutants
 -------------------------
