@@ -155,7 +155,7 @@ The registers are 32 bits wide. Unused bits read 0 and ignore writes. Every
 register that a frame reads (0x10 to 0x74 and the table) is copied into the
 core when it takes a start, so a write during a frame reads back at once but
 acts only from the next start. The register map is given below, with reset
-values for TILE_ROWS = 4. lite_rst_n resets every register to the value
+values for TILE_ROWS = 3. lite_rst_n resets every register to the value
 shown, except FRAME_CYCLES, which is held in the core and reset by rst_n.
 
 =======  ==================  ======  ==========  ======================================================
@@ -168,7 +168,7 @@ Offset   Name                Access  Reset       Fields
 0x10     VOLUME_DIM          RW      0x00000000  [8:0] nx, [18:10] ny, [28:20] nz, each 2 to 256
 0x14     IMAGE_DIM           RW      0x00000000  [9:0] width, [25:16] height
 0x18     THRESHOLD           RW      0x00000000  [11:0] termination opacity
-0x1C     PARAMS              RO      0x00000304  [7:0] TILE_ROWS, [15:8] columns (3)
+0x1C     PARAMS              RO      0x00000303  [7:0] TILE_ROWS, [15:8] columns (3)
 0x20     ORIGIN_X            RW      0x00000000  [23:0] signed, 12 fraction bits
 0x24     ORIGIN_Y            RW      0x00000000  [23:0] signed, 12 fraction bits
 0x28     ORIGIN_Z            RW      0x00000000  [23:0] signed, 12 fraction bits

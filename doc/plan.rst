@@ -754,7 +754,7 @@ last row are tied to 0.
 
 Each column has its own pixel FIFO of 16 entries in the top and its own stop
 bit. The stop bit is raised while the column's FIFO has fewer than
-2 x TILE_ROWS + 4 free entries, 12 for four rows. That is the column's round
+2 x TILE_ROWS + 4 free entries, 10 with three rows. That is the column's round
 trip: TILE_ROWS hops for the stop bit to reach the last row, TILE_ROWS hops
 for that row's last pixel to come back, the tile's insertion register and the
 collector register, and the stop register and FIFO write in the top. At most
@@ -861,7 +861,7 @@ rst_n must be low for at least 16 clk cycles, derived below.
 Item                                                                 clk cycles
 ===================================================================  ==========
 synchronizer, either edge can be taken one cycle late                2
-column round trip, 2 x TILE_ROWS + 2, to clear every hop             10
+column round trip, 2 x TILE_ROWS + 2, taken at four rows             10
 lite side sees the core's request and acknowledge low, one lite_clk  2
 total                                                                14
 specified, with two cycles of margin                                 16
