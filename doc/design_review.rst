@@ -261,6 +261,71 @@ the changes other than the slot count, and five slots are the least that
 meet the requirement.
 Layout timing of the changed RTL has not been measured.
 
-This change gets the same review as the plan, by reviewers who had no part
-in it. Its findings are not yet in, and will be listed here in the form of
-sections 1 and 2.
+This change got the same review as the plan, by a reviewer who had no part
+in it and read only the requirements and the specification. Its findings
+are listed below. C2 was traced through the request queue's RTL and holds as
+built, and the specification now states the order. The others stand as
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 16 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Two more slots and the waiting descriptor add about 2,600 flip-flops
+       and wider bank multiplexers to a tile, so at 68% utilization the
+       tile no longer fits in 80 x 80 um, and the block and its cell count
+       grow past the planned figures.
+     - serious
+     - Synthesize both levels again, size the tile at 68% from the new
+       count, and restate the outline and the cell count of section 11.6.
+     - tile and top layout runs on the five-slot RTL
+     - open
+   * - C2
+     - A request merges into an EMPTY entry in the cycle that the entry is
+       taken for delivery, misses the mask that goes north, and its slot
+       waits forever.
+     - serious
+     - None needed. The entry closes in the cycle it is picked, and the
+       delivery reads its mask a cycle later, so a merge in the picking
+       cycle is in the mask and none can follow.
+     - empty run; no directed run at every cycle offset yet
+     - holds
+   * - C3
+     - The termination run uses thresholds of 1,000 to 2,000, at which
+       every ray counts as nearly opaque, so no look-ahead request is made
+       and R2's case for a look-ahead slot is never reached.
+     - minor
+     - Add a termination frame with a high threshold and a long DRAM
+       latency, and the assertion that R2 names.
+     - termination run
+     - open
+   * - C4
+     - A ray's look-ahead brick from the previous packet can reserve a slot
+       in the first cycles of the next packet, and DRAM is read for nothing.
+     - minor
+     - Clear every look-ahead when a packet starts.
+     - workload run (throughput only, pixels are unaffected)
+     - open
+   * - C5
+     - A demand lookup that finds its pair already queued for prefetch waits
+       behind every later demand miss, because prefetch bursts issue last.
+     - minor
+     - Move such a pair to its bank's demand queue.
+     - workload run (throughput only)
+     - open
+   * - C6
+     - The last packet of a frame can go to a tile that still runs half a
+       packet while other tiles fall idle, which costs up to about 750
+       cycles at the end of a frame.
+     - minor
+     - Send the last 3 x TILE_ROWS descriptors of a frame to idle tiles
+       only.
+     - workload run (throughput only)
+     - open
