@@ -233,7 +233,9 @@ module vre_apron_assembler (
           slot_started[s] <= 1'b1;
       end
 
-      if (slot_valid && slot_free_pick[s]) begin
+      // The first free slot takes the record in every cycle, and only its
+      // used bit waits for the late decision of the tag store.
+      if (slot_free_pick[s]) begin
         held_depth[s] <= slot_depth;
         slot_owner[s] <= slot_entry;
         slot_coord[s] <= slot_brick;
@@ -245,7 +247,7 @@ module vre_apron_assembler (
 
       // Pairs still being filled
       for (int b = 0; b < 8; b++)
-        if (slot_valid && slot_free_pick[s])
+        if (slot_free_pick[s])
           slot_wait[s][b] <= slot_missing[b];
         else if (fill_done && fill_done_word[7:5] == 3'(b)
                  && fill_done_word[4] == slot_set[s][b] && fill_done_word[3:0] == slot_index[s][b])

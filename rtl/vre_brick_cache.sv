@@ -51,8 +51,12 @@ module vre_brick_cache (
   // after the round-robin pointer, taking ways that no demand lookup has used
   // since the set was last aged ahead of recently used ones. Stage 2 corrects
   // both for the lookup one cycle ahead, which may have pinned or allocated a
-  // way of the same set, decides, and writes the state. A demand lookup that cannot be placed
+  // way of the same set, and decides. A demand lookup that cannot be placed
   // stalls; the lookup behind it is cancelled and both are issued again.
+  //
+  // The decision is registered (touch) and the way state is written from
+  // that register a cycle later, so the stall reaches only a few flops. Until
+  // then stage 1 reads the touched way through a bypass.
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -115,6 +119,9 @@ module vre_brick_cache (
   logic [15:0] t2_first    [8];
   logic [15:0] t2_second   [8];
   logic [15:0] t2_free     [8];
+  logic [7:0]  t2_hit_any;
+  logic [7:0]  t2_first_any;
+  logic [7:0]  t2_second_any;
   logic [7:0]  t2_same_set;
   logic [7:0]  t2_same_pair;
 
@@ -122,13 +129,29 @@ module vre_brick_cache (
   logic [15:0] s1_first  [8];
   logic [15:0] s1_second [8];
   logic [15:0] s1_free   [8];
+  logic [7:0]  s1_hit_any;
+  logic [7:0]  s1_first_any;
+  logic [7:0]  s1_second_any;
   logic [7:0]  s1_same_set;
   logic [7:0]  s1_same_pair;
+
+  // Decision register, declared here for the stage 1 bypass
+  logic [7:0]  touch_valid;
+  logic [7:0]  touch_allocate;
+  logic [15:0] touch_way   [8];
+  logic [7:0]  touch_set;
+  logic [12:0] touch_tag   [8];
+  logic [15:0] touch_upper [8];
+  logic [15:0] touch_free  [8];
+  logic        touch_demand;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic        set;
       logic [12:0] tag;
+      logic        touched;
+      logic [15:0] taken;
+      logic [15:0] replaced;
       logic [15:0] free;
       logic [15:0] upper;
       logic [15:0] unused;
@@ -140,11 +163,20 @@ module vre_brick_cache (
       logic [31:0] second;
       set   = job_py1[b];
       tag   = job_tag[13*b +: 13];
-      for (int w = 0; w < 16; w++)
-        free[w] = !way_valid[b][set][w] || (!way_pending[b][set][w] && way_count[b][set][w] == 4'd0);
-      upper = way_upper[b][set];
-      for (int w = 0; w < 16; w++)
-        s1_hit[b][w] = way_valid[b][set][w] && way_tag[b][set][w] == tag;
+
+      // Decision of two lookups ahead, not yet in the way state
+      touched  = touch_valid[b] && touch_set[b] == set;
+      taken    = touched ? touch_way[b] : 16'd0;
+      replaced = (touched && touch_allocate[b]) ? touch_way[b] : 16'd0;
+
+      for (int w = 0; w < 16; w++) begin
+        free[w] = (!way_valid[b][set][w] || (!way_pending[b][set][w] && way_count[b][set][w] == 4'd0)) && !taken[w];
+        if (replaced[w])
+          s1_hit[b][w] = touch_tag[b] == tag;
+        else
+          s1_hit[b][w] = way_valid[b][set][w] && way_tag[b][set][w] == tag;
+      end
+      upper = (touched && touch_allocate[b]) ? touch_upper[b] : way_upper[b][set];
 
       // Replaceable ways that no demand has used since the set was last aged
       // are searched alone when there are any, from the pointer on
@@ -158,6 +190,10 @@ module vre_brick_cache (
       s1_first[b]  = first[15:0] | first[31:16];
       s1_second[b] = second[15:0] | second[31:16];
       s1_free[b]   = free;
+
+      s1_hit_any[b]    = |s1_hit[b];
+      s1_first_any[b]  = |choice;
+      s1_second_any[b] = |(order & seen_one);
 
       s1_same_set[b]  = t2_valid && t2_needed[b] && t2_py1[b] == set;
       s1_same_pair[b] = s1_same_set[b] && t2_tag[b] == tag;
@@ -175,8 +211,11 @@ module vre_brick_cache (
     t2_depth     <= job_depth;
     t2_needed    <= job_valid ? job_needed : 8'd0;
     t2_py1       <= job_py1;
-    t2_same_set  <= s1_same_set;
-    t2_same_pair <= s1_same_pair;
+    t2_same_set   <= s1_same_set;
+    t2_same_pair  <= s1_same_pair;
+    t2_hit_any    <= s1_hit_any;
+    t2_first_any  <= s1_first_any;
+    t2_second_any <= s1_second_any;
     for (int b = 0; b < 8; b++) begin
       t2_tag[b]    <= job_tag[13*b +: 13];
       t2_hit[b]    <= s1_hit[b];
@@ -190,13 +229,6 @@ module vre_brick_cache (
   // Stage 2
   // ---------------------------------------------------------------------------
 
-  logic [7:0]  touch_valid;
-  logic [7:0]  touch_allocate;
-  logic [15:0] touch_way [8];
-  logic [7:0]  touch_set;
-  logic [15:0] touch_free [8];
-  logic        touch_demand;
-
   logic [15:0] hit_way    [8];
   logic [15:0] victim     [8];
   logic [7:0]  victim_ok;
@@ -204,22 +236,28 @@ module vre_brick_cache (
   logic [7:0]  fail;
   logic [7:0]  pin;
   logic [7:0]  allocate;
-  logic [15:0] fill_way;
-  logic [15:0] release_way;
+  logic [15:0] next_upper [8];
 
+  // The reductions of the corrected vectors are formed from the stage 1
+  // flags, so that the stall waits on one masked compare per bank.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic conflict;
+      logic replaced;
       logic first_taken;
-      conflict = t2_same_set[b] && touch_valid[b];
-      if (conflict && touch_allocate[b])
+      conflict    = t2_same_set[b] && touch_valid[b];
+      replaced    = conflict && touch_allocate[b];
+      first_taken = conflict && |(t2_first[b] & touch_way[b]);
+      if (replaced)
         hit_way[b] = t2_same_pair[b] ? touch_way[b] : (t2_hit[b] & ~touch_way[b]);
       else
         hit_way[b] = t2_hit[b];
-      first_taken  = conflict && |(t2_first[b] & touch_way[b]);
+      if (replaced)
+        is_hit[b] = t2_same_pair[b] || (t2_hit_any[b] && !(|(t2_hit[b] & touch_way[b])));
+      else
+        is_hit[b] = t2_hit_any[b];
       victim[b]    = first_taken ? t2_second[b] : t2_first[b];
-      victim_ok[b] = |victim[b];
-      is_hit[b]    = |hit_way[b];
+      victim_ok[b] = first_taken ? t2_second_any[b] : t2_first_any[b];
       fail[b]      = t2_needed[b] && !is_hit[b] && (!victim_ok[b] || demand_full[b]);
     end
 
@@ -234,10 +272,11 @@ module vre_brick_cache (
       prefetch_push[b] = allocate[b] && !t2_demand;
       push_pair[17*b +: 17] = {t2_tag[b][4:0], 1'(b), t2_tag[b][8:5], t2_py1[b], 1'(b >> 1), t2_tag[b][12:9], 1'(b >> 2)};
       push_way[4*b +: 4]    = encode(victim[b]);
-    end
 
-    fill_way    = 16'd1 << fill_word[3:0];
-    release_way = 16'd1 << release_word[3:0];
+      next_upper[b] = victim[b] << 1;
+      for (int span = 1; span < 16; span = span * 2)
+        next_upper[b] = next_upper[b] | (next_upper[b] << span);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -247,8 +286,10 @@ module vre_brick_cache (
       else
         touch_valid[b] <= pin[b] || allocate[b];
       touch_allocate[b] <= allocate[b];
-      touch_way[b]      <= allocate[b] ? victim[b] : hit_way[b];
+      touch_way[b]      <= is_hit[b] ? hit_way[b] : victim[b];
       touch_set[b]      <= t2_py1[b];
+      touch_tag[b]      <= t2_tag[b];
+      touch_upper[b]    <= next_upper[b];
       touch_free[b]     <= t2_free[b];
     end
     touch_demand <= t2_demand;
@@ -258,6 +299,14 @@ module vre_brick_cache (
   // Slot record of a placed demand lookup
   // ---------------------------------------------------------------------------
 
+  logic [15:0] fill_way;
+  logic [15:0] release_way;
+
+  assign fill_way    = 16'd1 << fill_word[3:0];
+  assign release_way = 16'd1 << release_word[3:0];
+
+  // A way that the lookup ahead allocated is pending, though the way state
+  // shows it only from the next cycle.
   always_comb begin
     slot_valid  = confirm;
     slot_entry  = t2_entry;
@@ -266,9 +315,13 @@ module vre_brick_cache (
     slot_needed = t2_needed;
     slot_py1    = t2_py1;
     for (int b = 0; b < 8; b++) begin
-      logic pending_hit;
-      logic filled_now;
-      pending_hit = |(hit_way[b] & way_pending[b][t2_py1[b]]);
+      logic [15:0] pending;
+      logic        pending_hit;
+      logic        filled_now;
+      pending     = way_pending[b][t2_py1[b]];
+      if (touch_valid[b] && touch_allocate[b] && touch_set[b] == t2_py1[b])
+        pending = pending | touch_way[b];
+      pending_hit = |(hit_way[b] & pending);
       filled_now  = fill_done && fill_word[7:5] == 3'(b) && fill_word[4] == t2_py1[b] && |(hit_way[b] & fill_way);
       slot_way[4*b +: 4] = is_hit[b] ? encode(hit_way[b]) : encode(victim[b]);
       slot_missing[b]    = t2_needed[b] && (!is_hit[b] || (pending_hit && !filled_now));
@@ -284,21 +337,19 @@ module vre_brick_cache (
   logic [15:0] filled_now    [8][2];
   logic [15:0] released_now  [8][2];
   logic [15:0] increment     [8][2];
-  logic [15:0] next_upper    [8];
   logic [7:0]  aged;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      next_upper[b] = victim[b] << 1;
-      for (int span = 1; span < 16; span = span * 2)
-        next_upper[b] = next_upper[b] | (next_upper[b] << span);
       aged[b] = touch_allocate[b] && !(|(touch_way[b] & ~way_recent[b][touch_set[b]]));
       for (int s = 0; s < 2; s++) begin
-        pinned_now[b][s]    = (pin[b] && t2_py1[b] == 1'(s)) ? hit_way[b] : 16'd0;
-        allocated_now[b][s] = (allocate[b] && t2_py1[b] == 1'(s)) ? victim[b] : 16'd0;
+        logic here;
+        here = touch_valid[b] && touch_set[b] == 1'(s);
+        pinned_now[b][s]    = (here && !touch_allocate[b]) ? touch_way[b] : 16'd0;
+        allocated_now[b][s] = (here && touch_allocate[b]) ? touch_way[b] : 16'd0;
         filled_now[b][s]    = (fill_done && fill_word[7:5] == 3'(b) && fill_word[4] == 1'(s)) ? fill_way : 16'd0;
         released_now[b][s]  = (release_valid && release_word[7:5] == 3'(b) && release_word[4] == 1'(s)) ? release_way : 16'd0;
-        increment[b][s]     = pinned_now[b][s] | (t2_demand ? allocated_now[b][s] : 16'd0);
+        increment[b][s]     = pinned_now[b][s] | (touch_demand ? allocated_now[b][s] : 16'd0);
       end
     end
   end
@@ -308,7 +359,7 @@ module vre_brick_cache (
       for (int s = 0; s < 2; s++) begin
         for (int w = 0; w < 16; w++) begin
           if (allocated_now[b][s][w])
-            way_tag[b][s][w] <= t2_tag[b];
+            way_tag[b][s][w] <= touch_tag[b];
 
           if (rst || frame_start) begin
             way_valid[b][s][w]   <= 1'b0;
@@ -323,8 +374,8 @@ module vre_brick_cache (
 
         if (rst || frame_start)
           way_upper[b][s] <= '1;
-        else if (allocate[b] && t2_py1[b] == 1'(s))
-          way_upper[b][s] <= next_upper[b];
+        else if (touch_valid[b] && touch_allocate[b] && touch_set[b] == 1'(s))
+          way_upper[b][s] <= touch_upper[b];
 
         // A demand use marks its way. When a victim has to be taken from the
         // marked ways, the marks of every other replaceable way are cleared.
@@ -344,6 +395,6 @@ module vre_brick_cache (
     end
   end
 
-  assign busy = t2_valid;
+  assign busy = t2_valid || |touch_valid;
 
 endmodule
