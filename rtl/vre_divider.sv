@@ -23,10 +23,44 @@ module vre_divider #(
 );
 
   localparam int STAGES = NUMERATOR_W;
-  localparam int GROUP  = 7;
+  localparam int GROUP  = 4;
   localparam int GROUPS = (STAGES + GROUP - 1) / GROUP;
-  localparam int LOW_W  = DIVISOR_W / 2;
-  localparam int HIGH_W = DIVISOR_W + 1 - LOW_W;
+  localparam int TRIAL_W = DIVISOR_W + 1;
+
+  // ---------------------------------------------------------------------------
+  // Trial subtraction
+  // ---------------------------------------------------------------------------
+
+  // The borrows are formed by a parallel prefix, so that a stage is a few
+  // gates deep instead of a ripple through the full width. The result is
+  // {no borrow, trial - divisor}.
+  function automatic logic [TRIAL_W:0] subtract(input logic [TRIAL_W-1:0] minuend, input logic [TRIAL_W-1:0] subtrahend);
+    logic [TRIAL_W-1:0] generate_bits;
+    logic [TRIAL_W-1:0] propagate_bits;
+    logic [TRIAL_W-1:0] half_sum;
+    logic [TRIAL_W:0]   carry;
+    half_sum       = minuend ^ ~subtrahend;
+    generate_bits  = minuend & ~subtrahend;
+    propagate_bits = minuend | ~subtrahend;
+
+    // Fold the carry in of 1 into bit 0
+    generate_bits[0] = generate_bits[0] | propagate_bits[0];
+    for (int span = 1; span < TRIAL_W; span = span * 2) begin
+      logic [TRIAL_W-1:0] generate_next;
+      logic [TRIAL_W-1:0] propagate_next;
+      generate_next  = generate_bits;
+      propagate_next = propagate_bits;
+      for (int bit_index = span; bit_index < TRIAL_W; bit_index++) begin
+        generate_next[bit_index]  = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        propagate_next[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+
+    carry = {generate_bits, 1'b1};
+    return {carry[TRIAL_W], half_sum ^ carry[TRIAL_W-1:0]};
+  endfunction
 
   // The divisor is not carried down the pipeline, so it must be held from
   // one cycle before the first division until the last result has left.
@@ -69,25 +103,18 @@ module vre_divider #(
   // ---------------------------------------------------------------------------
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    logic [DIVISOR_W:0]    trial;
-    logic [DIVISOR_W-1:0]  divisor_here;
-    logic [LOW_W:0]        low_difference;
-    logic [HIGH_W-1:0]     high_difference;
-    logic [HIGH_W-1:0]     high_borrowed;
-    logic [DIVISOR_W:0]    difference;
-    logic                  fits;
+    logic [TRIAL_W-1:0]   trial;
+    logic [DIVISOR_W-1:0] divisor_here;
+    logic [TRIAL_W-1:0]   difference;
+    logic                 fits;
+    logic                 unused_sign;
 
-    assign trial        = {remainder[stage], shift[stage][NUMERATOR_W-1]};
-    assign divisor_here = divisor_copy[stage / GROUP];
-
-    // Both upper halves are formed while the lower half resolves its borrow
-    // (carry select). The trial stays below twice the divisor, so the top
-    // bit of the difference is its sign.
-    assign low_difference  = {1'b0, trial[LOW_W-1:0]} - {1'b0, divisor_here[LOW_W-1:0]};
-    assign high_difference = trial[DIVISOR_W:LOW_W] - HIGH_W'(divisor_here[DIVISOR_W-1:LOW_W]);
-    assign high_borrowed   = high_difference - HIGH_W'(1);
-    assign difference      = {low_difference[LOW_W] ? high_borrowed : high_difference, low_difference[LOW_W-1:0]};
-    assign fits            = !difference[DIVISOR_W];
+    // The trial stays below twice the divisor, so a difference that fits
+    // has a clear top bit.
+    assign trial              = {remainder[stage], shift[stage][NUMERATOR_W-1]};
+    assign divisor_here       = divisor_copy[stage / GROUP];
+    assign {fits, difference} = subtract(trial, {1'b0, divisor_here});
+    assign unused_sign        = difference[DIVISOR_W];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -108,9 +135,20 @@ module vre_divider #(
   // Result
   // ---------------------------------------------------------------------------
 
-  assign out_valid     = valid[STAGES];
-  assign out_quotient  = shift[STAGES];
-  assign out_remainder = remainder[STAGES];
-  assign out_tag       = tag[STAGES];
+  // One more register stage carries the result from the divider's own rows
+  // to the scheduler, which stands some way off.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid[STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_quotient  <= shift[STAGES];
+    out_remainder <= remainder[STAGES];
+    out_tag       <= tag[STAGES];
+  end
 
 endmodule

@@ -53,21 +53,27 @@ module vre_ray_scheduler
   logic        [AXES-1:0]       d_up;
   logic        [AXES-1:0]       d_zero;
 
+  // The steps and limits are copied beside the units that use them, a cycle
+  // after the shadow registers. The copies settle before frame_go, which
+  // follows the shadow load by two cycles or more.
   for (genvar axis = 0; axis < AXES; axis++) begin : g_constant
     assign origin_axis[axis] = POS_W'($signed(origin[axis*24 +: 24]));
-    assign u_axis[axis]      = POS_W'($signed(step_u[axis*STEP_W +: STEP_W]));
-    assign v_axis[axis]      = POS_W'($signed(step_v[axis*STEP_W +: STEP_W]));
-    assign d_axis[axis]      = $signed(step_d[axis*STEP_W +: STEP_W]);
 
-    // L = n*4096 - 1, with n - 1 at most 255
-    assign limit_axis[axis]  = {8'(volume_dim[axis*9 +: 9] - 9'd1), 12'hfff};
+    always_ff @(posedge clk) begin
+      u_axis[axis]     <= POS_W'($signed(step_u[axis*STEP_W +: STEP_W]));
+      v_axis[axis]     <= POS_W'($signed(step_v[axis*STEP_W +: STEP_W]));
+      d_axis[axis]     <= $signed(step_d[axis*STEP_W +: STEP_W]);
+
+      // L = n*4096 - 1, with n - 1 at most 255
+      limit_axis[axis] <= {8'(volume_dim[axis*9 +: 9] - 9'd1), 12'hfff};
+    end
 
     // The step is fixed from the shadow copy until the frame ends, so the
     // dividers may take its magnitude as a constant.
     always_ff @(posedge clk) begin
-      d_magnitude[axis] <= d_axis[axis][STEP_W-1] ? STEP_W'(-d_axis[axis]) : d_axis[axis];
-      d_up[axis]        <= !d_axis[axis][STEP_W-1];
-      d_zero[axis]      <= (d_axis[axis] == '0);
+      d_magnitude[axis] <= step_d[axis*STEP_W+STEP_W-1] ? STEP_W'(-step_d[axis*STEP_W +: STEP_W]) : step_d[axis*STEP_W +: STEP_W];
+      d_up[axis]        <= !step_d[axis*STEP_W+STEP_W-1];
+      d_zero[axis]      <= (step_d[axis*STEP_W +: STEP_W] == '0);
     end
   end
 
@@ -226,9 +232,12 @@ module vre_ray_scheduler
     logic signed [POS_W:0] offset;
     logic signed [POS_W:0] position;
     logic signed [POS_W:0] numerator;
+    logic                  level;
     logic                  no_bound;
     logic                  miss;
 
+    // A zero numerator is found by comparing the operands, beside the
+    // subtraction rather than after it
     always_comb begin
       position = (POS_W+1)'(ray_position[axis]);
       if (issue_half == d_up[axis]) begin
@@ -241,9 +250,10 @@ module vre_ray_scheduler
       end else begin
         numerator = position - offset;
       end
+      level = (position == offset);
 
       if (!issue_half) begin
-        no_bound = d_zero[axis] || numerator[POS_W] || (numerator == '0);
+        no_bound = d_zero[axis] || numerator[POS_W] || level;
         miss     = 1'b0;
       end else begin
         no_bound = d_zero[axis];
@@ -406,8 +416,10 @@ module vre_ray_scheduler
 
   logic                  stage4_hit;
   logic [COUNT_W-1:0]    stage4_count;
-  logic [POSITION_W-1:0] product_low  [AXES];
-  logic [9:0]            product_high [AXES];
+  logic [14:0]           product_low     [AXES];
+  logic [14:0]           product_next    [AXES];
+  logic [9:0]            product_middle  [AXES];
+  logic [9:0]            product_high    [AXES];
   logic [POSITION_W-1:0] stage4_position [AXES];
   logic                  stage4_valid;
   logic [2:0]            stage4_ray;
@@ -437,7 +449,9 @@ module vre_ray_scheduler
     end
   end
 
-  // k0 * D modulo 2^20, split at bit 10 of k0 to halve the adder tree.
+  // k0 * D modulo 2^20 from partial products of at most 10 x 10 bits, the
+  // low one split again at bit 5 of D. The high half of k0 times the high
+  // half of D lies above bit 19 and drops out.
   // P0 of the ray is formed again from its packet base, in ray order and
   // modulo 2^20, because the start position of a ray that hits lies in 0..L.
   for (genvar axis = 0; axis < AXES; axis++) begin : g_product
@@ -449,8 +463,10 @@ module vre_ray_scheduler
 
     always_ff @(posedge clk) begin
       if (stage3_valid) begin
-        product_low[axis]  <= POSITION_W'(stage3_first[9:0] * step_wide);
-        product_high[axis] <= 10'(stage3_first[19:10] * step_wide[9:0]);
+        product_low[axis]    <= 15'(stage3_first[9:0] * step_wide[4:0]);
+        product_next[axis]   <= 15'(stage3_first[9:0] * step_wide[9:5]);
+        product_middle[axis] <= 10'(stage3_first[9:0] * step_wide[19:10]);
+        product_high[axis]   <= 10'(stage3_first[19:10] * step_wide[9:0]);
         if (stage3_ray == 3'd0) begin
           stage4_position[axis] <= base;
         end else if (stage3_ray == 3'd4) begin
@@ -462,32 +478,20 @@ module vre_ray_scheduler
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Stage 5: start position into the queue
-  // ---------------------------------------------------------------------------
-
-  logic [RECORD_W-1:0] record;
-
-  always_comb begin
-    record = '0;
-    record[RECORD_W-1 -: COUNT_W] = stage4_count;
-    for (int axis = 0; axis < AXES; axis++) begin
-      if (stage4_hit) begin
-        record[axis*POSITION_W +: POSITION_W] = stage4_position[axis]
-                                              + product_low[axis]
-                                              + {product_high[axis], 10'd0};
-      end
-    end
-  end
-
   assign entry_done = stage4_valid && (stage4_ray == 3'd7);
 
-  // The record is registered once before it fans out to every queue entry
+  // ---------------------------------------------------------------------------
+  // Stage 5: partial sums
+  // ---------------------------------------------------------------------------
+
   logic                  stage5_valid;
   logic                  stage5_last;
+  logic                  stage5_hit;
   logic [2:0]            stage5_ray;
   logic [QUEUE_W-1:0]    stage5_entry;
-  logic [RECORD_W-1:0]   stage5_record;
+  logic [COUNT_W-1:0]    stage5_count;
+  logic [POSITION_W-1:0] stage5_position [AXES];
+  logic [9:0]            stage5_upper    [AXES];
 
   always_ff @(posedge clk) begin
     if (rst || frame_go) begin
@@ -495,10 +499,50 @@ module vre_ray_scheduler
     end else begin
       stage5_valid <= stage4_valid;
     end
-    stage5_last   <= entry_done;
-    stage5_ray    <= stage4_ray;
-    stage5_entry  <= build_entry;
-    stage5_record <= record;
+    stage5_last  <= entry_done;
+    stage5_hit   <= stage4_hit;
+    stage5_ray   <= stage4_ray;
+    stage5_entry <= build_entry;
+    stage5_count <= stage4_count;
+    for (int axis = 0; axis < AXES; axis++) begin
+      stage5_position[axis] <= stage4_position[axis] + POSITION_W'(product_low[axis]) + {product_next[axis], 5'd0};
+      stage5_upper[axis]    <= product_middle[axis] + product_high[axis];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 6: start position into the queue
+  // ---------------------------------------------------------------------------
+
+  logic [RECORD_W-1:0] record;
+
+  always_comb begin
+    record = '0;
+    record[RECORD_W-1 -: COUNT_W] = stage5_count;
+    for (int axis = 0; axis < AXES; axis++) begin
+      if (stage5_hit) begin
+        record[axis*POSITION_W +: POSITION_W] = stage5_position[axis] + {stage5_upper[axis], 10'd0};
+      end
+    end
+  end
+
+  // The record is registered once before it fans out to every queue entry
+  logic                  stage6_valid;
+  logic                  stage6_last;
+  logic [2:0]            stage6_ray;
+  logic [QUEUE_W-1:0]    stage6_entry;
+  logic [RECORD_W-1:0]   stage6_record;
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_go) begin
+      stage6_valid <= 1'b0;
+    end else begin
+      stage6_valid <= stage5_valid;
+    end
+    stage6_last   <= stage5_last;
+    stage6_ray    <= stage5_ray;
+    stage6_entry  <= stage5_entry;
+    stage6_record <= record;
   end
 
   // ---------------------------------------------------------------------------
@@ -506,8 +550,8 @@ module vre_ray_scheduler
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (stage5_valid) begin
-      queue_record[stage5_entry][stage5_ray] <= stage5_record;
+    if (stage6_valid) begin
+      queue_record[stage6_entry][stage6_ray] <= stage6_record;
     end
     if (packet_begin) begin
       queue_tag[issue_entry] <= {packet_y, 1'b0, packet_x, 2'b00};
@@ -536,8 +580,8 @@ module vre_ray_scheduler
       if (entry_done) begin
         build_entry <= build_entry + 1'b1;
       end
-      if (stage5_valid && stage5_last) begin
-        queue_valid[stage5_entry] <= 1'b1;
+      if (stage6_valid && stage6_last) begin
+        queue_valid[stage6_entry] <= 1'b1;
       end
       if (dispatch_taken) begin
         queue_valid[head_entry] <= 1'b0;
@@ -622,8 +666,22 @@ module vre_ray_scheduler
     end
   end
 
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_desc_valid
-    assign desc_valid[column] = dispatch_valid && (dispatch_column == 2'(column));
+  // Each column's valid is a register of its own, decoded a cycle ahead,
+  // because it steers the streamer's brick ready and so the wide delivery
+  // enables.
+  logic       dispatch_next;
+  logic [1:0] column_next;
+
+  assign dispatch_next = !dispatch_taken && (dispatch_valid || (queue_valid[head_entry] && free_found));
+  assign column_next   = dispatch_valid ? dispatch_column : free_column;
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (rst || frame_go)
+        desc_valid[column] <= 1'b0;
+      else
+        desc_valid[column] <= dispatch_next && (column_next == 2'(column));
+    end
   end
 
   // ---------------------------------------------------------------------------
