@@ -74,6 +74,7 @@ module vre_stream_output
   logic [1:0] pick_column;
   logic       pop;
   logic       skid_valid;
+  logic [1:0] held;
 
   always_comb begin
     pick_valid  = 1'b0;
@@ -86,9 +87,10 @@ module vre_stream_output
     end
   end
 
-  // A pixel leaves its FIFO only while the skid register is empty, so the
-  // pop never waits for tready.
-  assign pop = pick_valid && !skid_valid;
+  // A pixel leaves its FIFO while the pick, skid and stream registers hold
+  // fewer than three pixels between them. The count is a register beside
+  // the FIFOs, so the pop never waits for tready or the far output flops.
+  assign pop = pick_valid && (held != 2'd3);
 
   always_comb begin
     fifo_pop = '0;
@@ -113,12 +115,18 @@ module vre_stream_output
   // decrement. The number is split in two halves, and the carry between
   // them is prepared a pop ahead.
   logic [19:0] pixel_total;
+  logic [9:0]  width;
+  logic [9:0]  height;
   logic [9:0]  number_low;
   logic [9:0]  number_high;
   logic        low_wraps;
 
+  // The frame size is copied here before the multiply, since the shadow
+  // registers stand far from the stream output
   always_ff @(posedge clk) begin
-    pixel_total <= image_width * image_height;
+    width       <= image_width;
+    height      <= image_height;
+    pixel_total <= width * height;
   end
 
   always_ff @(posedge clk) begin
@@ -135,15 +143,20 @@ module vre_stream_output
   end
 
   // ---------------------------------------------------------------------------
-  // Skid and stream registers
+  // Pick, skid and stream registers
   // ---------------------------------------------------------------------------
 
   logic [PIX_DATA_W-1:0] picked;
   logic [63:0]           picked_beat;
   logic                  picked_last;
+  logic                  pick_held;
+  logic [63:0]           pick_beat;
+  logic                  pick_last;
+  logic                  pick_move;
   logic [63:0]           skid_beat;
   logic                  skid_last;
   logic                  stream_load;
+  logic                  accepted;
 
   always_comb begin
     picked = fifo_head[0];
@@ -156,12 +169,31 @@ module vre_stream_output
 
   assign picked_beat = {6'd0, picked[51:42], 6'd0, picked[41:32], picked[31:0]};
   assign picked_last = ({number_high, number_low} == pixel_total);
+  assign pick_move   = pick_held && !skid_valid;
   assign stream_load = !m_axis_tvalid || m_axis_tready;
+  assign accepted    = m_axis_tvalid && m_axis_tready;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_held <= 1'b0;
+      held      <= '0;
+    end else begin
+      if (pop)
+        pick_held <= 1'b1;
+      else if (pick_move)
+        pick_held <= 1'b0;
+      held <= held + 2'(pop) - 2'(accepted);
+    end
     if (pop) begin
-      skid_beat <= picked_beat;
-      skid_last <= picked_last;
+      pick_beat <= picked_beat;
+      pick_last <= picked_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_move) begin
+      skid_beat <= pick_beat;
+      skid_last <= pick_last;
     end
   end
 
@@ -169,21 +201,22 @@ module vre_stream_output
     if (rst) begin
       skid_valid    <= 1'b0;
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
     end else begin
-      skid_valid <= !stream_load && (skid_valid || pop);
+      skid_valid <= !stream_load && (skid_valid || pick_move);
       if (stream_load) begin
-        m_axis_tvalid <= skid_valid || pop;
+        m_axis_tvalid <= skid_valid || pick_move;
+      end
+      if (stream_load && (skid_valid || pick_move)) begin
+        m_axis_tlast <= skid_valid ? skid_last : pick_last;
       end
     end
   end
 
+  // The data keeps no reset, because tvalid is held low through reset
   always_ff @(posedge clk) begin
-    if (rst) begin
-      m_axis_tdata <= '0;
-      m_axis_tlast <= 1'b0;
-    end else if (stream_load && (skid_valid || pop)) begin
-      m_axis_tdata <= skid_valid ? skid_beat : picked_beat;
-      m_axis_tlast <= skid_valid ? skid_last : picked_last;
+    if (stream_load && (skid_valid || pick_move)) begin
+      m_axis_tdata <= skid_valid ? skid_beat : pick_beat;
     end
   end
 
