@@ -73,6 +73,7 @@ module vre_frame_control
   logic [COLUMNS-1:0] frame_sent;
   logic               broadcast_done;
   logic               all_idle;
+  logic               run_idle;
 
   assign take_start     = (state == FRAME_IDLE) && start_req && !start_ack;
   assign broadcast_done = ((frame_sent | frame_taken) == '1);
@@ -124,7 +125,7 @@ module vre_frame_control
           end
         end
         FRAME_RUN: begin
-          if (all_idle) begin
+          if (run_idle) begin
             state <= FRAME_FINISH;
           end
         end
@@ -142,8 +143,20 @@ module vre_frame_control
     end
   end
 
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_frame_valid
-    assign frame_valid[column] = (state == FRAME_BROADCAST) && !shadow_load && !frame_sent[column];
+  // The frame message is offered from a register of its own, and the idle
+  // test is registered too, because both feed wide enables downstream. The
+  // idle register is cleared outside FRAME_RUN, so no idle state of the
+  // frame before can end this one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_valid <= '0;
+      run_idle    <= 1'b0;
+    end else begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        frame_valid[column] <= (state == FRAME_BROADCAST) && !broadcast_done && !frame_sent[column] && !frame_taken[column];
+      end
+      run_idle <= (state == FRAME_RUN) && all_idle;
+    end
   end
 
   // ---------------------------------------------------------------------------
