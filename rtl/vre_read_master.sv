@@ -172,7 +172,12 @@ module vre_read_master (
   logic [20:0] pick_item;
   logic [8:0]  pick_meta;
 
-  assign advance = !m_axi_arvalid || m_axi_arready;
+  // The address pipeline moves while the AR skid register is empty, so
+  // arready, a late input, reaches only the AR and skid registers.
+  logic        ar_skid_valid;
+  logic [39:0] ar_skid_addr;
+
+  assign advance = !ar_skid_valid;
 
   always_comb begin
     pick_region = loading && region_request_valid;
@@ -226,13 +231,15 @@ module vre_read_master (
   // ---------------------------------------------------------------------------
 
   // Pair address = base + ((pz * NPY + py) * NPX + px) * 128, with region
-  // bursts entering as px = burst index on their own base.
+  // bursts entering as px = burst index on their own base. The product of
+  // pz and NPX * NPY is taken in two halves of the second factor.
   logic [2:0]  address_valid;
   logic [1:0]  base_select [3];
   logic [4:0]  stage_x;
   logic [5:0]  stage_y;
   logic [5:0]  stage_z;
-  logic [17:0] product_z;
+  logic [11:0] product_z_low;
+  logic [11:0] product_z_high;
   logic [11:0] product_y;
   logic [4:0]  product_x;
   logic [17:0] pair_index;
@@ -247,13 +254,10 @@ module vre_read_master (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       address_valid <= '0;
-      m_axi_arvalid <= 1'b0;
-    end else if (advance) begin
+    else if (advance)
       address_valid <= {address_valid[1:0], pick};
-      m_axi_arvalid <= address_valid[2];
-    end
     if (advance) begin
       if (pick_region) begin
         stage_x        <= region_request_index[4:0];
@@ -266,14 +270,41 @@ module vre_read_master (
         stage_z        <= pick_item[16:11];
         base_select[0] <= 2'd0;
       end
-      product_z      <= stage_z * pairs_xy;
+      product_z_low  <= stage_z * pairs_xy[5:0];
+      product_z_high <= stage_z * pairs_xy[11:6];
       product_y      <= stage_y * pairs_x;
       product_x      <= stage_x;
       base_select[1] <= base_select[0];
-      pair_index     <= product_z + 18'(product_y) + 18'(product_x);
+      pair_index     <= 18'(product_z_low) + {product_z_high, 6'd0} + 18'(product_y) + 18'(product_x);
       base_select[2] <= base_select[1];
-      m_axi_araddr   <= {base + 33'(pair_index), 7'd0};
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AR and skid registers
+  // ---------------------------------------------------------------------------
+
+  logic        address_out;
+  logic        ar_load;
+  logic [39:0] next_address;
+
+  assign address_out  = advance && address_valid[2];
+  assign ar_load      = !m_axi_arvalid || m_axi_arready;
+  assign next_address = {base + 33'(pair_index), 7'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_arvalid <= 1'b0;
+      ar_skid_valid <= 1'b0;
+    end else begin
+      if (ar_load)
+        m_axi_arvalid <= ar_skid_valid || address_out;
+      ar_skid_valid <= !ar_load && (ar_skid_valid || address_out);
+    end
+    if (ar_load && (ar_skid_valid || address_out))
+      m_axi_araddr <= ar_skid_valid ? ar_skid_addr : next_address;
+    if (address_out)
+      ar_skid_addr <= next_address;
   end
 
   assign m_axi_arlen   = 8'd3;
@@ -428,7 +459,7 @@ module vre_read_master (
   // ---------------------------------------------------------------------------
 
   always_comb begin
-    busy = outstanding != 5'd0 || |address_valid || m_axi_arvalid || fill_done;
+    busy = outstanding != 5'd0 || |address_valid || m_axi_arvalid || ar_skid_valid || fill_done;
     for (int b = 0; b < 8; b++)
       busy = busy || demand_ready[b] || prefetch_ready[b];
   end

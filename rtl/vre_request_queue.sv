@@ -335,10 +335,12 @@ module vre_request_queue
       return 3;
   endfunction
 
-  function automatic key_t drop_taken(input key_t key, input logic take, input logic [5:0] taken);
+  // An entry taken in this cycle is dropped with a compare made beside the
+  // minimum, so that the late take only gates the chosen key's idle bit.
+  function automatic key_t drop_taken(input key_t key, input logic take, input logic taken);
     key_t result;
     result = key;
-    if (take && key.entry == taken)
+    if (take && taken)
       result.idle = 1'b1;
     return result;
   endfunction
@@ -377,11 +379,30 @@ module vre_request_queue
     last_pick = 2'(lowest_key4(order2[0], order2[1], order2[2], order2[3]));
   end
 
-  always_ff @(posedge clk) begin
+  logic [PICK_ENTRIES-1:0] taken0;
+  logic [15:0]             taken1;
+  logic [3:0]              taken2;
+
+  always_comb begin
+    for (int e = 0; e < PICK_ENTRIES; e++)
+      taken0[e] = pick_entry == 6'(e);
     for (int g = 0; g < 16; g++)
-      key1[g] <= drop_taken(key0[4*g + lowest_key4(order0[4*g], order0[4*g+1], order0[4*g+2], order0[4*g+3])], pick_take, pick_entry);
+      taken1[g] = key1[g].entry == pick_entry;
     for (int g = 0; g < 4; g++)
-      key2[g] <= drop_taken(key1[4*g + lowest_key4(order1[4*g], order1[4*g+1], order1[4*g+2], order1[4*g+3])], pick_take, pick_entry);
+      taken2[g] = key2[g].entry == pick_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      int unsigned choice;
+      choice = 4*g + lowest_key4(order0[4*g], order0[4*g+1], order0[4*g+2], order0[4*g+3]);
+      key1[g] <= drop_taken(key0[choice], pick_take, taken0[choice]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      int unsigned choice;
+      choice = 4*g + lowest_key4(order1[4*g], order1[4*g+1], order1[4*g+2], order1[4*g+3]);
+      key2[g] <= drop_taken(key1[choice], pick_take, taken1[choice]);
+    end
     winner_entry <= key2[last_pick].entry;
     if (rst) begin
       for (int g = 0; g < 16; g++)
@@ -390,7 +411,7 @@ module vre_request_queue
         key2[g].idle <= 1'b1;
       winner_idle <= 1'b1;
     end else begin
-      winner_idle <= key2[last_pick].idle || (pick_take && key2[last_pick].entry == pick_entry);
+      winner_idle <= key2[last_pick].idle || (pick_take && taken2[last_pick]);
     end
   end
 
