@@ -27,6 +27,10 @@ export SRAM_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/vre_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/vre_tile_slow.lib
 
+# The kit has no layout of the SRAM, which stays an empty cell in the GDS
+# (the platform's GDS_ALLOW_EMPTY), so only the tile's layout is merged.
+export ADDITIONAL_GDS  = $(TILE_VIEWS)/6_final.gds
+
 export ASAP7_USE_VT   = LVT SLVT RVT
 export CORNER         = WC
 export CORNERS        = slow fast
@@ -84,5 +88,13 @@ export CTS_ARGS    = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
                      -max_skew 40 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export TOP_SRAM_CLOCK_LEAD    = 50
+export TOP_SRAM_CLOCK_REACH   = 40
 export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

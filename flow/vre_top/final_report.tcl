@@ -1,0 +1,9 @@
+# -----------------------------------------------------------------------------
+# final_report.tcl  Mesh layer resistance before the final report
+# -----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, and the drop analysis of the
+# final report stops on the mesh without it. The values are those of the
+# kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
