@@ -130,12 +130,19 @@ SRAM_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 TOP_SDC       := constraints/vre_top_func.sdc
 TOP_SYNTH_RTL := $(filter-out rtl/vre_tile.sv rtl/vre_tile_%.sv,$(TOP_RTL))
-TOP_FLOW      := $(FLOW)/vre_top/config.mk $(wildcard $(FLOW)/vre_top/*.tcl) $(COMMON_FLOW)
 TOP_OUT       := $(call results,vre_top)
+
+# Each stage digests the scripts that it runs first, so that a change to a
+# late stage's script reruns that stage and those after it, never placement.
+TOP_CTS_FLOW   := $(addprefix $(FLOW)/vre_top/,clock.tcl post_cts.tcl sram_clock.tcl scan_reorder.tcl)
+TOP_ROUTE_FLOW := $(FLOW)/vre_top/config.mk
+TOP_FINAL_FLOW := $(FLOW)/vre_top/final_report.tcl
+TOP_FLOW       := $(FLOW)/vre_top/config.mk $(COMMON_FLOW) \
+                  $(filter-out $(TOP_CTS_FLOW) $(TOP_FINAL_FLOW),$(wildcard $(FLOW)/vre_top/*.tcl))
 
 orfs_top = $(call orfs,vre_top) TILE_VIEWS=$(TILE_VIEWS)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top early-top
 top: gds-top
 
 # The tile is no part of the top's synthesis. Its slow Liberty view stands
@@ -159,17 +166,23 @@ place-top: floorplan-top
 	  $(call write_def,vre_top,$(TOP_OUT)/3_place.odb,$(BUILD)/vre_top/placed.def))
 
 cts-top: place-top
-	$(call stage,vre_top,cts,place,$(TOP_FLOW),$(TOP_OUT)/4_cts.odb, \
+	$(call stage,vre_top,cts,place,$(TOP_CTS_FLOW),$(TOP_OUT)/4_cts.odb, \
 	  $(orfs_top) do-cts && \
 	  $(call write_def,vre_top,$(TOP_OUT)/4_cts.odb,$(BUILD)/vre_top/cts.def))
 
-route-top: cts-top
-	$(call stage,vre_top,route,cts,$(TOP_FLOW),$(TOP_OUT)/5_route.odb, \
-	  $(orfs_top) do-route && \
+# Global routing is a stage of its own, so that congestion and slack are
+# judged before the detailed router starts.
+grt-top: cts-top
+	$(call stage,vre_top,grt,cts,$(TOP_ROUTE_FLOW),$(TOP_OUT)/5_1_grt.odb, \
+	  $(orfs_top) do-5_1_grt)
+
+route-top: grt-top
+	$(call stage,vre_top,route,grt,$(TOP_ROUTE_FLOW),$(TOP_OUT)/5_route.odb, \
+	  $(orfs_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(call write_def,vre_top,$(TOP_OUT)/5_route.odb,$(BUILD)/vre_top/routed.def))
 
 gds-top: route-top
-	$(call stage,vre_top,gds,route,$(TOP_FLOW),$(TOP_OUT)/6_final.gds, \
+	$(call stage,vre_top,gds,route,$(TOP_FINAL_FLOW),$(TOP_OUT)/6_final.gds, \
 	  $(orfs_top) do-finish do-gds && \
 	  $(call write_def,vre_top,$(TOP_OUT)/6_final.odb,$(BUILD)/vre_top/final.def))
 
@@ -238,7 +251,7 @@ flow_gate = $(PYTHON) signoff/checks/flow_gate.py $(1) $(call flow_logs,$(1)) si
 
 stage_target_final = gds
 stage_target_route = route
-stage_target_grt   = route
+stage_target_grt   = grt
 stage_target_cts   = cts
 stage_target_place = place
 

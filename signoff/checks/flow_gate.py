@@ -4,11 +4,13 @@
 """Usage: flow_gate.py LEVEL LOG_DIR PENDING [--stage STAGE]
 
 Reads the layout flow's stage metrics of one level and fails where the last
-stage reached shows router violations or negative setup or hold slack that
-the pending list does not carry (rows LEVEL:routing and LEVEL:slack).
+stage reached shows global routing overflow (when that stage is grt), router
+violations or negative setup or hold slack that the pending list does not
+carry (rows LEVEL:routing and LEVEL:slack).
 """
 
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -36,6 +38,20 @@ def covered(keys, level, check):
                for key in keys)
 
 
+def global_route_overflow(log):
+    """Overflow of the last congestion report in a global routing log, or None"""
+    total = None
+    in_report = False
+    for line in log.read_text(errors="replace").splitlines():
+        if "Final congestion report" in line:
+            in_report = True
+        elif in_report and line.startswith("Total"):
+            match = re.search(r"(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", line)
+            total = int(match.group(3)) if match else None
+            in_report = False
+    return total
+
+
 def main(argv):
     if len(argv) < 4:
         print(__doc__)
@@ -58,6 +74,20 @@ def main(argv):
         metrics[name] = (json.loads(path.read_text()), prefix)
 
     failed = False
+
+    # Global routing overflow, where the flow stops before the detailed
+    # router, whose violations count instead
+    if wanted == "grt":
+        log = log_dir / "5_1_grt.log"
+        overflow = global_route_overflow(log) if log.exists() else None
+        if overflow is None:
+            print(f"CHECK {level}.global_route_overflow unread 0 FAIL")
+            failed = True
+        else:
+            listed = overflow > 0 and covered(keys, level, "routing")
+            verdict = "PASS" if overflow == 0 else ("LISTED" if listed else "FAIL")
+            print(f"CHECK {level}.global_route_overflow {overflow} 0 {verdict}")
+            failed |= verdict == "FAIL"
 
     # Router violations
     if "route" in metrics:
