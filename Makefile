@@ -186,6 +186,16 @@ gds-top: route-top
 	  $(orfs_top) do-finish do-gds && \
 	  $(call write_def,vre_top,$(TOP_OUT)/6_final.odb,$(BUILD)/vre_top/final.def))
 
+# Sign-off's feed points at the bump sites that the top's die holds
+BUMPS_TOP = python3 $(FLOW)/vre_top/bump_sources.py $(BUILD)/vre_top/floorplan.def signoff/vre_top.toml
+
+.PHONY: bumps-top check-bumps-top
+bumps-top: floorplan-top
+	$(BUMPS_TOP) --write
+
+check-bumps-top: floorplan-top
+	$(BUMPS_TOP) --check
+
 # Constraints and taps of the placed top, judged before routing
 early-top: place-top
 	signoff run signoff/vre_top.toml -D tile_views=$(TILE_VIEWS) \
@@ -263,6 +273,7 @@ flow-tile:
 flow-top: flow-tile
 	$(MAKE) --no-print-directory $(stage_target_$(CI_TOP_STAGE))-top
 	$(call flow_gate,vre_top,$(CI_TOP_STAGE))
+	$(MAKE) --no-print-directory check-bumps-top
 
 # -----------------------------------------------------------------------------
 # Layout pictures for runs/

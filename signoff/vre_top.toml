@@ -110,8 +110,10 @@ reason = "AXI4-Lite reset, asserted and released through two stages on lite_clk"
 # Power
 # -----------------------------------------------------------------------------
 
-# Bump sites 40 um apart on each rail, VSS offset by half a site from VDD.
-# A bump feeds its M9 strap at three points along its 16 um pad.
+# Bump sites 40 um apart on each rail, VSS offset by 25 um in x and 20 um
+# in y from VDD. A bump feeds its M9 strap at three points along its 16 um
+# pad. The list covers every site whose pad lies on the die, and is written
+# from the floorplan by make bumps-top.
 [power]
 sources.VDD = [
   ["M9", 18.58, 14.0], ["M9", 18.58, 20.0], ["M9", 18.58, 26.0],
@@ -203,6 +205,7 @@ sources.VSS = [
   ["M9", 43.58, 314.0], ["M9", 43.58, 320.0], ["M9", 43.58, 326.0],
   ["M9", 43.58, 354.0], ["M9", 43.58, 360.0], ["M9", 43.58, 366.0],
   ["M9", 43.58, 394.0], ["M9", 43.58, 400.0], ["M9", 43.58, 406.0],
+  ["M9", 43.58, 434.0], ["M9", 43.58, 440.0], ["M9", 43.58, 446.0],
   ["M9", 83.58, 34.0], ["M9", 83.58, 40.0], ["M9", 83.58, 46.0],
   ["M9", 83.58, 74.0], ["M9", 83.58, 80.0], ["M9", 83.58, 86.0],
   ["M9", 83.58, 114.0], ["M9", 83.58, 120.0], ["M9", 83.58, 126.0],
@@ -213,6 +216,7 @@ sources.VSS = [
   ["M9", 83.58, 314.0], ["M9", 83.58, 320.0], ["M9", 83.58, 326.0],
   ["M9", 83.58, 354.0], ["M9", 83.58, 360.0], ["M9", 83.58, 366.0],
   ["M9", 83.58, 394.0], ["M9", 83.58, 400.0], ["M9", 83.58, 406.0],
+  ["M9", 83.58, 434.0], ["M9", 83.58, 440.0], ["M9", 83.58, 446.0],
   ["M9", 123.58, 34.0], ["M9", 123.58, 40.0], ["M9", 123.58, 46.0],
   ["M9", 123.58, 74.0], ["M9", 123.58, 80.0], ["M9", 123.58, 86.0],
   ["M9", 123.58, 114.0], ["M9", 123.58, 120.0], ["M9", 123.58, 126.0],
@@ -223,6 +227,7 @@ sources.VSS = [
   ["M9", 123.58, 314.0], ["M9", 123.58, 320.0], ["M9", 123.58, 326.0],
   ["M9", 123.58, 354.0], ["M9", 123.58, 360.0], ["M9", 123.58, 366.0],
   ["M9", 123.58, 394.0], ["M9", 123.58, 400.0], ["M9", 123.58, 406.0],
+  ["M9", 123.58, 434.0], ["M9", 123.58, 440.0], ["M9", 123.58, 446.0],
   ["M9", 163.58, 34.0], ["M9", 163.58, 40.0], ["M9", 163.58, 46.0],
   ["M9", 163.58, 74.0], ["M9", 163.58, 80.0], ["M9", 163.58, 86.0],
   ["M9", 163.58, 114.0], ["M9", 163.58, 120.0], ["M9", 163.58, 126.0],
@@ -233,6 +238,7 @@ sources.VSS = [
   ["M9", 163.58, 314.0], ["M9", 163.58, 320.0], ["M9", 163.58, 326.0],
   ["M9", 163.58, 354.0], ["M9", 163.58, 360.0], ["M9", 163.58, 366.0],
   ["M9", 163.58, 394.0], ["M9", 163.58, 400.0], ["M9", 163.58, 406.0],
+  ["M9", 163.58, 434.0], ["M9", 163.58, 440.0], ["M9", 163.58, 446.0],
   ["M9", 203.58, 34.0], ["M9", 203.58, 40.0], ["M9", 203.58, 46.0],
   ["M9", 203.58, 74.0], ["M9", 203.58, 80.0], ["M9", 203.58, 86.0],
   ["M9", 203.58, 114.0], ["M9", 203.58, 120.0], ["M9", 203.58, 126.0],
@@ -243,6 +249,7 @@ sources.VSS = [
   ["M9", 203.58, 314.0], ["M9", 203.58, 320.0], ["M9", 203.58, 326.0],
   ["M9", 203.58, 354.0], ["M9", 203.58, 360.0], ["M9", 203.58, 366.0],
   ["M9", 203.58, 394.0], ["M9", 203.58, 400.0], ["M9", 203.58, 406.0],
+  ["M9", 203.58, 434.0], ["M9", 203.58, 440.0], ["M9", 203.58, 446.0],
   ["M9", 243.58, 34.0], ["M9", 243.58, 40.0], ["M9", 243.58, 46.0],
   ["M9", 243.58, 74.0], ["M9", 243.58, 80.0], ["M9", 243.58, 86.0],
   ["M9", 243.58, 114.0], ["M9", 243.58, 120.0], ["M9", 243.58, 126.0],
@@ -253,4 +260,5 @@ sources.VSS = [
   ["M9", 243.58, 314.0], ["M9", 243.58, 320.0], ["M9", 243.58, 326.0],
   ["M9", 243.58, 354.0], ["M9", 243.58, 360.0], ["M9", 243.58, 366.0],
   ["M9", 243.58, 394.0], ["M9", 243.58, 400.0], ["M9", 243.58, 406.0],
+  ["M9", 243.58, 434.0], ["M9", 243.58, 440.0], ["M9", 243.58, 446.0],
 ]
