@@ -25,7 +25,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-report_clock_latency
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
+# The stage's metrics were taken before this hook, so they are taken again
+# on the repaired tree.
+report_metrics 4 "cts final"
