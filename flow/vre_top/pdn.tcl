@@ -46,5 +46,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # -----------------------------------------------------------------------------
 
 # A tile's supply pins are its M6 straps, joined by the M7 straps above it.
-define_pdn_grid -name tile -macro -cells vre_tile -voltage_domains CORE
+# The halo keeps the strip's M5 and M6 straps 1 um from every tile edge,
+# where they broke end-of-line spacing to the wires leaving the tile pins.
+define_pdn_grid -name tile -macro -cells vre_tile -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.080
