@@ -254,7 +254,7 @@ function-top:
 
 # The stage each level has reached so far: CI takes the flow that far
 CI_TILE_STAGE ?= final
-CI_TOP_STAGE  ?= place
+CI_TOP_STAGE  ?= final
 
 flow_logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
 flow_gate = $(PYTHON) signoff/checks/flow_gate.py $(1) $(call flow_logs,$(1)) signoff/pending --stage $(2)

@@ -102,10 +102,15 @@ def main(argv):
             print(f"CHECK {level}.router_violations {count} 0 {verdict}")
             failed |= verdict == "FAIL"
 
-    # Slack of the last stage reached
-    data, prefix = metrics[wanted]
+    # Slack of the last stage reached that times the design. The detailed
+    # router reports none, so its stage is judged by global routing's.
     for kind in ("setup", "hold"):
-        value = data.get(f"{prefix}__timing__{kind}__ws")
+        value = None
+        for name in reversed(names[: names.index(wanted) + 1]):
+            data, prefix = metrics[name]
+            value = data.get(f"{prefix}__timing__{kind}__ws")
+            if value is not None:
+                break
         if value is None:
             print(f"CHECK {level}.{kind}_slack_ps unread 0 FAIL")
             failed = True
