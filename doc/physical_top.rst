@@ -52,13 +52,13 @@ Figure                     Value
 =========================  =====================
 tile pitch                 93.744 x 93.690 um
 channels between tiles     9.828 um in x, 9.99 um in y
-die                        291.330 x 453.600 um
-strip height               162.53 um
-top cell area, scan flops  17,913 um2
+die                        291.330 x 463.590 um
+strip height               172.52 um
+top cell area, scan flops  19,529 um2
 =========================  =====================
 
-The strip is about 40 um higher than the first estimate of 120 um, because
-the top netlist has about 100,000 cells and 29,000 registers against the
+The strip is about 50 um higher than the first estimate of 120 um, because
+the top netlist has about 100,000 cells and 32,000 registers against the
 55,000 cells that were planned.
 
 3 SRAM row
@@ -111,8 +111,10 @@ buffers under the tiles, the ties of the last row's return inputs and the
 buffers that turn the column scan chains south.
 
 Taps stand 25 um apart in every row, and rows keep 2 um from every macro.
-Routing blockages on M1 to M7 cover each tile, so that no signal wire of the
-top passes over one.
+Routing blockages cover each tile so that no signal wire of the top passes
+over one. On M7 they cover the whole tile. On M1 to M6 they stop 0.5 um
+inside its edge, where the tile's abstract already blocks those layers, so
+that the router still reaches the pins on the edge.
 
 6 Power grid
 ============
@@ -139,32 +141,86 @@ cut spacing there.
 
 The static IR drop of the top is held to 2.4% of the supply on each rail,
 which with the tile's 0.6% makes the 3% of the specification. Bump sites
-stand every 40 um on each rail, the VSS sites offset from the VDD sites by
-20 um in y and 25 um in x, each over an M9 strap of its own net. The
-sign-off configuration feeds each bump at three points 6 um apart along the
-strap under its pad. The list covers the current die and must be
-extended when the die grows.
+stand every 40 um on each rail, on the lattice listed below, and each lies
+over an M9 strap of its own net. Sign-off feeds each bump at three points
+6 um apart along the strap under its 16 um pad.
+
+====  ==================  =========  ==========================
+Net   First site (um)     Pitch      M9 strap centres (um)
+====  ==================  =========  ==========================
+VDD   x 18.58, y 20       40 um      8.58 modulo 10
+VSS   x 43.58, y 40       40 um      3.58 modulo 10
+====  ==================  =========  ==========================
+
+Every site whose pad lies on the die and on a strap is listed in the
+sign-off configuration, 143 sites on the current die. ``make bumps-top``
+writes the list from the floorplan, and the flow gate of the top fails when
+the list and the floorplan differ, so the sources follow the die when the
+tile grows.
 
 7 Clock
 =======
 
-The clock enters at the middle of the south edge. Before the tree is
-built, the SRAM clock pins are taken off the clock net, and a BUFx12f in
-the horizontal channel under every tile is made to drive the tile's clock
-pin at the middle of its south edge. These buffers are kept as placed
-against later changes.
+7.1 Tile trunks
+---------------
 
-The tree builder then builds the tree from clk to the strip's registers,
-the clock gates and the tile buffers, and balances the tile branches with
-the buffer and the tile's own insertion from its timing view. No top wire
-may cross a tile, so the branches to the tile buffers rise in the vertical
-channels, and their buffers stand in the horizontal channels.
+The clock enters at the middle of the south edge. Every tile has a trunk of
+its own, made before the tree is built and kept as placed by later steps.
+A BUFx12f in the horizontal channel under the tile drives the tile's clock
+pin at the middle of its south edge. For a tile in row r, the trunk starts
+in the channel under row 0, at its crossing with the vertical channel west
+of the tile's column, and climbs that channel with a BUFx12f repeater at
+each crossing below the tile. The vertical channels have no rows, so the
+trunk wires run there and the repeaters stand at the crossings. No two
+trunks share a cell, so each tile row can be balanced on its own.
 
-After the tree, each SRAM clock pin joins the net that feeds the leaf buffer of
-its nearest register, one level above the register clock pins, so that the
-SRAMs are clocked about one buffer delay before the registers that drive
-their inputs. That keeps hold at the 1,380 SRAM inputs with few buffers and
-gives the time to the read path, whose clock-to-output is 240 ps.
+The cells of the trunks are listed below for three rows.
+
+===========  =====  =============================================
+Cell         Count  Place
+===========  =====  =============================================
+tile buffer  9      channel under the tile, at its clock pin
+repeater     9      crossings below the tile, 0, 1 and 2 by row
+===========  =====  =============================================
+
+7.2 Register tree
+-----------------
+
+The tree builder builds the tree from clk to the strip's registers, the
+clock gates and the trunk inputs, from BUFx4, BUFx8 and BUFx12 cells with a
+skew aim of 40 ps. It takes each trunk input as a sink with the delay
+behind it, that is the repeaters, the tile buffer and the tile's own tree
+from its timing view (192 to 204 ps at the slow corner). The tile's flops
+therefore come out level with the top's registers, and the tile pins about
+200 ps earlier.
+
+7.3 SRAM clocks
+---------------
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+since the tree builder would otherwise give the SRAMs a macro tree of their
+own. Afterwards each SRAM is clocked about 50 ps before the mean arrival at
+the registers that drive its inputs. An early SRAM clock keeps hold at the
+1,380 SRAM inputs with few buffers and gives the time to the read path,
+whose clock-to-output is 240 ps. The input setup of the SRAM is met with
+the same margin, because those inputs come straight from registers.
+
+The clock pin is tried on every net above those registers that lies within
+40 um of it and above any clock gate, and is timed on each. It is kept on
+the net whose arrival comes nearest the aim. The SRAM's clock pin is a
+heavy load (25 fF), so each net is timed with the pin on it rather than
+judged from its arrival before.
+
+7.4 Scan order
+--------------
+
+After the tree, each of the top's own chains is ordered by clock leaf, so
+that most shift paths share their clock up to the leaf. Leaves in the west
+half of the chain's stripe run north and those in the east half run back
+south, so that both ends of the chain stay near the south edge.
+
+7.5 Budgets
+-----------
 
 The budgets are the specification's: at most 650 ps from the clk pin to
 every flop and SRAM clock pin, the tile's own tree included, skew at most
@@ -255,37 +311,53 @@ flops in eight stripes of equal count, north through the west half of each
 stripe and back south through the east half. No chain ends on a reset
 synchronizer.
 
-10 First placement
-==================
+10 First routed run
+===================
 
-The top was taken through placement with the current top netlist and the
-tile's current views. A typical tile view, which the tile flow does not
-write yet, was written from the same tile layout for the sign-off check.
-The results are listed below.
+The top was taken to GDS with the current top netlist, the tile's first
+views and the flow of this document. The SRAM has no layout in the kit and
+stays an empty cell in the merged GDS, which holds the tile's layout. A
+typical tile view, which the tile flow does not write yet, was written
+from the same tile layout for sign-off.
 
-===============================  ==================================
-Item                             Result
-===============================  ==================================
-synthesized cells                97,896, of which 29,242 registers
-placed utilization of the rows   57.9%
-worst setup slack, slow corner   -230.0 ps
-total negative slack             -153.7 ns
-early sign-off check             PARTIAL: lock, placement (taps),
-                                 exceptions, constrained and sdc pass
-===============================  ==================================
+The figures of each stage of the second run, on the grid of section 6,
+are listed below, at the slow corner for setup and the fast corner for
+hold. The flow from the floorplan to GDS took about 10 minutes on six
+threads.
 
-The worst paths lie inside the top's logic (the read master's burst
-records into its fill buffer, the scheduler's dividers), not at the
-floorplan's hops. Timing repair after placement is left to the stage after
-the clock tree.
+===============  ========  =========  ==========  ========  ===========  ==========  =========
+Stage            Time (s)  WNS (ps)   TNS (ns)    Hold      Std cells    Rows used   Router
+===============  ========  =========  ==========  ========  ===========  ==========  =========
+placement        90        -393.3     -413.2      -14.4     126,539      37.2%
+clock tree       265       -62.2      -36.0       +5.9      135,750      39.1%
+global route     71        -33.0      -11.1       +7.8      163,175      43.3%       349 ovfl.
+detailed route   41                                         163,175      43.3%       0
+final            70        -24.1      -1.0        +3.1      163,175      43.3%
+===============  ========  =========  ==========  ========  ===========  ==========  =========
 
-A trial of the clock stage, on an earlier netlist with earlier tile views,
-gave a latency of 242 to 441 ps at the registers against the 650 ps limit,
-a setup slack of -62 ps after repair, and 15,396 hold buffers, most of them
-on scan paths between flops of different leaf buffers. That count is over
-the hold-buffer budget, and the chain order will have to follow the leaves
-of the tree. In an earlier version each column was driven by one fixed
-trunk buffer in the channel under its first tile, and the trunk's wire of
-about 440 um reached slews of 330 ps at the tile buffers. The branches to
-the tile buffers are therefore left to the tree builder. Routing has not
-been run on the top.
+In the first run the tree reached the tile clock pins at 257 to 293 ps and
+the top's registers at a mean of 484 ps, with the tile's own 192 to
+204 ps after its pin, so the tile flops come out level with the top's
+registers. The SRAM clocks arrived 0 to 40 ps before their aims. Repair on
+the tree added 3,750 hold buffers in the second run, and repair at global
+routing another 2,366. Repair at global routing also buffered about 27,000
+nets that cross the SRAM row or enter the tiles, for their slew, which is
+most of the growth from 136,000 to 163,000 cells.
+
+In the first run global routing ended with 201 tracks of overflow on 197
+gcell edges, all with free tracks left (M4 120, M2 53, M6 26), around the
+mouth of the second SRAM pair's pin channel (x 90 to 125 um, y 110 to
+150 um). The second run left 349, also with free tracks on every edge. A trial
+that held the logic at the channel mouths to half density moved the
+overflow elsewhere and raised it to 453, and was dropped. The detailed
+router then ended with 235 violations, every one between a signal wire and
+a strap of the top's grid. 177 lay on M5 at y = 360.0 um, where the strip
+straps in the channel under the third tile row ended 0.13 um from the
+pins on the second row's north edge, and 58 on M6 at x = 187.6 um, where
+the straps in a vertical channel met the east edge of the middle column.
+The tile grid now keeps the top's straps 1 um from every tile edge, and
+the second run routed with no violation.
+
+The worst setup paths lie inside the top's logic (the region check's
+lookup and the scheduler's dividers), not at the floorplan's hops, and
+wait for the pipelined RTL.
