@@ -25,7 +25,7 @@ proc scan_reader {net} {
 
 set reordered 0
 for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
-  set out_buffer [$block findInst "scan_out\[$bit\]_scan_buf"]
+  set out_buffer [$block findInst "scan_out_${bit}_scan_buf"]
   set in_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
   set first ""
   while {$first eq ""} {

@@ -60,7 +60,10 @@ proc drive_port {port net x y} {
       odb::dbInst_destroy $driver
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${port}_scan_buf"]
+  # Brackets in a cell name are escaped differently in the layout and in
+  # extracted parasitics, so the name takes the bit after an underscore.
+  set name "[string map {\[ _ \] {}} $port]_scan_buf"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
