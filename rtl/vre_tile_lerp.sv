@@ -9,20 +9,23 @@ module vre_tile_lerp (
   output logic [7:0] result
 );
 
-  logic signed [8:0]  difference;
-  logic signed [17:0] scaled;
-  logic signed [17:0] total;
+  // low + (((high - low) * f + 128) >>> 8) is taken as the sum
+  // low * (255 - f) + low + high * f + 128, shifted right by eight. Both
+  // forms floor the same value, and this one needs no subtraction ahead of
+  // the products, so all terms meet in one adder tree.
+  logic [7:0]  inverse;
+  logic [15:0] low_part;
+  logic [15:0] high_part;
+  logic [15:0] total;
 
-  // The low end is added at weight 256 inside the product sum, so the
-  // arithmetic shift of the rounded product and the final add become one
-  // carry chain.
-  assign difference = $signed({1'b0, high}) - $signed({1'b0, low});
-  assign scaled     = difference * $signed({1'b0, fraction});
-  assign total      = scaled + $signed({2'b00, low, 8'd128});
-  assign result     = total[15:8];
+  assign inverse   = ~fraction;
+  assign low_part  = low * inverse;
+  assign high_part = high * fraction;
+  assign total     = low_part + high_part + 16'(low) + 16'd128;
+  assign result    = total[15:8];
 
   logic unused_total;
 
-  assign unused_total = ^{total[17:16], total[7:0]};
+  assign unused_total = ^total[7:0];
 
 endmodule

@@ -56,13 +56,24 @@ module vre_tile_pixels
 
   // A ray is finished once it issues no more and none of its samples is
   // still in the pipeline, because a late sample may still be composited.
+  // The idle flags are a cycle old. A ray that has gone idle stays idle
+  // until the next packet starts, so the old flags are cleared at the start.
   logic [RAYS-1:0] unsent;
+  logic [RAYS-1:0] idle;
   logic [RAYS-1:0] finished;
   logic            hold_valid;
   logic [2:0]      hold_ray;
   logic [2:0]      pick_ray;
 
-  assign finished = unsent & ~ray_active & ~rays_in_flight;
+  always_ff @(posedge clk) begin
+    if (rst | frame_clear | packet_start) begin
+      idle <= '0;
+    end else begin
+      idle <= ~ray_active & ~rays_in_flight;
+    end
+  end
+
+  assign finished = unsent & idle;
 
   always_comb begin
     pick_ray = '0;

@@ -75,8 +75,9 @@ module vre_tile_rays
     end
   end
 
-  // Odd multiples of the step are kept in registers because the step only
-  // changes on a frame message, long before any ray of the frame issues.
+  // Odd multiples and signs of the step are kept in registers because the
+  // step only changes on a frame message, long before any ray of the frame
+  // issues.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
       step_thrice[a]  <= step_once[a] + step_twice[a];
@@ -92,8 +93,13 @@ module vre_tile_rays
       step_four[a]     = step_once[a] << 2;
       step_eight[a]    = step_once[a] << 3;
       step_sixteen[a]  = step_once[a] << 4;
-      step_positive[a] = ~step[a][STEP_W-1] & (step[a] != '0);
-      step_negative[a] = step[a][STEP_W-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 3; a++) begin
+      step_positive[a] <= ~step[a][STEP_W-1] & (step[a] != '0);
+      step_negative[a] <= step[a][STEP_W-1];
     end
   end
 
@@ -322,12 +328,33 @@ module vre_tile_rays
   // Ray records
   // ---------------------------------------------------------------------------
 
+  // The advanced record is written back a cycle after the issue, five
+  // cycles before the ray is read again. The stage counts as in flight, so
+  // no packet can load over a pending write.
+  logic                       update_valid;
+  logic [RAYS-1:0]            update_onehot;
+  logic [2:0]                 update_ray;
+  logic                       update_last;
+  logic [RecordW-1:0]         update_record;
+
+  always_ff @(posedge clk) begin
+    if (rst | frame_clear) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= advance;
+    end
+    update_onehot <= issue_onehot;
+    update_ray    <= issue_ray;
+    update_last   <= last_step;
+    update_record <= {next_count, next_position[2], next_position[1], next_position[0]};
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < RAYS; r++) begin
       if (packet_load) begin
         record[r] <= next_record[r];
-      end else if (advance & issue_onehot[r]) begin
-        record[r] <= {next_count, next_position[2], next_position[1], next_position[0]};
+      end else if (update_valid & update_onehot[r]) begin
+        record[r] <= update_record;
       end
     end
   end
@@ -342,7 +369,7 @@ module vre_tile_rays
         if (packet_start) begin
           ray_active[r] <= |record[r][3*POSITION_W +: COUNT_W];
         end
-        if (advance & last_step & issue_onehot[r]) begin
+        if (update_valid & update_last & update_onehot[r]) begin
           ray_active[r] <= 1'b0;
         end
         if (terminate_valid & (terminate_ray == 3'(r))) begin
@@ -417,7 +444,9 @@ module vre_tile_rays
 
   always_comb begin
     for (int r = 0; r < RAYS; r++) begin
-      rays_in_flight[r] = (issue_valid & (issue_ray == 3'(r))) | (sample_valid & (sample_ray == 3'(r)));
+      rays_in_flight[r] = (issue_valid & (issue_ray == 3'(r)))
+                        | (update_valid & (update_ray == 3'(r)))
+                        | (sample_valid & (sample_ray == 3'(r)));
     end
   end
 

@@ -78,42 +78,15 @@ module vre_tile_requests
   end
 
   // ---------------------------------------------------------------------------
-  // Depth along the step
-  // ---------------------------------------------------------------------------
-
-  function automatic logic signed [DepthW-1:0] depth_of(input logic [BRICK_ID_W-1:0] brick,
-                                                         input logic [2:0] positive,
-                                                         input logic [2:0] negative);
-    logic signed [DepthW-1:0] depth;
-    depth = '0;
-    for (int a = 0; a < 3; a++) begin
-      if (positive[a]) begin
-        depth = depth + DepthW'({3'b000, brick[6*a +: 6]});
-      end else if (negative[a]) begin
-        depth = depth - DepthW'({3'b000, brick[6*a +: 6]});
-      end
-    end
-    return depth;
-  endfunction
-
-  logic signed [DepthW-1:0] depth [RAYS];
-
-  always_comb begin
-    for (int r = 0; r < RAYS; r++) begin
-      depth[r] = depth_of(ray_brick[r], step_positive, step_negative);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Slots that no ray can reach
+  // Coordinates counted along the step
   // ---------------------------------------------------------------------------
 
   // A ray's brick coordinates only move in the sign of the step. Counted in
-  // that sign, the rear corner of the active rays is the least coordinate
-  // on each axis, and a held brick below it on some axis will never be
-  // entered again. An axis with a zero step is not used. An empty slot is
-  // judged by its region. The corner is a cycle old, and it only decides
-  // which free slots a look-ahead may take.
+  // that sign (63 - c where the step is negative, 0 where it is zero), every
+  // coordinate of a ray grows as it marches, and their sum orders the rays
+  // front to back exactly as the signed depth does. The counted coordinates
+  // are registered, so depth is a cycle old and the rear corner three. Both
+  // only order requests and choose spare slots.
   function automatic logic [5:0] forward(input logic [5:0] coordinate, input logic positive,
                                          input logic negative);
     if (positive) begin
@@ -125,23 +98,77 @@ module vre_tile_requests
     end
   endfunction
 
+  logic [RAYS-1:0][2:0][5:0] ray_forward;
+  logic [RAYS-1:0]           ray_counted;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RAYS; r++) begin
+      for (int a = 0; a < 3; a++) begin
+        ray_forward[r][a] <= forward(ray_brick[r][6*a +: 6], step_positive[a], step_negative[a]);
+      end
+    end
+    if (rst | frame_clear) begin
+      ray_counted <= '0;
+    end else begin
+      ray_counted <= ray_active;
+    end
+  end
+
+  logic [RAYS-1:0][DepthW-1:0] depth;
+
+  always_comb begin
+    for (int r = 0; r < RAYS; r++) begin
+      depth[r] = DepthW'(ray_forward[r][0]) + DepthW'(ray_forward[r][1]) + DepthW'(ray_forward[r][2]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slots that no ray can reach
+  // ---------------------------------------------------------------------------
+
+  // The rear corner of the active rays is the least counted coordinate on
+  // each axis, and a held brick below it on some axis will never be entered
+  // again. An empty slot is judged by its region. The least is taken over a
+  // tree of pairs in two cycles, with idle rays out of the count.
   logic [2:0][5:0]        corner;
-  logic [2:0][5:0]        least;
   logic [BRICK_SLOTS-1:0] reachable;
+
+  function automatic logic [5:0] least_of(input logic [5:0] first, input logic [5:0] second);
+    return (second < first) ? second : first;
+  endfunction
+
+  logic [2:0][RAYS-1:0][5:0] candidate_place;
+  logic [2:0][3:0][5:0]      least_quarter;
+  logic [2:0][1:0][5:0]      least_half;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      least[a] = 6'd63;
       for (int r = 0; r < RAYS; r++) begin
-        if (ray_active[r] & (forward(ray_brick[r][6*a +: 6], step_positive[a], step_negative[a]) < least[a])) begin
-          least[a] = forward(ray_brick[r][6*a +: 6], step_positive[a], step_negative[a]);
-        end
+        candidate_place[a][r] = ray_counted[r] ? ray_forward[r][a] : 6'd63;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    corner <= least;
+    for (int a = 0; a < 3; a++) begin
+      for (int q = 0; q < 4; q++) begin
+        least_quarter[a][q] <= least_of(candidate_place[a][2*q], candidate_place[a][2*q+1]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      for (int h = 0; h < 2; h++) begin
+        least_half[a][h] = least_of(least_quarter[a][2*h], least_quarter[a][2*h+1]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 3; a++) begin
+      corner[a] <= least_of(least_half[a][0], least_half[a][1]);
+    end
   end
 
   always_comb begin
@@ -165,7 +192,7 @@ module vre_tile_requests
 
   // A ray waiting for its own brick comes before every look-ahead, and
   // look-aheads follow the depth of their ray. The key is the kind above the
-  // depth in offset binary, so one unsigned compare orders both.
+  // depth, so one unsigned compare orders both.
   logic [RAYS-1:0]           candidate;
   logic [RAYS-1:0][KeyW-1:0] candidate_key;
 
@@ -176,7 +203,7 @@ module vre_tile_requests
       candidate <= waiting | wanted;
     end
     for (int r = 0; r < RAYS; r++) begin
-      candidate_key[r] <= {~waiting[r], ~depth[r][DepthW-1], depth[r][DepthW-2:0]};
+      candidate_key[r] <= {~waiting[r], depth[r]};
     end
   end
 
