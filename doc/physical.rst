@@ -20,8 +20,8 @@ tile row, each streamer under its own column.
 
 The outline follows from the tile and the channels. With the planned tile of
 80 x 80 um and four rows, the block is 3 x 80 + 4 x 10 = 280 um wide and
-120 + 4 x 80 + 5 x 10 = 490 um high. The tile measured in section 8 gives
-3 x 75.654 + 4 x 10 = 267.0 um and 120 + 4 x 75.600 + 5 x 10 = 472.4 um.
+120 + 4 x 80 + 5 x 10 = 490 um high. The five-slot tile of section 8 gives
+3 x 92.448 + 4 x 10 = 317.3 um and 120 + 4 x 92.340 + 5 x 10 = 539.4 um.
 
 The regions of the block are listed below.
 
@@ -63,15 +63,19 @@ The derivation for the tile of section 8 is given below.
 =================================  ==========================================
 Item                               Value
 =================================  ==========================================
-Synthesized cells                  19,120, of which 5,863 flops, 342 gates
-Synthesized area                   3,242.7 um2
-Area with scan twins               3,670.1 um2
-Core area at 68%                   5,397 um2
-Rows                               272 (73.440 um)
-Sites                              1,361 (73.494 um)
-Die                                75.654 x 75.600 um
+Synthesized cells                  27,568, of which 9,368 flops, 542 gates
+Synthesized area                   4,851.7 um2
+Area with scan twins               5,534.6 um2
+Core area at 68%                   8,139 um2
+Rows                               334 (90.180 um)
+Sites                              1,672 (90.288 um)
+Die                                92.448 x 92.340 um
 Aspect                             1:1.001 (limit 1:1.2)
 =================================  ==========================================
+
+The five brick slots and the deeper pipeline of section 8.2 took the tile
+from 19,120 to 27,568 synthesized cells, and its side from 75.7 um to
+92.4 um.
 
 2.2 Pins
 --------
@@ -84,10 +88,11 @@ scan_out_en) stand at the same x offset, so the groups keep the same order on
 both edges.
 
 The edge is cut into one slot for every pair, every scan chain and the clock
-(374 slots). Slots sit on M5 tracks at a pitch of three tracks (0.144 um),
-leaving a free track between neighbouring pins, with 2 um kept clear at each
-corner. Where the pitch falls under three tracks the pins alternate between M3
-and M5. The slots are filled as follows.
+(374 slots). The edge less 2 um at each corner is shared out among the slots
+in whole M5 tracks (0.048 um). At three tracks or more every pin stands on
+M5 with a free track beside it, and below three the pins alternate between
+M3 and M5. The tile of section 8 gives four tracks (0.192 um). The slots are
+filled as follows.
 
 =========================  =========================================================
 Slots                      Contents
@@ -129,12 +134,25 @@ M5         vertical    0.120 um   2.16 um    straps, via stacks to every M2 rail
 M6         horizontal  0.288 um   4.32 um    straps and power pins
 =========  ==========  =========  =========  ===============================
 
-The M5 pitch was first 4.32 um. Fed on all M6 straps, with switching activity
-of 0.1 and power at the slow corner (48 mW), that grid dropped 33 mV on VDD at
-worst (5.3%), in the northern half of the tile. At 2.16 um the worst drop
-fell to 12.7 mV (2.0%), with a mean of 0.8 mV (0.13%). Both figures rest on
-an activity that is not the workload's, so the tile's drop against its 0.6%
-stands open until sign-off measures it with the workload's power.
+The M5 pitch was first 4.32 um. The flow's own analysis, with power at the
+slow corner and the flow's default switching activity (48 mW on the
+three-slot tile), read a worst drop of 33 mV on VDD (5.3%) there, in the
+northern half of the tile. At 2.16 um the worst drop fell to 12.7 mV (2.0%).
+
+Sign-off feeds each net over its 21 M6 pin shapes and takes the power of the
+workload run on the final netlist at the typical corner, 11.6 mW on the tile
+of section 8. The worst static drop that it reads is listed below.
+
+=========  ============  =================  ==========
+Net        Worst drop    Share of 0.70 V    Limit
+=========  ============  =================  ==========
+VDD        1.11 mV       0.16%              0.6%
+VSS        1.32 mV       0.19%              0.6%
+=========  ============  =================  ==========
+
+The flow's analysis of the same layout reads 9.4 mV on VDD (1.5%) at 70 mW,
+six times the workload's power, so its figure is only a guide to where the
+drop lies. The grid was left as it is.
 
 4 Clocking
 ==========
@@ -150,21 +168,24 @@ from the scan converter and display engine beside the block, which balance to
 that figure.
 
 ==================================  ==============  ==========================
-Item                                Budget          Measured (tile run 1)
+Item                                Budget          Measured (tile run 3)
 ==================================  ==============  ==========================
 Trunk, block pin to tile pin        about 250 ps    not built yet
-Tile tree, tile pin to flops        about 150 ps    169 ps mean at SS
+Tile tree, tile pin to flops        about 150 ps    219.0 ps mean at SS
 Insertion delay                     650 ps at most  not built yet
 Skew across the array               120 ps at most  not built yet
-Skew inside one tile                30 ps           22.1 ps
+Skew inside one tile                30 ps           32.3 ps
 Neighbouring tiles' mean arrivals   40 ps           not built yet
-Port registers from the mean        30 ps           13.6 ps
-Clock slew at registers, TT         60 ps           28.4 ps
+Port registers from the mean        30 ps           13.3 ps at SS
+Clock slew at registers, TT         60 ps           35.8 ps
 ==================================  ==============  ==========================
 
 The tile tree is built with LVT buffers (BUFx4, BUFx8 and BUFx12) under a
-skew limit of 30 ps. It came out about 20 ps over its 150 ps budget, which
-the trunk's 250 ps absorbs with 230 ps to spare under the cap.
+skew limit of 30 ps. In the five-slot tile it came out about 70 ps over its
+150 ps budget, with its latest flop at 232.5 ps, which leaves
+650 - 250 - 232.5 = 167.5 ps under the cap for the trunk's own error. Its
+skew came out 2.3 ps over the tile's budget of 30 ps, which the array's
+120 ps absorbs.
 
 The SRAM clock pins are joined to the register tree after it is built, about
 50 ps earlier than the registers that drive their inputs. Their inputs then
@@ -311,39 +332,98 @@ one with a single scan input cut.
 8 Measured results
 ==================
 
-The figures below come from tile run 1, the first run of the tile RTL to GDS
-through all stages of section 7. Slack is the worst over the slow and fast
-corners, with 5% derates, from the flow's own timing (ideal clocks up to
-placement, estimated wires up to global routing, the flow's extraction at the
-end), and in the last row from sign-off on the final layout.
+8.1 Tile run 3
+--------------
+
+The figures below come from tile run 3, the five-slot RTL with the pipeline
+changes of section 8.2, taken to GDS through all stages of section 7. Slack
+is the worst over the slow and fast corners, with 5% derates, from the
+flow's own timing (ideal clocks up to placement, estimated wires up to
+global routing, the flow's extraction at the end), and in the last row from
+sign-off on the final layout. Cells are counted without fill, taps
+included.
 
 ========================  ==========  ==========  ========  ========  ======
 Stage                     Setup WNS   Setup TNS   Hold WS   Cells     Use
 ========================  ==========  ==========  ========  ========  ======
-Synthesis (estimate)      -19 ps      n/a         n/a       19,120    n/a
-Placement                 -5.1 ps     -13.3 ps    n/a       20,937    71.2%
-Tree and repair           +17.7 ps    0           +6.1 ps   22,328    74.1%
-Global route and repair   +9.4 ps     0           +7.6 ps   n/a       n/a
-Final                     +12.2 ps    0           +2.7 ps   22,506    74.5%
-Sign-off, final           +15.8 ps    0           +3.6 ps   22,506    74.5%
+Synthesis (estimate)      -38.2 ps    -1.03 ns    n/a       27,568    n/a
+Placement                 -5.2 ps     -13.8 ps    n/a       31,205    70.9%
+Tree and repair           +25.8 ps    0           +6.2 ps   31,865    72.0%
+Global route and repair   +9.3 ps     0           +8.3 ps   33,826    74.1%
+Final                     +14.7 ps    0           +6.2 ps   33,826    74.1%
+Sign-off, final           +18.7 ps    0           +6.1 ps   33,826    74.1%
 ========================  ==========  ==========  ========  ========  ======
 
-Sign-off was run on the final layout for placement, routing, slack, clocks
-and electrical only, and passed all five in both modes. Its worst setup slack
-is at the slow corner in the functional mode, and its worst hold slack at
-the fast corner. The bench, equivalence, power, IR drop and the decks were
-not run on the tile.
+Sign-off's worst setup path runs in the sampler from corner_fraction to
+x_voxel at the slow corner, and its worst hold path between two brick image
+registers at the fast corner. Detailed routing ended with no violation.
 
-The final tile holds 1,056 hold buffers (2.3% of its cell area), and 17.9% of
-its cells are SLVT. Detailed routing ended with no violation. The early
-sign-off run on the placed DEF passed its lock, placement, constrained,
-exceptions and sdc checks.
+The final tile holds 32,654 cells besides its 1,172 taps, with 5,998 um2 of
+cell area. Of these, 1,346 are hold buffers (1.9% of the cell area) and
+11.2% are SLVT. The early sign-off run on the placed DEF passed, as did the
+floorplan check of section 7 and the equivalence of the synthesized and
+final netlists with the RTL.
 
-The latest path after global routing runs in the ray state from
-u_rays.step[16] to u_rays.step_thrice[35], in 29 cells and 650 ps. The next
-runs in the compositor from u_compositor.weight_colour to
-u_compositor.blend_add, through the 12 x 12 product of one colour channel.
-Synthesis first
-reported the hop outputs (bus_data to bus_out_data) as its latest paths,
-because its estimate counts output delays from the clock source rather than
-from the mean arrival. The layout meets them with margin.
+The whole sign-off run on this layout passed 23 checks, among them slack,
+clocks, electrical, routing, drc, lvs, power and ir, and failed four. Its
+structure check found bus_out_mask[3] constant, as the mask shift makes it,
+with no entry that allows it. Its netlist simulations stopped at the first
+clock edge from a random start, on an assertion of the ray scheduler that
+reset had not yet reached. Its mutants caught 23 of 30 in all modules
+against 26. The survivors change only the order and timing of requests,
+leaps and packet ends, which no pixel shows. The run table had no row for
+the tile.
+
+8.2 Closure of the five-slot RTL
+--------------------------------
+
+Tile run 2 took the five-slot RTL through the flow unchanged. The tile grew
+from 19,120 to 26,971 synthesized cells and placed at -18.9 ps, and the
+flow ended at +1.8 ps setup, short of the 10 ps kept for sign-off. The
+latest paths after placement were, in order:
+
+* the colour product of the compositor (weight times colour, 12 x 12 bits),
+  at -18.9 ps, and the weight product beside it at -8.8 ps;
+* the rear corner of the request logic, a chain of eight compares over the
+  active rays behind a decode of the step sign, at -18.4 ps;
+* the three lerp levels of the sampler, at -15.9, -14.3 and -10.0 ps, each
+  a 9-bit subtraction ahead of its product;
+* the pixel pick, behind the in-flight flags of every pipeline stage, at
+  +0.4 ps, and the ray record at +7.0 ps.
+
+The RTL was changed as follows, with the function unchanged at every
+output.
+
+* A lerp is summed as low * (255 - f) + low + high * f + 128, shifted right
+  by eight, which floors the same value as the specification's form and
+  needs no subtraction ahead of the products.
+* Each compositor multiply is taken as two 12 x 6 products a stage ahead of
+  their sum. Opacity is written back three cycles after it is read and
+  colour five, inside the 8-cycle loop of a ray, and termination reaches the
+  ray state a cycle later.
+* The advanced ray record is written back a stage after the issue, and the
+  stage counts as in flight.
+* Request order and the rear corner are taken from brick coordinates counted
+  along the step sign, registered, and the minimum over the rays is a
+  two-cycle tree. The step signs are registered.
+* The pixel pick reads idle flags that are a cycle old and are cleared when
+  a packet starts.
+
+The figures of the two runs are compared below.
+
+============================  ==============  ==============
+Figure                        Tile run 2      Tile run 3
+============================  ==============  ==============
+Synthesized cells             26,971          27,568
+Placement setup WNS           -18.9 ps        -5.2 ps
+Final setup WNS               +1.8 ps         +14.7 ps
+Final hold WS                 +5.7 ps         +6.2 ps
+Hold buffers, share of area   2.1%            1.9%
+SLVT cells                    20.7%           11.2%
+Workload samples a tile-cycle 0.5240          0.5246
+============================  ==============  ==============
+
+All twelve testbench runs pass on the RTL of tile run 3. A first version
+also registered the classifier's colour output and took the corner minimum
+in one cycle. It gave 0.5202 samples per tile per cycle, and the colour
+register, which timing did not need, was dropped.
