@@ -64,3 +64,14 @@ hold   = { scan_in_en = 0, scan_in_test = 0 }
 ports  = ["scan_in_data*", "scan_out_data*"]
 stage  = "layout"
 reason = "flops take their scan twins after the floorplan, and the chains are stitched by location after global placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+# Every hop shifts the destination mask down by one, so the top bit leaves
+# a tile as 0 and only the tile above it reads the mask.
+[[allow]]
+what   = "constant_output"
+names  = ["bus_out_mask[3]"]
+reason = "the destination mask shifts down by one at each hop, so its top bit always leaves as 0"
