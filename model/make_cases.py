@@ -95,8 +95,14 @@ def case_workload():
     dims = (128, 128, 128)
     table = make_table(lambda i: 3 * i, *WARM, transparent=(0, 1))
     view = oblique_view(dims, (0.6, 0.5, 0.62), 0.5, 0.5, 32, 32)
-    return [vre.Frame(dims=dims, width=32, height=32, threshold=4000, table=table,
-                      sphere=vre.Sphere(64, 64, 64, 50 * 50, 96), **view, **addresses(0))]
+    sustained = vre.Frame(dims=dims, width=32, height=32, threshold=4000, table=table,
+                          sphere=vre.Sphere(64, 64, 64, 50 * 50, 96), **view, **addresses(0))
+
+    # Every ray misses, so tiles return each packet at once and the frame
+    # runs at the rate of ray setup.
+    missed = replace(sustained, origin=(fixed(-20), fixed(3.5), fixed(7.25)), step=(0, fixed(0.5), 0),
+                     **addresses(1))
+    return [sustained, missed]
 
 
 def case_basic():
@@ -119,7 +125,15 @@ def case_basic():
                        table=make_table(lambda i: 1 + i // 4, *GREEN),
                        sphere=vre.Sphere(16, 16, 32, 144, 40), **addresses(2))
     repeated = replace(single, width=12, height=6, sphere=vre.Sphere(16, 16, 32, 144, 170), **addresses(3))
-    return [first, second, single, repeated]
+
+    # Pixels from x = 9 on lie beyond y = 32 and miss, so packet 2 is cut and
+    # packet 3 misses whole. Opaque entries saturate A and R of every hit at 255.
+    opaque = vre.Frame(dims=(32, 32, 32), width=16, height=2,
+                       origin=(fixed(-2.25), fixed(2.3), fixed(9.7)),
+                       u=(0, fixed(3.5), 0), v=(0, 0, fixed(7.5)), step=(2 * vre.ONE, 0, 0),
+                       threshold=vre.FULL, table=make_table(lambda i: 255, (255, 60, 0), (255, 200, 120)),
+                       sphere=vre.Sphere(12, 14, 16, 64, 90), **addresses(4))
+    return [first, second, single, repeated, opaque]
 
 
 def case_faces():
