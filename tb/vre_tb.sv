@@ -14,6 +14,7 @@ module vre_tb;
   localparam int IDLE_LIMIT      = 20000;
   localparam int IRQ_GRACE       = 4;
   localparam int START_OFFSETS   = 8;
+  localparam int SETUP_CYCLES    = 40;
 
   // ---------------------------------------------------------------------------
   // Clock, phase and resets
@@ -660,6 +661,9 @@ module vre_tb;
     if (irq != irq_enable_expected)
       fail("irq", $sformatf("irq is %0d after frame %0d with IRQ_ENABLE %0d", irq, frame, irq_enable_expected));
 
+    if (u_dram.tables_begun != 1)
+      fail("frame", $sformatf("frame %0d read its region tables %0d times for one start", frame, u_dram.tables_begun));
+
     read_register(REG_FRAME_CYCLES, frame_cycles);
     if (frame_cycles == 0 || longint'(frame_cycles) > u_sink.last_accept - start_cycle + 1)
       fail("frame", $sformatf("FRAME_CYCLES %0d outside 1 to %0d", frame_cycles, u_sink.last_accept - start_cycle + 1));
@@ -695,12 +699,16 @@ module vre_tb;
   // No read, pixel or busy may follow a finished or abandoned frame.
   task automatic expect_quiet(input int cycles);
     logic [31:0] status;
+    int          begun;
     u_dram.reads_allowed = 0;
     u_sink.disarm();
+    begun = u_dram.tables_begun;
     repeat (cycles) @(posedge clk);
     read_register(REG_STATUS, status);
     if (status[STATUS_BUSY])
       fail("status", "busy without a start");
+    if (u_dram.tables_begun != begun)
+      fail("frame", "a frame began without a start");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -744,6 +752,11 @@ module vre_tb;
     $display("reset placed with %0d read bursts open, %0d of %0d pixels accepted, tvalid %0d",
              u_dram.open, u_sink.received, u_sink.total, m_axis_tvalid);
   endtask
+
+  function automatic void expect_open_reads();
+    if (u_dram.open == 0)
+      fail("reset", "rst_n placed with no read burst outstanding, so stale beats are not tested");
+  endfunction
 
   task automatic hold_last_pixel(input bit hold);
     u_sink.hold_last = hold ? 1 << 30 : 0;
@@ -803,6 +816,7 @@ module vre_tb;
   task automatic run_workload();
     logic [31:0] params;
     int          tiles;
+    int          packets;
     real         samples_per_tile_cycle;
 
     run_frame(0, 1);
@@ -817,6 +831,19 @@ module vre_tb;
     $display("stream pixels %0d, stall cycles %0d", u_sink.pixels_total, u_sink.stall_cycles);
     $display("FIGURE samples_per_tile_cycle %0.4f", samples_per_tile_cycle);
     $display("FIGURE cycles %0d", last_frame_cycles);
+    expect_quiet(100);
+
+    // Every ray of frame 1 misses, so a tile hands its packet back within a
+    // few cycles and waits for the next descriptor. The frame then shows how
+    // fast ray setup fills the descriptor queue.
+    need_frames(2);
+    run_frame(1, 0);
+    packets = image_width(1) * image_height(1) / 8;
+    $display("%0d packets that miss in %0d cycles", packets, last_frame_cycles);
+    if (last_frame_cycles > SETUP_CYCLES * packets)
+      fail("scheduler", $sformatf("%0d packets took %0d cycles, over %0d a packet", packets, last_frame_cycles,
+                                  SETUP_CYCLES));
+    expect_quiet(100);
   endtask
 
   task automatic run_basic();
@@ -1005,6 +1032,7 @@ module vre_tb;
     set_irq_enable(1);
     start_frame();
     wait_mid_traffic();
+    expect_open_reads();
     fork
       pulse_reset(1, 0);
       begin
@@ -1029,6 +1057,7 @@ module vre_tb;
     start_frame();
     program_frame(1);
     wait_mid_traffic();
+    expect_open_reads();
     fork
       pulse_reset(1, 0);
       begin

@@ -65,6 +65,7 @@ module vre_tb_dram (
   int     data_waits       = 0;
   int     most_open        = 0;
   int     frame_bursts     = 0;
+  int     tables_begun     = 0;
   longint last_activity    = 0;
   bit     pairs_read [longint];
 
@@ -148,6 +149,7 @@ module vre_tb_dram (
     data_waits    = 0;
     most_open     = 0;
     frame_bursts  = 0;
+    tables_begun  = 0;
     pairs_read.delete();
   endfunction
 
@@ -217,6 +219,10 @@ module vre_tb_dram (
                              frame_bursts, address, region_max_base + 40'(128 * (frame_bursts - 32))));
     frame_bursts++;
 
+    // Every frame reads the first word of the minimum table exactly once.
+    if (address == region_min_base)
+      tables_begun++;
+
     error = 0;
     image = random_image();
     if (address >= region_min_base && address < region_min_base + 40'd4096) begin
@@ -275,6 +281,7 @@ module vre_tb_dram (
       head         = 0;
       open         = 0;
       frame_bursts = 0;
+      tables_begun = 0;
       beat         = 0;
       address_held = 0;
       next_arready = 1'b0;
