@@ -219,11 +219,11 @@ check-model:
 
 .PHONY: function-tile function-top
 function-tile:
-	signoff run signoff/vre_tile.toml --only lock,design,bench --out $(BUILD)/signoff/vre_tile.function
+	signoff run signoff/vre_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/vre_tile.function
 
 function-top:
 	signoff run signoff/vre_top.toml -D tile_views=$(TILE_VIEWS) \
-	  --only lock,design,bench,mutants --out $(BUILD)/signoff/vre_top.function
+	  --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vre_top.function
 
 # -----------------------------------------------------------------------------
 # Flow gates
