@@ -26,6 +26,7 @@ module vre_tb;
   logic   lite_clk_en    = 1'b0;
   logic   rst_n          = 1'b0;
   logic   lite_rst_n     = 1'b0;
+  logic   test_mode      = 1'b0;
   longint cycle          = 0;
 
   task automatic run_clock();
@@ -125,7 +126,7 @@ module vre_tb;
     .s_axil_rready  (s_axil_rready),
     .irq            (irq),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (32'd0),
     .scan_out       (scan_out)
   );
@@ -717,10 +718,15 @@ module vre_tb;
 
   // Assertion lands in the middle of a clk cycle, an eighth of a period after
   // a falling edge, either the next one or the one just passed.
-  task automatic pulse_reset(input bit core, input bit lite, input bit next_fall = 1);
+  // With bypass set, test_mode is high for the first cycles of the reset, so
+  // the port value must act at the first edge without the synchronizer.
+  task automatic pulse_reset(input bit core, input bit lite, input bit next_fall = 1, input bit bypass = 0);
+    realtime release_time;
     if (next_fall)
       @(negedge clk);
     #(period_ns / 8);
+    release_time = $realtime + period_ns * RESET_CYCLES;
+    test_mode    = bypass;
     if (core) begin
       rst_n             = 1'b0;
       frame_running     = 0;
@@ -731,7 +737,15 @@ module vre_tb;
       irq_enable_expected = 0;
       done_uncleared      = 0;
     end
-    #(period_ns * RESET_CYCLES);
+    if (bypass) begin
+      @(negedge clk);
+      if (core && (m_axi_arvalid || m_axi_rready || m_axis_tvalid))
+        fail("reset", $sformatf("arvalid %0d rready %0d tvalid %0d one edge after rst_n fell in test mode",
+                                m_axi_arvalid, m_axi_rready, m_axis_tvalid));
+      repeat (2) @(negedge clk);
+      test_mode = 1'b0;
+    end
+    #(release_time - $realtime);
     if (core)
       rst_n = 1'b1;
     if (lite)
@@ -1024,7 +1038,7 @@ module vre_tb;
     // a finished frame leaves FRAME_CYCLES set
     run_frame(1, 1);
 
-    // frame abandoned with nothing pending
+    // frame abandoned with nothing pending, rst_n taken past the synchronizer
     u_sink.ready_percent = 60;
     hold_last_pixel(1);
     prepare_frame(0);
@@ -1034,7 +1048,7 @@ module vre_tb;
     wait_mid_traffic();
     expect_open_reads();
     fork
-      pulse_reset(1, 0);
+      pulse_reset(1, 0, 1, 1);
       begin
         repeat (RESET_LAG + 2) @(posedge clk);
         read_register(REG_STATUS, status);
