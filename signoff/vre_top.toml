@@ -254,3 +254,15 @@ sources.VSS = [
   ["M9", 243.58, 354.0], ["M9", 243.58, 360.0], ["M9", 243.58, 366.0],
   ["M9", 243.58, 394.0], ["M9", 243.58, 400.0], ["M9", 243.58, 406.0],
 ]
+
+# -----------------------------------------------------------------------------
+# Coverage exclusions
+# -----------------------------------------------------------------------------
+
+# STATUS.busy stays 1 until the lite side acknowledges done, so no start can
+# be written before that. A frame then lasts hundreds of cycles, while the
+# rest of the handshake ends within two lite_clk cycles.
+[[coverage.exclude]]
+module = "vre_frame_control"
+text   = ["if (!done_req && !done_ack) begin"]
+reason = "a frame cannot finish while the done handshake of the previous one is still open"
