@@ -231,9 +231,15 @@ def case_termination():
 def case_stall():
     dims = (32, 32, 32)
     view = oblique_view(dims, (0.3, -0.8, 0.5), 1.25, 1.5, 16, 16)
-    return [vre.Frame(dims=dims, width=16, height=16, threshold=3000,
+    short = vre.Frame(dims=dims, width=16, height=16, threshold=3000,
                       table=make_table(lambda i: 8 * i, *COOL, transparent=(0, 1)),
-                      sphere=vre.Sphere(15, 17, 16, 121, 100), **view, **addresses(0))]
+                      sphere=vre.Sphere(15, 17, 16, 121, 100), **view, **addresses(0))
+
+    # Every ray misses, so every tile of a column holds finished pixels when
+    # the sink stalls, and the return chain runs full whenever stop falls.
+    missed = replace(short, origin=(fixed(-9.5), fixed(4.25), fixed(6.75)), step=(0, fixed(1.25), 0),
+                     **addresses(1))
+    return [short, missed]
 
 
 def case_empty():

@@ -946,6 +946,14 @@ module vre_tb;
     u_lite.response_delay_max = 3;
     for (int frame = 0; frame < frame_count; frame++) begin
       u_sink.stretch_every = image_width(frame) * image_height(frame) / 4;
+
+      // Later frames take a pixel only now and then, so each stop bit falls
+      // while the tiles of its column hold finished pixels, and rises again
+      // a few pixels later.
+      if (frame > 0) begin
+        u_sink.ready_percent  = 10;
+        u_sink.stretch_every  = 0;
+      end
       prepare_frame(frame);
       program_frame(frame);
       set_irq_enable(1);
