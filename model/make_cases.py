@@ -100,8 +100,8 @@ def case_workload():
 
     # Every ray misses, so tiles return each packet at once and the frame
     # runs at the rate of ray setup.
-    missed = replace(sustained, origin=(fixed(-20), fixed(3.5), fixed(7.25)), step=(0, fixed(0.5), 0),
-                     **addresses(1))
+    missed = replace(sustained, width=16, height=16, origin=(fixed(-20), fixed(3.5), fixed(7.25)),
+                     step=(0, fixed(0.5), 0), **addresses(1))
     return [sustained, missed]
 
 

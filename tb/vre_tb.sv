@@ -951,7 +951,7 @@ module vre_tb;
       // while the tiles of its column hold finished pixels, and rises again
       // a few pixels later.
       if (frame > 0) begin
-        u_sink.ready_percent  = 10;
+        u_sink.ready_percent  = 20;
         u_sink.stretch_every  = 0;
       end
       prepare_frame(frame);
