@@ -14,6 +14,7 @@ module vre_tb;
   localparam int IDLE_LIMIT      = 20000;
   localparam int IRQ_GRACE       = 4;
   localparam int START_OFFSETS   = 8;
+  localparam int SETUP_CYCLES    = 40;
 
   // ---------------------------------------------------------------------------
   // Clock, phase and resets
@@ -25,6 +26,7 @@ module vre_tb;
   logic   lite_clk_en    = 1'b0;
   logic   rst_n          = 1'b0;
   logic   lite_rst_n     = 1'b0;
+  logic   test_mode      = 1'b0;
   longint cycle          = 0;
 
   task automatic run_clock();
@@ -124,7 +126,7 @@ module vre_tb;
     .s_axil_rready  (s_axil_rready),
     .irq            (irq),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (32'd0),
     .scan_out       (scan_out)
   );
@@ -660,6 +662,9 @@ module vre_tb;
     if (irq != irq_enable_expected)
       fail("irq", $sformatf("irq is %0d after frame %0d with IRQ_ENABLE %0d", irq, frame, irq_enable_expected));
 
+    if (u_dram.tables_begun != 1)
+      fail("frame", $sformatf("frame %0d read its region tables %0d times for one start", frame, u_dram.tables_begun));
+
     read_register(REG_FRAME_CYCLES, frame_cycles);
     if (frame_cycles == 0 || longint'(frame_cycles) > u_sink.last_accept - start_cycle + 1)
       fail("frame", $sformatf("FRAME_CYCLES %0d outside 1 to %0d", frame_cycles, u_sink.last_accept - start_cycle + 1));
@@ -695,12 +700,16 @@ module vre_tb;
   // No read, pixel or busy may follow a finished or abandoned frame.
   task automatic expect_quiet(input int cycles);
     logic [31:0] status;
+    int          begun;
     u_dram.reads_allowed = 0;
     u_sink.disarm();
+    begun = u_dram.tables_begun;
     repeat (cycles) @(posedge clk);
     read_register(REG_STATUS, status);
     if (status[STATUS_BUSY])
       fail("status", "busy without a start");
+    if (u_dram.tables_begun != begun)
+      fail("frame", "a frame began without a start");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -709,10 +718,15 @@ module vre_tb;
 
   // Assertion lands in the middle of a clk cycle, an eighth of a period after
   // a falling edge, either the next one or the one just passed.
-  task automatic pulse_reset(input bit core, input bit lite, input bit next_fall = 1);
+  // With bypass set, test_mode is high for the first cycles of the reset, so
+  // the port value must act at the first edge without the synchronizer.
+  task automatic pulse_reset(input bit core, input bit lite, input bit next_fall = 1, input bit bypass = 0);
+    realtime release_time;
     if (next_fall)
       @(negedge clk);
     #(period_ns / 8);
+    release_time = $realtime + period_ns * RESET_CYCLES;
+    test_mode    = bypass;
     if (core) begin
       rst_n             = 1'b0;
       frame_running     = 0;
@@ -723,7 +737,15 @@ module vre_tb;
       irq_enable_expected = 0;
       done_uncleared      = 0;
     end
-    #(period_ns * RESET_CYCLES);
+    if (bypass) begin
+      @(negedge clk);
+      if (core && (m_axi_arvalid || m_axi_rready || m_axis_tvalid))
+        fail("reset", $sformatf("arvalid %0d rready %0d tvalid %0d one edge after rst_n fell in test mode",
+                                m_axi_arvalid, m_axi_rready, m_axis_tvalid));
+      repeat (2) @(negedge clk);
+      test_mode = 1'b0;
+    end
+    #(release_time - $realtime);
     if (core)
       rst_n = 1'b1;
     if (lite)
@@ -744,6 +766,11 @@ module vre_tb;
     $display("reset placed with %0d read bursts open, %0d of %0d pixels accepted, tvalid %0d",
              u_dram.open, u_sink.received, u_sink.total, m_axis_tvalid);
   endtask
+
+  function automatic void expect_open_reads();
+    if (u_dram.open == 0)
+      fail("reset", "rst_n placed with no read burst outstanding, so stale beats are not tested");
+  endfunction
 
   task automatic hold_last_pixel(input bit hold);
     u_sink.hold_last = hold ? 1 << 30 : 0;
@@ -803,6 +830,7 @@ module vre_tb;
   task automatic run_workload();
     logic [31:0] params;
     int          tiles;
+    int          packets;
     real         samples_per_tile_cycle;
 
     run_frame(0, 1);
@@ -817,6 +845,19 @@ module vre_tb;
     $display("stream pixels %0d, stall cycles %0d", u_sink.pixels_total, u_sink.stall_cycles);
     $display("FIGURE samples_per_tile_cycle %0.4f", samples_per_tile_cycle);
     $display("FIGURE cycles %0d", last_frame_cycles);
+    expect_quiet(100);
+
+    // Every ray of frame 1 misses, so a tile hands its packet back within a
+    // few cycles and waits for the next descriptor. The frame then shows how
+    // fast ray setup fills the descriptor queue.
+    need_frames(2);
+    run_frame(1, 0);
+    packets = image_width(1) * image_height(1) / 8;
+    $display("%0d packets that miss in %0d cycles", packets, last_frame_cycles);
+    if (last_frame_cycles > SETUP_CYCLES * packets)
+      fail("scheduler", $sformatf("%0d packets took %0d cycles, over %0d a packet", packets, last_frame_cycles,
+                                  SETUP_CYCLES));
+    expect_quiet(100);
   endtask
 
   task automatic run_basic();
@@ -905,6 +946,14 @@ module vre_tb;
     u_lite.response_delay_max = 3;
     for (int frame = 0; frame < frame_count; frame++) begin
       u_sink.stretch_every = image_width(frame) * image_height(frame) / 4;
+
+      // Later frames take a pixel only now and then, so each stop bit falls
+      // while the tiles of its column hold finished pixels, and rises again
+      // a few pixels later.
+      if (frame > 0) begin
+        u_sink.ready_percent  = 20;
+        u_sink.stretch_every  = 0;
+      end
       prepare_frame(frame);
       program_frame(frame);
       set_irq_enable(1);
@@ -997,7 +1046,7 @@ module vre_tb;
     // a finished frame leaves FRAME_CYCLES set
     run_frame(1, 1);
 
-    // frame abandoned with nothing pending
+    // frame abandoned with nothing pending, rst_n taken past the synchronizer
     u_sink.ready_percent = 60;
     hold_last_pixel(1);
     prepare_frame(0);
@@ -1005,8 +1054,9 @@ module vre_tb;
     set_irq_enable(1);
     start_frame();
     wait_mid_traffic();
+    expect_open_reads();
     fork
-      pulse_reset(1, 0);
+      pulse_reset(1, 0, 1, 1);
       begin
         repeat (RESET_LAG + 2) @(posedge clk);
         read_register(REG_STATUS, status);
@@ -1029,6 +1079,7 @@ module vre_tb;
     start_frame();
     program_frame(1);
     wait_mid_traffic();
+    expect_open_reads();
     fork
       pulse_reset(1, 0);
       begin
