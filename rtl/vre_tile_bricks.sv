@@ -174,4 +174,35 @@ module vre_tile_bricks
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // The checks wait until a reset has reached this module, since runs from
+  // a random start judge nothing before that. Only the checks read the
+  // mark, so synthesis removes it.
+  localparam logic [15:0] RESET_MARK = 16'h5a3c;
+
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_mark <= RESET_MARK;
+  end
+
+  // A delivery lands only in a slot that waits for exactly that brick, and
+  // a slot is never reserved again while it still waits
+  always_ff @(posedge clk) begin
+    if (!rst && !frame_clear && reset_mark == RESET_MARK) begin
+      for (int s = 0; s < BRICK_SLOTS; s++) begin
+        assert (!(|beat_write[s] || land_empty[s])
+                || (slot_valid[s] && !slot_arrived[s] && slot_brick[s] == message_brick))
+          else $error("vre_tile_bricks: brick %h delivered into slot %0d, which holds brick %h",
+                      message_brick, s, slot_brick[s]);
+        assert (!(reserve_valid && reserve_slot[s]) || !(slot_valid[s] && !slot_arrived[s]))
+          else $error("vre_tile_bricks: slot %0d reserved while it waits for brick %h", s, slot_brick[s]);
+      end
+    end
+  end
+
 endmodule
