@@ -69,8 +69,21 @@ module vre_pixel_fifo #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks wait until a reset has reached this module, since runs from
+  // a random start judge nothing before that. The mark has sixteen bits
+  // because a single flag would start set in half of those runs. Only the
+  // checks read it, so synthesis removes it.
+  localparam logic [15:0] RESET_MARK = 16'h5a3c;
+
+  logic [15:0] reset_mark;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      reset_mark <= RESET_MARK;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_mark == RESET_MARK) begin
       assert (!(push && !pop && used == COUNT_W'(DEPTH)))
         else $error("vre_pixel_fifo: push into a full FIFO");
       assert (!(pop && used == '0))

@@ -41,6 +41,23 @@ module vre_ray_scheduler
   localparam int MAX_COUNT   = (1 << COUNT_W) - 1;
 
   // ---------------------------------------------------------------------------
+  // Reset mark for the checks
+  // ---------------------------------------------------------------------------
+
+  // The checks wait until a reset has reached this module, since runs from
+  // a random start judge nothing before that. The mark has sixteen bits
+  // because a single flag would start set in half of those runs. Only the
+  // checks read it, so synthesis removes it.
+  localparam logic [15:0] RESET_MARK = 16'h5a3c;
+
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_mark <= RESET_MARK;
+  end
+
+  // ---------------------------------------------------------------------------
   // Frame constants
   // ---------------------------------------------------------------------------
 
@@ -310,7 +327,7 @@ module vre_ray_scheduler
   assign result_valid = quotient_valid[0];
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_mark == RESET_MARK) begin
       assert (quotient_valid == '0 || quotient_valid == '1)
         else $error("vre_ray_scheduler: dividers out of step");
     end
@@ -712,7 +729,7 @@ module vre_ray_scheduler
       end
 
       always_ff @(posedge clk) begin
-        if (!rst && !frame_go) begin
+        if (!rst && !frame_go && reset_mark == RESET_MARK) begin
           assert (!arrival || tile_packets[row][column] != 2'd0)
             else $error("vre_ray_scheduler: pixel from a tile without a packet");
           assert (!assigned || tile_packets[row][column] != 2'd2)
