@@ -225,6 +225,14 @@ def case_termination():
         frame = vre.Frame(dims=dims, width=8, height=8, threshold=0, table=table, sphere=sphere,
                           latency=300, **view, **addresses(index))
         frames.append(most_brick_exits(frame, range(1000, 2001, 25)))
+
+    # Above 2047 a ray is not nearly opaque until late, so tiles also request
+    # bricks ahead of their rays, and the slow DRAM lets a ray end while its
+    # look-ahead is still on the way.
+    view = oblique_view(dims, (0.45, -0.7, -0.55), 0.5, 1.25, 8, 8)
+    frame = vre.Frame(dims=dims, width=8, height=8, threshold=0, table=table, sphere=sphere,
+                      latency=300, **view, **addresses(2))
+    frames.append(most_brick_exits(frame, range(3000, 3901, 25)))
     return frames
 
 
