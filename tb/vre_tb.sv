@@ -15,6 +15,7 @@ module vre_tb;
   localparam int IRQ_GRACE       = 4;
   localparam int START_OFFSETS   = 8;
   localparam int SETUP_CYCLES    = 40;
+  localparam real LEAST_SAMPLES  = 0.5;
 
   // ---------------------------------------------------------------------------
   // Clock, phase and resets
@@ -833,12 +834,20 @@ module vre_tb;
     int          packets;
     real         samples_per_tile_cycle;
 
+    // The figure comes from frame 0 alone, so it must be the sustained workload.
+    if (frame_regs[0][REG_VOLUME_DIM / 4] != {3'd0, 9'd128, 1'b0, 9'd128, 1'b0, 9'd128}
+        || frame_regs[0][REG_IMAGE_DIM / 4] != {6'd0, 10'd32, 6'd0, 10'd32}
+        || frame_regs[0][REG_THRESHOLD / 4] != 32'd4000 || frame_setup[0][15] != 32'd100)
+      abandon_run($sformatf("frame 0 of case %s is not the sustained workload", case_name));
     run_frame(0, 1);
     read_register(REG_PARAMS, params);
     tiles = int'(params[7:0]) * int'(params[15:8]);
     if (tiles == 0 || last_frame_cycles == 0)
       abandon_run("no throughput figure, PARAMS or FRAME_CYCLES reads 0");
     samples_per_tile_cycle = real'(frame_setup[0][5]) / (real'(tiles) * real'(last_frame_cycles));
+    if (samples_per_tile_cycle < LEAST_SAMPLES)
+      fail("throughput", $sformatf("%0.4f samples per tile per cycle, below the required %0.1f",
+                                   samples_per_tile_cycle, LEAST_SAMPLES));
     $display("tiles %0d, composited samples %0d", tiles, frame_setup[0][5]);
     $display("dram bursts %0d, beats %0d, most open %0d, address wait cycles %0d, data wait cycles %0d",
              u_dram.bursts, u_dram.beats, u_dram.most_open, u_dram.address_waits, u_dram.data_waits);
