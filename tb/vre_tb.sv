@@ -938,7 +938,10 @@ module vre_tb;
                                   packets, tiles, cycles_of_frame[repeated], cycles_of_frame[single]));
   endtask
 
+  // The DRAM refuses addresses in 30% of cycles, so that demand misses
+  // queue up behind an address that is held on the port.
   task automatic run_frames();
+    u_dram.ready_gap_percent = 30;
     for (int frame = 0; frame < frame_count; frame++) begin
       run_frame(frame, frame % 2 == 0);
       expect_quiet(100);
