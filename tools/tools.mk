@@ -15,6 +15,15 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_
 export PNR_EXE
 
 # -----------------------------------------------------------------------------
+# Layout settings
+# -----------------------------------------------------------------------------
+
+# laypnr's repair also buffers nets that run into or over blocks against
+# crosstalk, which no limit of the project asks for. At the top it added about
+# 26,600 buffers after global routing, so the top's layout runs turn it off.
+TOP_LAYOUT_ENV := PNR_AIM_PARTS='-noise_cures 0'
+
+# -----------------------------------------------------------------------------
 # Steps
 # -----------------------------------------------------------------------------
 
