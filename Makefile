@@ -140,7 +140,7 @@ TOP_FINAL_FLOW := $(FLOW)/vre_top/final_report.tcl
 TOP_FLOW       := $(FLOW)/vre_top/config.mk $(COMMON_FLOW) \
                   $(filter-out $(TOP_CTS_FLOW) $(TOP_FINAL_FLOW),$(wildcard $(FLOW)/vre_top/*.tcl))
 
-orfs_top = $(call orfs,vre_top) TILE_VIEWS=$(TILE_VIEWS)
+orfs_top = $(TOP_LAYOUT_ENV) $(call orfs,vre_top) TILE_VIEWS=$(TILE_VIEWS)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top early-top
 top: gds-top
