@@ -18,10 +18,11 @@ export PNR_EXE
 # Layout settings
 # -----------------------------------------------------------------------------
 
-# laypnr's repair also buffers nets that run into or over blocks against
-# crosstalk, which no limit of the project asks for. At the top it added about
-# 26,600 buffers after global routing, so the top's layout runs turn it off.
-TOP_LAYOUT_ENV := PNR_AIM_PARTS='-noise_cures 0'
+# The top's runs turn off laypnr's buffering against crosstalk, which no
+# limit of the project asks for and which took 29,857 buffers at global
+# route. PNR_AIM_PARTS changed nothing in the stock flow, so a hook sets it.
+TOP_LAYOUT_HOOKS := $(TOOLS_DIR)/layout_settings.tcl
+TOP_LAYOUT_ENV   := PRE_MACRO_PLACE_TCL=$(TOOLS_DIR)/layout_settings.tcl
 
 # -----------------------------------------------------------------------------
 # Steps
