@@ -153,7 +153,7 @@ synth-top: | $(TILE_LIBS)
 	  $(call synthesize,vre_top,$(BUILD)/vre_top,$(TOP_SDC),$(TOP_SYNTH_RTL)))
 
 floorplan-top: synth-top | $(TILE_LEF) $(TILE_LIBS)
-	$(call stage,vre_top,floorplan,synth,$(TOP_FLOW) $(TOP_SDC) $(TILE_LEF) $(TILE_LIBS),$(TOP_OUT)/2_floorplan.odb, \
+	$(call stage,vre_top,floorplan,synth,$(TOP_FLOW) $(TOP_LAYOUT_HOOKS) $(TOP_SDC) $(TILE_LEF) $(TILE_LIBS),$(TOP_OUT)/2_floorplan.odb, \
 	  mkdir -p $(TOP_OUT) && \
 	  cp $(BUILD)/vre_top/synth.v $(TOP_OUT)/1_2_yosys.v && \
 	  cp $(TOP_SDC) $(TOP_OUT)/1_2_yosys.sdc && \
