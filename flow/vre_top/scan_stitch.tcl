@@ -15,8 +15,10 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# The net behind the input buffers that placement put on a port
-proc past_buffers {net} {
+# The net behind the buffers and inverter pairs that repair put on a port.
+# Repair before the stitch can split a port's path with a pair of inverters,
+# and a walk over buffers alone then misses the tile behind them.
+proc past_repeaters {net} {
   while 1 {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -24,7 +26,7 @@ proc past_buffers {net} {
         lappend loads [$iterm getInst]
       }
     }
-    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    if {[llength $loads] != 1 || ![regexp {^(BUF|INV)} [[[lindex $loads 0] getMaster] getName]]} {
       return $net
     }
     set net [[[lindex $loads 0] findITerm Y] getNet]
@@ -79,9 +81,10 @@ proc drive_port {port net x y} {
 # channel turns it back to its scan output on the south edge.
 set top_inputs {}
 set column_chains 0
+set tile_scan_pins 0
 set north_offset [expr {$::env(TOP_CHANNEL) / 2.0}]
 for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
-  set net [past_buffers [port_net "scan_in\[$bit\]"]]
+  set net [past_repeaters [port_net "scan_in\[$bit\]"]]
   set pin NULL
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "vre_tile"} {
@@ -92,6 +95,7 @@ for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
     lappend top_inputs $bit
     continue
   }
+  incr tile_scan_pins
   set out_name [string map {scan_in_data scan_out_data} [[$pin getMTerm] getName]]
   set in_name  [[$pin getMTerm] getName]
   while 1 {
@@ -101,17 +105,34 @@ for {set bit 0} {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
       set out_net [odb::dbNet_create $block "[[$pin getInst] getName]_${out_name}_scan"]
       $out_pin connect $out_net
     }
-    set next [tile_pin_on $out_net $in_name]
+    set next [tile_pin_on [past_repeaters $out_net] $in_name]
     if {$next eq "NULL"} {
       break
     }
     set pin $next
+    incr tile_scan_pins
   }
   lassign [$out_pin getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
   set y [expr {[ord::dbu_to_microns $y] + $north_offset}]
   drive_port "scan_out\[$bit\]" $out_net $x $y
   incr column_chains
+}
+
+# Every scan input of every tile must lie on a column chain, or a port
+# whose path the walk lost would be taken for a chain of the top's flops.
+set tile_scan_inputs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vre_tile"} {
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_in_data* [[$iterm getMTerm] getName]]} {
+        incr tile_scan_inputs
+      }
+    }
+  }
+}
+if {$tile_scan_pins != $tile_scan_inputs} {
+  error "scan_stitch.tcl: column chains reach $tile_scan_pins of $tile_scan_inputs tile scan inputs"
 }
 
 # -----------------------------------------------------------------------------
@@ -148,7 +169,7 @@ for {set k 0} {$k < $chains} {incr k} {
   }
 
   set bit [lindex $top_inputs $k]
-  set net [past_buffers [port_net "scan_in\[$bit\]"]]
+  set net [past_repeaters [port_net "scan_in\[$bit\]"]]
   foreach flop $order {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $net
