@@ -55,17 +55,20 @@ set_load 5 [all_outputs]
 # -----------------------------------------------------------------------------
 
 # test_mode is 0 in this mode, so the clock gates follow their enables and
-# both resets pass their synchronizers.
-set_case_analysis 0 [get_ports test_mode]
-
-# Sign-off holds scan_en at 0 too. The layout flow leaves it free within the
-# shift period, so that the shift paths are repaired for hold together with
-# the functional ones.
+# both resets pass their synchronizers. Sign-off holds scan_en at 0 too.
+#
+# The layout flow leaves both free within the shift period. The shift paths
+# are then repaired for hold together with the functional ones, and the
+# flow's repair sees the slew of the two trees, which it skips on a constant
+# net although sign-off still checks it.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-  set_max_delay 10000 -from [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_en test_mode}]
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+
+  # test_mode never changes while the chains shift, so it needs no hold
+  set_false_path -hold -from [get_ports test_mode]
 }
 
 # -----------------------------------------------------------------------------
