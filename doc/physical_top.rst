@@ -217,7 +217,11 @@ judged from its arrival before.
 After the tree, each of the top's own chains is ordered by clock leaf, so
 that most shift paths share their clock up to the leaf. Leaves in the west
 half of the chain's stripe run north and those in the east half run back
-south, so that both ends of the chain stay near the south edge.
+south, so that both ends of the chain stay near the south edge. The walk
+along each chain passes over the buffers that placement repair put between
+a flop and the next scan input, and the buffers that a moved scan input
+leaves without load are removed. The flow stops unless the reordered
+chains hold every scan flop of the top.
 
 7.5 Budgets
 -----------
@@ -242,9 +246,12 @@ func   vre_top_func     0        0          740.7 ps
 shift  vre_top_shift    1        1          10 ns
 =====  ===============  =======  =========  ===============================
 
-The layout flow reads the func file with scan_en left free and bounded by
-the shift period, so that the shift paths are repaired for hold together
-with the functional ones. Sign-off holds scan_en at 0 in func.
+The layout flow reads the func file with scan_en and test_mode left free
+and bounded by the shift period, so that the shift paths are repaired for
+hold together with the functional ones, and repair buffers the trees of
+both ports for slew. A constant net gets no slew repair in the flow, while
+sign-off still checks its slew. test_mode needs no hold, since it never
+changes while the chains shift. Sign-off holds both at 0 in func.
 
 8.2 Clocks
 ----------
@@ -303,7 +310,10 @@ hold checks count from a defined arrival.
 
 The top's flops become scan flops after the floorplan and every clock gate
 takes test_mode on its test enable. After the first global placement the
-chains are stitched by location. Chains 0 to 23 enter their columns'
+chains are stitched by location. Repair may already have put buffers or
+pairs of inverters on a scan input's path, so the stitch walks over both
+kinds to find the tile behind it, and stops the flow unless every scan
+input of every tile lies on a column chain. Chains 0 to 23 enter their columns'
 first tiles, pass each tile to the next, and leave the last tile on its
 north edge, where a buffer in the north channel turns them back to their
 scan outputs on the south edge. Chains 24 to 31 run through the top's own
@@ -311,53 +321,44 @@ flops in eight stripes of equal count, north through the west half of each
 stripe and back south through the east half. No chain ends on a reset
 synchronizer.
 
-10 First routed run
-===================
+10 Routed top
+=============
 
-The top was taken to GDS with the current top netlist, the tile's first
-views and the flow of this document. The SRAM has no layout in the kit and
-stays an empty cell in the merged GDS, which holds the tile's layout. A
-typical tile view, which the tile flow does not write yet, was written
-from the same tile layout for sign-off.
+The top is taken to GDS on the tile's first views, which stay in use until
+the re-closed tile hands over new ones. The SRAM has no layout in the kit
+and stays an empty cell in the merged GDS, which holds the tile's layout. A
+typical tile view for sign-off is written from the same tile layout. Paths
+through the SRAM are estimates, since its timing view is typical only.
 
-The figures of each stage of the second run, on the grid of section 6,
-are listed below, at the slow corner for setup and the fast corner for
-hold. The flow from the floorplan to GDS took about 10 minutes on six
-threads.
+The router's own buffering against crosstalk is turned off for the top, in
+the settings that stand with the tools. No limit of the specification asks
+for it, and at global routing it buffered about 29,000 nets that enter a
+tile or pass over the SRAM row, about a sixth of the top's cells. The grid keeps
+the top's straps 1 um clear of every tile edge, where they had met the
+signal wires at the tile pins in the first routed run.
 
-===============  ========  =========  ==========  ========  ===========  ==========  =========
+The figures of each stage of top run 7 are listed below, at the slow corner
+for setup and the fast corner for hold, as the flow reports them. Placement
+is that of run 6, and the later stages ran on two threads. The flow takes
+about 4 minutes from the floorplan to GDS on six threads.
+
+===============  ========  =========  ==========  ========  ===========  ==========  ==========
 Stage            Time (s)  WNS (ps)   TNS (ns)    Hold      Std cells    Rows used   Router
-===============  ========  =========  ==========  ========  ===========  ==========  =========
-placement        90        -393.3     -413.2      -14.4     126,539      37.2%
-clock tree       265       -62.2      -36.0       +5.9      135,750      39.1%
-global route     71        -33.0      -11.1       +7.8      163,175      43.3%       349 ovfl.
-detailed route   41                                         163,175      43.3%       0
-final            70        -24.1      -1.0        +3.1      163,175      43.3%
-===============  ========  =========  ==========  ========  ===========  ==========  =========
+===============  ========  =========  ==========  ========  ===========  ==========  ==========
+placement        49        -79.8      -4.96       -14.0     130,743      37.1%
+clock tree       270       +2.0       0           +6.2      137,751      38.6%
+global route     93        +26.6      0           +7.8      139,367      39.0%       3,626 ovfl.
+detailed route   66                                         139,367      39.0%       0
+final            37        +31.8      0           +7.8      139,367      39.0%
+===============  ========  =========  ==========  ========  ===========  ==========  ==========
 
-In the first run the tree reached the tile clock pins at 257 to 293 ps and
-the top's registers at a mean of 484 ps, with the tile's own 192 to
-204 ps after its pin, so the tile flops come out level with the top's
-registers. The SRAM clocks arrived 0 to 40 ps before their aims. Repair on
-the tree added 3,750 hold buffers in the second run, and repair at global
-routing another 2,366. Repair at global routing also buffered about 27,000
-nets that cross the SRAM row or enter the tiles, for their slew, which is
-most of the growth from 136,000 to 163,000 cells.
+Global routing ends with overflow on M2, M4 and M6 along the south edge
+between x = 80 um and 160 um, every edge with free tracks left, and the
+detailed router closes it. It rose from about 150 tracks to this figure
+once test_mode was left free in the flow and the chains were reordered in
+full, and its cause is not yet isolated. The router also reports 177
+uncounted faults between the top's M7 supply straps and the routing
+blockage over each tile, which is no shape of the GDS.
 
-In the first run global routing ended with 201 tracks of overflow on 197
-gcell edges, all with free tracks left (M4 120, M2 53, M6 26), around the
-mouth of the second SRAM pair's pin channel (x 90 to 125 um, y 110 to
-150 um). The second run left 349, also with free tracks on every edge. A trial
-that held the logic at the channel mouths to half density moved the
-overflow elsewhere and raised it to 453, and was dropped. The detailed
-router then ended with 235 violations, every one between a signal wire and
-a strap of the top's grid. 177 lay on M5 at y = 360.0 um, where the strip
-straps in the channel under the third tile row ended 0.13 um from the
-pins on the second row's north edge, and 58 on M6 at x = 187.6 um, where
-the straps in a vertical channel met the east edge of the middle column.
-The tile grid now keeps the top's straps 1 um from every tile edge, and
-the second run routed with no violation.
-
-The worst setup paths lie inside the top's logic (the region check's
-lookup and the scheduler's dividers), not at the floorplan's hops, and
-wait for the pipelined RTL.
+The run history and the reasons behind each fix are kept with the run
+records of top runs 5 to 7.
