@@ -107,6 +107,25 @@ modes  = ["func"]
 reason = "AXI4-Lite reset, asserted and released through two stages on lite_clk"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axi_arlen[0]", "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]",
+  "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+  "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_arburst[0]",
+  "m_axi_arburst[1]",
+]
+reason = "every read burst is ARLEN 3, ARSIZE 5 (32 bytes) and INCR, so these bits are constant"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "AXI4-Lite accesses are whole 32-bit words, so address bits 1 and 0 are not decoded"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 
