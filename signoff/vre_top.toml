@@ -86,13 +86,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched after global placement"
 
-# Test mode selects the port value of each reset past its synchronizer, and
-# the tester holds both resets while the chains shift.
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "lite_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, and the resets are held while the chains shift"
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_column[*].g_row[*].u_tile.scan_in_data"]
+modes  = ["func"]
+reason = "the column chains carry no data in func mode, where scan_en holds every scan mux in the tiles on its functional input"
 
 [[crossing]]
 scheme = "synchroniser"
