@@ -52,9 +52,9 @@ Figure                     Value
 =========================  =====================
 tile pitch                 93.744 x 93.690 um
 channels between tiles     9.828 um in x, 9.99 um in y
-die                        291.330 x 463.590 um
-strip height               172.52 um
-top cell area, scan flops  19,529 um2
+die                        291.330 x 468.990 um
+strip height               177.92 um
+top cell area, scan flops  20,392 um2
 =========================  =====================
 
 The strip is about 50 um higher than the first estimate of 120 um, because
@@ -359,6 +359,51 @@ once test_mode was left free in the flow and the chains were reordered in
 full, and its cause is not yet isolated. The router also reports 177
 uncounted faults between the top's M7 supply straps and the routing
 blockage over each tile, which is no shape of the GDS.
+
+The sign-off items that were run on top run 7, one group at a time, are
+listed below. Power and IR drop are estimates, because the tile and the
+SRAM enter them by their Liberty and stated power only. The tiles enter
+timing by their Liberty views. Clocks, DRC and LVS were not run on this
+layout.
+
+==========  ========  ============================================================
+Item        Verdict   Figures
+==========  ========  ============================================================
+slack       pass      setup +38.0 ps (slow), hold +5.7 ps (fast), every mode
+electrical  pass      13 of 13 items
+placement   pass      4 of 4 items
+grid        pass      7 of 7 items
+macros      pass      11 of 11 items
+routing     pass      5 of 5 items, 1.344 m of wire, 0 violations
+power       pass      132.1 mW on the workload, 1.56 mW leakage
+ir          pass      1.52% static drop (10.7 mV), against the top's 2.4%
+antenna     n/a       the kit has no antenna rules
+structure   pass      7 of 7 items, constant burst outputs and unread address bits listed
+crossings   pass      5 of 5 items
+==========  ========  ============================================================
+
+The project's own checks on the same layout are listed below, with the
+tile's first views and its netlist and SPEF inside each tile.
+
+====================  ==========  ==========  =======
+Check                 Figure      Limit       Verdict
+====================  ==========  ==========  =======
+insertion delay       535.5 ps    650 ps      pass
+skew                  135.4 ps    120 ps      fail
+flat setup, slow      -18.4 ps    0           fail
+flat hold, fast       +4.7 ps     0           pass
+hold buffer area      2.20%       7%          pass
+SLVT share            8.76%       32%         pass
+scan shift            32 chains   32          pass
+====================  ==========  ==========  =======
+
+The skew runs from the SRAM clock pins, which are clocked about 50 ps before
+the registers by design (400 ps at the earliest), to the read master's
+beat_word registers at 535.5 ps. The registers alone spread over about
+100 ps against the tree builder's aim of 40 ps, so the latest leaves must
+come in, or the SRAM lead must shrink at the cost of hold buffers at their
+inputs. The flat setup miss is a single path of 15 logic levels in the
+request queue (key2 to winner_idle), captured 56 ps before its launch.
 
 The run history and the reasons behind each fix are kept with the run
 records of top runs 5 to 7.
