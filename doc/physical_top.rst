@@ -347,14 +347,15 @@ Stage            Time (s)  WNS (ps)   TNS (ns)    Hold      Std cells    Rows us
 ===============  ========  =========  ==========  ========  ===========  ==========  ==========
 placement        49        -79.8      -4.96       -14.0     130,743      37.1%
 clock tree       270       +2.0       0           +6.2      137,751      38.6%
-global route     93        +26.6      0           +7.8      139,367      39.0%       3,626 ovfl.
+global route     93        +26.6      0           +7.8      139,367      39.0%       4,386 ovfl.
 detailed route   66                                         139,367      39.0%       0
 final            37        +31.8      0           +7.8      139,367      39.0%
 ===============  ========  =========  ==========  ========  ===========  ==========  ==========
 
-Global routing ends with overflow on M2, M4 and M6 along the south edge
-between x = 80 um and 160 um, every edge with free tracks left, and the
-detailed router closes it. It rose from about 150 tracks to this figure
+The first pass of global routing leaves 4,386 tracks of overflow (3,626
+after repair) on M2, M4 and M6 along the south edge between x = 80 um and
+160 um, every edge with free tracks left, and the detailed router closes
+it. It rose from about 150 tracks to this figure
 once test_mode was left free in the flow and the chains were reordered in
 full, and its cause is not yet isolated. The router also reports 177
 uncounted faults between the top's M7 supply straps and the routing
