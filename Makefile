@@ -140,7 +140,7 @@ TOP_FINAL_FLOW := $(FLOW)/vre_top/final_report.tcl
 TOP_FLOW       := $(FLOW)/vre_top/config.mk $(COMMON_FLOW) \
                   $(filter-out $(TOP_CTS_FLOW) $(TOP_FINAL_FLOW),$(wildcard $(FLOW)/vre_top/*.tcl))
 
-orfs_top = $(call orfs,vre_top) TILE_VIEWS=$(TILE_VIEWS)
+orfs_top = $(TOP_LAYOUT_ENV) $(call orfs,vre_top) TILE_VIEWS=$(TILE_VIEWS)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top early-top
 top: gds-top
@@ -153,7 +153,7 @@ synth-top: | $(TILE_LIBS)
 	  $(call synthesize,vre_top,$(BUILD)/vre_top,$(TOP_SDC),$(TOP_SYNTH_RTL)))
 
 floorplan-top: synth-top | $(TILE_LEF) $(TILE_LIBS)
-	$(call stage,vre_top,floorplan,synth,$(TOP_FLOW) $(TOP_SDC) $(TILE_LEF) $(TILE_LIBS),$(TOP_OUT)/2_floorplan.odb, \
+	$(call stage,vre_top,floorplan,synth,$(TOP_FLOW) $(TOP_LAYOUT_HOOKS) $(TOP_SDC) $(TILE_LEF) $(TILE_LIBS),$(TOP_OUT)/2_floorplan.odb, \
 	  mkdir -p $(TOP_OUT) && \
 	  cp $(BUILD)/vre_top/synth.v $(TOP_OUT)/1_2_yosys.v && \
 	  cp $(TOP_SDC) $(TOP_OUT)/1_2_yosys.sdc && \

@@ -86,13 +86,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched after global placement"
 
-# Test mode selects the port value of each reset past its synchronizer, and
-# the tester holds both resets while the chains shift.
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "lite_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, and the resets are held while the chains shift"
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_column[*].g_row[*].u_tile.scan_in_data"]
+modes  = ["func"]
+reason = "the column chains carry no data in func mode, where scan_en holds every scan mux in the tiles on its functional input"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,6 +104,25 @@ scheme = "synchroniser"
 from   = ["lite_rst_n"]
 modes  = ["func"]
 reason = "AXI4-Lite reset, asserted and released through two stages on lite_clk"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axi_arlen[0]", "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]",
+  "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+  "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_arburst[0]",
+  "m_axi_arburst[1]",
+]
+reason = "every read burst is ARLEN 3, ARSIZE 5 (32 bytes) and INCR, so these bits are constant"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "AXI4-Lite accesses are whole 32-bit words, so address bits 1 and 0 are not decoded"
 
 # -----------------------------------------------------------------------------
 # Power

@@ -15,6 +15,16 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_
 export PNR_EXE
 
 # -----------------------------------------------------------------------------
+# Layout settings
+# -----------------------------------------------------------------------------
+
+# The top's runs turn off laypnr's buffering against crosstalk, which no
+# limit of the project asks for and which took 29,857 buffers at global
+# route. PNR_AIM_PARTS changed nothing in the stock flow, so a hook sets it.
+TOP_LAYOUT_HOOKS := $(TOOLS_DIR)/layout_settings.tcl
+TOP_LAYOUT_ENV   := PRE_MACRO_PLACE_TCL=$(TOOLS_DIR)/layout_settings.tcl
+
+# -----------------------------------------------------------------------------
 # Steps
 # -----------------------------------------------------------------------------
 
