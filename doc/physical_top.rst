@@ -365,7 +365,8 @@ The sign-off items that were run on top run 7, one group at a time, are
 listed below. Power and IR drop are estimates, because the tile and the
 SRAM enter them by their Liberty and stated power only. The tiles enter
 timing by their Liberty views. Clocks, DRC and LVS were not run on this
-layout.
+layout, and the sdc, constrained and exceptions items were stopped
+unfinished.
 
 ==========  ========  ============================================================
 Item        Verdict   Figures
@@ -381,6 +382,8 @@ ir          pass      1.52% static drop (10.7 mV), against the top's 2.4%
 antenna     n/a       the kit has no antenna rules
 structure   pass      7 of 7 items, constant burst outputs and unread address bits listed
 crossings   pass      5 of 5 items
+corners     pass      11 of 11 items
+parasitics  pass      3 of 3 items
 ==========  ========  ============================================================
 
 The project's own checks on the same layout are listed below, with the

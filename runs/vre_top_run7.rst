@@ -74,7 +74,9 @@ whose capture clock arrives 56 ps before its launch clock. The flow read
 views, so the miss shows only in the flat session. Why the two sessions differ
 by 56 ps on a path inside the top was not found.
 
-Not run on this layout: sign-off's clocks item (more than 20 minutes on
-run 6 without an answer, so it was stopped), DRC and LVS. The tile views
+The corners and parasitics items passed (11 of 11, 3 of 3). Not run on
+this layout: sign-off's clocks item (more than 20 minutes on run 6 without
+an answer, so it was stopped), DRC and LVS. The sdc, constrained and
+exceptions items were stopped unfinished after 30 minutes. The tile views
 are the first tile's, and the figures move when the re-closed tile hands
 over new ones.
