@@ -229,7 +229,9 @@ chains hold every scan flop of the top.
 The budgets are the specification's: at most 650 ps from the clk pin to
 every flop and SRAM clock pin, the tile's own tree included, skew at most
 120 ps across the array, and registers on port paths within 30 ps of their
-clock's mean arrival.
+clock's mean arrival. The project's clock check takes skew over the flops
+alone, because the SRAMs are clocked about 50 ps ahead of their input
+registers on purpose, and counts the SRAMs for insertion delay.
 
 8 Constraints
 =============

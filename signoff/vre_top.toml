@@ -145,6 +145,7 @@ sources.VDD = [
   ["M9", 18.58, 334.0], ["M9", 18.58, 340.0], ["M9", 18.58, 346.0],
   ["M9", 18.58, 374.0], ["M9", 18.58, 380.0], ["M9", 18.58, 386.0],
   ["M9", 18.58, 414.0], ["M9", 18.58, 420.0], ["M9", 18.58, 426.0],
+  ["M9", 18.58, 454.0], ["M9", 18.58, 460.0], ["M9", 18.58, 466.0],
   ["M9", 58.58, 14.0], ["M9", 58.58, 20.0], ["M9", 58.58, 26.0],
   ["M9", 58.58, 54.0], ["M9", 58.58, 60.0], ["M9", 58.58, 66.0],
   ["M9", 58.58, 94.0], ["M9", 58.58, 100.0], ["M9", 58.58, 106.0],
@@ -156,6 +157,7 @@ sources.VDD = [
   ["M9", 58.58, 334.0], ["M9", 58.58, 340.0], ["M9", 58.58, 346.0],
   ["M9", 58.58, 374.0], ["M9", 58.58, 380.0], ["M9", 58.58, 386.0],
   ["M9", 58.58, 414.0], ["M9", 58.58, 420.0], ["M9", 58.58, 426.0],
+  ["M9", 58.58, 454.0], ["M9", 58.58, 460.0], ["M9", 58.58, 466.0],
   ["M9", 98.58, 14.0], ["M9", 98.58, 20.0], ["M9", 98.58, 26.0],
   ["M9", 98.58, 54.0], ["M9", 98.58, 60.0], ["M9", 98.58, 66.0],
   ["M9", 98.58, 94.0], ["M9", 98.58, 100.0], ["M9", 98.58, 106.0],
@@ -167,6 +169,7 @@ sources.VDD = [
   ["M9", 98.58, 334.0], ["M9", 98.58, 340.0], ["M9", 98.58, 346.0],
   ["M9", 98.58, 374.0], ["M9", 98.58, 380.0], ["M9", 98.58, 386.0],
   ["M9", 98.58, 414.0], ["M9", 98.58, 420.0], ["M9", 98.58, 426.0],
+  ["M9", 98.58, 454.0], ["M9", 98.58, 460.0], ["M9", 98.58, 466.0],
   ["M9", 138.58, 14.0], ["M9", 138.58, 20.0], ["M9", 138.58, 26.0],
   ["M9", 138.58, 54.0], ["M9", 138.58, 60.0], ["M9", 138.58, 66.0],
   ["M9", 138.58, 94.0], ["M9", 138.58, 100.0], ["M9", 138.58, 106.0],
@@ -178,6 +181,7 @@ sources.VDD = [
   ["M9", 138.58, 334.0], ["M9", 138.58, 340.0], ["M9", 138.58, 346.0],
   ["M9", 138.58, 374.0], ["M9", 138.58, 380.0], ["M9", 138.58, 386.0],
   ["M9", 138.58, 414.0], ["M9", 138.58, 420.0], ["M9", 138.58, 426.0],
+  ["M9", 138.58, 454.0], ["M9", 138.58, 460.0], ["M9", 138.58, 466.0],
   ["M9", 178.58, 14.0], ["M9", 178.58, 20.0], ["M9", 178.58, 26.0],
   ["M9", 178.58, 54.0], ["M9", 178.58, 60.0], ["M9", 178.58, 66.0],
   ["M9", 178.58, 94.0], ["M9", 178.58, 100.0], ["M9", 178.58, 106.0],
@@ -189,6 +193,7 @@ sources.VDD = [
   ["M9", 178.58, 334.0], ["M9", 178.58, 340.0], ["M9", 178.58, 346.0],
   ["M9", 178.58, 374.0], ["M9", 178.58, 380.0], ["M9", 178.58, 386.0],
   ["M9", 178.58, 414.0], ["M9", 178.58, 420.0], ["M9", 178.58, 426.0],
+  ["M9", 178.58, 454.0], ["M9", 178.58, 460.0], ["M9", 178.58, 466.0],
   ["M9", 218.58, 14.0], ["M9", 218.58, 20.0], ["M9", 218.58, 26.0],
   ["M9", 218.58, 54.0], ["M9", 218.58, 60.0], ["M9", 218.58, 66.0],
   ["M9", 218.58, 94.0], ["M9", 218.58, 100.0], ["M9", 218.58, 106.0],
@@ -200,6 +205,7 @@ sources.VDD = [
   ["M9", 218.58, 334.0], ["M9", 218.58, 340.0], ["M9", 218.58, 346.0],
   ["M9", 218.58, 374.0], ["M9", 218.58, 380.0], ["M9", 218.58, 386.0],
   ["M9", 218.58, 414.0], ["M9", 218.58, 420.0], ["M9", 218.58, 426.0],
+  ["M9", 218.58, 454.0], ["M9", 218.58, 460.0], ["M9", 218.58, 466.0],
   ["M9", 258.58, 14.0], ["M9", 258.58, 20.0], ["M9", 258.58, 26.0],
   ["M9", 258.58, 54.0], ["M9", 258.58, 60.0], ["M9", 258.58, 66.0],
   ["M9", 258.58, 94.0], ["M9", 258.58, 100.0], ["M9", 258.58, 106.0],
@@ -211,6 +217,19 @@ sources.VDD = [
   ["M9", 258.58, 334.0], ["M9", 258.58, 340.0], ["M9", 258.58, 346.0],
   ["M9", 258.58, 374.0], ["M9", 258.58, 380.0], ["M9", 258.58, 386.0],
   ["M9", 258.58, 414.0], ["M9", 258.58, 420.0], ["M9", 258.58, 426.0],
+  ["M9", 258.58, 454.0], ["M9", 258.58, 460.0], ["M9", 258.58, 466.0],
+  ["M9", 298.58, 14.0], ["M9", 298.58, 20.0], ["M9", 298.58, 26.0],
+  ["M9", 298.58, 54.0], ["M9", 298.58, 60.0], ["M9", 298.58, 66.0],
+  ["M9", 298.58, 94.0], ["M9", 298.58, 100.0], ["M9", 298.58, 106.0],
+  ["M9", 298.58, 134.0], ["M9", 298.58, 140.0], ["M9", 298.58, 146.0],
+  ["M9", 298.58, 174.0], ["M9", 298.58, 180.0], ["M9", 298.58, 186.0],
+  ["M9", 298.58, 214.0], ["M9", 298.58, 220.0], ["M9", 298.58, 226.0],
+  ["M9", 298.58, 254.0], ["M9", 298.58, 260.0], ["M9", 298.58, 266.0],
+  ["M9", 298.58, 294.0], ["M9", 298.58, 300.0], ["M9", 298.58, 306.0],
+  ["M9", 298.58, 334.0], ["M9", 298.58, 340.0], ["M9", 298.58, 346.0],
+  ["M9", 298.58, 374.0], ["M9", 298.58, 380.0], ["M9", 298.58, 386.0],
+  ["M9", 298.58, 414.0], ["M9", 298.58, 420.0], ["M9", 298.58, 426.0],
+  ["M9", 298.58, 454.0], ["M9", 298.58, 460.0], ["M9", 298.58, 466.0],
 ]
 sources.VSS = [
   ["M9", 43.58, 34.0], ["M9", 43.58, 40.0], ["M9", 43.58, 46.0],
@@ -279,6 +298,17 @@ sources.VSS = [
   ["M9", 243.58, 354.0], ["M9", 243.58, 360.0], ["M9", 243.58, 366.0],
   ["M9", 243.58, 394.0], ["M9", 243.58, 400.0], ["M9", 243.58, 406.0],
   ["M9", 243.58, 434.0], ["M9", 243.58, 440.0], ["M9", 243.58, 446.0],
+  ["M9", 283.58, 34.0], ["M9", 283.58, 40.0], ["M9", 283.58, 46.0],
+  ["M9", 283.58, 74.0], ["M9", 283.58, 80.0], ["M9", 283.58, 86.0],
+  ["M9", 283.58, 114.0], ["M9", 283.58, 120.0], ["M9", 283.58, 126.0],
+  ["M9", 283.58, 154.0], ["M9", 283.58, 160.0], ["M9", 283.58, 166.0],
+  ["M9", 283.58, 194.0], ["M9", 283.58, 200.0], ["M9", 283.58, 206.0],
+  ["M9", 283.58, 234.0], ["M9", 283.58, 240.0], ["M9", 283.58, 246.0],
+  ["M9", 283.58, 274.0], ["M9", 283.58, 280.0], ["M9", 283.58, 286.0],
+  ["M9", 283.58, 314.0], ["M9", 283.58, 320.0], ["M9", 283.58, 326.0],
+  ["M9", 283.58, 354.0], ["M9", 283.58, 360.0], ["M9", 283.58, 366.0],
+  ["M9", 283.58, 394.0], ["M9", 283.58, 400.0], ["M9", 283.58, 406.0],
+  ["M9", 283.58, 434.0], ["M9", 283.58, 440.0], ["M9", 283.58, 446.0],
 ]
 
 # -----------------------------------------------------------------------------

@@ -37,10 +37,18 @@ if {[llength $sinks] == 0} {
 }
 
 set sinks    [lsort -real -index 0 $sinks]
-set earliest [lindex $sinks 0]
 set latest   [lindex $sinks end]
 set latency  [lindex $latest 0]
-set skew     [expr {$latency - [lindex $earliest 0]}]
+
+# Skew is taken over the flops alone. The SRAMs are clocked about 50 ps
+# ahead of the registers that drive them on purpose, so they count for
+# insertion delay but not for skew.
+set flops [lsearch -all -inline -glob -index 2 $sinks *ASAP7*]
+if {[llength $flops] == 0} {
+  error "clock_latency.tcl: no flop clock pin has an arrival"
+}
+set earliest [lindex $flops 0]
+set skew     [expr {[lindex $flops end 0] - [lindex $earliest 0]}]
 
 # -----------------------------------------------------------------------------
 # Report
@@ -57,6 +65,7 @@ set out [open $report w]
 puts $out "Clock arrival at $check_top, $check_corner corner, from the clock pin (ps)"
 puts $out [format "%-12s %d" "Sinks" [llength $sinks]]
 puts $out [format "%-12s %d" "Macro pins" $macro_count]
+puts $out [format "%-12s %.1f" "Flop skew" $skew]
 puts $out [format "%-12s %d" "Unclocked" [llength $unclocked]]
 puts $out [format "%-12s %.1f" "Mean" [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]]
 puts $out ""
@@ -66,6 +75,10 @@ foreach sink [lrange [lreverse $sinks] 0 19] {
 }
 puts $out "Earliest"
 foreach sink [lrange $sinks 0 19] {
+  puts $out [format "  %8.1f  %-24s %s" {*}$sink]
+}
+puts $out "Earliest flops"
+foreach sink [lrange $flops 0 9] {
   puts $out [format "  %8.1f  %-24s %s" {*}$sink]
 }
 foreach pin $unclocked {
