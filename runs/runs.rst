@@ -3,24 +3,48 @@ Runs
 
 The table lists the layout runs that decided something. Figures are the
 flow's own, at the slow corner for setup and the fast corner for hold.
+Overflow is that of global routing after its last repair, DRC the
+detailed router's count, and area the standard cells' area at the last
+stage reached. Runs 3 to 7 of the top used the first tile's views
+(83.9 x 83.7 um); top run 8 uses the five-slot tile of tile run 3.
 
-=========  ======  =========  ==========  ========  ========  =====  ===========  ==========================
-Run        Level   Stage      WNS (ps)    TNS (ns)  Hold      DRC    Area (um2)   Commit
-=========  ======  =========  ==========  ========  ========  =====  ===========  ==========================
-tile 1     tile    GDS        +12.2       0         +2.7      0      4,220        9bfd24d (HEAD RTL)
-top 1      top     placement  -230.0      -153.7    n/a       n/a    n/a          fbec0b6
-=========  ======  =========  ==========  ========  ========  =====  ===========  ==========================
+=========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
+Run        Level   Stage      WNS (ps)   TNS (ns)  Hold     Overflow  DRC    Area (um2)   Commit
+=========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
+tile 1     tile    GDS        +12.2      0         +2.7     0         0      4,220        9bfd24d
+tile 2     tile    GDS        +1.8       0         n/a      n/a       0      n/a          198c475
+tile 3     tile    GDS        +14.7      0         +6.2     0         0      5,998        a789bdd
+top 1      top     placement  -230.0     -153.7    n/a      n/a       n/a    n/a          fbec0b6
+top 2      top     GDS        -24.1      -1.0      +3.1     349       0      n/a          not kept
+top 4      top     GDS        +21.9      0         +7.5     894       0      n/a          not kept
+top 5      top     GDS        +17.5      0         +7.4     107       0      n/a          not kept
+top 6      top     GDS        +18.9      0         +5.9     2,197     0      n/a          not kept
+top 7      top     GDS        +31.8      0         +7.8     3,626     0      n/a          not kept
+top 8      top     GDS        +17.9      0         +7.7     106       0      22,378       1a1a9ee
+=========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
-Tile run 1 took the tile from RTL to GDS on its designed floorplan
-(75.7 x 75.6 um, 68.0% at the start, 74.5% final). Sign-off's slack check on
-the final layout read +15.8 ps setup and +3.6 ps hold; the early check
-passed. Insertion delay 210 ps, skew 26 ps, hold buffers 1.7% of area, SLVT
-15.9%, eight of eight chains shift.
+Tile run 1 took the three-slot tile from RTL to GDS on its designed
+floorplan (75.7 x 75.6 um). Tile runs 2 and 3 took the five-slot RTL, and
+their record is vre_tile_run3.rst. Tile run 3 was rebuilt from commits
+a789bdd and b5f0fb6 with identical figures; the whole sign-off run on it
+passed every check but mutants.
 
 Top run 1 was synthesized from a working tree that held uncommitted brick
-path changes, so it does not rebuild exactly from a commit. It placed the top (97,896 synthesized cells, die 291.3 x 453.6 um)
-on its floorplan. The worst path runs from the read master's burst record
-through a decode to the enables of the 1,024-bit fill buffer, so the fix
-is in the RTL: register the per-beat enables a cycle ahead. The early
-sign-off check passed on the placed DEF. Clock tree and routing of the
-top were not run on this netlist.
+path changes, so it does not rebuild exactly from a commit. It placed the
+top at -230 ps, with the read master's fill-buffer enables as the worst
+path. The RTL fixes that followed took placement to -118 ps (commit
+86625bf), and a second round that made placement worse (-226 ps) was not
+taken.
+
+Top runs 2 to 7 ran while the top's flow was being written, and the commit
+of each was not kept. Each run record names the change that it tested.
+Top run 2 was the first routed top, with per-tile clock trunks and the
+SRAM clocks joined early. The runs from 4 to 7 have records of their own
+(vre_top_run5.rst to vre_top_run7.rst): crosstalk buffering turned off,
+scan stitching and reordering repaired, and test_mode given a buffered
+tree.
+
+Top run 8 is the integration run on the five-slot tile (die 317.1 x
+480.3 um). It placed at -108.1 ps, met timing from the clock tree on
+(+5.7 ps after the tree, +18.6 ps after global routing) and routed with no
+violation. Its sign-off results are in vre_top_run8.rst.
