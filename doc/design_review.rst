@@ -140,7 +140,7 @@ The findings of the first review are listed below.
      - The plan clocked the SRAMs 50 ps late, which S4 showed to be wrong.
        They are now clocked about 50 ps early.
      - hold-buffer check, hold at the fast corner
-     - planned, waits for the top's clock tree
+     - passes in top run 8: 2.5% of cell area, sign-off hold +5.4 ps
    * - R13
      - With bumps every 40 um taken as points, the drop under the SRAM row
        reaches 2.0 to 2.5% against the top's share.
@@ -207,7 +207,9 @@ The cases of the second review are listed below.
        drive their inputs, which also gives the read path time. The
        hold-buffer budget is redone in the physical design.
      - hold-buffer check, hold at the fast corner, flat timing
-     - planned, waits for the top's clock tree
+     - fixed: top run 8 clocks the SRAMs at 397 to 432 ps against a flop
+       mean of 468 ps, hold buffers take 2.5% of the top's cell area, and
+       sign-off hold at the fast corner is +5.4 ps
 
 3 Throughput change
 ===================
@@ -286,7 +288,9 @@ listed.
      - Synthesize both levels again, size the tile at 68% from the new
        count, and restate the outline and the cell count of section 11.6.
      - tile and top layout runs on the five-slot RTL
-     - open
+     - measured: tile run 3 is 92.4 um square at 68% (27,568 cells), and
+       top run 8 is 317.1 x 480.3 um; the specification's outline and
+       count follow
    * - C2
      - A request merges into an EMPTY entry in the cycle that the entry is
        taken for delivery, misses the mask that goes north, and its slot

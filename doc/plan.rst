@@ -1030,13 +1030,16 @@ commit 26eef68         3            33,454        0.236
 commit 198c475         3            18,058        0.437
 commit 198c475         4            15,855        0.498
 commit 198c475         5            15,063        0.524
+commit 26cee1d         5            15,211        0.519
 =====================  ===========  ============  ===========
 
 The older RTL read 4,338 bursts in its frame against 621 to 623 for every
 slot count of commit 198c475. Most of the gain therefore comes from the
 changes other than the slot count, and the fourth and fifth slots add 14%
 and 5%. Five slots are the smallest count that meets the requirement, with
-4.8% of margin.
+4.8% of margin. The pipeline stages that closed timing in the tile and the
+top cost 148 cycles, and at the RTL freeze (commit 26cee1d) the margin is
+3.8%. The workload run fails below 0.5.
 
 11.5 Ray setup and table load
 -----------------------------
@@ -1060,12 +1063,17 @@ have given about 382,000. The counts of the tile are listed below.
 Tile                Cells per tile     Array of nine and top  Source
 ==================  =================  =====================  ===============
 three brick slots   about 22,500       about 315,000          first synthesis
-five brick slots    not yet measured   not yet measured
+five brick slots    27,568             359,755                tile run 3, top run 8
 ==================  =================  =====================  ===============
 
-Each added slot holds 1,000 bits of brick image in flip-flops, with the
-bank read multiplexers widened to match, so the five-slot tile will be
-larger than the first count.
+The five-slot counts are those of synthesis at commit 26cee1d, with the
+top's own logic at 111,643 cells. After placement, the tree and repair the
+tile holds 33,826 cells and the top 138,266 besides the tiles, about
+443,000 in all. With five slots two rows would come nearer the planned
+320,000 placed cells (about 333,000), but TILE_ROWS stays at 3, as set at
+the first synthesis, and the throughput of section 11 is measured with
+it. The counts are over the plan's estimate, and no function was taken
+out to meet it.
 
 12 Verification
 ===============
