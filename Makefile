@@ -137,8 +137,9 @@ TOP_OUT       := $(call results,vre_top)
 TOP_CTS_FLOW   := $(addprefix $(FLOW)/vre_top/,clock.tcl post_cts.tcl sram_clock.tcl scan_reorder.tcl)
 TOP_ROUTE_FLOW := $(FLOW)/vre_top/config.mk
 TOP_FINAL_FLOW := $(FLOW)/vre_top/final_report.tcl
+TOP_ECO_FLOW   := $(addprefix $(FLOW)/vre_top/,eco_select.tcl eco_apply.tcl) signoff/checks/timing_session.tcl
 TOP_FLOW       := $(FLOW)/vre_top/config.mk $(COMMON_FLOW) \
-                  $(filter-out $(TOP_CTS_FLOW) $(TOP_FINAL_FLOW),$(wildcard $(FLOW)/vre_top/*.tcl))
+                  $(filter-out $(TOP_CTS_FLOW) $(TOP_FINAL_FLOW) $(TOP_ECO_FLOW),$(wildcard $(FLOW)/vre_top/*.tcl))
 
 orfs_top = $(TOP_LAYOUT_ENV) $(call orfs,vre_top) TILE_VIEWS=$(TILE_VIEWS)
 
@@ -185,6 +186,47 @@ gds-top: route-top
 	$(call stage,vre_top,gds,route,$(TOP_FINAL_FLOW),$(TOP_OUT)/6_final.gds, \
 	  $(orfs_top) do-finish do-gds && \
 	  $(call write_def,vre_top,$(TOP_OUT)/6_final.odb,$(BUILD)/vre_top/final.def))
+
+# -----------------------------------------------------------------------------
+# ECO on the routed top
+# -----------------------------------------------------------------------------
+
+# Flat timing, with every tile's netlist and parasitics, counts delays that
+# the top's own session leaves out. The ECO stage chooses threshold swaps in
+# flat sessions, one corner each: setup at the slow corner, hold at the fast
+# one with the setup swaps in, then both again with every swap. It gives the
+# filled database the swaps, and the flow's final report and GDS merge run
+# again on it as the flow variant eco. The swapped twins share footprint and
+# pins, so the routing stands. The variant's logs start as copies of the
+# routed run's, so that the flow gate reads every stage.
+TOP_ECO      := $(BUILD)/vre_top/results/asap7/vre_top/eco
+TOP_ECO_LOGS := $(BUILD)/vre_top/logs/asap7/vre_top/eco
+ECO_SETUP_PS ?= 5
+ECO_HOLD_PS  ?= 2
+
+# $(call eco_session,CORNER,LIBS,STEP,SWAPS_IN,SWAPS_OUT)
+eco_session = $(call session,vre_top,$(1),$(2) $(SRAM_LIB),$(TOP_OUT)/6_final.v,$(TOP_OUT)/6_final.spef,$(TOP_SDC),$(TOP_BLOCKS)) \
+              ROOT_DIR=$(ROOT) ECO_STEP=$(3) ECO_SETUP_PS=$(ECO_SETUP_PS) ECO_HOLD_PS=$(ECO_HOLD_PS) \
+              ECO_SWAPS_IN=$(4) ECO_SWAPS_OUT=$(5) $(call layout_script,$(FLOW)/vre_top/eco_select.tcl) \
+              > $(TOP_ECO)/eco_$(3)_$(1).log 2>&1 || { grep '^ECO\|rror' $(TOP_ECO)/eco_$(3)_$(1).log; exit 1; }
+
+.PHONY: eco-top
+eco-top: gds-top
+	$(call stage,vre_top,eco,gds,$(TOP_ECO_FLOW),$(TOP_ECO)/6_final.gds, \
+	  rm -rf $(TOP_ECO) $(TOP_ECO_LOGS) && mkdir -p $(TOP_ECO) $(TOP_ECO_LOGS) && \
+	  cp $(call flow_logs,vre_top)/*.json $(TOP_ECO_LOGS)/ && rm -f $(TOP_ECO_LOGS)/6_report.json && \
+	  $(call eco_session,slow,$(SLOW_LIBS),setup,,$(TOP_ECO)/swaps_setup.txt) && \
+	  $(call eco_session,fast,$(FAST_LIBS),hold,$(TOP_ECO)/swaps_setup.txt,$(TOP_ECO)/swaps_hold.txt) && \
+	  $(call eco_session,slow,$(SLOW_LIBS),verify,$(TOP_ECO)/swaps_hold.txt,$(TOP_ECO)/swaps.txt) && \
+	  $(call eco_session,fast,$(FAST_LIBS),verify,$(TOP_ECO)/swaps.txt,$(TOP_ECO)/swaps_checked.txt) && \
+	  cmp $(TOP_ECO)/swaps.txt $(TOP_ECO)/swaps_checked.txt && \
+	  grep -h '^ECO' $(TOP_ECO)/eco_*.log && \
+	  ECO_DB_IN=$(TOP_OUT)/6_1_fill.odb ECO_DB_OUT=$(TOP_ECO)/6_1_fill.odb ECO_SWAPS=$(TOP_ECO)/swaps.txt \
+	    $(call layout_script,$(FLOW)/vre_top/eco_apply.tcl) > $(TOP_ECO)/eco_apply.log 2>&1 && \
+	  tail -1 $(TOP_ECO)/eco_apply.log && \
+	  cp $(TOP_OUT)/6_1_fill.sdc $(TOP_OUT)/6_final.sdc $(TOP_ECO)/ && \
+	  $(orfs_top) FLOW_VARIANT=eco do-6_report do-gds && \
+	  $(call write_def,vre_top,$(TOP_ECO)/6_final.odb,$(BUILD)/vre_top/eco.def))
 
 # Sign-off's feed points at the bump sites that the top's die holds
 BUMPS_TOP = python3 $(FLOW)/vre_top/bump_sources.py $(BUILD)/vre_top/floorplan.def signoff/vre_top.toml
@@ -254,12 +296,15 @@ function-top:
 
 # The stage each level has reached so far: CI takes the flow that far
 CI_TILE_STAGE ?= final
-CI_TOP_STAGE  ?= final
+CI_TOP_STAGE  ?= eco
 
-flow_logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
-flow_gate = $(PYTHON) signoff/checks/flow_gate.py $(1) $(call flow_logs,$(1)) signoff/pending --stage $(2)
+# The ECO's variant holds the logs of every stage, its final report its own
+flow_logs = $(BUILD)/$(1)/logs/asap7/$(1)/$(if $(filter eco,$(2)),eco,base)
+flow_gate = $(PYTHON) signoff/checks/flow_gate.py $(1) $(call flow_logs,$(1),$(2)) signoff/pending \
+            --stage $(if $(filter eco,$(2)),final,$(2))
 
 stage_target_final = gds
+stage_target_eco   = eco
 stage_target_route = route
 stage_target_grt   = grt
 stage_target_cts   = cts
@@ -292,7 +337,7 @@ picture-tile:
 picture-top:
 	$(call picture,$(BUILD)/vre_top/$(PICTURE_TOP_DEF),runs/vre_top.png,700,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_VIEWS)/vre_tile.lef)
 
-PICTURE_TOP_DEF ?= placed.def
+PICTURE_TOP_DEF ?= eco.def
 
 # -----------------------------------------------------------------------------
 # Continuous integration

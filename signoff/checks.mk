@@ -124,8 +124,8 @@ session = CHECK_TOP=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(3)" CHECK_NETLIST=$(4) 
 
 TILE_NETLIST = $(TILE_OUT)/6_final.v
 TILE_SPEF    = $(TILE_OUT)/6_final.spef
-TOP_NETLIST  = $(TOP_OUT)/6_final.v
-TOP_SPEF     = $(TOP_OUT)/6_final.spef
+TOP_NETLIST  = $(TOP_ECO)/6_final.v
+TOP_SPEF     = $(TOP_ECO)/6_final.spef
 TOP_LIBS     = $(SLOW_LIBS) $(SRAM_LIB)
 TOP_BLOCKS   = vre_tile $(TILE_VIEWS)/6_final.v $(TILE_VIEWS)/6_final.spef
 
@@ -176,7 +176,7 @@ check-cells-tile:
 	$(call record,vre_tile,cells,$(call cell_check,vre_tile,$(BUILD)/vre_tile/final.def,$(KIT_LEFS)))
 
 check-cells-top:
-	$(call record,vre_top,cells,$(call cell_check,vre_top,$(BUILD)/vre_top/final.def,$(KIT_LEFS) $(TILE_LEF) $(SRAM_LEF)))
+	$(call record,vre_top,cells,$(call cell_check,vre_top,$(BUILD)/vre_top/eco.def,$(KIT_LEFS) $(TILE_LEF) $(SRAM_LEF)))
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -257,7 +257,8 @@ checks:
 # Whole sign-off
 # -----------------------------------------------------------------------------
 
-# Both levels to GDS, the sign-off command on each, then every project
+# Both levels to GDS (the top through its ECO), the sign-off command on each
+# (the top's with four jobs, which its memory allows), then every project
 # check. A failing step stops nothing after it, and the target fails at the
 # end if any step failed. Misses are the next work and stand in
 # signoff/pending.
@@ -267,10 +268,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); \
 	status=0; \
-	$(MAKE) --no-print-directory gds-tile views-tile gds-top || status=1; \
+	$(MAKE) --no-print-directory gds-tile views-tile eco-top || status=1; \
 	signoff run signoff/vre_tile.toml --out $(SIGNOFF_OUT)/vre_tile.full > $(SIGNOFF_OUT)/vre_tile.full.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT)/vre_tile.full.log; \
-	signoff run signoff/vre_top.toml -D tile_views=$(TILE_VIEWS) --out $(SIGNOFF_OUT)/vre_top.full > $(SIGNOFF_OUT)/vre_top.full.log 2>&1 || status=1; \
+	signoff run signoff/vre_top.toml -D tile_views=$(TILE_VIEWS) -j 4 --out $(SIGNOFF_OUT)/vre_top.full > $(SIGNOFF_OUT)/vre_top.full.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT)/vre_top.full.log; \
 	$(MAKE) --no-print-directory -k check-floorplan-tile check-floorplan-top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
