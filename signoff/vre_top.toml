@@ -11,10 +11,11 @@ related_clocks = [["clk", "lite_clk"]]
 [vars]
 tile_views = "build/vre_tile/results/asap7/vre_tile/base"
 
+# The routed top after its ECO stage
 [files]
 synth = "build/vre_top/synth.v"
-def   = "build/vre_top/final.def"
-gds   = "build/vre_top/results/asap7/vre_top/base/6_final.gds"
+def   = "build/vre_top/eco.def"
+gds   = "build/vre_top/results/asap7/vre_top/eco/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros
