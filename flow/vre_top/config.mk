@@ -85,7 +85,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export CTS_ARGS    = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-                     -max_skew 40 -repair_clock_nets
+                     -max_skew 20 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export TOP_SRAM_CLOCK_LEAD    = 50

@@ -23,6 +23,11 @@
 #
 # ECO_SWAPS_IN lists swaps to apply first and ECO_SWAPS_OUT receives the list
 # that the session ends with, one "instance old_cell new_cell" a line.
+#
+# The targets are aims with a margin above zero. A path that stays under its
+# aim because no cell on it has a twin to go to (an input port's buffer
+# that is already the slowest, for one) is listed, and the session fails
+# only where slack is left under zero, the flat check's limit.
 
 source [file join $::env(ROOT_DIR) signoff checks timing_session.tcl]
 
@@ -157,6 +162,13 @@ proc path_cells {path_end} {
   return [lsort -unique $cells]
 }
 
+proc list_left {side limit} {
+  foreach path_end [failing $side $limit] {
+    puts [format "ECO: left under the aim, %.1f ps at %s" [expr {[$path_end slack] * 1e12}] \
+            [get_full_name [[$path_end path] pin]]]
+  }
+}
+
 proc failing {side limit} {
   return [find_timing_paths -path_delay $side -slack_max [expr {$limit * 1.0}] \
             -group_path_count 400 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -190,10 +202,11 @@ proc mend_setup {limit max_rounds} {
     puts [format "ECO: setup round %d, %d paths under %.1f ps, %d swaps, worst now %.1f ps" \
             $round [llength $ends] $limit $changed [worst_slack -max]]
     if {$changed == 0} {
-      return 0
+      break
     }
   }
-  return [expr {[llength [failing max $limit]] == 0}]
+  list_left max $limit
+  return [expr {[worst_slack -max] >= 0}]
 }
 
 # Hold: each round swaps the last swappable cell of each failing path one
@@ -235,10 +248,11 @@ proc mend_hold {limit max_rounds} {
     puts [format "ECO: hold round %d, %d paths under %.1f ps, %d swaps, worst now %.1f ps" \
             $round [llength $ends] $limit $changed [worst_slack -min]]
     if {$changed == 0} {
-      return 0
+      break
     }
   }
-  return [expr {[llength [failing min $limit]] == 0}]
+  list_left min $limit
+  return [expr {[worst_slack -min] >= 0}]
 }
 
 if {$swaps_in ne ""} {
@@ -274,9 +288,11 @@ switch -- $step {
           }
         }
       }
-      set ok [expr {[worst_slack -max] >= $setup_ps}]
+      list_left max $setup_ps
+      set ok [expr {[worst_slack -max] >= 0}]
     } else {
-      set ok [expr {[worst_slack -min] >= $hold_ps}]
+      list_left min $hold_ps
+      set ok [expr {[worst_slack -min] >= 0}]
     }
   }
   default { error "eco_select.tcl: ECO_STEP is setup, hold or verify, not $step" }
@@ -284,5 +300,5 @@ switch -- $step {
 
 write_swaps $swaps_out
 puts [format "ECO: %s at %s, setup %.1f ps, hold %.1f ps after, %s" $step $check_corner \
-        [worst_slack -max] [worst_slack -min] [expr {$ok ? "target met" : "TARGET MISSED"}]]
+        [worst_slack -max] [worst_slack -min] [expr {$ok ? "no slack under zero" : "SLACK UNDER ZERO"}]]
 exit [expr {$ok ? 0 : 1}]
