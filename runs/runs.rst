@@ -21,6 +21,8 @@ top 5      top     GDS        +17.5      0         +7.4     107       0      n/a
 top 6      top     GDS        +18.9      0         +5.9     2,197     0      n/a          not kept
 top 7      top     GDS        +31.8      0         +7.8     3,626     0      n/a          not kept
 top 8      top     GDS        +17.9      0         +7.7     106       0      22,378       1a1a9ee
+top 9      top     ECO        +17.9      0         +7.7     106       0      22,378       dafd014
+top 10     top     ECO        +18.7      0         +7.9     151       0      22,300       5ea8b43
 =========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
 Tile run 1 took the three-slot tile from RTL to GDS on its designed
@@ -47,4 +49,15 @@ tree.
 Top run 8 is the integration run on the five-slot tile (die 317.1 x
 480.3 um). It placed at -108.1 ps, met timing from the clock tree on
 (+5.7 ps after the tree, +18.6 ps after global routing) and routed with no
-violation. Its sign-off results are in vre_top_run8.rst.
+violation. Its sign-off results are in vre_top_run8.rst. It was rebuilt
+from commit dafd014 with identical figures, and the sign-off command ran
+whole on that layout: 26 items passed (drc on 314 of 1,568 windows
+among them), clocks failed on the skew of the port registers, levels
+failed because no tile run stood on this machine, and mutants stayed open.
+
+Top run 9 is run 8 through the new ECO stage, which mends flat timing by
+threshold swaps (vre_top_run9.rst). Top run 10 builds the tree with a
+20 ps skew limit, for the port registers, and takes the ECO onto it
+(vre_top_run10.rst). The flow's final report reads the same slack before
+and after the swaps, which shorten paths that its own session reads as
+met.

@@ -50,3 +50,31 @@ difference in the capture clock was not found. The hold miss of 0.1 ps
 runs through a full adder in the ray scheduler. Both are open, and an ECO
 on the routed database (a faster cell on the setup path and a delay cell
 on the hold path) is the next step.
+
+Whole sign-off run
+------------------
+
+Run 8 was rebuilt from commit dafd014 with identical figures, and the
+sign-off command ran whole on its layout (before any ECO), in both modes
+and at every corner, with four jobs, in 2 hours 25 minutes. The summary
+line and the failing checks read:
+
+::
+
+    SIGNOFF FAIL vre_top (not signed off): 26 passed; failed: clocks, levels;
+      open: mutants
+    fail port_skew/func/SS/clk: 0.043698 ns (at most 0.037035),
+         u_brick_path.u_read_master.m_axi_araddr[21]$_DFFE_PP_/CLK at 0.492,
+         mean 0.4483; 23 of 638 port registers over
+    fail port_skew/func/TT/clk: 0.037082 ns (at most 0.037035), ...; 3 of 638 over
+    fail vre_tile: no run of its own has judged this GDS
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Slack passed (+26.4 ps setup at the slow corner, +5.4 ps hold at the fast
+one), as did drc (on 314 of the die's 1,568 windows, drawn by the command),
+lvs, routing, electrical, ir, power (131.2 mW), gatesim (24 of 24), rtl,
+equiv, crossings, sdc, constrained and exceptions. The testbench's runs
+took 41 s in all, 1 s over the 40 s that the command notes. The figures
+went to runs/signoff.csv. The clocks failure is taken up in top run 10.
+The levels failure needs the tile's own run on this machine, which was
+lost with the earlier build folder, and the tile was run again.
