@@ -1170,10 +1170,12 @@ The runs are listed below, selected with +test=NAME.
      - throughput, R1, R10, power
    * - basic
      - reset values, byte strobes and a start write with its strobe off,
-       then four frames back to back: two 8 x 4 frames on a 32 x 32 x 32
+       then frames back to back: two 8 x 4 frames on a 32 x 32 x 32
        volume with axis-aligned views, one packet on a 32 x 32 x 64 volume,
-       and the same packet on nine tiles at once
-     - smoke, R4, scheduler
+       the same packet on nine tiles at once, a 16 x 2 frame of opaque
+       entries, and two packets whose rays start in eight bricks each,
+       along +x and along -z
+     - smoke, R4, scheduler, tile request order
    * - faces
      - 100 x 16 x 40 volume, views leaving through each far face, three
        frames
@@ -1235,6 +1237,13 @@ The testbench also applies the rules below.
 * When the step has one non-zero axis and every ray starts in the same
   non-empty brick, a pair of the next brick along that axis must be read,
   whether a ray reaches it or not (section 4.7).
+* In a one-packet frame whose eight rays start in eight non-empty bricks,
+  each with pairs that no other brick of the packet and no prefetch one step
+  on from the five front-most shares, every one of the five front-most
+  bricks (by the depth of section 3.4, ties to the lower ray) must have a
+  pair read before any pair of the other three. The five requests reach the
+  top before its region tables are loaded, while the other three wait for a
+  free slot, which takes a delivery and the samples of a ray in its brick.
 
 12.5 Coverage and mutants
 -------------------------

@@ -133,7 +133,22 @@ def case_basic():
                        u=(0, fixed(3.5), 0), v=(0, 0, fixed(7.5)), step=(2 * vre.ONE, 0, 0),
                        threshold=vre.FULL, table=make_table(lambda i: 255, (255, 60, 0), (255, 200, 120)),
                        sphere=vre.Sphere(12, 14, 16, 64, 90), **addresses(4))
-    return [first, second, single, repeated, opaque]
+
+    # One packet whose eight rays start in eight bricks, 11 to 16 along +x,
+    # then 8 down to 3 along -z, near the side of each brick where they
+    # enter. U and V keep every ray in its own rows of pairs, so each brick
+    # has pairs of its own, and every ray composites 23 samples and ends.
+    along_x = vre.Frame(dims=(72, 32, 16), width=4, height=2,
+                        origin=(fixed(56.2), fixed(0.5), fixed(0.3)),
+                        u=(fixed(-4), fixed(7.9), 0), v=(fixed(7.9), 0, fixed(7.9)),
+                        step=(fixed(0.25), 0, 0), threshold=4000, table=make_table(lambda i: 40, *WARM),
+                        sphere=vre.Sphere(60, 16, 8, 100, 120), **addresses(5))
+    along_z = vre.Frame(dims=(32, 16, 40), width=4, height=2,
+                        origin=(fixed(0.5), fixed(0.3), fixed(23.9)),
+                        u=(fixed(7.9), 0, fixed(4)), v=(0, fixed(7.9), fixed(-7.95)),
+                        step=(0, 0, fixed(-0.25)), threshold=4000, table=make_table(lambda i: 40, *COOL),
+                        sphere=vre.Sphere(16, 8, 20, 100, 120), **addresses(6))
+    return [first, second, single, repeated, opaque, along_x, along_z]
 
 
 def case_faces():

@@ -15,6 +15,8 @@ module vre_tb;
   localparam int IRQ_GRACE       = 4;
   localparam int START_OFFSETS   = 8;
   localparam int SETUP_CYCLES    = 40;
+  localparam int RAYS            = 8;
+  localparam int BRICK_SLOTS     = 5;
   localparam real LEAST_SAMPLES  = 0.5;
 
   // ---------------------------------------------------------------------------
@@ -558,6 +560,126 @@ module vre_tb;
       $display("frame %0d: prefetch of brick (%0d, %0d, %0d) seen", frame, neighbour[0], neighbour[1], neighbour[2]);
   endtask
 
+  function automatic int brick_depth(input int frame, input int brick [3]);
+    int depth;
+    depth = 0;
+    for (int axis = 0; axis < 3; axis++)
+      if (step_of(frame, axis) > 0)
+        depth += brick[axis];
+      else if (step_of(frame, axis) < 0)
+        depth += 63 - brick[axis];
+    return depth;
+  endfunction
+
+  // Pairs of a brick and its apron inside the volume, as {pz, py, px}
+  function automatic int brick_pairs(input int brick [3], output int pairs [8][3]);
+    int count;
+    count = 0;
+    for (int pz = brick[2]; pz <= brick[2] + 1; pz++)
+      for (int py = brick[1]; py <= brick[1] + 1; py++)
+        for (int px = brick[0] >> 1; px <= (brick[0] + 1) >> 1; px++)
+          if (pair_inside(px, py, pz)) begin
+            pairs[count] = '{px, py, pz};
+            count++;
+          end
+    return count;
+  endfunction
+
+  function automatic bit pair_listed(input int pair [3], input int pairs [8][3], input int count);
+    for (int i = 0; i < count; i++)
+      if (pairs[i][0] == pair[0] && pairs[i][1] == pair[1] && pairs[i][2] == pair[2])
+        return 1;
+    return 0;
+  endfunction
+
+  // In a one-packet frame whose eight rays start in eight bricks, every ray
+  // waits at the start and the tile fills its five slots with the five
+  // front-most bricks by depth, ties to the lower ray. The other three are
+  // asked for only once a slot is free again, which takes a delivery and the
+  // ray's samples in that brick, while the five reach the top before its
+  // region tables are loaded. So every front brick is read before any rear
+  // one. The check needs pair sets that no other brick of the packet, nor a
+  // prefetch one step on from a front brick, shares.
+  task automatic check_first_requests(input int frame);
+    int     brick   [RAYS][3];
+    int     pairs   [RAYS][8][3];
+    int     count   [RAYS];
+    int     depth   [RAYS];
+    bit     front   [RAYS];
+    int     ahead   [3];
+    int     shared  [8][3];
+    int     shared_count;
+    int     rank;
+    longint read;
+    longint earliest;
+    longint front_start;
+    longint rear_first;
+    int     rear_ray;
+
+    if (image_width(frame) != 4 || image_height(frame) != 2 || u_dram.region_errors)
+      return;
+    for (int ray = 0; ray < RAYS; ray++) begin
+      if (!first_brick(frame, ray & 3, ray >> 2, brick[ray]))
+        return;
+      if (brick_empty(frame, brick[ray][0], brick[ray][1], brick[ray][2]))
+        return;
+      count[ray] = brick_pairs(brick[ray], pairs[ray]);
+      depth[ray] = brick_depth(frame, brick[ray]);
+    end
+    for (int ray = 0; ray < RAYS; ray++)
+      for (int other = 0; other < RAYS; other++)
+        if (other != ray)
+          for (int i = 0; i < count[ray]; i++)
+            if (pair_listed(pairs[ray][i], pairs[other], count[other]))
+              return;
+
+    for (int ray = 0; ray < RAYS; ray++) begin
+      rank = 0;
+      for (int other = 0; other < RAYS; other++)
+        if (depth[other] < depth[ray] || (depth[other] == depth[ray] && other < ray))
+          rank++;
+      front[ray] = rank < BRICK_SLOTS;
+    end
+
+    for (int ray = 0; ray < RAYS; ray++)
+      for (int axis = 0; axis < 3; axis++)
+        if (front[ray] && step_of(frame, axis) != 0) begin
+          ahead        = brick[ray];
+          ahead[axis] += step_of(frame, axis) > 0 ? 1 : -1;
+          shared_count = brick_pairs(ahead, shared);
+          for (int other = 0; other < RAYS; other++)
+            if (!front[other])
+              for (int i = 0; i < count[other]; i++)
+                if (pair_listed(pairs[other][i], shared, shared_count))
+                  return;
+        end
+
+    front_start = 0;
+    rear_first  = -1;
+    rear_ray    = 0;
+    for (int ray = 0; ray < RAYS; ray++) begin
+      earliest = -1;
+      for (int i = 0; i < count[ray]; i++) begin
+        read = u_dram.first_read(pairs[ray][i][0], pairs[ray][i][1], pairs[ray][i][2]);
+        if (read >= 0 && (earliest < 0 || read < earliest))
+          earliest = read;
+      end
+      if (front[ray] && earliest < 0)
+        fail("requests", $sformatf("frame %0d: no pair of ray %0d's first brick was read", frame, ray));
+      else if (front[ray] && earliest > front_start)
+        front_start = earliest;
+      else if (!front[ray] && earliest >= 0 && (rear_first < 0 || earliest < rear_first)) begin
+        rear_first = earliest;
+        rear_ray   = ray;
+      end
+    end
+    if (rear_first >= 0 && rear_first <= front_start)
+      fail("requests", $sformatf("frame %0d: ray %0d, behind five others, had its brick read in cycle %0d, before every front brick (cycle %0d)",
+                                 frame, rear_ray, rear_first, front_start));
+    else
+      $display("frame %0d: front bricks read by cycle %0d, rear bricks from cycle %0d", frame, front_start, rear_first);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Frame steps
   // ---------------------------------------------------------------------------
@@ -672,6 +794,7 @@ module vre_tb;
     last_frame_cycles       = int'(frame_cycles);
     cycles_of_frame[frame]  = int'(frame_cycles);
     check_reads(frame);
+    check_first_requests(frame);
 
     write_register(REG_STATUS, 32'hE);
     irq_grace_until = cycle + IRQ_GRACE;
@@ -974,6 +1097,7 @@ module vre_tb;
       close_frame(frame);
       expect_quiet(100);
     end
+
   endtask
 
   task automatic run_empty();

@@ -67,7 +67,7 @@ module vre_tb_dram (
   int     frame_bursts     = 0;
   int     tables_begun     = 0;
   longint last_activity    = 0;
-  bit     pairs_read [longint];
+  longint pairs_read [longint];
 
   // ---------------------------------------------------------------------------
   // Open bursts, in order of acceptance
@@ -155,6 +155,13 @@ module vre_tb_dram (
 
   function automatic bit pair_read(input int px, input int py, input int pz);
     return pairs_read.exists((longint'(pz) * pairs_y + py) * pairs_x + px);
+  endfunction
+
+  // Cycle in which a pair was first read in this frame, or -1.
+  function automatic longint first_read(input int px, input int py, input int pz);
+    longint pair;
+    pair = (longint'(pz) * pairs_y + py) * pairs_x + px;
+    return pairs_read.exists(pair) ? pairs_read[pair] : -1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -245,7 +252,8 @@ module vre_tb_dram (
           error = 1;
       if (!error)
         image = pair_image(pair);
-      pairs_read[pair] = 1;
+      if (!pairs_read.exists(pair))
+        pairs_read[pair] = cycle;
       volume_bursts++;
     end else begin
       fail("dram", $sformatf("burst 0x%010h lies outside the volume and both region tables", address));
