@@ -1252,6 +1252,51 @@ The bench runs are also measured for line and branch coverage of the RTL and
 against mutants, to the bars of the sign-off command. A mutant that survives
 is answered with a better test, not an exclusion.
 
+Some mutants of the current draw change only when things happen inside the
+block, never the pixels, the reads or any other outcome at the ports that
+the Deseronto-VRE interface specifies. The interface leaves the cycle of
+every pixel and read open, and bounds time only by the throughput of the
+workload run, so no test can tell these mutants from the design. They are
+listed below with the reason, and stay as survivors.
+
+=====  ======  ==============================================  ==============================================================
+Level  Number  Change                                          Why no port shows it
+=====  ======  ==============================================  ==============================================================
+tile   2       no leap of two steps, one step taken instead    A leap passes only positions inside a region that an EMPTY
+                                                               slot covers, so the ray reaches the same samples with either
+                                                               length. It costs at most one issue slot per region.
+tile   12      counts 2048 to 2063 leap 8 steps, not 16        As above, one issue slot for each such ray.
+tile   5       a ray inside an EMPTY slot's region counts as   The slots are checked again before a reservation, so no
+               waiting, and that slot as free                  request leaves for a covered brick. The ray only holds back
+                                                               other requests until it leaves the region, and an EMPTY slot
+                                                               given up is asked for again and answered without a read.
+tile   9       one ray counts as in flight while any sample    Its pixel leaves at most eight cycles late, when its own
+               is at the table lookup                          issue slot leaves a gap in that stage.
+tile   19      bit 5 of the least z of rays 2 and 3 stuck at   The rear corner can be lower, so fewer slots count as spare
+               0 in the rear corner                            and look-ahead requests wait. The same bricks are asked for.
+tile   105     ray 7 notes the look-ahead brick of every       The brick is 8 steps on from another active ray, which
+               other ray that issues, not its own              samples it anyway, so only the time of a request changes.
+tile   106     a pick is reserved although its ray ended in    One extra request for a brick of that ray, which lands in a
+               the three cycles since                          slot that is free again at once. Pixels do not change.
+top    2       z lower bound taken as zero at P0 = L - 2, not  At P0 = L the divider gives quotient 0 and remainder 0, so the
+               at P0 = L, for a negative step                  lowest step is 0 with or without the flag. At L - 2 the
+                                                               numerator is negative and already sets it.
+top    7       one tile (column 1, row 0) leaves one ray out   A slot can be reserved while that ray samples it. The slot
+               when it checks whether a slot is in use         then shows as not arrived, so the ray waits and asks for its
+                                                               brick again, and no sample reads the new image.
+top    14      every EMPTY message also addresses the tile at  A tile drops a delivery that no slot waits for, and an EMPTY
+               bit 2 of the destination mask                   answer is the same whoever asked, so only a bus beat is lost.
+=====  ======  ==============================================  ==============================================================
+
+Two survivors of the top can lose data and are not covered yet. Mutant 1
+lets the brick cache choose as victim a way whose fill is still on its
+way, which no run brings about. Mutant 23 makes pixel FIFO 0 report two free entries too many, so it
+overflows only when the sink stops while a whole round trip of pixels
+streams in on column 0. A stall run whose sink opened for runs of 9 to 45
+cycles between 80-cycle stops, and a table rewrite right after the start
+(for control mutant 90, which loads the shadow table in every cycle), did
+not catch them and were not kept.
+
 12.6 Project checks
 -------------------
 
