@@ -14,11 +14,11 @@ S4. Runs are named by their testbench run (+test=NAME) or by the sign-off or
 project check.
 
 The Status column gives the outcome of the covering runs made so far. All
-twelve testbench runs pass on commit 198c475, and the workload run gives
-0.524 samples per tile per cycle. The mutant check passed on commit
-cc271f0. The tile was taken to GDS on the RTL before commit 198c475 (tile
-run 1), and the top has only been placed (top run 1). A row whose covering
-run has not been made stands as planned.
+twelve testbench runs pass on the frozen RTL (commit 26cee1d), and the
+workload run gives 0.519 samples per tile per cycle. Both levels have been
+taken to GDS (tile run 3, top runs 8 to 10), and the sign-off command has
+run whole on tile run 3 and top run 8. A row whose covering run has not
+been made stands as planned.
 
 1 First review
 ==============
@@ -189,8 +189,8 @@ The cases of the second review are listed below.
      - Both edges of each reset pass the two-stage synchronizer.
      - handshakes, core_reset, lite_reset, both_resets, four-state reset
        check
-     - the four runs pass on commit 198c475, the four-state check is not
-       yet run
+     - the four runs pass on commit 198c475, and the four-state check
+       leaves no control output unknown after reset on top run 10
    * - S3
      - A pair that is partly outside the volume (x from 96 to 103 with
        nx = 100) is read from DRAM, and its bytes beyond the volume are
@@ -209,7 +209,9 @@ The cases of the second review are listed below.
      - hold-buffer check, hold at the fast corner, flat timing
      - fixed: top run 8 clocks the SRAMs at 397 to 432 ps against a flop
        mean of 468 ps, hold buffers take 2.5% of the top's cell area, and
-       sign-off hold at the fast corner is +5.4 ps
+       sign-off hold at the fast corner is +5.4 ps. Top run 10 clocks them
+       at 454 to 482 ps against a flop mean of 517 ps, with 2.2% hold
+       buffers and +8.0 ps of hold
 
 3 Throughput change
 ===================
