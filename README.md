@@ -42,20 +42,20 @@ Tile run 3 and top run 10 are the layouts that this commit builds; top run
 | Tile utilization at start | 68% | 68.0% | | tile 3 |
 | Tile aspect | 1:1.2 | 1:1.001 | | tile 3 |
 | Channels between tiles | 10 um | | 9.99 um | top 10 |
-| Static IR drop | tile 0.6%, top 2.4% | 0.19% | VDD 0.91%, VSS 1.45% | tile 3; top 8 |
+| Static IR drop | tile 0.6%, top 2.4% | 0.19% | VDD 0.76%, VSS 1.44% | tile 3; top 10 |
 | Router violations, sign-off drc | 0 | 0, pass | 0; drc pass on top 8 | tile 3; top 8 and 10 |
 | Scan chains shifted | all | 8 of 8 | 32 of 32 | tile 3; top 10 |
 | Throughput | 0.5 samples per tile per cycle | | 0.519 | workload run, commit 26cee1d |
 | Coverage, lines and branches | 90% | 100% | 100% | function runs |
-| Mutants caught (bar 26 of 30) | 26 | 25 | 25 | tile: mutant run on this bench; top: top run 8 whole run |
-| Testbench runtime, all runs | 40 s | | 41 s under load | top 8 whole run |
+| Mutants caught (bar 26 of 30) | 26 | 25 | 25 | mutant runs on this commit's testbench |
+| Testbench runtime, all runs | 40 s | 44 s under load | 41 s under load | CI function runs beside a sign-off run |
 
 The sign-off command ran whole on tile run 3 (SIGNOFF OPEN: 25 items
 passed, mutants open) and on top run 8 (SIGNOFF FAIL: 26 passed, clocks and
 levels failed, mutants open). Top run 10 changed only the clock tree and
-the ECO, and the command's layout items (slack, clocks, electrical,
-corners, lvs, routing, gatesim and the rest but drc) were run again on it;
-levels is open because the tile's own run is open. The records are in
+the ECO, and the command's items that read the layout were run again on it
+in parts (vre_top_run10.rst), all but drc and gatesim; levels is open
+because the tile's own run is open. The records are in
 runs/. Power of the top is 131.2 mW at the workload (top run 8). Cell
 counts at synthesis are 27,568 a tile and 111,624 at the top, 359,736
 with nine tiles, against the planned 320,000; TILE_ROWS stays 3.
@@ -77,10 +77,15 @@ Open:
   lose data but no run reaches them.
 - Placed setup of the top is -108.1 ps against the aim of about -37 ps,
   on the read master's address products. The routed top meets timing.
-- The command's drc has not run on top run 10, whose routing differs from
-  top run 8's (which passed it) only where the tree and its repair moved.
-- The testbench's runs took 41 s together under the load of a whole
-  sign-off run, over the 40 s target.
+- The command's drc and gatesim have not run on top run 10. Top run 8,
+  with the same placement and RTL, passed both; run 10's routing differs
+  where the tree and its repair moved, and its netlist by the 40 swaps,
+  which the equivalence checks prove. A first partial run on run 10 was
+  stopped by the machine running out of memory, and the rest was run
+  again without gatesim for time.
+- The testbench's runs took 41 to 44 s together with other runs beside
+  them (the whole run on top run 8, and CI beside a sign-off run), over
+  the 40 s target. A run on an idle machine has not been timed.
 
 Every open item stands in signoff/pending with its figure.
 
