@@ -40,3 +40,13 @@ caught 23 of 30 against 26, with survivors that change request order,
 leaps and packet ends. The run table of sign-off had no row for the tile.
 The same layout was rebuilt from the merged commit a789bdd with identical
 figures (+14.731 ps setup, +6.249 ps hold).
+
+The build folder of that run was lost with its machine, so the sign-off
+command ran whole on tile run 3 again (rebuilt from commit 7aa4f6f with the
+same figures), for the top's levels check. It read SIGNOFF OPEN: 25 items
+passed, drc on 36 of the die's 100 windows and ir (1.3 mV, 0.19%) among
+them, with mutants open on the testbench of that commit (23 of 30).
+
+::
+
+    SIGNOFF OPEN vre_tile (not signed off): 25 passed; open: mutants

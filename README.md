@@ -46,9 +46,9 @@ Tile run 3 and top run 10 are the layouts that this commit builds; top run
 | Router violations, sign-off drc | 0 | 0, pass | 0; drc pass on top 8 | tile 3; top 8 and 10 |
 | Scan chains shifted | all | 8 of 8 | 32 of 32 | tile 3; top 10 |
 | Throughput | 0.5 samples per tile per cycle | | 0.519 | workload run, commit 26cee1d |
-| Coverage, lines and branches | 90% | 100% | 100% | function runs |
-| Mutants caught (bar 26 of 30) | 26 | 25 | 25 | mutant runs on this commit's testbench |
-| Testbench runtime, all runs | 40 s | 44 s under load | 41 s under load | CI function runs beside a sign-off run |
+| Coverage, lines and branches | 90% | 100% | 100% | function runs of the testbench at commit 5715fa8 (tile) and 26cee1d (top); CI at 10fdec7 passes both |
+| Mutants caught (bar 26 of 30) | 26 | 25 | 25 | tile: mutant run at commit 5715fa8; top: CI function run at commit 10fdec7 |
+| Testbench runtime, all runs | 40 s | 44 s under load | 41 s under load | CI function runs at commit 10fdec7, beside a sign-off run |
 
 The sign-off command ran whole on tile run 3 (SIGNOFF OPEN: 25 items
 passed, mutants open) and on top run 8 (SIGNOFF FAIL: 26 passed, clocks and
