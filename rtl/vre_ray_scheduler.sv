@@ -199,17 +199,37 @@ module vre_ray_scheduler
     end
   end
 
+  // The next packet's and row's bases are summed a cycle ahead. A packet
+  // issues for 16 cycles, so the bases never move in two cycles running.
+  logic walk_moved;
+
+  always_ff @(posedge clk) begin
+    walk_moved <= frame_go || packet_last_issue;
+    if (!rst && reset_mark == RESET_MARK) begin
+      assert (!(walk_moved && packet_last_issue))
+        else $error("vre_ray_scheduler: packet bases moved in consecutive cycles");
+    end
+  end
+
   for (genvar axis = 0; axis < AXES; axis++) begin : g_walk
+    logic signed [POS_W-1:0] next_packet;
+    logic signed [POS_W-1:0] next_row;
+
+    always_ff @(posedge clk) begin
+      next_packet <= packet_base[axis] + (u_axis[axis] <<< 2);
+      next_row    <= row_base[axis] + (v_axis[axis] <<< 1);
+    end
+
     always_ff @(posedge clk) begin
       if (frame_go) begin
         row_base[axis]    <= origin_axis[axis];
         packet_base[axis] <= origin_axis[axis];
       end else if (packet_last_issue) begin
         if (packet_x == last_packet_x) begin
-          row_base[axis]    <= row_base[axis] + (v_axis[axis] <<< 1);
-          packet_base[axis] <= row_base[axis] + (v_axis[axis] <<< 1);
+          row_base[axis]    <= next_row;
+          packet_base[axis] <= next_row;
         end else begin
-          packet_base[axis] <= packet_base[axis] + (u_axis[axis] <<< 2);
+          packet_base[axis] <= next_packet;
         end
       end
     end
@@ -471,12 +491,28 @@ module vre_ray_scheduler
   // half of D lies above bit 19 and drops out.
   // P0 of the ray is formed again from its packet base, in ray order and
   // modulo 2^20, because the start position of a ray that hits lies in 0..L.
+  // Results reach stage 3 at most every second cycle, so the stepped
+  // position and the second row's start are summed in the cycle between.
+  always_ff @(posedge clk) begin
+    if (!rst && reset_mark == RESET_MARK) begin
+      assert (!(stage3_valid && stage4_valid))
+        else $error("vre_ray_scheduler: rays in consecutive cycles at stage 3");
+    end
+  end
+
   for (genvar axis = 0; axis < AXES; axis++) begin : g_product
     logic [POSITION_W-1:0] step_wide;
     logic [POSITION_W-1:0] base;
+    logic [POSITION_W-1:0] stepped;
+    logic [POSITION_W-1:0] row_start;
 
     assign step_wide = POSITION_W'(d_axis[axis]);
     assign base      = queue_base[build_entry][axis];
+
+    always_ff @(posedge clk) begin
+      stepped   <= stage4_position[axis] + POSITION_W'(u_axis[axis]);
+      row_start <= base + POSITION_W'(v_axis[axis]);
+    end
 
     always_ff @(posedge clk) begin
       if (stage3_valid) begin
@@ -487,9 +523,9 @@ module vre_ray_scheduler
         if (stage3_ray == 3'd0) begin
           stage4_position[axis] <= base;
         end else if (stage3_ray == 3'd4) begin
-          stage4_position[axis] <= base + POSITION_W'(v_axis[axis]);
+          stage4_position[axis] <= row_start;
         end else begin
-          stage4_position[axis] <= stage4_position[axis] + POSITION_W'(u_axis[axis]);
+          stage4_position[axis] <= stepped;
         end
       end
     end

@@ -61,10 +61,17 @@ module vre_read_master (
   logic [6:0]  pairs_y;
   logic [11:0] pairs_xy;
 
+  logic [7:0]  pairs_x3;
+  logic [13:0] pairs_xy3;
+
+  // The strides settle three cycles after the shadow copies, long before
+  // the first pair read, which waits for the region tables.
   always_ff @(posedge clk) begin
-    pairs_x  <= 6'((10'(dim_x) + 10'd7) >> 3);
-    pairs_y  <= 7'((10'(dim_y) + 10'd3) >> 2);
-    pairs_xy <= pairs_x * pairs_y;
+    pairs_x   <= 6'((10'(dim_x) + 10'd7) >> 3);
+    pairs_y   <= 7'((10'(dim_y) + 10'd3) >> 2);
+    pairs_xy  <= pairs_x * pairs_y;
+    pairs_x3  <= 8'(pairs_x) + {1'b0, pairs_x, 1'b0};
+    pairs_xy3 <= 14'(pairs_xy) + {1'b0, pairs_xy, 1'b0};
   end
 
   // ---------------------------------------------------------------------------
@@ -169,8 +176,6 @@ module vre_read_master (
   logic [7:0]  pick_bank;
   logic [7:0]  demand_upper;
   logic [7:0]  prefetch_upper;
-  logic [20:0] pick_item;
-  logic [8:0]  pick_meta;
 
   // The address pipeline moves while the AR skid register is empty, so
   // arready, a late input, reaches only the AR and skid registers.
@@ -192,26 +197,12 @@ module vre_read_master (
     pick      = advance && pick_open;
     region_request_take = pick && pick_region;
 
-    pick_item = '0;
-    for (int b = 0; b < 8; b++)
-      if (pick_bank[b])
-        pick_item = pick_demand ? demand_mem[b][demand_read[b]] : prefetch_mem[b][prefetch_read[b]];
-
     for (int b = 0; b < 8; b++) begin
       demand_take[b]   = pick_open && pick_demand && pick_bank[b];
       prefetch_take[b] = pick_open && !pick_region && !pick_demand && pick_bank[b];
       demand_pop[b]    = advance && demand_take[b];
       prefetch_pop[b]  = advance && prefetch_take[b];
     end
-
-    // Response record of region flag, bank, set bit and way
-    pick_meta = '0;
-    pick_meta[8] = pick_region;
-    for (int b = 0; b < 8; b++)
-      if (pick_bank[b])
-        pick_meta[7:5] = 3'(b);
-    pick_meta[4]   = pick_item[6];
-    pick_meta[3:0] = pick_item[20:17];
   end
 
   always_ff @(posedge clk) begin
@@ -231,19 +222,47 @@ module vre_read_master (
   // ---------------------------------------------------------------------------
 
   // Pair address = base + ((pz * NPY + py) * NPX + px) * 128, with region
-  // bursts entering as px = burst index on their own base. The product of
-  // pz and NPX * NPY is taken in two halves of the second factor.
-  logic [2:0]  address_valid;
+  // bursts entering as px = burst index on their own base. The pick stage
+  // keeps the head item of every bank, and the next stage selects one. The
+  // products are summed from radix-4 multiples of the strides.
+  logic [3:0]  address_valid;
+  logic        stage_region;
+  logic [5:0]  stage_index;
+  logic [7:0]  stage_bank;
+  logic [20:0] stage_item [8];
+  logic [20:0] item;
+  logic [8:0]  item_meta;
   logic [1:0]  base_select [3];
-  logic [4:0]  stage_x;
-  logic [5:0]  stage_y;
-  logic [5:0]  stage_z;
-  logic [11:0] product_z_low;
-  logic [11:0] product_z_high;
-  logic [11:0] product_y;
-  logic [4:0]  product_x;
+  logic [13:0] multiple_z [3];
+  logic [7:0]  multiple_y [3];
+  logic [4:0]  product_x  [2];
+  logic [17:0] sum_z;
+  logic [11:0] sum_y;
   logic [17:0] pair_index;
   logic [39:7] base;
+
+  function automatic logic [13:0] multiple(input logic [1:0] digit, input logic [13:0] once, input logic [13:0] thrice);
+    case (digit)
+      2'd1:    return once;
+      2'd2:    return {once[12:0], 1'b0};
+      2'd3:    return thrice;
+      default: return '0;
+    endcase
+  endfunction
+
+  // Response record of region flag, bank, set bit and way
+  always_comb begin
+    item = '0;
+    item_meta = '0;
+    for (int b = 0; b < 8; b++)
+      if (stage_bank[b]) begin
+        item = item | stage_item[b];
+        item_meta[7:5] = item_meta[7:5] | 3'(b);
+      end
+    item_meta[8]   = stage_region;
+    item_meta[4]   = item[6];
+    item_meta[3:0] = item[20:17];
+  end
 
   always_comb begin
     case (base_select[2])
@@ -257,25 +276,34 @@ module vre_read_master (
     if (rst)
       address_valid <= '0;
     else if (advance)
-      address_valid <= {address_valid[1:0], pick};
+      address_valid <= {address_valid[2:0], pick};
     if (advance) begin
-      if (pick_region) begin
-        stage_x        <= region_request_index[4:0];
-        stage_y        <= '0;
-        stage_z        <= '0;
-        base_select[0] <= region_request_index[5] ? 2'd2 : 2'd1;
+      stage_region <= pick_region;
+      stage_index  <= region_request_index;
+      stage_bank   <= pick_bank;
+      for (int b = 0; b < 8; b++)
+        stage_item[b] <= pick_demand ? demand_mem[b][demand_read[b]] : prefetch_mem[b][prefetch_read[b]];
+
+      for (int k = 0; k < 3; k++) begin
+        multiple_z[k] <= multiple(item[11 + 2*k +: 2], 14'(pairs_xy), pairs_xy3);
+        multiple_y[k] <= 8'(multiple(item[5 + 2*k +: 2], 14'(pairs_x), 14'(pairs_x3)));
+      end
+      if (stage_region) begin
+        multiple_z     <= '{default: '0};
+        multiple_y     <= '{default: '0};
+        product_x[0]   <= stage_index[4:0];
+        base_select[0] <= stage_index[5] ? 2'd2 : 2'd1;
       end else begin
-        stage_x        <= pick_item[4:0];
-        stage_y        <= pick_item[10:5];
-        stage_z        <= pick_item[16:11];
+        product_x[0]   <= item[4:0];
         base_select[0] <= 2'd0;
       end
-      product_z_low  <= stage_z * pairs_xy[5:0];
-      product_z_high <= stage_z * pairs_xy[11:6];
-      product_y      <= stage_y * pairs_x;
-      product_x      <= stage_x;
+
+      sum_z          <= 18'(multiple_z[0]) + {2'd0, multiple_z[1], 2'd0} + {multiple_z[2], 4'd0};
+      sum_y          <= 12'(multiple_y[0]) + 12'({multiple_y[1], 2'd0}) + {multiple_y[2], 4'd0};
+      product_x[1]   <= product_x[0];
       base_select[1] <= base_select[0];
-      pair_index     <= 18'(product_z_low) + {product_z_high, 6'd0} + 18'(product_y) + 18'(product_x);
+
+      pair_index     <= sum_z + 18'(sum_y) + 18'(product_x[1]);
       base_select[2] <= base_select[1];
     end
   end
@@ -288,7 +316,7 @@ module vre_read_master (
   logic        ar_load;
   logic [39:0] next_address;
 
-  assign address_out  = advance && address_valid[2];
+  assign address_out  = advance && address_valid[3];
   assign ar_load      = !m_axi_arvalid || m_axi_arready;
   assign next_address = {base + 33'(pair_index), 7'd0};
 
@@ -318,10 +346,15 @@ module vre_read_master (
   logic [8:0] record [OUTSTANDING];
   logic [3:0] record_write;
   logic [3:0] record_read;
-  logic [3:0] head_read;
+  logic [8:0] record_following;
+  logic       record_push;
   logic [8:0] head;
   logic [8:0] head_next;
   logic       record_pop;
+
+  // Records are written a stage after the pick, still long before the
+  // burst's address leaves, and the outstanding count follows the picks.
+  assign record_push = advance && address_valid[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -329,27 +362,27 @@ module vre_read_master (
       record_read  <= '0;
       outstanding  <= '0;
     end else begin
-      if (pick)
+      if (record_push)
         record_write <= record_write + 4'd1;
       if (record_pop)
         record_read <= record_read + 4'd1;
       outstanding <= outstanding + 5'(pick) - 5'(record_pop);
     end
-    if (pick)
-      record[record_write] <= pick_meta;
+    if (record_push)
+      record[record_write] <= item_meta;
   end
 
   // The head record is kept in a register, so that the fill controls of the
-  // next beat can be decided a cycle early. A record written into the head
-  // slot in the same cycle is taken straight from the pick.
+  // next beat can be decided a cycle early. Both candidates are formed from
+  // registers, and the pop only selects between them. A record written into
+  // the slot that becomes the head is taken straight from the stage.
+  assign record_following = record[record_read + 4'd1];
+
   always_comb begin
-    head_read = record_pop ? record_read + 4'd1 : record_read;
-    if (pick && record_write == head_read)
-      head_next = pick_meta;
-    else if (record_pop)
-      head_next = record[record_read + 4'd1];
+    if (record_pop)
+      head_next = (record_push && record_write == record_read + 4'd1) ? item_meta : record_following;
     else
-      head_next = head;
+      head_next = (record_push && record_write == record_read) ? item_meta : head;
   end
 
   always_ff @(posedge clk) begin

@@ -139,7 +139,6 @@ module vre_region_check (
   logic [17:0] queue_brick [LOOKUP_DEPTH];
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
-  logic [1:0]  head_read;
   logic        queue_push;
   logic [2:0]  lookup_count_next;
   logic [3:0]  stage_valid_next;
@@ -175,19 +174,37 @@ module vre_region_check (
 
   // The queue head is held in registers that feed the lookup outputs
   // directly. An entry pushed into the head slot is taken from the last
-  // check stage in the same cycle.
-  assign head_read = lookup_pop ? queue_read + 2'd1 : queue_read;
+  // check stage in the same cycle. Both candidates come from registers, and
+  // the pop, which arrives late from the cache, only selects between them.
+  logic [5:0]  kept_entry;
+  logic [17:0] kept_brick;
+  logic [5:0]  following_entry;
+  logic [17:0] following_brick;
+
+  always_comb begin
+    if (queue_push && queue_write == queue_read) begin
+      kept_entry = stage_entry[3];
+      kept_brick = stage_brick[3];
+    end else begin
+      kept_entry = lookup_entry;
+      kept_brick = lookup_brick;
+    end
+    if (queue_push && queue_write == queue_read + 2'd1) begin
+      following_entry = stage_entry[3];
+      following_brick = stage_brick[3];
+    end else begin
+      following_entry = queue_entry[queue_read + 2'd1];
+      following_brick = queue_brick[queue_read + 2'd1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_entry <= '0;
       lookup_brick <= '0;
-    end else if (queue_push && queue_write == head_read) begin
-      lookup_entry <= stage_entry[3];
-      lookup_brick <= stage_brick[3];
-    end else if (lookup_pop) begin
-      lookup_entry <= queue_entry[queue_read + 2'd1];
-      lookup_brick <= queue_brick[queue_read + 2'd1];
+    end else begin
+      lookup_entry <= lookup_pop ? following_entry : kept_entry;
+      lookup_brick <= lookup_pop ? following_brick : kept_brick;
     end
   end
 

@@ -122,11 +122,17 @@ module vre_stream_output
   logic        low_wraps;
 
   // The frame size is copied here before the multiply, since the shadow
-  // registers stand far from the stream output
+  // registers stand far from the stream output. The product takes two
+  // cycles and settles long before the first pixel of a frame.
+  logic [14:0] total_low;
+  logic [14:0] total_high;
+
   always_ff @(posedge clk) begin
     width       <= image_width;
     height      <= image_height;
-    pixel_total <= width * height;
+    total_low   <= width * height[4:0];
+    total_high  <= width * height[9:5];
+    pixel_total <= 20'(total_low) + {total_high, 5'd0};
   end
 
   always_ff @(posedge clk) begin
