@@ -77,6 +77,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY_LB_ADDON = 0.08
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/guides.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 
 # -----------------------------------------------------------------------------
