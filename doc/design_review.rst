@@ -14,10 +14,11 @@ S4. Runs are named by their testbench run (+test=NAME) or by the sign-off or
 project check.
 
 The Status column gives the outcome of the covering runs made so far. All
-twelve testbench runs pass on the frozen RTL (commit 26cee1d), and the
-workload run gives 0.519 samples per tile per cycle. Both levels have been
-taken to GDS (tile run 3, top runs 8 to 10), and the sign-off command has
-run whole on tile run 3 and top run 8. A row whose covering run has not
+twelve testbench runs pass on the RTL of commit aa71e0e, which changed the
+top after the freeze at 26cee1d for placed timing only, and the workload
+run gives 0.524 samples per tile per cycle. Both levels have been taken to
+GDS (tile run 3, top runs 8 to 11), and the sign-off command has run whole
+on tile run 3 and top runs 8 and 11. A row whose covering run has not
 been made stands as planned.
 
 1 First review

@@ -110,6 +110,15 @@ channel, which hold only the cells placed there on purpose: the clock
 buffers under the tiles, the ties of the last row's return inputs and the
 buffers that turn the column scan chains south.
 
+Two placement regions hold the port units between the south edge and the
+SRAM row, under their ports. The AXI4-Lite registers and the stream output
+take the south-west (x = 21.0 to 126.7 um in top run 11), and the read
+master, bar the pair buffer that fills the SRAMs, the south-east (x = 176.7
+to 230.7 um). Each region takes its units' registers and the logic that
+feeds them or their output ports, and is as wide as those cells need at 60%
+density. Without them, global placement, which starts every cell at the
+middle of the core, can leave a whole unit on the far side of the SRAM row.
+
 Taps stand 25 um apart in every row, and rows keep 2 um from every macro.
 Routing blockages cover each tile so that no signal wire of the top passes
 over one. On M7 they cover the whole tile. On M1 to M6 they stop 0.5 um
@@ -412,4 +421,6 @@ inputs. The flat setup miss is a single path of 15 logic levels in the
 request queue (key2 to winner_idle), captured 56 ps before its launch.
 
 The run history and the reasons behind each fix are kept with the run
-records of top runs 5 to 7.
+records of top runs 5 to 7. The layout that the repository builds now is
+top run 11, whose figures and sign-off results are given in its run record
+and in the README.

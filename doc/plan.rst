@@ -1031,6 +1031,7 @@ commit 198c475         3            18,058        0.437
 commit 198c475         4            15,855        0.498
 commit 198c475         5            15,063        0.524
 commit 26cee1d         5            15,211        0.519
+commit aa71e0e         5            15,054        0.524
 =====================  ===========  ============  ===========
 
 The older RTL read 4,338 bursts in its frame against 621 to 623 for every
@@ -1039,7 +1040,9 @@ changes other than the slot count, and the fourth and fifth slots add 14%
 and 5%. Five slots are the smallest count that meets the requirement, with
 4.8% of margin. The pipeline stages that closed timing in the tile and the
 top cost 148 cycles, and at the RTL freeze (commit 26cee1d) the margin is
-3.8%. The workload run fails below 0.5.
+3.8%. The later change of the top's RTL for placed timing (commit aa71e0e)
+issues each read two cycles later and gives 0.524, a margin of 4.9%. The
+workload run fails below 0.5.
 
 11.5 Ray setup and table load
 -----------------------------

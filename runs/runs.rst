@@ -23,6 +23,7 @@ top 7      top     GDS        +31.8      0         +7.8     3,626     0      n/a
 top 8      top     GDS        +17.9      0         +7.7     106       0      22,378       1a1a9ee
 top 9      top     ECO        +17.9      0         +7.7     106       0      22,378       dafd014
 top 10     top     ECO        +18.7      0         +7.9     151       0      22,300       5ea8b43
+top 11     top     ECO        +6.1       0         +5.7     500       0      22,958       fd342ab
 =========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
 Tile run 1 took the three-slot tile from RTL to GDS on its designed
@@ -61,3 +62,10 @@ threshold swaps (vre_top_run9.rst). Top run 10 builds the tree with a
 (vre_top_run10.rst). The flow's final report reads the same slack before
 and after the swaps, which shorten paths that its own session reads as
 met.
+
+Top run 11 takes the top's RTL change for its longest placed paths (read
+master, scheduler, region check and stream output) and two placement
+regions that hold the port units south of the SRAM row
+(vre_top_run11.rst). It placed at -104.9 ps, over the aim of about -37 ps,
+now on the reset tree into the read master's region and the brick cache's
+loop through the prefetch unit.
