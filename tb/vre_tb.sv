@@ -18,6 +18,9 @@ module vre_tb;
   localparam int RAYS            = 8;
   localparam int BRICK_SLOTS     = 5;
   localparam real LEAST_SAMPLES  = 0.5;
+  localparam int STALL_LEAD_STOP = 600;
+  localparam int STALL_PULSE_GAP = 8;
+  localparam int STALL_PULSES    = 48;
 
   // ---------------------------------------------------------------------------
   // Clock, phase and resets
@@ -1084,10 +1087,15 @@ module vre_tb;
 
       // Later frames take a pixel only now and then, so each stop bit falls
       // while the tiles of its column hold finished pixels, and rises again
-      // a few pixels later.
+      // a few pixels later. They open with a long stop and then single
+      // pixels 8 cycles apart, so that every third one frees one entry of
+      // the same FIFO while its tiles can fill the whole round trip.
       if (frame > 0) begin
         u_sink.ready_percent  = 20;
         u_sink.stretch_every  = 0;
+        u_sink.lead_stop      = STALL_LEAD_STOP;
+        u_sink.pulse_gap      = STALL_PULSE_GAP;
+        u_sink.pulse_count    = STALL_PULSES;
       end
       prepare_frame(frame);
       program_frame(frame);
@@ -1097,7 +1105,8 @@ module vre_tb;
       close_frame(frame);
       expect_quiet(100);
     end
-
+    u_sink.lead_stop   = 0;
+    u_sink.pulse_count = 0;
   endtask
 
   task automatic run_empty();

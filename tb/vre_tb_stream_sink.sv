@@ -28,6 +28,9 @@ module vre_tb_stream_sink (
   int  stretch_length   = 0;
   int  hold_last        = 0;
   int  hold_second_last = 0;
+  int  lead_stop        = 0;
+  int  pulse_gap        = 0;
+  int  pulse_count      = 0;
   bit  check_values     = 1;
 
   // ---------------------------------------------------------------------------
@@ -55,6 +58,9 @@ module vre_tb_stream_sink (
   int     stretch_left   = 0;
   int     hold_left      = 0;
   int     second_left    = 0;
+  int     stop_left      = 0;
+  int     pulses_left    = 0;
+  int     pulse_timer    = 0;
   bit     cleared        = 1;
 
   logic        tready_q  = 1'b0;
@@ -97,6 +103,9 @@ module vre_tb_stream_sink (
     stretch_left = 0;
     hold_left    = hold_last;
     second_left  = hold_second_last;
+    stop_left    = lead_stop;
+    pulses_left  = pulse_count;
+    pulse_timer  = 0;
     cleared      = 1;
   endfunction
 
@@ -181,6 +190,23 @@ module vre_tb_stream_sink (
       if (stretch_left > 0) begin
         stretch_left--;
         next_ready = 1'b0;
+      end
+
+      // A stop from the first pixel, then tready for single cycles. Each
+      // pulse frees one FIFO entry while the tiles hold finished pixels, so
+      // a stop bit falls for one entry and a whole round trip streams in.
+      if (armed && !complete && (stop_left > 0 || pulses_left > 0)) begin
+        next_ready = 1'b0;
+        if (stop_left > 0) begin
+          if (tvalid)
+            stop_left--;
+        end else if (pulse_timer > 0) begin
+          pulse_timer--;
+        end else begin
+          next_ready  = 1'b1;
+          pulse_timer = pulse_gap - 1;
+          pulses_left--;
+        end
       end
       if (armed && !complete && received == total - 1 && hold_left > 0) begin
         next_ready = 1'b0;
