@@ -363,6 +363,11 @@ def case_handshakes():
                                 table=make_table(lambda i, k=index: 4 * i + 4 * k, *WARM, transparent=(0,)),
                                 sphere=vre.Sphere(8, 8, 8, 25 + 5 * index, 60 + 20 * index),
                                 **oblique_view(dims, direction, 0.5, 2.0, 4, 2), **addresses(index)))
+
+    # Every ray of the last frame misses, so the frame ends once its region
+    # tables are in, and the reset loops can repeat it cheaply.
+    frames[-1] = replace(frames[-1], origin=(fixed(-9.5), fixed(4.25), fixed(6.75)), step=(0, fixed(0.5), 0))
+    assert vre.render(frames[-1]).total_composited == 0
     return frames
 
 

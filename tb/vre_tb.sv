@@ -1363,6 +1363,9 @@ module vre_tb;
     bit    written;
     string where;
     string kind_name [3] = '{"core", "lite", "both"};
+    int    repeated;
+
+    need_frames(2);
 
     // done in both phases of lite_clk_en
     for (int hold = 0; hold < 2; hold++) begin
@@ -1373,15 +1376,19 @@ module vre_tb;
     end
     u_sink.hold_last = 0;
     u_lite.response_delay_max = 2;
-    programmed = 1;
+
+    // Every ray of the last frame misses the volume, so the loops below
+    // repeat a frame that lasts little longer than its region table load.
+    repeated   = frame_count - 1;
+    programmed = 0;
 
     // a reset in each cycle of the start handshake
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset < START_OFFSETS; offset++) begin
         where = $sformatf("%s reset %0d cycles after the start write", kind_name[kind], offset);
-        prepare_frame(0);
+        prepare_frame(repeated);
         if (!programmed)
-          program_frame(0);
+          program_frame(repeated);
         programmed = kind == 0;
         set_irq_enable(0);
         u_dram.reads_allowed = 1;
@@ -1399,7 +1406,7 @@ module vre_tb;
             pulse_reset(kind != 1, kind != 0, 0);
           end
         join
-        settle_start(0, where, kind == 1 && accepted, kind == 2, frame_ran);
+        settle_start(repeated, where, kind == 1 && accepted, kind == 2, frame_ran);
       end
 
     // A reset in each cycle of the done handshake. The sink holds the last
@@ -1408,14 +1415,18 @@ module vre_tb;
     // starts from the cycle after the last pixel.
     for (int kind = 0; kind < 2; kind++)
       for (int offset = kind == 0 ? 0 : -4; offset <= (kind == 0 ? 2 : 1); offset++) begin
-        prepare_frame(0);
+        prepare_frame(repeated);
         if (!programmed)
-          program_frame(0);
+          program_frame(repeated);
         programmed = kind == 0;
         set_irq_enable(1);
         hold_last_pixel(1);
         start_frame();
-        while (!(u_sink.received == u_sink.total - 1 && m_axis_tvalid)) begin
+
+        // The pixels come before the region tables are in, so the last one
+        // is held until every read has ended and done can follow it.
+        while (!(u_sink.received == u_sink.total - 1 && m_axis_tvalid
+                 && u_dram.region_bursts == 64 && u_dram.open == 0)) begin
           @(negedge clk);
           if (idle_cycles() > IDLE_LIMIT)
             abandon_run("no port activity before the last pixel");
