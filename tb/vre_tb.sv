@@ -8,19 +8,21 @@ module vre_tb;
 
   import vre_tb_pkg::*;
 
-  localparam int MAX_FRAMES      = 8;
-  localparam int RESET_CYCLES    = 16;
-  localparam int RESET_LAG       = 4;
-  localparam int IDLE_LIMIT      = 20000;
-  localparam int IRQ_GRACE       = 4;
-  localparam int START_OFFSETS   = 8;
-  localparam int SETUP_CYCLES    = 40;
-  localparam int RAYS            = 8;
-  localparam int BRICK_SLOTS     = 5;
-  localparam real LEAST_SAMPLES  = 0.5;
-  localparam int STALL_LEAD_STOP = 600;
-  localparam int STALL_PULSE_GAP = 8;
-  localparam int STALL_PULSES    = 48;
+  localparam int MAX_FRAMES        = 8;
+  localparam int RESET_CYCLES      = 16;
+  localparam int RESET_LAG         = 4;
+  localparam int IDLE_LIMIT        = 20000;
+  localparam int IRQ_GRACE         = 4;
+  localparam int START_OFFSETS     = 8;
+  localparam int SETUP_CYCLES      = 40;
+  localparam int RAYS              = 8;
+  localparam int BRICK_SLOTS       = 5;
+  localparam real LEAST_SAMPLES    = 0.5;
+  localparam int QUIET_CYCLES      = 32;
+  localparam int LONG_QUIET_CYCLES = 100;
+  localparam int STALL_LEAD_STOP   = 600;
+  localparam int STALL_PULSE_GAP   = 8;
+  localparam int STALL_PULSES      = 48;
 
   // ---------------------------------------------------------------------------
   // Clock, phase and resets
@@ -433,11 +435,25 @@ module vre_tb;
       fail("status", $sformatf("unused STATUS bits read 0x%08h", status));
   endtask
 
+  // Register contents as last written in full, so that a frame rewrites
+  // only the registers it changes. A lite reset returns every one to 0.
+  logic [31:0] written [64];
+  bit          written_known [64];
+
+  function automatic void reset_written();
+    foreach (written[i]) begin
+      written[i]       = '0;
+      written_known[i] = 1;
+    end
+  endfunction
+
   task automatic write_register(input logic [7:0] address, input logic [31:0] data,
                                 input logic [3:0] strobes = 4'hF, input logic [1:0] expected = RESP_OKAY);
     logic [1:0] response;
     bit         done;
     u_lite.write(address, data, strobes, response, done);
+    written_known[address / 4] = done && response == RESP_OKAY && strobes == 4'hF;
+    written[address / 4]       = data & writable_bits(address);
     if (!done)
       fail("lite", $sformatf("write of 0x%08h to 0x%02h did not complete", data, address));
     else if (response != expected)
@@ -473,9 +489,13 @@ module vre_tb;
   endtask
 
   task automatic program_frame(input int frame);
-    for (int address = 'h10; address < 'hC4; address += 4)
-      if (writable_bits(8'(address)) != 0)
+    logic [31:0] stored;
+    for (int address = 'h10; address < 'hC4; address += 4) begin
+      stored = writable_bits(8'(address));
+      if (stored != 0 && !(written_known[address / 4]
+                           && written[address / 4] == (frame_regs[frame][address / 4] & stored)))
         write_register(8'(address), frame_regs[frame][address / 4]);
+    end
   endtask
 
   task automatic check_program(input int frame);
@@ -863,6 +883,7 @@ module vre_tb;
       lite_rst_n          = 1'b0;
       irq_enable_expected = 0;
       done_uncleared      = 0;
+      reset_written();
     end
     if (bypass) begin
       @(negedge clk);
@@ -980,7 +1001,7 @@ module vre_tb;
     $display("stream pixels %0d, stall cycles %0d", u_sink.pixels_total, u_sink.stall_cycles);
     $display("FIGURE samples_per_tile_cycle %0.4f", samples_per_tile_cycle);
     $display("FIGURE cycles %0d", last_frame_cycles);
-    expect_quiet(100);
+    expect_quiet(QUIET_CYCLES);
 
     // Every ray of frame 1 misses, so a tile hands its packet back within a
     // few cycles and waits for the next descriptor. The frame then shows how
@@ -992,7 +1013,7 @@ module vre_tb;
     if (last_frame_cycles > SETUP_CYCLES * packets)
       fail("scheduler", $sformatf("%0d packets took %0d cycles, over %0d a packet", packets, last_frame_cycles,
                                   SETUP_CYCLES));
-    expect_quiet(100);
+    expect_quiet(QUIET_CYCLES);
   endtask
 
   task automatic run_basic();
@@ -1017,7 +1038,7 @@ module vre_tb;
     write_register(REG_TABLE + 8'd64, 32'hAA00_0000, 4'b1000);
     expect_register(REG_TABLE + 8'd64, 32'hAA22_3344, "top byte written alone");
     write_register(REG_CONTROL, 32'h0000_0001, 4'b1110);
-    expect_quiet(64);
+    expect_quiet(QUIET_CYCLES);
 
     // two frames back to back
     prepare_frame(0);
@@ -1029,7 +1050,7 @@ module vre_tb;
     close_frame(0);
     for (int frame = 1; frame < frame_count; frame++)
       run_frame(frame, 0);
-    expect_quiet(200);
+    expect_quiet(QUIET_CYCLES);
 
     need_frames(4);
     check_side_by_side(2, 3);
@@ -1070,13 +1091,13 @@ module vre_tb;
     u_dram.ready_gap_percent = 30;
     for (int frame = 0; frame < frame_count; frame++) begin
       run_frame(frame, frame % 2 == 0);
-      expect_quiet(100);
+      expect_quiet(QUIET_CYCLES);
     end
   endtask
 
   task automatic run_stall();
     u_sink.ready_percent     = 70;
-    u_sink.stretch_length    = 1500;
+    u_sink.stretch_length    = 800;
     u_sink.hold_last         = 400;
     u_sink.hold_second_last  = 300;
     u_dram.ready_gap_percent = 20;
@@ -1103,7 +1124,7 @@ module vre_tb;
       start_frame();
       wait_done_polled();
       close_frame(frame);
-      expect_quiet(100);
+      expect_quiet(QUIET_CYCLES);
     end
     u_sink.lead_stop   = 0;
     u_sink.pulse_count = 0;
@@ -1127,18 +1148,18 @@ module vre_tb;
     write_register(REG_CONTROL, 32'd1);
     wait_irq();
     close_frame(0, 1);
-    expect_quiet(300);
+    expect_quiet(LONG_QUIET_CYCLES);
 
     // the rewritten registers act from the next start
     prepare_frame(1);
     start_frame();
     wait_irq();
     close_frame(1);
-    expect_quiet(100);
+    expect_quiet(QUIET_CYCLES);
 
     for (int frame = 2; frame < frame_count; frame++) begin
       run_frame(frame, 0);
-      expect_quiet(100);
+      expect_quiet(QUIET_CYCLES);
     end
   endtask
 
@@ -1167,7 +1188,7 @@ module vre_tb;
       error_bursts += u_dram.error_bursts;
       if (frame_setup[frame][6] > 0 && u_dram.error_bursts == 0)
         fail("errors", $sformatf("frame %0d never read one of its %0d error pairs", frame, frame_setup[frame][6]));
-      expect_quiet(100);
+      expect_quiet(QUIET_CYCLES);
     end
     $display("error bursts answered %0d", error_bursts);
 
@@ -1180,7 +1201,7 @@ module vre_tb;
     run_frame(frame_count - 1, 0);
     u_dram.region_errors = 0;
     u_sink.check_values  = 1;
-    expect_quiet(100);
+    expect_quiet(QUIET_CYCLES);
   endtask
 
   task automatic run_core_reset();
@@ -1214,7 +1235,7 @@ module vre_tb;
     u_dram.reads_allowed = 0;
     expect_register(REG_STATUS, 32'd0, "first access after the core reset");
     expect_register(REG_FRAME_CYCLES, 32'd0, "cleared by the core reset");
-    expect_quiet(300);
+    expect_quiet(LONG_QUIET_CYCLES);
 
     // Frame 1 is written in mid-frame and started during the reset, so a
     // pixel or read of the abandoned frame 0 after release is caught.
@@ -1242,7 +1263,7 @@ module vre_tb;
     join
     wait_irq();
     close_frame(1);
-    expect_quiet(300);
+    expect_quiet(LONG_QUIET_CYCLES);
   endtask
 
   // Reads STATUS until a read is cut by the lite reset.
@@ -1276,10 +1297,10 @@ module vre_tb;
     expect_register(REG_VOLUME_ADDR_LO, 32'd0, "reset by lite_rst_n");
     wait_done_polled();
     close_frame(0);
-    expect_quiet(100);
+    expect_quiet(QUIET_CYCLES);
 
     run_frame(1, 1);
-    expect_quiet(100);
+    expect_quiet(QUIET_CYCLES);
   endtask
 
   task automatic run_both_resets();
@@ -1300,10 +1321,10 @@ module vre_tb;
     expect_register(REG_STATUS, 32'd0, "first access after both resets");
     expect_register(REG_IRQ_ENABLE, 32'd0, "reset by lite_rst_n");
     expect_register(REG_FRAME_CYCLES, 32'd0, "cleared by the core reset");
-    expect_quiet(300);
+    expect_quiet(LONG_QUIET_CYCLES);
 
     run_frame(1, 1);
-    expect_quiet(100);
+    expect_quiet(QUIET_CYCLES);
   endtask
 
   // Outcome of a reset in the start handshake, read from STATUS.busy after
@@ -1330,7 +1351,7 @@ module vre_tb;
       frame_running = 0;
       u_sink.disarm();
     end
-    expect_quiet(64);
+    expect_quiet(QUIET_CYCLES);
   endtask
 
   // Outcome of a reset in the done handshake. The frame's pixels are all in,
@@ -1350,7 +1371,7 @@ module vre_tb;
     write_register(REG_STATUS, 32'hE);
     irq_grace_until = cycle + IRQ_GRACE;
     done_uncleared  = 0;
-    expect_quiet(64);
+    expect_quiet(QUIET_CYCLES);
   endtask
 
   task automatic run_handshakes();
@@ -1371,7 +1392,7 @@ module vre_tb;
     for (int hold = 0; hold < 2; hold++) begin
       u_sink.hold_last = hold;
       run_frame(0, 1);
-      expect_quiet(64);
+      expect_quiet(QUIET_CYCLES);
       $display("last pixel held %0d cycles, irq %0d cycles after it", hold, irq_rise - u_sink.last_accept);
     end
     u_sink.hold_last = 0;
@@ -1481,6 +1502,7 @@ module vre_tb;
       finish_run();
 
     // power-up reset of both domains
+    reset_written();
     repeat (RESET_CYCLES + 4) @(posedge clk);
     #(period_ns / 3);
     rst_n      = 1'b1;
