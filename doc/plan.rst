@@ -1286,16 +1286,34 @@ top    7       one tile (column 1, row 0) leaves one ray out   A slot can be res
                                                                brick again, and no sample reads the new image.
 top    14      every EMPTY message also addresses the tile at  A tile drops a delivery that no slot waits for, and an EMPTY
                bit 2 of the destination mask                   answer is the same whoever asked, so only a bus beat is lost.
+top    23      pixel FIFO 0 reports two free entries more      The FIFO fills to 16 entries at most and never overflows, as
+               than it has                                     derived below. Only the cycle in which pixels reach it moves.
 =====  ======  ==============================================  ==============================================================
 
-Two survivors of the top can lose data and are not covered yet. Mutant 1
-lets the brick cache choose as victim a way whose fill is still on its
-way, which no run brings about. Mutant 23 makes pixel FIFO 0 report two free entries too many, so it
-overflows only when the sink stops while a whole round trip of pixels
-streams in on column 0. A stall run whose sink opened for runs of 9 to 45
-cycles between 80-cycle stops, and a table rewrite right after the start
-(for control mutant 90, which loads the shadow table in every cycle), did
-not catch them and were not kept.
+The stop margin of section 8.5 allows for a tile that inserts a pixel in
+every cycle, but a tile never inserts one in the cycle after it has sent
+one. After a column's stop bit rises, a round trip therefore brings at most
+7 more pixels, not 8, and a FIFO peaks at 14 entries. Mutant 23 raises the
+stop bit two entries later, so FIFO 0 can reach 16 entries but loses no
+pixel. The stall run aims at that peak. Its second frame holds tready low
+until every tile holds finished pixels, then takes single pixels 8 cycles
+apart, so that each pixel taken from a FIFO at its threshold lets the stop
+bit fall while the whole column can send. In that frame, on a copy of the
+RTL with the mutant, FIFOs 1 and 2 reached 14 entries and FIFO 0 reached 15,
+with every pixel arriving once. A copy whose FIFO 0 margin is three entries
+short was not caught, so the run does not bring the peak about in every
+column.
+
+Mutant 1 is the one survivor of the top that can lose data. In bank 5 of the
+tag store it lets way 0 of set 1 count as replaceable while a prefetch fill
+to it is still on its way, so a second allocation can take the way and the
+first fill then lands under the new tag. It needs the other 15 ways of that
+set to be marked or not replaceable at the second allocation. A copy of the
+RTL with the same change in all eight banks was tried against every run. The
+sizes run met the condition twice in bank 4 of its second frame, and the
+pair that had lost its way was then read a second time while its first burst
+was outstanding, which the Deseronto-VRE interface forbids (section 6), so
+the run failed. No run meets it in bank 5, and the mutant survives.
 
 12.6 Project checks
 -------------------

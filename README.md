@@ -46,9 +46,9 @@ Tile run 3 and top run 10 are the layouts that this commit builds; top run
 | Router violations, sign-off drc | 0 | 0, pass | 0; drc pass on top 8 | tile 3; top 8 and 10 |
 | Scan chains shifted | all | 8 of 8 | 32 of 32 | tile 3; top 10 |
 | Throughput | 0.5 samples per tile per cycle | | 0.519 | workload run, commit 26cee1d |
-| Coverage, lines and branches | 90% | 100% | 100% | function runs of the testbench at commit 5715fa8 (tile) and 26cee1d (top); CI at 10fdec7 passes both |
-| Mutants caught (bar 26 of 30) | 26 | 25 | 25 | tile: mutant run at commit 5715fa8; top: CI function run at commit 10fdec7 |
-| Testbench runtime, all runs | 40 s | 44 s under load | 41 s under load | CI function runs at commit 10fdec7, beside a sign-off run |
+| Coverage, lines and branches | 90% | 100% | 100% | function runs of the testbench at commit 57cba2b |
+| Mutants caught (bar 26 of 30) | 26 | 25 | 25 | mutant runs at commit 57cba2b |
+| Testbench runtime, all runs | 40 s | 39.2 s under load | 31.7 s under load | function runs at commit 57cba2b, side by side with the mutant runs |
 
 The sign-off command ran whole on tile run 3 (SIGNOFF OPEN: 25 items
 passed, mutants open) and on top run 8 (SIGNOFF FAIL: 26 passed, clocks and
@@ -72,9 +72,9 @@ Open:
 - Mutants: 25 of 30 caught at each level, under the bar of 26. The
   specification (section 12.5) gives each survivor: most change only the
   cycles of leaps, requests and pixels, which the interface leaves open,
-  and two at the top (a brick-cache way chosen while its fill is in
-  flight, and a pixel FIFO two entries short of its stop margin) could
-  lose data but no run reaches them.
+  and the pixel FIFO two entries short of its stop margin fills but never
+  overflows. One at the top (a brick-cache way in bank 5 taken while its
+  prefetch fill is in flight) could lose data, and no run reaches it.
 - Placed setup of the top is -108.1 ps against the aim of about -37 ps,
   on the read master's address products. The routed top meets timing.
 - The command's drc and gatesim have not run on top run 10. Top run 8,
@@ -83,9 +83,6 @@ Open:
   which the equivalence checks prove. A first partial run on run 10 was
   stopped by the machine running out of memory, and the rest was run
   again without gatesim for time.
-- The testbench's runs took 41 to 44 s together with other runs beside
-  them (the whole run on top run 8, and CI beside a sign-off run), over
-  the 40 s target. A run on an idle machine has not been timed.
 
 Every open item stands in signoff/pending with its figure.
 
