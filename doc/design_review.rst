@@ -212,7 +212,9 @@ The cases of the second review are listed below.
        mean of 468 ps, hold buffers take 2.5% of the top's cell area, and
        sign-off hold at the fast corner is +5.4 ps. Top run 10 clocks them
        at 454 to 482 ps against a flop mean of 517 ps, with 2.2% hold
-       buffers and +8.0 ps of hold
+       buffers and +8.0 ps of hold. Top run 11 clocks them at 463 to
+       476 ps against a flop mean of 519 ps, with 2.4% hold buffers and
+       +3.7 ps of hold
 
 3 Throughput change
 ===================

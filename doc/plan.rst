@@ -1287,6 +1287,10 @@ top    2       z lower bound taken as zero at P0 = L - 2, not  At P0 = L the div
 top    7       one tile (column 1, row 0) leaves one ray out   A slot can be reserved while that ray samples it. The slot
                when it checks whether a slot is in use         then shows as not arrived, so the ray waits and asks for its
                                                                brick again, and no sample reads the new image.
+top    9       a divider stage reads the divisor copy of the   Every copy loads the same divisor in every cycle, so the two
+               neighbouring group of stages                    copies are always equal. The sign-off command proved this on
+                                                               the RTL of commit 26cee1d, but its proof does not finish on
+                                                               that of commit aa71e0e, so the mutant counts as a survivor.
 top    14      every EMPTY message also addresses the tile at  A tile drops a delivery that no slot waits for, and an EMPTY
                bit 2 of the destination mask                   answer is the same whoever asked, so only a bus beat is lost.
 top    23      pixel FIFO 0 reports two free entries more      The FIFO fills to 16 entries at most and never overflows, as

@@ -68,4 +68,6 @@ master, scheduler, region check and stream output) and two placement
 regions that hold the port units south of the SRAM row
 (vre_top_run11.rst). It placed at -104.9 ps, over the aim of about -37 ps,
 now on the reset tree into the read master's region and the brick cache's
-loop through the prefetch unit.
+loop through the prefetch unit. The sign-off command's
+items ran on it in parts, after the machine's memory stopped a whole run,
+and the results are gathered in its record.

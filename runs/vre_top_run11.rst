@@ -122,3 +122,52 @@ and the final netlist, scan shift of 32 chains, four-state reset), as did
 the floorplan check and the early sign-off run on the placed DEF. The
 router again lists 192 uncounted shorts between the top's M7 power straps
 and the M7 routing blockage over each tile, which has no shape in the GDS.
+
+Sign-off
+--------
+
+The sign-off command was started whole on run 11 with four jobs. The
+machine ran out of memory after about 40 minutes, with the testbench builds of
+other runs beside it, and the command was stopped after thirteen groups
+had passed. The remaining items then ran in parts, each with its own output
+folder, and a second part was also stopped by the memory limit after four
+more groups had passed. The table gives every item's last result.
+
+=====================================  ===============================  ========
+Items                                  Result                           Run
+=====================================  ===============================  ========
+lock, size, structure, design,         PASS                             whole,
+placement, crossings, equiv, lvs,                                       stopped
+parasitics, electrical, slack,
+corners, grid
+macros, power, ir, rtl                 PASS                             part 1,
+                                                                        stopped
+rebuilt, frozen, antenna               N/A                              part 1
+clocks                                 PASS (16 of 16)                  part 1b
+drc                                    PASS (314 of 1,568 windows)      part 2
+routing, gatesim                       PASS (gatesim 24 of 24)          part 3
+sdc, constrained, exceptions           PASS                             part 4
+bench, goals                           PASS (0.5243 per tile cycle)     part 5
+mutants                                OPEN (24 of 30, bar 26)          part 6
+levels                                 FAIL (tile run older than RTL)   part 7
+=====================================  ===============================  ========
+
+Setup reads +0.6 ps at the slow corner, on m_axis_tready into the stream
+output's held register. The stream output now stands beside its ports, and
+hold repair put six buffers on that path for the port's zero minimum input
+delay. Hold reads +3.7 ps at the fast corner. Static IR drop is 6.9 mV on
+VDD (0.99%) and 9.8 mV on VSS (1.40%), against 2.4%. The rtl item notes
+that 28 of 105,320 compare points rest on 20,000 random cycles rather than
+a proof, among them pairs_xy[7] of the read master and product_high of the
+scheduler.
+
+Mutant 9 of the draw, which makes a divider stage read the divisor copy of
+the neighbouring group, caught nothing because the copies are always equal.
+The command proved that on the RTL of commit 26cee1d, but its proof does
+not finish on the new RTL, so the mutant now counts as a survivor and the
+top catches 24 of 30 (the CI run at commit 7eee600 and part 6 agree).
+
+Levels failed because the tile's recorded run, tile run 3, was made before
+the top's RTL changed, and the command counts it as stale. The tile was run
+again whole on this commit, but that run had not finished at the end of
+this session, and would stay open on the tile's mutants in any case.

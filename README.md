@@ -10,6 +10,7 @@ master, the AXI4-Stream pixel output and the AXI4-Lite registers. The tile
 
 ![top layout](runs/vre_top.png)
 
+
 The specification, interface, integration notes and review table are in
 doc/, the reference model in model/, the RTL in rtl/, the testbench in tb/,
 constraints in constraints/, layout scripts in flow/, and the runs that
@@ -19,70 +20,79 @@ step each one runs are in tools/README.rst.
 ## Status
 
 The design is **not signed off**. Every figure below comes from the run
-named beside it, and runs/runs.rst gives each run's commit. Tile run 3 and
-top run 10 were built from commit 7aa4f6f, and later commits change no
-input of the flow. RTL freeze was
-declared at commit 26cee1d, and the RTL has not changed since.
+named beside it, and runs/runs.rst gives each run's commit. This commit
+builds tile run 3 (unchanged since commit 7aa4f6f) and top run 11 (commit
+fd342ab). RTL freeze was declared at commit 26cee1d. Commit aa71e0e then
+changed the top's RTL, for placed timing only (read master, scheduler,
+region check and stream output), and the tile's RTL is unchanged.
 
 The table compares the requirements' targets with the measured figures.
-Tile run 3 and top run 10 are the layouts that this commit builds; top run
-8 is the same top with the earlier tree and no ECO.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup at 740.7 ps, slow corner (sign-off) | 0 ps | +18.7 ps | +24.1 ps | tile 3; top 10 |
-| Hold, fast corner (sign-off) | 0 ps | +6.1 ps | +8.0 ps | tile 3; top 10 |
-| Flat setup / hold across the hierarchy | 0 ps | n/a | +11.1 / +1.2 ps | top 10 |
-| Placed setup, slow corner | about -37 ps | -5.2 ps | -108.1 ps | tile 3; top 8 to 10 |
-| Insertion delay, every flop and SRAM | 650 ps | 232.5 ps | 586.6 ps | tile 3; top 10 |
-| Flop skew across the array | 120 ps | 32.3 ps | 106.2 ps | tile 3; top 10 |
-| Port registers from their mean arrival | 37.0 ps | pass | pass (sign-off clocks) | tile 3; top 10 |
-| Hold buffers, share of cell area | 7% | 1.91% | 2.23% | tile 3; top 10 |
-| SLVT cells, share | 32% | 11.24% | 5.93% | tile 3; top 10 |
+| Setup at 740.7 ps, slow corner (sign-off) | 0 ps | +18.7 ps | +0.6 ps | tile 3; top 11 |
+| Hold, fast corner (sign-off) | 0 ps | +6.1 ps | +3.7 ps | tile 3; top 11 |
+| Flat setup / hold across the hierarchy | 0 ps | n/a | +14.7 / +2.9 ps | top 11 |
+| Placed setup, slow corner | about -37 ps | -5.2 ps | -104.9 ps | tile 3; top 11 |
+| Insertion delay, every flop and SRAM | 650 ps | 232.5 ps | 594.7 ps | tile 3; top 11 |
+| Flop skew across the array | 120 ps | 32.3 ps | 114.2 ps | tile 3; top 11 |
+| Port registers from their mean arrival | 37.0 ps | pass | pass (sign-off clocks, 16 of 16) | tile 3; top 11 |
+| Hold buffers, share of cell area | 7% | 1.91% | 2.44% | tile 3; top 11 |
+| SLVT cells, share | 32% | 11.24% | 9.98% | tile 3; top 11 |
 | Tile utilization at start | 68% | 68.0% | | tile 3 |
 | Tile aspect | 1:1.2 | 1:1.001 | | tile 3 |
-| Channels between tiles | 10 um | | 9.99 um | top 10 |
-| Static IR drop | tile 0.6%, top 2.4% | 0.19% | VDD 0.76%, VSS 1.44% | tile 3; top 10 |
-| Router violations, sign-off drc | 0 | 0, pass | 0; drc pass on top 8 | tile 3; top 8 and 10 |
-| Scan chains shifted | all | 8 of 8 | 32 of 32 | tile 3; top 10 |
-| Throughput | 0.5 samples per tile per cycle | | 0.519 | workload run, commit 26cee1d |
-| Coverage, lines and branches | 90% | 100% | 100% | function runs of the testbench at commit 57cba2b |
-| Mutants caught (bar 26 of 30) | 26 | 25 | 25 | mutant runs at commit 57cba2b |
-| Testbench runtime, all runs | 40 s | 39.2 s under load | 31.7 s under load | function runs at commit 57cba2b, side by side with the mutant runs |
+| Channels between tiles | 10 um | | 9.99 um | top 11 |
+| Static IR drop | tile 0.6%, top 2.4% | 0.19% | VDD 0.99%, VSS 1.40% | tile 3; top 11 |
+| Router violations, sign-off drc | 0 | 0, pass | 0; drc pass on 314 of 1,568 windows | tile 3; top 11 |
+| Scan chains shifted | all | 8 of 8 | 32 of 32 | tile 3; top 11 |
+| Throughput | 0.5 samples per tile per cycle | | 0.524 | workload run, commit aa71e0e |
+| Coverage, lines and branches | 90% | 100% | 100% lines, 99.9% branches | function runs, tile at commit 57cba2b, top at commit 7eee600 |
+| Mutants caught (bar 26 of 30) | 26 | 25 | 24 | tile: mutant run at commit 57cba2b; top: CI and a mutant run at commit 7eee600 |
+| Testbench runtime, all runs | 40 s | 39.2 s under load | 34.0 s under load | tile: function run at commit 57cba2b; top: function run at commit 7eee600 |
 
 The sign-off command ran whole on tile run 3 (SIGNOFF OPEN: 25 items
-passed, mutants open) and on top run 8 (SIGNOFF FAIL: 26 passed, clocks and
-levels failed, mutants open). Top run 10 changed only the clock tree and
-the ECO, and the command's items that read the layout were run again on it
-in parts (vre_top_run10.rst), all but drc and gatesim; levels is open
-because the tile's own run is open. The records are in
-runs/. Power of the top is 131.2 mW at the workload (top run 8). Cell
-counts at synthesis are 27,568 a tile and 111,624 at the top, 359,736
-with nine tiles, against the planned 320,000; TILE_ROWS stays 3.
+passed, mutants open) and on top run 8 (SIGNOFF FAIL: 26 passed).
+On top run 11 the command was started whole and stopped by the
+machine's memory limit after 13 groups had passed. Every other item then
+ran in parts (vre_top_run11.rst): clocks, drc, gatesim, routing, macros,
+power, ir, rtl, sdc, constrained, exceptions and goals passed, mutants
+stayed open, and levels failed because the tile's recorded run predates
+the top's RTL change. A new whole run of the tile had not finished at this
+commit, so run 11 has no single verdict of the command. Cell counts at
+synthesis are 27,568 a tile and 112,125 at the top (synthesis report),
+360,237 with nine tiles, against the planned 320,000; TILE_ROWS stays 3.
 
 Closed: the specification and review table, the reference model, the full
-RTL at its planned size, the testbench (twelve runs, with coverage of 100%
-of lines and branches at both levels), the tile and the top to GDS through
-scan, designed clock trees, routing and the top's ECO stage, a whole
-sign-off run of each level, the project's own checks in `make signoff`,
-flat timing across the hierarchy, and RTL freeze.
+RTL at its planned size, the testbench (twelve runs, under 40 s together),
+the tile and the top to GDS through scan, designed clock trees, placement
+regions for the port units, routing and the top's ECO stage, a whole
+sign-off run of each level, the project's own checks in `make signoff`, and
+flat timing across the hierarchy.
 
 Open:
 
-- Mutants: 25 of 30 caught at each level, under the bar of 26. The
-  specification (section 12.5) gives each survivor: most change only the
-  cycles of leaps, requests and pixels, which the interface leaves open,
-  and the pixel FIFO two entries short of its stop margin fills but never
-  overflows. One at the top (a brick-cache way in bank 5 taken while its
-  prefetch fill is in flight) could lose data, and no run reaches it.
-- Placed setup of the top is -108.1 ps against the aim of about -37 ps,
-  on the read master's address products. The routed top meets timing.
-- The command's drc and gatesim have not run on top run 10. Top run 8,
-  with the same placement and RTL, passed both; run 10's routing differs
-  where the tree and its repair moved, and its netlist by the 40 swaps,
-  which the equivalence checks prove. A first partial run on run 10 was
-  stopped by the machine running out of memory, and the rest was run
-  again without gatesim for time.
+- Placed setup of the top is -104.9 ps against the aim of about -37 ps. The
+  read master's address products, which held runs 8 to 10 at -108.1 ps,
+  are fixed in the RTL. The worst groups are now the core reset tree into
+  the read master's placement region and the brick cache's loop through
+  the prefetch unit, and placement moves whole units with small changes of
+  the netlist (vre_top_run11.rst). The routed top meets timing.
+- Mutants: 25 of 30 caught at the tile and 24 of 30 at the top, under the
+  bar of 26. The specification (section 12.5) gives each survivor. Most
+  change only the cycles of leaps, requests and pixels, which the interface
+  leaves open, or nothing at the ports. Top mutant 9 reads a divisor copy
+  that always equals its own; the command proved that before the RTL
+  change, but its proof no longer finishes. Top mutant 1 (a brick-cache
+  way in bank 5 taken while its prefetch fill is in flight) could lose
+  data, and no run reaches it.
+- One branch of the read master is reached by no run: a response record
+  written into the slot that becomes the head in the cycle that the head
+  pops. Branch coverage is 99.9% at the top.
+- Sign-off setup of the top is +0.6 ps, on m_axis_tready into the stream
+  output, whose registers now stand beside their ports and took hold
+  buffers for the port's zero minimum delay.
+- The top's sign-off items ran in parts on run 11, not as one whole
+  run, because the whole run needs the machine's memory to itself.
 
 Every open item stands in signoff/pending with its figure.
 
@@ -93,7 +103,8 @@ model, runs the sign-off command's function items at both levels, takes
 the tile to GDS and its views, the top to GDS and through its ECO stage,
 and runs the floorplan, early sign-off and equivalence checks. `make
 signoff` builds both levels, runs the sign-off command whole on each, and
-then every project check (`make checks`).
+then every project check (`make checks`). The top's whole run needs about
+25 GB of memory and must run alone.
 
 The build needs the sign-off command `signoff`, OpenROAD-flow-scripts in
 `$FLOW_HOME` with the ASAP7 platform, Verilator, KLayout, Python 3 with
