@@ -152,6 +152,23 @@ mutants                                OPEN (24 of 30, bar 26)          part 6
 levels                                 FAIL (tile run older than RTL)   part 7
 =====================================  ===============================  ========
 
+Excerpts of the command's output, one line from each part:
+
+::
+
+    PASS  slack        36 of 36 items passed, 1740 s
+    PASS  clocks       16 of 16 items passed, 4979 s
+    PASS  drc          3 of 3 items passed, 5419 s
+            note: the deck ran on 314 of the die's 1568 windows; --seed draws others
+    PASS  gatesim      24 of 24 items passed, 1908 s
+    PASS  sdc          20 of 20 items passed, 5276 s
+    OPEN  mutants      1 of 2 items passed, 1580 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail vre_tile: build/signoff/vre_tile.full/report.json says OPEN, but changed
+            since: rtl/vre_ray_scheduler.sv, rtl/vre_read_master.sv, rtl/vre_region_check.sv,
+            rtl/vre_stream_output.sv
+
 Setup reads +0.6 ps at the slow corner, on m_axis_tready into the stream
 output's held register. The stream output now stands beside its ports, and
 hold repair put six buffers on that path for the port's zero minimum input
@@ -168,6 +185,7 @@ not finish on the new RTL, so the mutant now counts as a survivor and the
 top catches 24 of 30 (the CI run at commit 7eee600 and part 6 agree).
 
 Levels failed because the tile's recorded run, tile run 3, was made before
-the top's RTL changed, and the command counts it as stale. The tile was run
-again whole on this commit, but that run had not finished at the end of
-this session, and would stay open on the tile's mutants in any case.
+the top's RTL changed, and the command counts it as stale. A new whole run of
+the tile was started and stopped unfinished at the end of the session,
+after every item that it reached had passed (drc, ir, gatesim and mutants
+were still to come). It would stay open on the tile's mutants in any case.

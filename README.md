@@ -57,8 +57,8 @@ machine's memory limit after 13 groups had passed. Every other item then
 ran in parts (vre_top_run11.rst): clocks, drc, gatesim, routing, macros,
 power, ir, rtl, sdc, constrained, exceptions and goals passed, mutants
 stayed open, and levels failed because the tile's recorded run predates
-the top's RTL change. A new whole run of the tile had not finished at this
-commit, so run 11 has no single verdict of the command. Cell counts at
+the top's RTL change. A new whole run of the tile was stopped unfinished,
+and run 11 has no single verdict of the command. Cell counts at
 synthesis are 27,568 a tile and 112,125 at the top (synthesis report),
 360,237 with nine tiles, against the planned 320,000; TILE_ROWS stays 3.
 
@@ -91,6 +91,9 @@ Open:
 - Sign-off setup of the top is +0.6 ps, on m_axis_tready into the stream
   output, whose registers now stand beside their ports and took hold
   buffers for the port's zero minimum delay.
+- Levels fails at the top: the tile's recorded sign-off run (tile run 3)
+  predates the top's RTL change. A new whole tile run was stopped
+  unfinished at the end of the session.
 - The top's sign-off items ran in parts on run 11, not as one whole
   run, because the whole run needs the machine's memory to itself.
 
