@@ -48,7 +48,7 @@ The table compares the requirements' targets with the measured figures.
 | Throughput | 0.5 samples per tile per cycle | | 0.524 | workload run, commit aa71e0e |
 | Coverage, lines and branches | 90% | 100% | 100% lines, 99.9% branches | function runs, tile at commit 57cba2b, top at commit 7eee600 |
 | Mutants caught (bar 26 of 30) | 26 | 25 | 24 | tile: mutant run at commit 57cba2b; top: CI and a mutant run at commit 7eee600 |
-| Testbench runtime, all runs | 40 s | 39.2 s under load | 34.0 s under load | tile: function run at commit 57cba2b; top: function run at commit 7eee600 |
+| Testbench runtime, all runs | 40 s | 42.7 s (39.2 s in another run) | 40.0 s (34.0 s in another run) | CI at commit 4368763; others: tile function run at commit 57cba2b, top function run at commit 7eee600 |
 
 The sign-off command ran whole on tile run 3 (SIGNOFF OPEN: 25 items
 passed, mutants open) and on top run 8 (SIGNOFF FAIL: 26 passed).
@@ -63,7 +63,7 @@ synthesis are 27,568 a tile and 112,125 at the top (synthesis report),
 360,237 with nine tiles, against the planned 320,000; TILE_ROWS stays 3.
 
 Closed: the specification and review table, the reference model, the full
-RTL at its planned size, the testbench (twelve runs, under 40 s together),
+RTL at its planned size, the testbench (twelve runs),
 the tile and the top to GDS through scan, designed clock trees, placement
 regions for the port units, routing and the top's ECO stage, a whole
 sign-off run of each level, the project's own checks in `make signoff`, and
@@ -91,6 +91,9 @@ Open:
 - Sign-off setup of the top is +0.6 ps, on m_axis_tready into the stream
   output, whose registers now stand beside their ports and took hold
   buffers for the port's zero minimum delay.
+- Testbench runtime: the twelve runs took 42.7 s at the tile and 40.0 s
+  at the top in CI at commit 4368763, over the 40 s target, and 34.0 to
+  39.2 s in other runs.
 - Levels fails at the top: the tile's recorded sign-off run (tile run 3)
   predates the top's RTL change. A new whole tile run was stopped
   unfinished at the end of the session.
