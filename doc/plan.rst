@@ -395,7 +395,11 @@ completes.
 -------------------
 
 A placed demand lookup holds one of fifteen assembler slots until its last
-pair has been read. A slot is ready when all its pairs are present. The
+pair has been read. Its record reaches the slot table a cycle after the
+lookup is placed, through an input register that already counts as a held
+slot. Fill notices reach the slot table a cycle late as well, so a fill
+that the lookup did not see is applied once the slot holds the record. A
+slot is ready when all its pairs are present. The
 nearest ready slot, by the depth of section 4.4, is assembled first, so that
 tiles ahead of the others wait and their requests for the same bricks merge.
 The minimum is registered in three stages. When its result is no longer
@@ -797,8 +801,13 @@ both active low and asynchronous at the port. Each passes through
 vre_reset_sync, a two-stage synchronizer of both edges in its own domain, so
 assertion and release are both synchronous and no flop has an asynchronous
 reset. In test_mode the synchronizer is bypassed and the port value is used.
-The core reset reaches the tiles as the bus reset bit, registered at every
-hop. No port accepts a transfer while the logic behind it is in reset.
+The core reset then passes one register for each unit (frame control,
+scheduler, each unit of the brick path, each streamer and collector, and
+the stream output), so that each unit's reset tree starts beside the unit.
+Every unit enters and leaves reset in the same cycle, three clk cycles after
+the port changes. In test_mode these registers are bypassed too. The core reset reaches the tiles
+as the bus reset bit, registered at every hop. No port accepts a transfer
+while the logic behind it is in reset.
 
 What each reset does alone is listed below.
 

@@ -211,19 +211,55 @@ module vre_apron_assembler (
 
   assign nearest = nearest_valid ? SLOTS'(1) << nearest_slot : '0;
 
-  assign slots_full = slot_count == 4'(SLOTS);
+  // Record and fill inputs
+  //
+  // The tag store's decision arrives late in its cycle and would otherwise
+  // fan out to every slot, so the record is registered first, and a record
+  // in this register already holds a slot. Fill notices are registered too.
+  // A fill that the tag store did not see when it placed the lookup is then
+  // seen by the slot table once the slot holds the record.
+  logic           record_valid;
+  logic [5:0]     record_entry;
+  logic [17:0]    record_brick;
+  logic [7:0]     record_depth;
+  logic [7:0]     record_needed;
+  logic [7:0]     record_py1;
+  logic [8*4-1:0] record_way;
+  logic [7:0]     record_missing;
+  logic           fill_seen;
+  logic [7:0]     fill_seen_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+      fill_seen    <= 1'b0;
+    end else begin
+      record_valid <= slot_valid;
+      fill_seen    <= fill_done;
+    end
+    record_entry   <= slot_entry;
+    record_brick   <= slot_brick;
+    record_depth   <= slot_depth;
+    record_needed  <= slot_needed;
+    record_py1     <= slot_py1;
+    record_way     <= slot_way;
+    record_missing <= slot_missing;
+    fill_seen_word <= fill_done_word;
+  end
+
+  assign slots_full = slot_count == 4'(SLOTS) || (slot_count == 4'(SLOTS - 1) && record_valid);
 
   always_ff @(posedge clk) begin
     if (rst)
       slot_count <= '0;
     else
-      slot_count <= slot_count + 4'(slot_valid) - 4'(|slot_done);
+      slot_count <= slot_count + 4'(record_valid) - 4'(|slot_done);
 
     for (int s = 0; s < SLOTS; s++) begin
       if (rst) begin
         slot_used[s]    <= 1'b0;
         slot_started[s] <= 1'b0;
-      end else if (slot_valid && slot_free_pick[s]) begin
+      end else if (record_valid && slot_free_pick[s]) begin
         slot_used[s]    <= 1'b1;
         slot_started[s] <= 1'b0;
       end else begin
@@ -234,23 +270,23 @@ module vre_apron_assembler (
       end
 
       // The first free slot takes the record in every cycle, and only its
-      // used bit waits for the late decision of the tag store.
+      // used bit follows the record's valid bit.
       if (slot_free_pick[s]) begin
-        held_depth[s] <= slot_depth;
-        slot_owner[s] <= slot_entry;
-        slot_coord[s] <= slot_brick;
-        slot_read[s]  <= slot_needed;
-        slot_set[s]   <= slot_py1;
+        held_depth[s] <= record_depth;
+        slot_owner[s] <= record_entry;
+        slot_coord[s] <= record_brick;
+        slot_read[s]  <= record_needed;
+        slot_set[s]   <= record_py1;
         for (int b = 0; b < 8; b++)
-          slot_index[s][b] <= slot_way[4*b +: 4];
+          slot_index[s][b] <= record_way[4*b +: 4];
       end
 
       // Pairs still being filled
       for (int b = 0; b < 8; b++)
         if (slot_free_pick[s])
-          slot_wait[s][b] <= slot_missing[b];
-        else if (fill_done && fill_done_word[7:5] == 3'(b)
-                 && fill_done_word[4] == slot_set[s][b] && fill_done_word[3:0] == slot_index[s][b])
+          slot_wait[s][b] <= record_missing[b];
+        else if (fill_seen && fill_seen_word[7:5] == 3'(b)
+                 && fill_seen_word[4] == slot_set[s][b] && fill_seen_word[3:0] == slot_index[s][b])
           slot_wait[s][b] <= 1'b0;
     end
   end
@@ -514,6 +550,6 @@ module vre_apron_assembler (
     end
   end
 
-  assign busy = |slot_used || picked || active || read_valid[0] || read_valid[1] || image_full || deliver_valid;
+  assign busy = record_valid || |slot_used || picked || active || read_valid[0] || read_valid[1] || image_full || deliver_valid;
 
 endmodule

@@ -14,6 +14,7 @@ module vre_brick_cache (
   input  logic [7:0]      job_needed,
   input  logic [7:0]      job_py1,
   input  logic [8*13-1:0] job_tag,
+  input  logic [8*13-1:0] job_tag_copy,
   input  logic [7:0]      job_depth,
   output logic            stall,
   output logic            confirm,
@@ -83,6 +84,45 @@ module vre_brick_cache (
     return two;
   endfunction
 
+  function automatic logic at_least_two(input logic [15:0] vector);
+    logic [15:0] one;
+    logic [15:0] two;
+    one = vector;
+    two = '0;
+    for (int span = 1; span < 16; span = span * 2)
+      for (int i = 0; i < 16; i = i + 2 * span) begin
+        two[i] = two[i] | two[i+span] | (one[i] & one[i+span]);
+        one[i] = one[i] | one[i+span];
+      end
+    return two[0];
+  endfunction
+
+  // First and second way from the round-robin pointer on, and whether there
+  // is a second
+  typedef struct packed {
+    logic [15:0] first;
+    logic [15:0] second;
+    logic        second_any;
+  } search_t;
+
+  function automatic search_t search(input logic [15:0] ways, input logic [15:0] upper);
+    logic [31:0] order;
+    logic [31:0] seen_one;
+    logic [31:0] seen_two;
+    logic [31:0] first;
+    logic [31:0] second;
+    search_t     result;
+    order    = {ways & ~upper, ways & upper};
+    seen_one = prefix_any(order << 1);
+    seen_two = prefix_two(order << 1);
+    first    = order & ~seen_one;
+    second   = order & seen_one & ~seen_two;
+    result.first      = first[15:0] | first[31:16];
+    result.second     = second[15:0] | second[31:16];
+    result.second_any = at_least_two(ways);
+    return result;
+  endfunction
+
   function automatic logic [3:0] encode(input logic [15:0] one_hot);
     logic [3:0] index;
     index = '0;
@@ -143,57 +183,81 @@ module vre_brick_cache (
   logic [12:0] touch_tag   [8];
   logic [15:0] touch_upper [8];
   logic [15:0] touch_free  [8];
-  logic        touch_demand;
+  logic [7:0]  touch_demand;
+
+  // Copies of the decision that only stage 1 reads. The way state update
+  // loads touch heavily, and the bypass would otherwise wait on its buffers.
+  logic [7:0]  near_valid;
+  logic [7:0]  near_allocate;
+  logic [15:0] near_way    [8];
+  logic [7:0]  near_set;
+  logic [12:0] near_tag    [8];
+  logic [15:0] near_upper  [8];
+
+  // Copies that only stage 2 reads, for the same reason
+  logic [7:0]  ahead_valid;
+  logic [7:0]  ahead_allocate;
+  logic [15:0] ahead_way   [8];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic        set;
       logic [12:0] tag;
+      logic [15:0] match [2];
+      logic [15:0] replaceable [2];
       logic        touched;
       logic [15:0] taken;
       logic [15:0] replaced;
       logic [15:0] free;
       logic [15:0] upper;
       logic [15:0] unused;
-      logic [15:0] choice;
-      logic [31:0] order;
-      logic [31:0] seen_one;
-      logic [31:0] seen_two;
-      logic [31:0] first;
-      logic [31:0] second;
+      search_t     by_unused;
+      search_t     by_free;
       set   = job_py1[b];
       tag   = job_tag[13*b +: 13];
 
       // Decision of two lookups ahead, not yet in the way state
-      touched  = touch_valid[b] && touch_set[b] == set;
-      taken    = touched ? touch_way[b] : 16'd0;
-      replaced = (touched && touch_allocate[b]) ? touch_way[b] : 16'd0;
+      touched  = near_valid[b] && near_set[b] == set;
+      taken    = touched ? near_way[b] : 16'd0;
+      replaced = (touched && near_allocate[b]) ? near_way[b] : 16'd0;
+
+      // Both sets are judged before the set is selected, and set 1 is
+      // compared with the tag's copy
+      for (int w = 0; w < 16; w++) begin
+        match[0][w] = way_tag[b][0][w] == tag;
+        match[1][w] = way_tag[b][1][w] == job_tag_copy[13*b +: 13];
+        for (int s = 0; s < 2; s++)
+          replaceable[s][w] = !way_valid[b][s][w] || (!way_pending[b][s][w] && way_count[b][s][w] == 4'd0);
+      end
 
       for (int w = 0; w < 16; w++) begin
-        free[w] = (!way_valid[b][set][w] || (!way_pending[b][set][w] && way_count[b][set][w] == 4'd0)) && !taken[w];
+        free[w] = replaceable[set][w] && !taken[w];
         if (replaced[w])
-          s1_hit[b][w] = touch_tag[b] == tag;
+          s1_hit[b][w] = near_tag[b] == tag;
         else
-          s1_hit[b][w] = way_valid[b][set][w] && way_tag[b][set][w] == tag;
+          s1_hit[b][w] = way_valid[b][set][w] && match[set][w];
       end
-      upper = (touched && touch_allocate[b]) ? touch_upper[b] : way_upper[b][set];
+      upper = (touched && near_allocate[b]) ? near_upper[b] : way_upper[b][set];
 
       // Replaceable ways that no demand has used since the set was last aged
-      // are searched alone when there are any, from the pointer on
-      unused   = free & ~way_recent[b][set];
-      choice   = |unused ? unused : free;
-      order    = {choice & ~upper, choice & upper};
-      seen_one = prefix_any(order << 1);
-      seen_two = prefix_two(order << 1);
-      first    = order & ~seen_one;
-      second   = order & seen_one & ~seen_two;
-      s1_first[b]  = first[15:0] | first[31:16];
-      s1_second[b] = second[15:0] | second[31:16];
-      s1_free[b]   = free;
+      // are searched alone when there are any. Both searches run side by
+      // side, and the choice between them comes last.
+      unused    = free & ~way_recent[b][set];
+      by_unused = search(unused, upper);
+      by_free   = search(free, upper);
+      if (|unused) begin
+        s1_first[b]      = by_unused.first;
+        s1_second[b]     = by_unused.second;
+        s1_second_any[b] = by_unused.second_any;
+      end else begin
+        s1_first[b]      = by_free.first;
+        s1_second[b]     = by_free.second;
+        s1_second_any[b] = by_free.second_any;
+      end
+      s1_free[b] = free;
 
-      s1_hit_any[b]    = |s1_hit[b];
-      s1_first_any[b]  = |choice;
-      s1_second_any[b] = |(order & seen_one);
+      s1_hit_any[b]   = |s1_hit[b];
+      s1_first_any[b] = |free;
 
       s1_same_set[b]  = t2_valid && t2_needed[b] && t2_py1[b] == set;
       s1_same_pair[b] = s1_same_set[b] && t2_tag[b] == tag;
@@ -245,15 +309,15 @@ module vre_brick_cache (
       logic conflict;
       logic replaced;
       logic first_taken;
-      conflict    = t2_same_set[b] && touch_valid[b];
-      replaced    = conflict && touch_allocate[b];
-      first_taken = conflict && |(t2_first[b] & touch_way[b]);
+      conflict    = t2_same_set[b] && ahead_valid[b];
+      replaced    = conflict && ahead_allocate[b];
+      first_taken = conflict && |(t2_first[b] & ahead_way[b]);
       if (replaced)
-        hit_way[b] = t2_same_pair[b] ? touch_way[b] : (t2_hit[b] & ~touch_way[b]);
+        hit_way[b] = t2_same_pair[b] ? ahead_way[b] : (t2_hit[b] & ~ahead_way[b]);
       else
         hit_way[b] = t2_hit[b];
       if (replaced)
-        is_hit[b] = t2_same_pair[b] || (t2_hit_any[b] && !(|(t2_hit[b] & touch_way[b])));
+        is_hit[b] = t2_same_pair[b] || (t2_hit_any[b] && !(|(t2_hit[b] & ahead_way[b])));
       else
         is_hit[b] = t2_hit_any[b];
       victim[b]    = first_taken ? t2_second[b] : t2_first[b];
@@ -291,8 +355,33 @@ module vre_brick_cache (
       touch_tag[b]      <= t2_tag[b];
       touch_upper[b]    <= next_upper[b];
       touch_free[b]     <= t2_free[b];
+      touch_demand[b]   <= t2_demand;
     end
-    touch_demand <= t2_demand;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (rst)
+        near_valid[b] <= 1'b0;
+      else
+        near_valid[b] <= pin[b] || allocate[b];
+      near_allocate[b] <= allocate[b];
+      near_way[b]      <= is_hit[b] ? hit_way[b] : victim[b];
+      near_set[b]      <= t2_py1[b];
+      near_tag[b]      <= t2_tag[b];
+      near_upper[b]    <= next_upper[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (rst)
+        ahead_valid[b] <= 1'b0;
+      else
+        ahead_valid[b] <= pin[b] || allocate[b];
+      ahead_allocate[b] <= allocate[b];
+      ahead_way[b]      <= is_hit[b] ? hit_way[b] : victim[b];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -349,7 +438,7 @@ module vre_brick_cache (
         allocated_now[b][s] = (here && touch_allocate[b]) ? touch_way[b] : 16'd0;
         filled_now[b][s]    = (fill_done && fill_word[7:5] == 3'(b) && fill_word[4] == 1'(s)) ? fill_way : 16'd0;
         released_now[b][s]  = (release_valid && release_word[7:5] == 3'(b) && release_word[4] == 1'(s)) ? release_way : 16'd0;
-        increment[b][s]     = pinned_now[b][s] | (touch_demand ? allocated_now[b][s] : 16'd0);
+        increment[b][s]     = pinned_now[b][s] | (touch_demand[b] ? allocated_now[b][s] : 16'd0);
       end
     end
   end
@@ -385,9 +474,9 @@ module vre_brick_cache (
           way_recent[b][s] <= '0;
         else if (touch_valid[b] && touch_set[b] == 1'(s)) begin
           if (aged[b])
-            way_recent[b][s] <= (way_recent[b][s] & ~touch_free[b] & ~touch_way[b]) | (touch_demand ? touch_way[b] : 16'd0);
+            way_recent[b][s] <= (way_recent[b][s] & ~touch_free[b] & ~touch_way[b]) | (touch_demand[b] ? touch_way[b] : 16'd0);
           else if (touch_allocate[b])
-            way_recent[b][s] <= (way_recent[b][s] & ~touch_way[b]) | (touch_demand ? touch_way[b] : 16'd0);
+            way_recent[b][s] <= (way_recent[b][s] & ~touch_way[b]) | (touch_demand[b] ? touch_way[b] : 16'd0);
           else
             way_recent[b][s] <= way_recent[b][s] | touch_way[b];
         end

@@ -6,7 +6,8 @@ module vre_brick_path #(
   parameter int TILE_ROWS = 4
 ) (
   input  logic              clk,
-  input  logic              rst,
+  // One copy of the core reset for each unit
+  input  logic [6:0]        rst,
   input  logic              frame_start,
   // Addresses are 128-byte aligned and bits [6:0] are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -76,7 +77,7 @@ module vre_brick_path #(
     .TILE_ROWS (TILE_ROWS)
   ) u_request_queue (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst[0]),
     .step_pos     (step_pos),
     .step_neg     (step_neg),
     .region_ready (region_ready),
@@ -128,7 +129,7 @@ module vre_brick_path #(
 
   vre_region_check u_region_check (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst[1]),
     .zero_mask    (zero_mask),
     .pick_valid   (pick_valid),
     .pick_entry   (pick_entry),
@@ -150,7 +151,7 @@ module vre_brick_path #(
 
   vre_region_loader u_region_loader (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst[2]),
     .frame_start   (frame_start),
     .request_valid (region_request_valid),
     .request_index (region_request_index),
@@ -180,12 +181,13 @@ module vre_brick_path #(
   logic [7:0]      job_needed;
   logic [7:0]      job_py1;
   logic [8*13-1:0] job_tag;
+  logic [8*13-1:0] job_tag_copy;
   logic [7:0]      job_depth;
   logic            prefetch_busy;
 
   vre_prefetch u_prefetch (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst[3]),
     .step_pos     (step_pos),
     .step_neg     (step_neg),
     .dim_x        (dim_x),
@@ -204,6 +206,7 @@ module vre_brick_path #(
     .job_needed   (job_needed),
     .job_py1      (job_py1),
     .job_tag      (job_tag),
+    .job_tag_copy (job_tag_copy),
     .job_depth    (job_depth),
     .busy         (prefetch_busy)
   );
@@ -234,7 +237,7 @@ module vre_brick_path #(
 
   vre_brick_cache u_brick_cache (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst[4]),
     .frame_start   (frame_start),
     .job_valid     (job_valid),
     .job_demand    (job_demand),
@@ -243,6 +246,7 @@ module vre_brick_path #(
     .job_needed    (job_needed),
     .job_py1       (job_py1),
     .job_tag       (job_tag),
+    .job_tag_copy  (job_tag_copy),
     .job_depth     (job_depth),
     .stall         (stall),
     .confirm       (confirm),
@@ -276,7 +280,7 @@ module vre_brick_path #(
 
   vre_read_master u_read_master (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (rst[5]),
     .volume_addr          (volume_addr[39:7]),
     .region_min_addr      (region_min_addr[39:7]),
     .region_max_addr      (region_max_addr[39:7]),
@@ -344,7 +348,7 @@ module vre_brick_path #(
 
   vre_apron_assembler u_apron_assembler (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst[6]),
     .dim_x          (dim_x),
     .dim_y          (dim_y),
     .dim_z          (dim_z),

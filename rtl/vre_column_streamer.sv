@@ -117,9 +117,12 @@ module vre_column_streamer
     end
   end
 
+  // The message registers load in every idle cycle, whether or not a
+  // message is accepted, so that their wide enable waits on no other
+  // column's ready. Only the valid bit and the beat count follow the accept.
   // The buffer shifts every cycle, so it runs empty on its own after a message.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (idle) begin
       bus_data <= first_beat;
       buffer   <= later_beats;
     end else begin
@@ -129,12 +132,12 @@ module vre_column_streamer
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (idle) begin
       bus_kind  <= kind;
       bus_mask  <= mask;
       bus_tag   <= tag;
       bus_index <= '0;
-    end else if (!idle) begin
+    end else begin
       bus_index <= bus_index + 2'd1;
     end
   end

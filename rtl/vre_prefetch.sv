@@ -26,6 +26,7 @@ module vre_prefetch (
   output logic [7:0]      job_needed,
   output logic [7:0]      job_py1,
   output logic [8*13-1:0] job_tag,
+  output logic [8*13-1:0] job_tag_copy,
   output logic [7:0]      job_depth,
 
   output logic            busy
@@ -231,6 +232,10 @@ module vre_prefetch (
     job_py1    <= issue_py1;
     for (int b = 0; b < 8; b++)
       job_tag[13*b +: 13] <= issue_tag[b];
+
+    // The tag store compares each tag with 32 ways, so one set reads a copy
+    for (int b = 0; b < 8; b++)
+      job_tag_copy[13*b +: 13] <= issue_tag[b];
   end
 
   assign busy = held_count != '0 || neighbour_left != '0 || job_valid;

@@ -345,6 +345,7 @@ module vre_read_master (
 
   logic [8:0] record [OUTSTANDING];
   logic [3:0] record_write;
+  logic [3:0] record_tail;
   logic [3:0] record_read;
   logic [8:0] record_following;
   logic       record_push;
@@ -359,11 +360,14 @@ module vre_read_master (
   always_ff @(posedge clk) begin
     if (rst) begin
       record_write <= '0;
+      record_tail  <= '0;
       record_read  <= '0;
       outstanding  <= '0;
     end else begin
       if (record_push)
         record_write <= record_write + 4'd1;
+      if (record_push)
+        record_tail <= record_tail + 4'd1;
       if (record_pop)
         record_read <= record_read + 4'd1;
       outstanding <= outstanding + 5'(pick) - 5'(record_pop);
@@ -375,14 +379,16 @@ module vre_read_master (
   // The head record is kept in a register, so that the fill controls of the
   // next beat can be decided a cycle early. Both candidates are formed from
   // registers, and the pop only selects between them. A record written into
-  // the slot that becomes the head is taken straight from the stage.
+  // the slot that becomes the head is taken straight from the stage. The
+  // write pointer's copy (record_tail) keeps these compares off the loads
+  // of the record's write decoder.
   assign record_following = record[record_read + 4'd1];
 
   always_comb begin
     if (record_pop)
-      head_next = (record_push && record_write == record_read + 4'd1) ? item_meta : record_following;
+      head_next = (record_push && record_tail == record_read + 4'd1) ? item_meta : record_following;
     else
-      head_next = (record_push && record_write == record_read) ? item_meta : head;
+      head_next = (record_push && record_tail == record_read) ? item_meta : head;
   end
 
   always_ff @(posedge clk) begin

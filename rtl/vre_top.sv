@@ -90,6 +90,22 @@ module vre_top
   assign rst      = !core_rst_n;
   assign lite_rst = !lite_sync_rst_n;
 
+  // Core reset, one register a unit
+  //
+  // Each unit's reset tree then starts beside the unit, where a single tree
+  // from the synchronizer would cross the whole strip in one cycle. Every
+  // unit still enters and leaves reset in the same cycle. In test_mode the
+  // registers are bypassed with the synchronizer.
+  localparam int RESETS = 10 + 2 * COLUMNS;
+
+  logic [RESETS-1:0] unit_rst_q;
+  logic [RESETS-1:0] unit_rst;
+
+  always_ff @(posedge clk)
+    unit_rst_q <= {RESETS{rst}};
+
+  assign unit_rst = test_mode ? {RESETS{!rst_n}} : unit_rst_q;
+
   // ---------------------------------------------------------------------------
   // AXI4-Lite registers
   // ---------------------------------------------------------------------------
@@ -196,7 +212,7 @@ module vre_top
 
   vre_frame_control u_frame_control (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (unit_rst[0]),
     .start_req            (start_req),
     .start_ack            (start_ack),
     .done_req             (done_req),
@@ -263,7 +279,7 @@ module vre_top
     .TILE_ROWS (TILE_ROWS)
   ) u_ray_scheduler (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (unit_rst[1]),
     .frame_go     (frame_go),
     .origin       (origin),
     .step_u       (step_u),
@@ -304,7 +320,7 @@ module vre_top
     .TILE_ROWS (TILE_ROWS)
   ) u_brick_path (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (unit_rst[8:2]),
     .frame_start     (frame_start),
     .volume_addr     (volume_addr),
     .region_min_addr (region_min_addr),
@@ -389,7 +405,7 @@ module vre_top
     // Streamer
     vre_column_streamer u_streamer (
       .clk         (clk),
-      .rst         (rst),
+      .rst         (unit_rst[9 + column]),
       .stop_in     (stop[column]),
       .frame_valid (frame_valid[column]),
       .frame_image (frame_image),
@@ -419,7 +435,7 @@ module vre_top
     // Collector
     vre_return_collector u_collector (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (unit_rst[9 + COLUMNS + column]),
       .ret_req_valid (ret_req_valid[column][0]),
       .ret_req_brick (ret_req_brick[column][0]),
       .ret_req_row   (ret_req_row[column][0]),
@@ -499,7 +515,7 @@ module vre_top
     .TILE_ROWS (TILE_ROWS)
   ) u_stream_output (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (unit_rst[RESETS-1]),
     .frame_begin       (frame_start),
     .image_width       (image_width),
     .image_height      (image_height),
