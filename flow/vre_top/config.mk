@@ -91,7 +91,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export TOP_SRAM_CLOCK_LEAD    = 50
 export TOP_SRAM_CLOCK_REACH   = 40
-export HOLD_SLACK_MARGIN      = 6
+# Flat hold of the routed top read up to 12 ps under the flow's own view
+# (top run 12), on short paths through a full adder's SN output, so the
+# flow repairs hold with that margin and more.
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # -----------------------------------------------------------------------------
