@@ -214,7 +214,9 @@ The cases of the second review are listed below.
        at 454 to 482 ps against a flop mean of 517 ps, with 2.2% hold
        buffers and +8.0 ps of hold. Top run 11 clocks them at 463 to
        476 ps against a flop mean of 519 ps, with 2.4% hold buffers and
-       +3.7 ps of hold
+       +3.7 ps of hold. Top run 12 clocks them at 451 to 476 ps against a
+       flop mean of 520 ps, with 6.2% hold buffers and +4.2 ps of flat
+       hold
 
 3 Throughput change
 ===================

@@ -112,7 +112,7 @@ buffers that turn the column scan chains south.
 
 Two placement regions hold the port units between the south edge and the
 SRAM row, under their ports. The AXI4-Lite registers and the stream output
-take the south-west (x = 21.0 to 126.7 um in top run 11), and the read
+take the south-west (x = 20.9 to 126.7 um in top run 12), and the read
 master, bar the pair buffer that fills the SRAMs, the south-east (x = 176.7
 to 230.7 um). Each region takes its units' registers and the logic that
 feeds them or their output ports, and is as wide as those cells need at 60%
@@ -422,5 +422,5 @@ request queue (key2 to winner_idle), captured 56 ps before its launch.
 
 The run history and the reasons behind each fix are kept with the run
 records of top runs 5 to 7. The layout that the repository builds now is
-top run 11, whose figures and sign-off results are given in its run record
-and in the README.
+top run 12, whose figures are given in its run record and in the README.
+The sign-off results of run 11 are given in its own record.

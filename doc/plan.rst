@@ -1041,6 +1041,7 @@ commit 198c475         4            15,855        0.498
 commit 198c475         5            15,063        0.524
 commit 26cee1d         5            15,211        0.519
 commit aa71e0e         5            15,054        0.524
+commit 54da3c1         5            15,243        0.518
 =====================  ===========  ============  ===========
 
 The older RTL read 4,338 bursts in its frame against 621 to 623 for every
@@ -1051,7 +1052,9 @@ and 5%. Five slots are the smallest count that meets the requirement, with
 top cost 148 cycles, and at the RTL freeze (commit 26cee1d) the margin is
 3.8%. The later change of the top's RTL for placed timing (commit aa71e0e)
 issues each read two cycles later and gives 0.524, a margin of 4.9%. The
-workload run fails below 0.5.
+second change (commit 54da3c1) registers the slot records and the fill
+notices at the assembler, so each reaches it a cycle later, and gives
+0.518, a margin of 3.6%. The workload run fails below 0.5.
 
 11.5 Ray setup and table load
 -----------------------------

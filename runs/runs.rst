@@ -24,6 +24,7 @@ top 8      top     GDS        +17.9      0         +7.7     106       0      22,
 top 9      top     ECO        +17.9      0         +7.7     106       0      22,378       dafd014
 top 10     top     ECO        +18.7      0         +7.9     151       0      22,300       5ea8b43
 top 11     top     ECO        +6.1       0         +5.7     500       0      22,958       fd342ab
+top 12     top     ECO        +14.0      0         +11.0    650       0      24,696       cc4d34a
 =========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
 Tile run 1 took the three-slot tile from RTL to GDS on its designed
@@ -71,3 +72,12 @@ now on the reset tree into the read master's region and the brick cache's
 loop through the prefetch unit. The sign-off command's
 items ran on it in parts, after the machine's memory stopped a whole run,
 and the results are gathered in its record.
+
+Top run 12 takes a second RTL change for placed timing (commit 54da3c1): a
+core reset register for each unit, copies of the tag store's decision for
+each lookup stage, side-by-side victim searches, registered slot records
+and fill notices at the assembler, and an idle load of the streamers'
+message registers (vre_top_run12.rst). It placed at -67.3 ps (TNS
+-2.7 ns), still over the aim of about -37 ps, and its flow's hold margin
+is 15 ps, after the first routing with 6 ps left flat hold at -5.6 ps.
+Flop skew reads 130.5 ps, over the limit of 120 ps.
