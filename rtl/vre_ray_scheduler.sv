@@ -44,16 +44,21 @@ module vre_ray_scheduler
   // Reset mark for the checks
   // ---------------------------------------------------------------------------
 
-  // The checks wait until a reset has reached this module, since runs from
-  // a random start judge nothing before that. The mark has sixteen bits
+  // The checks wait until a reset has reached this module for twelve
+  // cycles, since runs from a random start judge nothing before that. A
+  // random start can begin with a pulse of one or two cycles, which clears
+  // this module but not the items on the columns' return chains, and twelve
+  // cycles outlast their round trip. The mark has sixteen bits
   // because a single flag would start set in half of those runs. Only the
   // checks read it, so synthesis removes it.
   localparam logic [15:0] RESET_MARK = 16'h5a3c;
 
   logic [15:0] reset_mark;
+  logic [11:0] reset_history;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    reset_history <= {reset_history[10:0], rst};
+    if (rst && reset_history == '1)
       reset_mark <= RESET_MARK;
   end
 
