@@ -50,3 +50,20 @@ them, with mutants open on the testbench of that commit (23 of 30).
 ::
 
     SIGNOFF OPEN vre_tile (not signed off): 25 passed; open: mutants
+
+The top's RTL changed at commits aa71e0e and 54da3c1, and the tile's
+testbench runs through the top, so the command ran whole on tile run 3
+once more. On commit 94bb01f gatesim failed in all twelve runs from one
+random start: the new reset register of each unit can start the
+simulation with a one-cycle reset pulse, which armed the ray scheduler's
+packet check while the tiles still held random return items. Commit
+3e690bf arms that check only after twelve cycles of reset, and the whole
+run on it read SIGNOFF OPEN: 26 items passed, gatesim (24 of 24) among
+them, with mutants open (25 of 30, the same survivors 2, 5, 9, 12 and 19).
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 929 s
+    OPEN  mutants      1 of 2 items passed, 966 s
+    SIGNOFF OPEN vre_tile (not signed off): 26 passed; open: mutants
+

@@ -50,8 +50,9 @@ The table compares the requirements' targets with the measured figures.
 | Mutants caught (bar 26 of 30) | 26 | 25 | 24 | tile: mutant run at commit 57cba2b; top: CI and a mutant run at commit 7eee600 |
 | Testbench runtime, all runs | 40 s | 42.7 s (39.2 s in another run) | 40.0 s (34.0 s in another run) | CI at commit 4368763; others: tile function run at commit 57cba2b, top function run at commit 7eee600 |
 
-The sign-off command ran whole on tile run 3 (SIGNOFF OPEN: 25 items
-passed, mutants open) and on top run 8 (SIGNOFF FAIL: 26 passed).
+The sign-off command ran whole on tile run 3 (SIGNOFF OPEN at commit
+3e690bf: 26 items passed, mutants open) and on top run 8 (SIGNOFF FAIL:
+26 passed).
 On top run 11 it ran in parts (vre_top_run11.rst), after the machine's
 memory stopped a whole run: every item passed but mutants (open) and
 levels (failed, because the tile's recorded run predates the top's RTL
@@ -95,9 +96,9 @@ Open:
 - Testbench runtime: the twelve runs took 42.7 s at the tile and 40.0 s
   at the top in CI at commit 4368763, over the 40 s target, and 34.0 to
   39.2 s in other runs.
-- Levels fails at the top: the tile's recorded sign-off run (tile run 3)
-  predates the top's RTL change. A new whole tile run was stopped
-  unfinished at the end of the session.
+- Levels is open at the top: the tile's whole sign-off run on commit
+  3e690bf reads SIGNOFF OPEN on its mutants (25 of 30), with every other
+  item passed.
 - The top's sign-off items ran in parts on run 11, not as one whole
   run, because the whole run needs the machine's memory to itself, and
   have not run on run 12.
