@@ -322,12 +322,12 @@ def case_errors():
     return [failing, clean]
 
 
-def traffic_frame(index, direction):
+def traffic_frame(index, direction, width=16, height=8):
     dims = (64, 64, 64)
-    return vre.Frame(dims=dims, width=16, height=8, threshold=4000,
+    return vre.Frame(dims=dims, width=width, height=height, threshold=4000,
                      table=make_table(lambda i: 4 * i, *WARM, transparent=(0, 1)),
                      sphere=vre.Sphere(30, 34, 32, 400, 90),
-                     **oblique_view(dims, direction, 1.0, 2.0, 16, 8), **addresses(index))
+                     **oblique_view(dims, direction, 1.0, 2.0, width, height), **addresses(index))
 
 
 def small_frame(index, direction, sphere, colours):
@@ -344,7 +344,8 @@ def case_core_reset():
 
 
 def case_lite_reset():
-    return [traffic_frame(0, (0.4, -0.7, 0.55)),
+    # The frame runs to its end after the reset, so it is kept short.
+    return [traffic_frame(0, (0.4, -0.7, 0.55), 8, 4),
             small_frame(1, (0.8, 0.2, -0.5), vre.Sphere(17, 15, 16, 121, 150), WARM)]
 
 
@@ -364,9 +365,11 @@ def case_handshakes():
                                 sphere=vre.Sphere(8, 8, 8, 25 + 5 * index, 60 + 20 * index),
                                 **oblique_view(dims, direction, 0.5, 2.0, 4, 2), **addresses(index)))
 
-    # Every ray of the last frame misses, so the frame ends once its region
-    # tables are in, and the reset loops can repeat it cheaply.
-    frames[-1] = replace(frames[-1], origin=(fixed(-9.5), fixed(4.25), fixed(6.75)), step=(0, fixed(0.5), 0))
+    # Every ray of the last frame misses and its DRAM answers within 8 cycles,
+    # so the frame ends once its region tables are in, and the reset loops can
+    # repeat it cheaply.
+    frames[-1] = replace(frames[-1], origin=(fixed(-9.5), fixed(4.25), fixed(6.75)), step=(0, fixed(0.5), 0),
+                         latency=8)
     assert vre.render(frames[-1]).total_composited == 0
     return frames
 
