@@ -1255,20 +1255,26 @@ The bench runs are also measured for line and branch coverage of the RTL and
 against mutants, to the bars of the sign-off command. A mutant that survives
 is answered with a better test, not an exclusion.
 
-Some mutants of the current draw change only when things happen inside the
-block, never the pixels, the reads or any other outcome at the ports that
-the Deseronto-VRE interface specifies. The interface leaves the cycle of
-every pixel and read open, and bounds time only by the throughput of the
-workload run, so no test can tell these mutants from the design. They are
-listed below with the reason, and stay as survivors.
+The leap lengths of section 3.2 are checked by time in the empty run. Its
+frames 3 and 4 each follow a core reset and start a whole number of issue
+counter periods after it, so the tiles' issue slots fall on the same cycles
+in both. Every ray of a frame is the same and crosses only the one empty
+region of a 16-voxel cube, so the last pixel of frame 4 must arrive exactly
+8 cycles later than that of frame 3 for each issue slot more that the leap
+table gives it. With 17 and 2050 samples the table gives 2 and 129 slots. A
+tile that never leaps two steps, or leaps 8 steps at a count from 2048 to
+2063, takes 130 slots in frame 4 and fails the check.
+
+The survivors listed below change only when things happen inside the block,
+never the pixels, the reads or any other outcome at the ports that the
+Deseronto-VRE interface specifies. Where this specification fixes the cycle
+of an event, as the leap table does, a timed check like the one above can
+still catch such a mutant. For these no check has been written yet, and they
+stay as survivors with the reason given.
 
 =====  ======  ==============================================  ==============================================================
 Level  Number  Change                                          Why no port shows it
 =====  ======  ==============================================  ==============================================================
-tile   2       no leap of two steps, one step taken instead    A leap passes only positions inside a region that an EMPTY
-                                                               slot covers, so the ray reaches the same samples with either
-                                                               length. It costs at most one issue slot per region.
-tile   12      counts 2048 to 2063 leap 8 steps, not 16        As above, one issue slot for each such ray.
 tile   5       a ray inside an EMPTY slot's region counts as   The slots are checked again before a reservation, so no
                waiting, and that slot as free                  request leaves for a covered brick. The ray only holds back
                                                                other requests until it leaves the region, and an EMPTY slot

@@ -291,7 +291,19 @@ def case_empty():
     for change in ({"table": rewritten.table}, {"sphere": rewritten.sphere}):
         mixed = vre.render(replace(running, **change)).pixels
         assert (mixed != expected).any()
-    return [running, rewritten, transparent]
+
+    # Leap frames: one packet of identical rays along +x through the single
+    # empty region of a 16-voxel cube. Counts of 17 and 2050 take 2 and 129
+    # issue slots, the second ending with a leap of two steps.
+    leaps = []
+    for index, start_x in enumerate((65020, 2000)):
+        leaps.append(vre.Frame(dims=(16, 16, 16), width=4, height=2, threshold=4000,
+                               table=make_table(lambda i: 0, *COOL),
+                               sphere=vre.Sphere(8, 8, 8, 36, 200),
+                               origin=(start_x, fixed(5.3), fixed(9.6)), u=(0, 0, 0), v=(0, 0, 0),
+                               step=(31, 0, 0), latency=20, **addresses(3 + index)))
+    assert [int(vre.render(f).count.max()) for f in leaps] == [17, 2050]
+    return [running, rewritten, transparent] + leaps
 
 
 def pairs_on_path(frame, pixels):

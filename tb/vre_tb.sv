@@ -349,8 +349,9 @@ module vre_tb;
     return 1;
   endfunction
 
-  // Brick of a ray's first sample, or 0 when the ray misses the volume.
-  function automatic bit first_brick(input int frame, input int x, input int y, output int brick [3]);
+  // Start position and count of a ray, or 0 when the ray misses the volume.
+  function automatic bit ray_setup(input int frame, input int x, input int y, output longint position [3],
+                                   output longint count);
     longint origin;
     longint step;
     longint limit;
@@ -379,8 +380,50 @@ module vre_tb;
     if (lowest > highest)
       return 0;
     for (int axis = 0; axis < 3; axis++)
-      brick[axis] = int'((start[axis] + lowest * step_of(frame, axis)) >> 14);
+      position[axis] = start[axis] + lowest * step_of(frame, axis);
+    count = highest - lowest + 1 < 4095 ? highest - lowest + 1 : 4095;
     return 1;
+  endfunction
+
+  // Brick of a ray's first sample, or 0 when the ray misses the volume.
+  function automatic bit first_brick(input int frame, input int x, input int y, output int brick [3]);
+    longint position [3];
+    longint count;
+    if (!ray_setup(frame, x, y, position, count))
+      return 0;
+    for (int axis = 0; axis < 3; axis++)
+      brick[axis] = int'(position[axis] >> 14);
+    return 1;
+  endfunction
+
+  // Issue slots of a ray that lies in empty regions from its first sample to
+  // its last. Each slot leaps by the longest length of 16, 8, 4, 3, 2 or 1
+  // that the count allows and whose last step stays in the region.
+  function automatic int leap_slots(input int frame, input int x, input int y);
+    int     lengths [6] = '{16, 8, 4, 3, 2, 1};
+    longint position [3];
+    longint count;
+    int     slots;
+    int     length;
+    bit     fits;
+    if (!ray_setup(frame, x, y, position, count))
+      return 0;
+    slots = 0;
+    while (count > 0) begin
+      foreach (lengths[i]) begin
+        length = lengths[i];
+        fits = count >= length;
+        for (int axis = 0; axis < 3; axis++)
+          fits &= (position[axis] + (length - 1) * step_of(frame, axis)) >> 16 == position[axis] >> 16;
+        if (fits)
+          break;
+      end
+      for (int axis = 0; axis < 3; axis++)
+        position[axis] += length * step_of(frame, axis);
+      count -= length;
+      slots++;
+    end
+    return slots;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1157,8 +1200,44 @@ module vre_tb;
     close_frame(1);
     expect_quiet(QUIET_CYCLES);
 
-    for (int frame = 2; frame < frame_count; frame++) begin
-      run_frame(frame, 0);
+    if (frame_count > 2) begin
+      run_frame(2, 0);
+      expect_quiet(QUIET_CYCLES);
+    end
+    run_leaps(3);
+  endtask
+
+  // Every leap frame starts on the same phase of the tiles' issue counter, a
+  // whole number of its periods after a core reset, and all its rays cross
+  // empty bricks only. The last pixel then comes exactly 8 cycles later for
+  // each issue slot that the ray takes beyond those of the first leap frame.
+  task automatic run_leaps(input int first);
+    longint finish [MAX_FRAMES];
+    int     slots  [MAX_FRAMES];
+    for (int frame = first; frame < frame_count; frame++) begin
+      while (cycle % RAYS != 0)
+        @(negedge clk);
+      pulse_reset(1, 0, 0);
+      repeat (RESET_CYCLES) @(posedge clk);
+      prepare_frame(frame);
+      if (!every_brick_empty(frame) || image_width(frame) * image_height(frame) != RAYS)
+        abandon_run($sformatf("frame %0d of case %s is not one packet over empty bricks", frame, case_name));
+      program_frame(frame);
+      set_irq_enable(0);
+      while (cycle % RAYS != 0)
+        @(negedge clk);
+      start_frame();
+      wait_done_polled();
+      close_frame(frame);
+
+      finish[frame] = u_sink.last_accept - start_cycle;
+      slots[frame]  = leap_slots(frame, 0, 0);
+      $display("frame %0d: %0d issue slots, last pixel %0d cycles after the start", frame, slots[frame],
+               finish[frame]);
+      if (finish[frame] - finish[first] != RAYS * (slots[frame] - slots[first]))
+        fail("leaps", $sformatf("frame %0d takes %0d issue slots and ends %0d cycles after frame %0d, which takes %0d, not %0d",
+                                frame, slots[frame], finish[frame] - finish[first], first, slots[first],
+                                RAYS * (slots[frame] - slots[first])));
       expect_quiet(QUIET_CYCLES);
     end
   endtask
