@@ -291,7 +291,19 @@ def case_empty():
     for change in ({"table": rewritten.table}, {"sphere": rewritten.sphere}):
         mixed = vre.render(replace(running, **change)).pixels
         assert (mixed != expected).any()
-    return [running, rewritten, transparent]
+
+    # Leap frames: one packet of identical rays along +x through the single
+    # empty region of a 16-voxel cube. Counts of 17 and 2050 take 2 and 129
+    # issue slots, the second ending with a leap of two steps.
+    leaps = []
+    for index, start_x in enumerate((65020, 2000)):
+        leaps.append(vre.Frame(dims=(16, 16, 16), width=4, height=2, threshold=4000,
+                               table=make_table(lambda i: 0, *COOL),
+                               sphere=vre.Sphere(8, 8, 8, 36, 200),
+                               origin=(start_x, fixed(5.3), fixed(9.6)), u=(0, 0, 0), v=(0, 0, 0),
+                               step=(31, 0, 0), latency=20, **addresses(3 + index)))
+    assert [int(vre.render(f).count.max()) for f in leaps] == [17, 2050]
+    return [running, rewritten, transparent] + leaps
 
 
 def pairs_on_path(frame, pixels):
@@ -322,12 +334,12 @@ def case_errors():
     return [failing, clean]
 
 
-def traffic_frame(index, direction):
+def traffic_frame(index, direction, width=16, height=8):
     dims = (64, 64, 64)
-    return vre.Frame(dims=dims, width=16, height=8, threshold=4000,
+    return vre.Frame(dims=dims, width=width, height=height, threshold=4000,
                      table=make_table(lambda i: 4 * i, *WARM, transparent=(0, 1)),
                      sphere=vre.Sphere(30, 34, 32, 400, 90),
-                     **oblique_view(dims, direction, 1.0, 2.0, 16, 8), **addresses(index))
+                     **oblique_view(dims, direction, 1.0, 2.0, width, height), **addresses(index))
 
 
 def small_frame(index, direction, sphere, colours):
@@ -344,7 +356,8 @@ def case_core_reset():
 
 
 def case_lite_reset():
-    return [traffic_frame(0, (0.4, -0.7, 0.55)),
+    # The frame runs to its end after the reset, so it is kept short.
+    return [traffic_frame(0, (0.4, -0.7, 0.55), 8, 4),
             small_frame(1, (0.8, 0.2, -0.5), vre.Sphere(17, 15, 16, 121, 150), WARM)]
 
 
@@ -364,9 +377,11 @@ def case_handshakes():
                                 sphere=vre.Sphere(8, 8, 8, 25 + 5 * index, 60 + 20 * index),
                                 **oblique_view(dims, direction, 0.5, 2.0, 4, 2), **addresses(index)))
 
-    # Every ray of the last frame misses, so the frame ends once its region
-    # tables are in, and the reset loops can repeat it cheaply.
-    frames[-1] = replace(frames[-1], origin=(fixed(-9.5), fixed(4.25), fixed(6.75)), step=(0, fixed(0.5), 0))
+    # Every ray of the last frame misses and its DRAM answers within 8 cycles,
+    # so the frame ends once its region tables are in, and the reset loops can
+    # repeat it cheaply.
+    frames[-1] = replace(frames[-1], origin=(fixed(-9.5), fixed(4.25), fixed(6.75)), step=(0, fixed(0.5), 0),
+                         latency=8)
     assert vre.render(frames[-1]).total_composited == 0
     return frames
 
