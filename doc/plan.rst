@@ -1277,7 +1277,8 @@ table gives it. With 17 and 2050 samples the table gives 2 and 129 slots. A
 tile that never leaps two steps, or leaps 8 steps at a count from 2048 to
 2063, takes 130 slots in frame 4 and fails the check.
 
-The survivors listed below change only when things happen inside the block,
+The survivors listed below, bar mutant 4 of the top, change only when things
+happen inside the block,
 never the pixels, the reads or any other outcome at the ports that the
 Deseronto-VRE interface specifies. Where this specification fixes the cycle
 of an event, as the leap table does, a timed check like the one above can
@@ -1285,7 +1286,7 @@ still catch such a mutant. For these no check has been written yet, and they
 stay as survivors with the reason given.
 
 =====  ======  ==============================================  ==============================================================
-Level  Number  Change                                          Why no port shows it
+Level  Number  Change                                          Why no run shows it
 =====  ======  ==============================================  ==============================================================
 tile   5       a ray inside an EMPTY slot's region counts as   The slots are checked again before a reservation, so no
                waiting, and that slot as free                  request leaves for a covered brick. The ray only holds back
@@ -1299,26 +1300,34 @@ tile   105     ray 7 notes the look-ahead brick of every       The brick is 8 st
                other ray that issues, not its own              samples it anyway, so only the time of a request changes.
 tile   106     a pick is reserved although its ray ended in    One extra request for a brick of that ray, which lands in a
                the three cycles since                          slot that is free again at once. Pixels do not change.
-top    2       z lower bound taken as zero at P0 = L - 2, not  At P0 = L the divider gives quotient 0 and remainder 0, so the
+top    1       z lower bound taken as zero at P0 = L - 2, not  At P0 = L the divider gives quotient 0 and remainder 0, so the
                at P0 = L, for a negative step                  lowest step is 0 with or without the flag. At L - 2 the
                                                                numerator is negative and already sets it.
+top    4       one way of the tag store counts as invalid      The way can be taken while it is pinned or while its fill is
+               when the replaceable ways are judged            on its way, which loses data. No run has taken it in such a
+                                                               state (see below).
 top    7       one tile (column 1, row 0) leaves one ray out   A slot can be reserved while that ray samples it. The slot
                when it checks whether a slot is in use         then shows as not arrived, so the ray waits and asks for its
                                                                brick again, and no sample reads the new image.
-top    9       a divider stage reads the divisor copy of the   Every copy loads the same divisor in every cycle, so the two
+top    10      a divider stage reads the divisor copy of the   Every copy loads the same divisor in every cycle, so the two
                neighbouring group of stages                    copies are always equal. The sign-off command proved this on
                                                                the RTL of commit 26cee1d, but its proof does not finish on
-                                                               that of commit aa71e0e, so the mutant counts as a survivor.
-top    14      every EMPTY message also addresses the tile at  A tile drops a delivery that no slot waits for, and an EMPTY
+                                                               later RTL, so the mutant counts as a survivor.
+top    15      every EMPTY message also addresses the tile at  A tile drops a delivery that no slot waits for, and an EMPTY
                bit 2 of the destination mask                   answer is the same whoever asked, so only a bus beat is lost.
-top    23      pixel FIFO 0 reports two free entries more      The FIFO fills to 16 entries at most and never overflows, as
+top    24      pixel FIFO 0 reports two free entries more      The FIFO fills to 16 entries at most and never overflows, as
                than it has                                     derived below. Only the cycle in which pixels reach it moves.
+top    28      the core reset synchronizer's test_mode         In test_mode each unit's reset register is bypassed as well,
+               bypass is never taken                           and takes the port's reset directly, so the synchronizer's
+                                                               bypass only sets what that register holds when test_mode
+                                                               falls. By the structure, it can differ only where rst_n
+                                                               changes in the last two cycles of test_mode.
 =====  ======  ==============================================  ==============================================================
 
 The stop margin of section 8.5 allows for a tile that inserts a pixel in
 every cycle, but a tile never inserts one in the cycle after it has sent
 one. After a column's stop bit rises, a round trip therefore brings at most
-7 more pixels, not 8, and a FIFO peaks at 14 entries. Mutant 23 raises the
+7 more pixels, not 8, and a FIFO peaks at 14 entries. Mutant 24 raises the
 stop bit two entries later, so FIFO 0 can reach 16 entries but loses no
 pixel. The stall run aims at that peak. Its second frame holds tready low
 until every tile holds finished pixels, then takes single pixels 8 cycles
@@ -1329,16 +1338,19 @@ with every pixel arriving once. A copy whose FIFO 0 margin is three entries
 short was not caught, so the run does not bring the peak about in every
 column.
 
-Mutant 1 is the one survivor of the top that can lose data. In bank 5 of the
-tag store it lets way 0 of set 1 count as replaceable while a prefetch fill
-to it is still on its way, so a second allocation can take the way and the
-first fill then lands under the new tag. It needs the other 15 ways of that
-set to be marked or not replaceable at the second allocation. A copy of the
-RTL with the same change in all eight banks was tried against every run. The
-sizes run met the condition twice in bank 4 of its second frame, and the
-pair that had lost its way was then read a second time while its first burst
-was outstanding, which the Deseronto-VRE interface forbids (section 6), so
-the run failed. No run meets it in bank 5, and the mutant survives.
+Mutant 4 is the one survivor of the top that can lose data. Before the RTL
+change of commit 54da3c1 the draw held a narrower form of it (mutant 1 of
+that draw): in bank 5 of the tag store, way 0 of set 1 counted as
+replaceable while a prefetch fill to it was still on its way, so a second
+allocation could take the way and the first fill then landed under the new
+tag. It needed the other 15 ways of that set to be marked or not
+replaceable at the second allocation. A copy of the RTL with the same
+change in all eight banks was tried against every run. The sizes run met
+the condition twice in bank 4 of its second frame, and the pair that had
+lost its way was then read a second time while its first burst was
+outstanding, which the Deseronto-VRE interface forbids (section 6), so the
+run failed. No run meets it for the single way that the mutant changes, so
+mutant 4 survives as its predecessor did.
 
 12.6 Project checks
 -------------------
