@@ -1277,10 +1277,9 @@ table gives it. With 17 and 2050 samples the table gives 2 and 129 slots. A
 tile that never leaps two steps, or leaps 8 steps at a count from 2048 to
 2063, takes 130 slots in frame 4 and fails the check.
 
-The survivors listed below, bar mutant 4 of the top, change only when things
-happen inside the block,
-never the pixels, the reads or any other outcome at the ports that the
-Deseronto-VRE interface specifies. Where this specification fixes the cycle
+The survivors listed below, bar mutant 4 of the top, change only when
+things happen inside the block, never the pixels, the reads or any other
+outcome at the ports that the Deseronto-VRE interface specifies. Where this specification fixes the cycle
 of an event, as the leap table does, a timed check like the one above can
 still catch such a mutant. For these no check has been written yet, and they
 stay as survivors with the reason given.
