@@ -423,4 +423,4 @@ request queue (key2 to winner_idle), captured 56 ps before its launch.
 The run history and the reasons behind each fix are kept with the run
 records of top runs 5 to 7. The layout that the repository builds now is
 top run 12, whose figures are given in its run record and in the README.
-The sign-off results of run 11 are given in its own record.
+The sign-off results of runs 11 and 12 are given in their records.

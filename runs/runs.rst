@@ -81,3 +81,7 @@ message registers (vre_top_run12.rst). It placed at -67.3 ps (TNS
 -2.7 ns), still over the aim of about -37 ps, and its flow's hold margin
 is 15 ps, after the first routing with 6 ps left flat hold at -5.6 ps.
 Flop skew reads 130.5 ps, over the limit of 120 ps.
+The sign-off command passed 23 items of run 12 in a whole run that the
+machine's memory limit stopped, and failed clocks on port skew (40.8 ps
+against 37.0 ps); the other items ran in parts, and its record gathers
+the results.

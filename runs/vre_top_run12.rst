@@ -144,3 +144,56 @@ sinks are the assembler's image registers behind their clock gates
 tree builder reports its registers 158.5 ps apart with derates, against
 142.1 ps for run 11's placement, and counts the clock gates' lead as
 skew that passes its limit. The skew is open.
+
+Sign-off
+--------
+
+The sign-off command ran whole on run 12 at commit 3e690bf with four jobs.
+It passed 23 items and failed clocks before the machine's memory limit
+stopped it, with the tile's sign-off run and other function runs started
+beside it. The items that it had not reached ran in parts on commit
+1693152, whose testbench adds the leap timing check and whose layout is
+the same.
+
+=====================================  ===============================  ============
+Items                                  Result                           Run
+=====================================  ===============================  ============
+lock, size, structure, design,         PASS                             whole,
+equiv, placement, grid, crossings,                                      stopped
+coverage, electrical, parasitics,
+slack, corners, rtl, power, bench,
+macros, ir, gatesim, exceptions,
+constrained, sdc, lvs
+clocks                                 FAIL (15 of 16, port skew)       whole
+rebuilt, frozen, antenna               N/A                              whole
+design, bench, coverage, gatesim,      PASS                             function
+goals                                                                   part
+mutants                                OPEN (23 of 30, bar 26)          function
+                                                                        part
+drc, routing, electrical, levels       still running at this commit     layout part
+=====================================  ===============================  ============
+
+Excerpts of the command's output:
+
+::
+
+    PASS  slack        36 of 36 items passed, 2641 s
+    PASS  ir           2 of 2 items passed, 3430 s
+    FAIL  clocks       15 of 16 items passed, 4661 s
+            fail port_skew/func/SS/clk: 0.040784 ns (at most 0.037035),
+            u_brick_path.u_read_master.beat_word[172]$_DFFE_PP_/CLK at 0.5458,
+            mean 0.5051; 14 of 638 port registers over
+    OPEN  mutants      1 of 2 items passed, 3187 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught
+
+Setup reads +22.1 ps at the slow corner and hold +10.1 ps at the fast
+corner (func mode; shift mode +4,229.7 ps and +10.1 ps). Static IR drop is
+8.2 mV on VDD (1.17%) and 9.9 mV on VSS (1.41%), against 2.4%.
+
+Port skew fails: the read master's read data registers (beat_word) load on
+an enable, so synthesis gives them a clock gate, and their branch arrives
+40.8 ps after the mean of the port registers, against 37.0 ps. Run 11's
+placement passed this item. Loading these registers in every cycle, without
+an enable, or keeping port registers off clock gates in synthesis, would
+put them on the ungated tree; neither is tried here.
+
