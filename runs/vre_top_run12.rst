@@ -152,8 +152,10 @@ The sign-off command ran whole on run 12 at commit 3e690bf with four jobs.
 It passed 23 items and failed clocks before the machine's memory limit
 stopped it, with the tile's sign-off run and other function runs started
 beside it. The items that it had not reached ran in parts on commit
-1693152, whose testbench adds the leap timing check and whose layout is
-the same.
+1693152 (function items) and a794ebf (layout items and levels), whose
+testbench adds the leap timing check and whose layout is the same. The
+levels item passed with the tile's whole run at commit 1693152 (SIGNOFF
+PASS).
 
 =====================================  ===============================  ============
 Items                                  Result                           Run
@@ -170,7 +172,8 @@ design, bench, coverage, gatesim,      PASS                             function
 goals                                                                   part
 mutants                                OPEN (23 of 30, bar 26)          function
                                                                         part
-drc, routing, electrical, levels       still running at this commit     layout part
+drc, routing, electrical, levels       PASS (drc on 314 of 1,568        layout part
+                                       windows)
 =====================================  ===============================  ============
 
 Excerpts of the command's output:
@@ -185,6 +188,7 @@ Excerpts of the command's output:
             mean 0.5051; 14 of 638 port registers over
     OPEN  mutants      1 of 2 items passed, 3187 s
             fail all: 76.667 % (at least 85), 23 of 30 caught
+    PASS  drc          3 of 3 items passed, 4963 s
 
 Setup reads +22.1 ps at the slow corner and hold +10.1 ps at the fast
 corner (func mode; shift mode +4,229.7 ps and +10.1 ps). Static IR drop is
