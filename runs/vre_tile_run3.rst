@@ -67,3 +67,17 @@ them, with mutants open (25 of 30, the same survivors 2, 5, 9, 12 and 19).
     OPEN  mutants      1 of 2 items passed, 966 s
     SIGNOFF OPEN vre_tile (not signed off): 26 passed; open: mutants
 
+The testbench of commit 1693152 adds a check of leap timing from the leap
+table of the specification, which catches mutants 2 and 12. The command
+ran whole on tile run 3 at that commit and read SIGNOFF PASS, with 27
+items passed, mutants at 27 of 30 (bar 26) and 18 of 20 in control logic,
+and the twelve runs taking 35.7 s beside other runs. The layout is the one
+of commit 7aa4f6f.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1015 s
+    PASS  ir           2 of 2 items passed, 1275 s
+    SIGNOFF PASS vre_tile: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults
+

@@ -23,8 +23,9 @@ The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
 not. Every figure below comes from the run named beside it, and
 runs/runs.rst gives each run's commit. This commit builds tile run 3
 (layout unchanged since commit 7aa4f6f) and top run 12 (RTL of commit
-54da3c1, flow of commit cc4d34a). RTL freeze was declared at commit
-26cee1d. Commits aa71e0e and 54da3c1 then changed the top's RTL for placed
+54da3c1, flow of commit cc4d34a; commit 3e690bf changed only a check
+that synthesis removes, and the netlist is the same). RTL freeze was
+declared at commit 26cee1d. Commits aa71e0e and 54da3c1 then changed the top's RTL for placed
 timing only, and the tile's RTL is unchanged.
 
 The table compares the requirements' targets with the measured figures.
@@ -54,9 +55,9 @@ The table compares the requirements' targets with the measured figures.
 The sign-off command ran whole on tile run 3 at commit 1693152 and read
 SIGNOFF PASS (27 items passed). On top run 12 a whole run at commit
 3e690bf passed 23 items, among them slack, corners, electrical, power, ir,
-lvs, gatesim, coverage and rtl, failed clocks on the port skew above, and was then
-stopped by the machine's memory limit (vre_top_run12.rst). The remaining
-items ran in parts on commit 1693152: design, bench, coverage, gatesim and
+lvs, gatesim, coverage and rtl, failed clocks on the port skew above, and
+was then stopped by the machine's memory limit (vre_top_run12.rst). The
+remaining items ran in parts on commit 1693152: design, bench, coverage, gatesim and
 goals passed, and mutants stayed open (23 of 30); drc, routing,
 electrical and levels (with the tile's run at commit 1693152) passed on
 commit a794ebf. Every item of the top has thus passed on run 12 except
@@ -69,7 +70,8 @@ RTL at its planned size, the testbench (twelve runs), the tile signed off,
 the testbench runtime (under 40 s at both levels), the tile and the top
 to GDS through scan, designed clock trees, placement
 regions for the port units, routing and the top's ECO stage, the project's
-own checks in `make signoff`, and flat timing across the hierarchy.
+own checks in `make signoff` but the flop skew, and flat timing across the
+hierarchy.
 
 Open:
 
@@ -86,8 +88,8 @@ Open:
   placement met both (114.2 ps skew, clocks 16 of 16).
 - Mutants of the top: 23 of 30 caught (bar 26) and 15 of 20 in control
   logic, after the RTL change of commit 54da3c1 moved the draw. The
-  specification (section 12.5) gives each survivor. Mutant 4 (a tag-store way taken as invalid) could lose
-  data, and no run reaches it.
+  specification (section 12.5) gives each survivor. Mutant 4 (a
+  tag-store way taken as invalid) could lose data, and no run reaches it.
 - The top has no single verdict of the sign-off command on run 12: its
   whole run needs the machine's memory to itself and was stopped once
   other runs started beside it.
