@@ -93,6 +93,8 @@ Open:
 - The top has no single verdict of the sign-off command on run 12: its
   whole run needs the machine's memory to itself and was stopped once
   other runs started beside it.
+  runs/signoff.csv therefore still holds top run 8's figures, which the
+  record item would find more than 2% away from run 12's.
 
 Every open item stands in signoff/pending with its figure.
 
