@@ -354,7 +354,10 @@ A demand lookup is placed when each pair that it needs either hits or finds
 a victim, the demand miss queue of each bank with a miss has room, and the
 assembler has a free slot (section 4.8). Otherwise it stalls, the lookup
 behind it is cancelled, and both are issued again in order. A placed lookup
-adds 1 to the count of each of its ways.
+adds 1 to the count of each of its ways. The assembler's read of a pair
+lowers the count a cycle after the read, through a register beside the
+counts, so a way stays held one cycle longer than its last read; a release
+in the cycle of a start is dropped, since the counts are cleared then.
 
 No set runs out of replaceable ways for good. Two pairs of one request lie
 in different banks, so a request pins at most one way of any set. At most
@@ -390,6 +393,15 @@ c taking bytes 16c to 16c + 15. Fills take priority over assembly reads, and
 an assembly read that meets a fill waits a cycle. A burst with an error
 response fills its pair with zeros and sets STATUS.axi_error, and the frame
 completes.
+
+The read data registers take the port's data in every cycle, without an
+enable, and are read only in the cycle after a beat. While the region
+tables load, the upper half of each beat is kept for the second SRAM word
+by the region loader. The read master's busy flag is registered for frame
+control, which stands across the strip, and lags the master by a cycle.
+Frame control therefore ends a frame only after two idle cycles in a row: a
+unit that hands work to the read master is busy in the cycle in which it
+does so, and the lagging flag shows that work in the next.
 
 4.8 Apron assembler
 -------------------

@@ -157,6 +157,7 @@ module vre_brick_cache (
   logic [12:0] t2_tag      [8];
   logic [15:0] t2_hit      [8];
   logic [15:0] t2_first    [8];
+  logic [15:0] t2_first_probe [8];
   logic [15:0] t2_second   [8];
   logic [15:0] t2_free     [8];
   logic [7:0]  t2_hit_any;
@@ -284,6 +285,7 @@ module vre_brick_cache (
       t2_tag[b]    <= job_tag[13*b +: 13];
       t2_hit[b]    <= s1_hit[b];
       t2_first[b]  <= s1_first[b];
+      t2_first_probe[b] <= s1_first[b];
       t2_second[b] <= s1_second[b];
       t2_free[b]   <= s1_free[b];
     end
@@ -303,7 +305,9 @@ module vre_brick_cache (
   logic [15:0] next_upper [8];
 
   // The reductions of the corrected vectors are formed from the stage 1
-  // flags, so that the stall waits on one masked compare per bank.
+  // flags, so that the stall waits on one masked compare per bank. That
+  // compare reads a copy of the first victim (t2_first_probe) which nothing
+  // else loads, since the victim select and the way encoders load t2_first.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic conflict;
@@ -311,7 +315,7 @@ module vre_brick_cache (
       logic first_taken;
       conflict    = t2_same_set[b] && ahead_valid[b];
       replaced    = conflict && ahead_allocate[b];
-      first_taken = conflict && |(t2_first[b] & ahead_way[b]);
+      first_taken = conflict && |(t2_first_probe[b] & ahead_way[b]);
       if (replaced)
         hit_way[b] = t2_same_pair[b] ? ahead_way[b] : (t2_hit[b] & ~ahead_way[b]);
       else
@@ -389,13 +393,34 @@ module vre_brick_cache (
   // ---------------------------------------------------------------------------
 
   logic [15:0] fill_way;
+
+  assign fill_way = 16'd1 << fill_word[3:0];
+
+  // A release reaches the way counts one cycle after the assembler gives it,
+  // from a register beside the counts that holds it decoded: the set of the
+  // bank and the way. A way stays held for that cycle longer, which only
+  // delays its replacement. A release in the cycle of a frame start is
+  // dropped, as the counts are cleared then.
+  logic [15:0] release_set;
   logic [15:0] release_way;
 
-  assign fill_way    = 16'd1 << fill_word[3:0];
-  assign release_way = 16'd1 << release_word[3:0];
+  always_ff @(posedge clk) begin
+    if (rst || frame_start)
+      release_set <= '0;
+    else
+      release_set <= release_valid ? 16'd1 << release_word[7:4] : 16'd0;
+    release_way <= 16'd1 << release_word[3:0];
+  end
 
   // A way that the lookup ahead allocated is pending, though the way state
-  // shows it only from the next cycle.
+  // shows it only from the next cycle. Both sets are judged, and the set of
+  // the lookup, from a copy of its register that nothing else loads,
+  // selects between them last.
+  logic [7:0] t2_py1_slot;
+
+  always_ff @(posedge clk)
+    t2_py1_slot <= job_py1;
+
   always_comb begin
     slot_valid  = confirm;
     slot_entry  = t2_entry;
@@ -404,16 +429,18 @@ module vre_brick_cache (
     slot_needed = t2_needed;
     slot_py1    = t2_py1;
     for (int b = 0; b < 8; b++) begin
-      logic [15:0] pending;
-      logic        pending_hit;
-      logic        filled_now;
-      pending     = way_pending[b][t2_py1[b]];
-      if (touch_valid[b] && touch_allocate[b] && touch_set[b] == t2_py1[b])
-        pending = pending | touch_way[b];
-      pending_hit = |(hit_way[b] & pending);
-      filled_now  = fill_done && fill_word[7:5] == 3'(b) && fill_word[4] == t2_py1[b] && |(hit_way[b] & fill_way);
+      logic [15:0] pending [2];
+      logic [1:0]  pending_hit;
+      logic [1:0]  filled_now;
+      for (int s = 0; s < 2; s++) begin
+        pending[s] = way_pending[b][s];
+        if (touch_valid[b] && touch_allocate[b] && touch_set[b] == 1'(s))
+          pending[s] = pending[s] | touch_way[b];
+        pending_hit[s] = |(hit_way[b] & pending[s]);
+        filled_now[s]  = fill_done && fill_word[7:5] == 3'(b) && fill_word[4] == 1'(s) && |(hit_way[b] & fill_way);
+      end
       slot_way[4*b +: 4] = is_hit[b] ? encode(hit_way[b]) : encode(victim[b]);
-      slot_missing[b]    = t2_needed[b] && (!is_hit[b] || (pending_hit && !filled_now));
+      slot_missing[b]    = t2_needed[b] && (!is_hit[b] || (pending_hit[t2_py1_slot[b]] && !filled_now[t2_py1_slot[b]]));
     end
   end
 
@@ -437,7 +464,7 @@ module vre_brick_cache (
         pinned_now[b][s]    = (here && !touch_allocate[b]) ? touch_way[b] : 16'd0;
         allocated_now[b][s] = (here && touch_allocate[b]) ? touch_way[b] : 16'd0;
         filled_now[b][s]    = (fill_done && fill_word[7:5] == 3'(b) && fill_word[4] == 1'(s)) ? fill_way : 16'd0;
-        released_now[b][s]  = (release_valid && release_word[7:5] == 3'(b) && release_word[4] == 1'(s)) ? release_way : 16'd0;
+        released_now[b][s]  = release_set[2*b + s] ? release_way : 16'd0;
         increment[b][s]     = pinned_now[b][s] | (touch_demand[b] ? allocated_now[b][s] : 16'd0);
       end
     end

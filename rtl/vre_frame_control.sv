@@ -73,6 +73,7 @@ module vre_frame_control
   logic [COLUMNS-1:0] frame_sent;
   logic               broadcast_done;
   logic               all_idle;
+  logic               idle_seen;
   logic               run_idle;
 
   assign take_start     = (state == FRAME_IDLE) && start_req && !start_ack;
@@ -146,16 +147,20 @@ module vre_frame_control
   // The frame message is offered from a register of its own, and the idle
   // test is registered too, because both feed wide enables downstream. The
   // idle register is cleared outside FRAME_RUN, so no idle state of the
-  // frame before can end this one.
+  // frame before can end this one. The frame ends after two idle cycles in
+  // a row, since the read master's busy flag is registered and lags by one
+  // cycle: work handed to it in a cycle keeps its sender busy in that cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_valid <= '0;
+      idle_seen   <= 1'b0;
       run_idle    <= 1'b0;
     end else begin
       for (int column = 0; column < COLUMNS; column++) begin
         frame_valid[column] <= (state == FRAME_BROADCAST) && !broadcast_done && !frame_sent[column] && !frame_taken[column];
       end
-      run_idle <= (state == FRAME_RUN) && all_idle;
+      idle_seen <= (state == FRAME_RUN) && all_idle;
+      run_idle  <= (state == FRAME_RUN) && all_idle && idle_seen;
     end
   end
 

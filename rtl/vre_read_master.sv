@@ -63,6 +63,8 @@ module vre_read_master (
 
   logic [7:0]  pairs_x3;
   logic [13:0] pairs_xy3;
+  logic [14:0] pairs_xy5;
+  logic [14:0] pairs_xy7;
 
   // The strides settle three cycles after the shadow copies, long before
   // the first pair read, which waits for the region tables.
@@ -72,6 +74,8 @@ module vre_read_master (
     pairs_xy  <= pairs_x * pairs_y;
     pairs_x3  <= 8'(pairs_x) + {1'b0, pairs_x, 1'b0};
     pairs_xy3 <= 14'(pairs_xy) + {1'b0, pairs_xy, 1'b0};
+    pairs_xy5 <= 15'(pairs_xy) + {1'b0, pairs_xy, 2'b0};
+    pairs_xy7 <= {pairs_xy, 3'b0} - 15'(pairs_xy);
   end
 
   // ---------------------------------------------------------------------------
@@ -224,7 +228,8 @@ module vre_read_master (
   // Pair address = base + ((pz * NPY + py) * NPX + px) * 128, with region
   // bursts entering as px = burst index on their own base. The pick stage
   // keeps the head item of every bank, and the next stage selects one. The
-  // products are summed from radix-4 multiples of the strides.
+  // products are summed from multiples of the strides: radix-4 digits for y
+  // and octal digits for z.
   logic [3:0]  address_valid;
   logic        stage_region;
   logic [5:0]  stage_index;
@@ -233,7 +238,7 @@ module vre_read_master (
   logic [20:0] item;
   logic [8:0]  item_meta;
   logic [1:0]  base_select [3];
-  logic [13:0] multiple_z [3];
+  logic [14:0] multiple_z [2];
   logic [7:0]  multiple_y [3];
   logic [4:0]  product_x  [2];
   logic [17:0] sum_z;
@@ -246,6 +251,23 @@ module vre_read_master (
       2'd1:    return once;
       2'd2:    return {once[12:0], 1'b0};
       2'd3:    return thrice;
+      default: return '0;
+    endcase
+  endfunction
+
+  // The z stride is taken by octal digits, from the multiples 0 to 7 of the
+  // plane's pair count, so that its sum has two terms.
+  function automatic logic [14:0] multiple_plane(input logic [2:0] digit, input logic [11:0] once,
+                                                 input logic [13:0] thrice, input logic [14:0] five,
+                                                 input logic [14:0] seven);
+    case (digit)
+      3'd1:    return 15'(once);
+      3'd2:    return 15'({once, 1'b0});
+      3'd3:    return 15'(thrice);
+      3'd4:    return 15'({once, 2'b0});
+      3'd5:    return five;
+      3'd6:    return {thrice, 1'b0};
+      3'd7:    return seven;
       default: return '0;
     endcase
   endfunction
@@ -284,10 +306,10 @@ module vre_read_master (
       for (int b = 0; b < 8; b++)
         stage_item[b] <= pick_demand ? demand_mem[b][demand_read[b]] : prefetch_mem[b][prefetch_read[b]];
 
-      for (int k = 0; k < 3; k++) begin
-        multiple_z[k] <= multiple(item[11 + 2*k +: 2], 14'(pairs_xy), pairs_xy3);
+      for (int k = 0; k < 2; k++)
+        multiple_z[k] <= multiple_plane(item[11 + 3*k +: 3], pairs_xy, pairs_xy3, pairs_xy5, pairs_xy7);
+      for (int k = 0; k < 3; k++)
         multiple_y[k] <= 8'(multiple(item[5 + 2*k +: 2], 14'(pairs_x), 14'(pairs_x3)));
-      end
       if (stage_region) begin
         multiple_z     <= '{default: '0};
         multiple_y     <= '{default: '0};
@@ -298,7 +320,7 @@ module vre_read_master (
         base_select[0] <= 2'd0;
       end
 
-      sum_z          <= 18'(multiple_z[0]) + {2'd0, multiple_z[1], 2'd0} + {multiple_z[2], 4'd0};
+      sum_z          <= 18'(multiple_z[0]) + {multiple_z[1], 3'd0};
       sum_y          <= 12'(multiple_y[0]) + 12'({multiple_y[1], 2'd0}) + {multiple_y[2], 4'd0};
       product_x[1]   <= product_x[0];
       base_select[1] <= base_select[0];
@@ -428,12 +450,17 @@ module vre_read_master (
       m_axi_rready <= !(loading && beat_take);
       beat_in      <= beat_take;
     end
-    if (beat_take) begin
-      beat_word  <= m_axi_rdata;
-      west_word  <= m_axi_rdata;
-      beat_end   <= m_axi_rlast;
-      beat_fault <= m_axi_rresp != 2'b00;
-    end
+  end
+
+  // The read data registers load in every cycle, with no enable, so that
+  // they share the clock branch of the other port registers and no clock
+  // gate delays them. Every reader takes them in the cycle after the beat,
+  // when beat_in is set.
+  always_ff @(posedge clk) begin
+    beat_word  <= m_axi_rdata;
+    west_word  <= m_axi_rdata;
+    beat_end   <= m_axi_rlast;
+    beat_fault <= m_axi_rresp != 2'b00;
   end
 
   assign fault      = beat_fault || burst_fault;
@@ -497,10 +524,23 @@ module vre_read_master (
   // Status
   // ---------------------------------------------------------------------------
 
+  // Busy is registered, since frame control sits across the strip. It
+  // therefore shows the state of the cycle before. Work that enters the
+  // master in a cycle leaves its sender busy in that cycle, and frame control
+  // waits for two idle cycles in a row, so that lag never ends a frame early.
+  logic busy_now;
+
   always_comb begin
-    busy = outstanding != 5'd0 || |address_valid || m_axi_arvalid || ar_skid_valid || fill_done;
+    busy_now = outstanding != 5'd0 || |address_valid || m_axi_arvalid || ar_skid_valid || fill_done;
     for (int b = 0; b < 8; b++)
-      busy = busy || demand_ready[b] || prefetch_ready[b];
+      busy_now = busy_now || demand_ready[b] || prefetch_ready[b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      busy <= 1'b0;
+    else
+      busy <= busy_now;
   end
 
 endmodule

@@ -27,12 +27,14 @@ module vre_region_loader (
 
   // Bursts 0 to 31 read the minimum table and 32 to 63 the maximum table.
   // Every beat carries two SRAM words, written in two cycles; the read
-  // master drops rready for one cycle after each beat while loading, so the
-  // beat stays in its register for the second word.
+  // master drops rready for one cycle after each beat while loading, so no
+  // beat arrives while the second word is written. The read data register
+  // loads in every cycle, so the upper half is kept here for that write.
   logic [6:0] issued;
   logic [6:0] completed;
   logic [1:0] beat;
   logic       second_half;
+  logic [127:0] second_word;
   logic       second_error;
   logic       second_table;
   logic [6:0] second_addr;
@@ -46,7 +48,7 @@ module vre_region_loader (
       load_we    = 1'b1;
       load_table = second_table;
       load_addr  = {second_addr, 1'b1};
-      load_wdata = second_error ? 128'd0 : beat_data[255:128];
+      load_wdata = second_error ? 128'd0 : second_word;
     end else begin
       load_we    = beat_valid;
       load_table = completed[5];
@@ -88,6 +90,7 @@ module vre_region_loader (
       end
     end
     if (beat_valid) begin
+      second_word  <= beat_data[255:128];
       second_error <= beat_error;
       second_table <= completed[5];
       second_addr  <= {completed[4:0], beat};

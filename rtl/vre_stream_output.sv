@@ -122,17 +122,22 @@ module vre_stream_output
   logic        low_wraps;
 
   // The frame size is copied here before the multiply, since the shadow
-  // registers stand far from the stream output. The product takes two
-  // cycles and settles long before the first pixel of a frame.
-  logic [14:0] total_low;
-  logic [14:0] total_high;
+  // registers stand far from the stream output. The product is formed from
+  // octal digits of the height, summed in two steps, and settles four
+  // cycles after the copy, long before the first pixel of a frame.
+  logic [12:0] partial [4];
+  logic [15:0] sum_low;
+  logic [13:0] sum_high;
 
   always_ff @(posedge clk) begin
-    width       <= image_width;
-    height      <= image_height;
-    total_low   <= width * height[4:0];
-    total_high  <= width * height[9:5];
-    pixel_total <= 20'(total_low) + {total_high, 5'd0};
+    width   <= image_width;
+    height  <= image_height;
+    for (int k = 0; k < 3; k++)
+      partial[k] <= width * height[3*k +: 3];
+    partial[3] <= height[9] ? 13'(width) : 13'd0;
+    sum_low     <= 16'(partial[0]) + {partial[1], 3'd0};
+    sum_high    <= 14'(partial[2]) + {partial[3][10:0], 3'd0};
+    pixel_total <= 20'(sum_low) + {sum_high, 6'd0};
   end
 
   always_ff @(posedge clk) begin
