@@ -135,11 +135,11 @@ TOP_OUT       := $(call results,vre_top)
 # Each stage digests the scripts that it runs first, so that a change to a
 # late stage's script reruns that stage and those after it, never placement.
 TOP_CTS_FLOW   := $(addprefix $(FLOW)/vre_top/,clock.tcl post_cts.tcl sram_clock.tcl scan_reorder.tcl)
-TOP_ROUTE_FLOW := $(FLOW)/vre_top/config.mk
+TOP_ROUTE_FLOW := $(FLOW)/vre_top/config.mk $(FLOW)/vre_top/tile_clock_balance.tcl
 TOP_FINAL_FLOW := $(FLOW)/vre_top/final_report.tcl
 TOP_ECO_FLOW   := $(addprefix $(FLOW)/vre_top/,eco_select.tcl eco_apply.tcl) signoff/checks/timing_session.tcl
 TOP_FLOW       := $(FLOW)/vre_top/config.mk $(COMMON_FLOW) \
-                  $(filter-out $(TOP_CTS_FLOW) $(TOP_FINAL_FLOW) $(TOP_ECO_FLOW),$(wildcard $(FLOW)/vre_top/*.tcl))
+                  $(filter-out $(TOP_CTS_FLOW) $(TOP_ROUTE_FLOW) $(TOP_FINAL_FLOW) $(TOP_ECO_FLOW),$(wildcard $(FLOW)/vre_top/*.tcl))
 
 orfs_top = $(TOP_LAYOUT_ENV) $(call orfs,vre_top) TILE_VIEWS=$(TILE_VIEWS)
 

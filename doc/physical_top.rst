@@ -203,7 +203,21 @@ from its timing view (192 to 204 ps at the slow corner). The tile's flops
 therefore come out level with the top's registers, and the tile pins about
 200 ps earlier.
 
-7.3 SRAM clocks
+7.3 Tile clock balance
+----------------------
+
+The tree builder balances the trunk inputs by placement estimates, which
+price a long trunk up a vertical channel higher than its route turns out.
+On the routed top of run 12 the tile clock pins of rows 1 and 2 arrived
+20 to 30 ps before those of row 0, and the earliest tile registers set the
+flop skew. After global routing, the flow times the tile clock pins on the
+global routes and puts a BUFx12f stage in front of every tile pin that
+arrives more than 10 ps before the latest one, in up to three rounds, each
+timed again. The tiles of a column, which pass the bus from one to the
+next, are then clocked alike. The stages are kept as placed, and timing is
+repaired on the global routes once more afterwards.
+
+7.4 SRAM clocks
 ---------------
 
 The SRAM clock pins are taken off the clock net before the tree is built,
@@ -220,7 +234,7 @@ the net whose arrival comes nearest the aim. The SRAM's clock pin is a
 heavy load (25 fF), so each net is timed with the pin on it rather than
 judged from its arrival before.
 
-7.4 Scan order
+7.5 Scan order
 --------------
 
 After the tree, each of the top's own chains is ordered by clock leaf, so
@@ -232,7 +246,7 @@ a flop and the next scan input, and the buffers that a moved scan input
 leaves without load are removed. The flow stops unless the reordered
 chains hold every scan flop of the top.
 
-7.5 Budgets
+7.6 Budgets
 -----------
 
 The budgets are the specification's: at most 650 ps from the clk pin to

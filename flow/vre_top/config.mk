@@ -90,6 +90,10 @@ export CTS_ARGS    = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export TOP_SRAM_CLOCK_LEAD    = 50
+# Tiles whose clock pin arrives more than this (ps) before the latest tile's
+# get a buffer stage after global routing, about half a stage's delay
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/tile_clock_balance.tcl
+export TOP_TILE_CLOCK_LEAST   = 10
 export TOP_SRAM_CLOCK_REACH   = 40
 # Flat hold of the routed top read up to 12 ps under the flow's own view
 # (top run 12), on short paths through a full adder's SN output, so the
