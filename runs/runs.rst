@@ -25,6 +25,7 @@ top 9      top     ECO        +17.9      0         +7.7     106       0      22,
 top 10     top     ECO        +18.7      0         +7.9     151       0      22,300       5ea8b43
 top 11     top     ECO        +6.1       0         +5.7     500       0      22,958       fd342ab
 top 12     top     ECO        +14.0      0         +11.0    650       0      24,696       cc4d34a
+top 13     top     ECO        +20.0      0         +10.4    868       0      24,557       274a44a
 =========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
 Tile run 1 took the three-slot tile from RTL to GDS on its designed
@@ -85,3 +86,12 @@ The sign-off command passed 23 items of run 12 in a whole run that the
 machine's memory limit stopped, and failed clocks on port skew (40.8 ps
 against 37.0 ps); the other items ran in parts, and its record gathers
 the results.
+
+Top run 13 takes the RTL of commit 3f4400a, whose read data registers load
+in every cycle without a clock gate and which fixes the placed paths that
+run 12 and three trials after it showed, and the flow of commit 274a44a,
+which balances the tile clock pins on the global routes
+(vre_top_run13.rst). It placed at -38.2 ps (TNS -0.32 ns), 5.2% of the
+period against the aim of about 5%, and the project's checks all pass:
+insertion delay 587.5 ps, flop skew 95.5 ps, flat setup +14.7 ps and hold
++5.4 ps with no ECO swap.
