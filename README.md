@@ -22,11 +22,10 @@ step each one runs are in tools/README.rst.
 The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
 not. Every figure below comes from the run named beside it, and
 runs/runs.rst gives each run's commit. This commit builds tile run 3
-(layout unchanged since commit 7aa4f6f) and top run 12 (RTL of commit
-54da3c1, flow of commit cc4d34a; commit 3e690bf changed only a check
-that synthesis removes, and the netlist is the same). RTL freeze was
-declared at commit 26cee1d. Commits aa71e0e and 54da3c1 then changed the top's RTL for placed
-timing only, and the tile's RTL is unchanged.
+(layout unchanged since commit 7aa4f6f) and top run 13 (RTL of commit
+3f4400a, flow of commit 274a44a). RTL freeze was declared at commit
+26cee1d. Commits aa71e0e, 54da3c1 and 3f4400a then changed the top's RTL
+for placed timing and port skew only, and the tile's RTL is unchanged.
 
 The table compares the requirements' targets with the measured figures.
 
@@ -34,67 +33,51 @@ The table compares the requirements' targets with the measured figures.
 |---|---|---|---|---|
 | Setup at 740.7 ps, slow corner (sign-off) | 0 ps | +18.7 ps | +22.1 ps | tile 3; top 12 |
 | Hold, fast corner (sign-off) | 0 ps | +6.1 ps | +10.1 ps | tile 3; top 12 |
-| Flat setup / hold across the hierarchy | 0 ps | n/a | +14.0 / +4.2 ps | top 12 |
-| Placed setup, slow corner | about -37 ps | -5.2 ps | -67.3 ps (open) | tile 3; top 12 |
-| Insertion delay, every flop and SRAM | 650 ps | 232.5 ps | 611.4 ps | tile 3; top 12 |
-| Flop skew across the array | 120 ps | 32.3 ps | 130.5 ps (fails) | tile 3; top 12 |
-| Port registers from their mean arrival | 37.0 ps | pass | 40.8 ps (fails, sign-off clocks 15 of 16) | tile 3; top 12 |
-| Hold buffers, share of cell area | 7% | 1.91% | 6.18% | tile 3; top 12 |
-| SLVT cells, share | 32% | 11.24% | 13.73% | tile 3; top 12 |
+| Flat setup / hold across the hierarchy | 0 ps | n/a | +14.7 / +5.4 ps | top 13 |
+| Placed setup, slow corner | about -37 ps | -5.2 ps | -38.2 ps (5.2% of the period) | tile 3; top 13 |
+| Insertion delay, every flop and SRAM | 650 ps | 232.5 ps | 587.5 ps | tile 3; top 13 |
+| Flop skew across the array | 120 ps | 32.3 ps | 95.5 ps | tile 3; top 13 |
+| Port registers from their mean arrival | 37.0 ps | pass | 27.6 ps (sign-off clocks 16 of 16) | tile 3; top 13 |
+| Hold buffers, share of cell area | 7% | 1.91% | 5.82% | tile 3; top 13 |
+| SLVT cells, share | 32% | 11.24% | 7.36% | tile 3; top 13 |
 | Tile utilization at start | 68% | 68.0% | | tile 3 |
 | Tile aspect | 1:1.2 | 1:1.001 | | tile 3 |
-| Channels between tiles | 10 um | | 9.99 um | top 12 |
+| Channels between tiles | 10 um | | 9.99 um | top 13 |
 | Static IR drop | tile 0.6%, top 2.4% | 0.19% | VDD 1.17%, VSS 1.41% | tile 3; top 12 |
 | Router violations, sign-off drc | 0 | 0, pass | 0; drc pass on 314 of 1,568 windows | tile 3; top 12 |
-| Scan chains shifted | all | 8 of 8 | 32 of 32 | tile 3; top 12 |
+| Scan chains shifted | all | 8 of 8 | 32 of 32 | tile 3; top 13 |
 | Throughput | 0.5 samples per tile per cycle | | 0.518 | workload run, commit 54da3c1 and later |
 | Coverage, lines and branches | 90% | 100% | 100% | sign-off runs at commit 1693152 |
 | Mutants caught (bar 26 of 30) | 26 | 27 | 23 (open) | sign-off runs at commit 1693152 |
 | Testbench runtime, all runs | 40 s | 33.0 s (35.7 s beside other runs) | 29.4 s (32.3 s beside other runs) | CI at commit a794ebf; sign-off runs at commit 1693152 |
 
 The sign-off command ran whole on tile run 3 at commit 1693152 and read
-SIGNOFF PASS (27 items passed). On top run 12 a whole run at commit
-3e690bf passed 23 items, among them slack, corners, electrical, power, ir,
-lvs, gatesim, coverage and rtl, failed clocks on the port skew above, and
-was then stopped by the machine's memory limit (vre_top_run12.rst). The
-remaining items ran in parts on commit 1693152: design, bench, coverage, gatesim and
-goals passed, and mutants stayed open (23 of 30); drc, routing,
-electrical and levels (with the tile's run at commit 1693152) passed on
-commit a794ebf. Every item of the top has thus passed on run 12 except
-clocks (port skew) and mutants. Cell counts at synthesis
-are 27,568 a tile and 117,227 at the top (synthesis report), 365,339 with
-nine tiles, against the planned 320,000; TILE_ROWS stays 3.
+SIGNOFF PASS (27 items passed). On top run 13 its clocks item passed alone
+(16 of 16, port skew 27.6 ps), and its mutants item caught 23 of 30, the
+same draw as at run 12. The sign-off figures for setup, hold, IR drop and
+drc in the table are still those of top run 12 (vre_top_run12.rst), whose
+whole run passed every item but clocks and mutants. Cell counts at
+synthesis are 27,568 a tile and 117,592 at the top (synthesis report),
+365,704 with nine tiles, against the planned 320,000; TILE_ROWS stays 3.
 
 Closed: the specification and review table, the reference model, the full
 RTL at its planned size, the testbench (twelve runs), the tile signed off,
 the testbench runtime (under 40 s at both levels), the tile and the top
-to GDS through scan, designed clock trees, placement
-regions for the port units, routing and the top's ECO stage, the project's
-own checks in `make signoff` but the flop skew, and flat timing across the
-hierarchy.
+to GDS through scan, designed clock trees with the tile clock pins
+balanced after global routing, placement regions for the port units,
+routing and the top's ECO stage, placed timing within about 5% of the
+period at both levels, the project's own checks in `make signoff`, and
+flat timing across the hierarchy.
 
 Open:
 
-- Placed setup of the top is -67.3 ps against the aim of about -37 ps.
-  The reset tree, the tag store's bypass loop and the assembler's slot
-  paths, the worst groups of run 11 (-104.9 ps), are fixed in the RTL. The
-  worst endpoint moves with every change of the netlist, and the tag store
-  and the assembler's slot table spread over two SRAM channels
-  (vre_top_run12.rst). The routed top meets timing.
-- Port skew of the top is 40.8 ps against 37.0 ps (sign-off clocks): the
-  read master's read data registers behind their clock gate arrive late.
-  Flop skew across the array is 130.5 ps against 120 ps, with the
-  assembler's image registers behind their clock gates latest. Run 11's
-  placement met both (114.2 ps skew, clocks 16 of 16).
 - Mutants of the top: 23 of 30 caught (bar 26) and 15 of 20 in control
-  logic, after the RTL change of commit 54da3c1 moved the draw. The
-  specification (section 12.5) gives each survivor. Mutant 4 (a
-  tag-store way taken as invalid) could lose data, and no run reaches it.
-- The top has no single verdict of the sign-off command on run 12: its
-  whole run needs the machine's memory to itself and was stopped once
-  other runs started beside it.
-  runs/signoff.csv therefore still holds top run 8's figures, which the
-  record item would find more than 2% away from run 12's.
+  logic. The specification (section 12.5) gives each survivor. Mutant 4
+  (a tag-store way taken as invalid) could lose data, and no run reaches
+  it.
+- The top has no single verdict of the sign-off command on run 13 yet,
+  and runs/signoff.csv still holds top run 8's figures, which the record
+  item would find more than 2% away.
 
 Every open item stands in signoff/pending with its figure.
 
