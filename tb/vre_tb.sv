@@ -1343,6 +1343,50 @@ module vre_tb;
     wait_irq();
     close_frame(1);
     expect_quiet(LONG_QUIET_CYCLES);
+
+    release_in_test_mode(1);
+    expect_quiet(LONG_QUIET_CYCLES);
+  endtask
+
+  // rst_n rises while test_mode is high, so the core leaves reset on the
+  // port's edge. test_mode falls two clk cycles later, once both
+  // synchronizer stages hold the release, and the core must stay out of
+  // reset. A start written during the reset then runs exactly once.
+  task automatic release_in_test_mode(input int frame);
+    logic [31:0] status;
+
+    prepare_frame(frame);
+    @(negedge clk);
+    #(period_ns / 8);
+    rst_n             = 1'b0;
+    frame_running     = 0;
+    start_outstanding = 0;
+    repeat (RESET_LAG + 2) @(posedge clk);
+
+    // start held by the lite side
+    u_dram.reads_allowed = 1;
+    start_cycle          = cycle;
+    write_register(REG_CONTROL, 32'd1);
+    frame_running     = 1;
+    start_outstanding = 1;
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_BUSY])
+      fail("status", "busy reads 0 with a start pending in the core reset");
+    while (core_reset_edges < RESET_CYCLES)
+      @(posedge clk);
+
+    // release in test mode
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    #(period_ns / 8);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    test_mode       = 1'b0;
+    irq_grace_until = cycle + 2 * RESET_LAG;
+
+    wait_irq();
+    close_frame(frame);
   endtask
 
   // Reads STATUS until a read is cut by the lite reset.
