@@ -148,7 +148,16 @@ def case_basic():
                         u=(fixed(7.9), 0, fixed(4)), v=(0, fixed(7.9), fixed(-7.95)),
                         step=(0, 0, fixed(-0.25)), threshold=4000, table=make_table(lambda i: 40, *COOL),
                         sphere=vre.Sphere(16, 8, 20, 100, 120), **addresses(6))
-    return [first, second, single, repeated, opaque, along_x, along_z]
+
+    # Two packets, the first missing whole, so the second runs alone on the
+    # next tile. Its rays start in eight bricks along +z, ray 0 in the
+    # front-most one, near the side where they enter, and no ray ends early.
+    second_tile = vre.Frame(dims=(32, 16, 40), width=8, height=2,
+                            origin=(fixed(-31.1), fixed(0.3), fixed(-15.7)),
+                            u=(fixed(7.9), 0, fixed(4)), v=(0, fixed(7.9), fixed(7.95)),
+                            step=(0, 0, fixed(0.25)), threshold=vre.FULL, table=make_table(lambda i: 40, *GREEN),
+                            sphere=vre.Sphere(16, 8, 20, 100, 150), **addresses(7))
+    return [first, second, single, repeated, opaque, along_x, along_z, second_tile]
 
 
 def case_faces():

@@ -665,7 +665,12 @@ module vre_tb;
   // ray's samples in that brick, while the five reach the top before its
   // region tables are loaded. So every front brick is read before any rear
   // one. The check needs pair sets that no other brick of the packet, nor a
-  // prefetch one step on from a front brick, shares.
+  // prefetch one step on from a front brick, shares. An 8 x 2 frame whose
+  // first packet misses whole is checked the same way, on its second packet.
+  //
+  // With THRESHOLD 4095 no ray ends early, so a front slot is free only after
+  // its brick has arrived and its ray has issued every sample in it, one
+  // issue slot in eight. No rear pair can be read before that.
   task automatic check_first_requests(input int frame);
     int     brick   [RAYS][3];
     int     pairs   [RAYS][8][3];
@@ -681,11 +686,28 @@ module vre_tb;
     longint front_start;
     longint rear_first;
     int     rear_ray;
+    int     first_x;
+    longint arrival;
+    longint slot_free;
+    longint position [3];
+    longint samples;
+    longint steps;
+    int     skipped  [3];
 
-    if (image_width(frame) != 4 || image_height(frame) != 2 || u_dram.region_errors)
+    if (image_height(frame) != 2 || u_dram.region_errors)
       return;
+    if (image_width(frame) == 8) begin
+      for (int ray = 0; ray < RAYS; ray++)
+        if (first_brick(frame, ray & 3, ray >> 2, skipped))
+          return;
+      first_x = 4;
+    end else if (image_width(frame) == 4) begin
+      first_x = 0;
+    end else begin
+      return;
+    end
     for (int ray = 0; ray < RAYS; ray++) begin
-      if (!first_brick(frame, ray & 3, ray >> 2, brick[ray]))
+      if (!first_brick(frame, first_x + (ray & 3), ray >> 2, brick[ray]))
         return;
       if (brick_empty(frame, brick[ray][0], brick[ray][1], brick[ray][2]))
         return;
@@ -744,6 +766,36 @@ module vre_tb;
                                  frame, rear_ray, rear_first, front_start));
     else
       $display("frame %0d: front bricks read by cycle %0d, rear bricks from cycle %0d", frame, front_start, rear_first);
+
+    // earliest free slot
+    if (frame_regs[frame][REG_THRESHOLD / 4][11:0] != 12'hFFF || rear_first < 0)
+      return;
+    slot_free = -1;
+    for (int ray = 0; ray < RAYS; ray++) begin
+      if (!front[ray])
+        continue;
+      arrival = 0;
+      for (int i = 0; i < count[ray]; i++) begin
+        read = u_dram.first_read(pairs[ray][i][0], pairs[ray][i][1], pairs[ray][i][2]);
+        if (read + 4 > arrival)
+          arrival = read + 4;
+      end
+      arrival += u_dram.latency;
+      void'(ray_setup(frame, first_x + (ray & 3), ray >> 2, position, steps));
+      samples = 0;
+      while (samples < steps && (position[0] + samples * step_of(frame, 0)) >> 14 == brick[ray][0]
+             && (position[1] + samples * step_of(frame, 1)) >> 14 == brick[ray][1]
+             && (position[2] + samples * step_of(frame, 2)) >> 14 == brick[ray][2])
+        samples++;
+      arrival += RAYS * (samples - 1);
+      if (slot_free < 0 || arrival < slot_free)
+        slot_free = arrival;
+    end
+    if (rear_first <= slot_free)
+      fail("requests", $sformatf("frame %0d: ray %0d's brick read in cycle %0d, but no front slot can be free before cycle %0d",
+                                 frame, rear_ray, rear_first, slot_free));
+    else
+      $display("frame %0d: first front slot free from cycle %0d", frame, slot_free);
   endtask
 
   // ---------------------------------------------------------------------------
