@@ -216,7 +216,17 @@ def case_sizes():
                         u=(0, fixed(0.5), 0), v=(0, 0, fixed(1.5)), step=(-vre.ONE, 0, 0),
                         threshold=0, table=make_table(lambda i: 60 + 10 * i, *WARM, transparent=(0,)),
                         sphere=vre.Sphere(8, 2, 2, 16, 200), **addresses(3))
-    return [long_x, long_y, capped_z, short_x]
+
+    # Thirty-two rays along +z through a volume one pair wide in y and two in
+    # x, each a pair or two apart in z from the next. Every brick then needs
+    # pairs of the same four tag-store sets, which hold far more live pairs
+    # than ways, so ways are pinned, pending and replaced throughout.
+    pressed = vre.Frame(dims=(16, 4, 256), width=16, height=2,
+                        origin=(fixed(4.3), fixed(1.5), fixed(1.1)),
+                        u=(fixed(0.6), 0, fixed(7.9)), v=(0, 0, fixed(3.9)), step=(0, 0, vre.ONE),
+                        threshold=vre.FULL, table=make_table(lambda i: 2 + i, *GREEN),
+                        sphere=vre.Sphere(8, 2, 128, 400, 90), **addresses(4))
+    return [pressed, long_x, long_y, capped_z, short_x]
 
 
 def last_packet(frame):
