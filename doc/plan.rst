@@ -1289,12 +1289,48 @@ table gives it. With 17 and 2050 samples the table gives 2 and 129 slots. A
 tile that never leaps two steps, or leaps 8 steps at a count from 2048 to
 2063, takes 130 slots in frame 4 and fails the check.
 
-The survivors listed below, bar mutant 4 of the top, change only when
-things happen inside the block, never the pixels, the reads or any other
-outcome at the ports that the Deseronto-VRE interface specifies. Where this specification fixes the cycle
-of an event, as the leap table does, a timed check like the one above can
-still catch such a mutant. For these no check has been written yet, and they
-stay as survivors with the reason given.
+The draw of the top at commit 3f4400a is the one of commit 54da3c1, and
+three of its former survivors are caught by the checks below.
+
+* Mutant 4 of the top takes way 11 of bank 5, set 0 as replaceable while it
+  is pinned or its fill is on its way. Frame 0 of the sizes run sends 32 rays
+  along +z through a volume of 16 x 4 x 256 voxels, so every brick needs
+  pairs of the same four sets, each with up to 32 live pairs against 16
+  ways. With the run's address gaps a prefetch takes way 11 as the only way
+  without a mark, and a demand lookup about 15 cycles later takes it again
+  while its fill is on its way. The pair is then read a second time while its
+  first burst is outstanding, which section 6 of the Deseronto-VRE
+  interface forbids. The catch depends on the gaps, which come from the
+  simulator's random seed. The run failed on seeds 1, 4 and 6 of 1 to 8,
+  and the sign-off command runs seed 1.
+* Mutant 7 of the top lets tile (row 0, column 1) give up slot 0 while ray 0
+  samples it. Frame 7 of the basic run is 8 x 2 pixels, and its first packet
+  misses whole, so its second packet runs alone on that tile, with ray 0 in
+  the front-most of eight bricks and 15 samples in each. With THRESHOLD
+  4095 no ray ends early, so a front slot is free only after its brick has
+  arrived and its ray has issued every sample in it, one issue slot in
+  eight. The arrival is bounded below by the first read of the brick's last
+  pair plus the DRAM latency and four beats. No pair of a rear brick may be
+  read before that bound. The mutant read one 61 cycles before it, and the
+  unchanged RTL reads it 54 cycles after.
+* Mutant 28 of the top never takes the core reset synchronizer's test_mode
+  bypass. The core_reset run writes a start while rst_n is low, releases
+  rst_n with test_mode high and lowers test_mode two cycles later, when
+  both synchronizer stages hold the release. The core must stay out of
+  reset and run the frame once. With the mutant the unit reset registers
+  take the synchronizer's old low at the last test-mode edge, the core is
+  reset again a cycle after it has taken the start, and the run stops with
+  no port activity. Note that test_mode must stay high for these two
+  cycles, because the unit reset registers take the synchronizer's output
+  once it falls.
+
+The survivors listed below change nothing at the ports that the
+Deseronto-VRE interface specifies. Mutants 1 and 10 of the top change no
+output at all. Mutants 15 and 24 of the top and the tile's five change
+only when things happen inside the block, never the pixels, the reads or
+any other specified outcome. Where this specification fixes the cycle of
+an event, as the leap table or the slot bound above does, a timed check can
+still catch such a mutant, but none has been written for these.
 
 =====  ======  ==============================================  ==============================================================
 Level  Number  Change                                          Why no run shows it
@@ -1311,28 +1347,19 @@ tile   105     ray 7 notes the look-ahead brick of every       The brick is 8 st
                other ray that issues, not its own              samples it anyway, so only the time of a request changes.
 tile   106     a pick is reserved although its ray ended in    One extra request for a brick of that ray, which lands in a
                the three cycles since                          slot that is free again at once. Pixels do not change.
-top    1       z lower bound taken as zero at P0 = L - 2, not  At P0 = L the divider gives quotient 0 and remainder 0, so the
-               at P0 = L, for a negative step                  lowest step is 0 with or without the flag. At L - 2 the
-                                                               numerator is negative and already sets it.
-top    4       one way of the tag store counts as invalid      The way can be taken while it is pinned or while its fill is
-               when the replaceable ways are judged            on its way, which loses data. No run has taken it in such a
-                                                               state (see below).
-top    7       one tile (column 1, row 0) leaves one ray out   A slot can be reserved while that ray samples it. The slot
-               when it checks whether a slot is in use         then shows as not arrived, so the ray waits and asks for its
-                                                               brick again, and no sample reads the new image.
+top    1       z lower bound taken as zero at P0 = L - 2, not  The flag is read only for the lowest step with a negative
+               at P0 = L, for a negative step                  step, where the numerator is P0 - L. At L - 2 it is negative
+                                                               and sets the flag already. At L the divider gives quotient 0
+                                                               and remainder 0, so the lowest step is 0 either way.
 top    10      a divider stage reads the divisor copy of the   Every copy loads the same divisor in every cycle, so the two
                neighbouring group of stages                    copies are always equal. The sign-off command proved this on
                                                                the RTL of commit 26cee1d, but its proof does not finish on
                                                                later RTL, so the mutant counts as a survivor.
 top    15      every EMPTY message also addresses the tile at  A tile drops a delivery that no slot waits for, and an EMPTY
-               bit 2 of the destination mask                   answer is the same whoever asked, so only a bus beat is lost.
+               bit 2 of the destination mask (row 2, column    answer is the same whoever asked, so only a bus beat on
+               0)                                              column 0 is added and a delivery can wait for it.
 top    24      pixel FIFO 0 reports two free entries more      The FIFO fills to 16 entries at most and never overflows, as
                than it has                                     derived below. Only the cycle in which pixels reach it moves.
-top    28      the core reset synchronizer's test_mode         In test_mode each unit's reset register is bypassed as well,
-               bypass is never taken                           and takes the port's reset directly, so the synchronizer's
-                                                               bypass only sets what that register holds when test_mode
-                                                               falls. By the structure, it can differ only where rst_n
-                                                               changes in the last two cycles of test_mode.
 =====  ======  ==============================================  ==============================================================
 
 The stop margin of section 8.5 allows for a tile that inserts a pixel in
@@ -1348,20 +1375,6 @@ RTL with the mutant, FIFOs 1 and 2 reached 14 entries and FIFO 0 reached 15,
 with every pixel arriving once. A copy whose FIFO 0 margin is three entries
 short was not caught, so the run does not bring the peak about in every
 column.
-
-Mutant 4 is the one survivor of the top that can lose data. Before the RTL
-change of commit 54da3c1 the draw held a narrower form of it (mutant 1 of
-that draw): in bank 5 of the tag store, way 0 of set 1 counted as
-replaceable while a prefetch fill to it was still on its way, so a second
-allocation could take the way and the first fill then landed under the new
-tag. It needed the other 15 ways of that set to be marked or not
-replaceable at the second allocation. A copy of the RTL with the same
-change in all eight banks was tried against every run. The sizes run met
-the condition twice in bank 4 of its second frame, and the pair that had
-lost its way was then read a second time while its first burst was
-outstanding, which the Deseronto-VRE interface forbids (section 6), so the
-run failed. No run meets it for the single way that the mutant changes, so
-mutant 4 survives as its predecessor did.
 
 12.6 Project checks
 -------------------
