@@ -665,7 +665,12 @@ module vre_tb;
   // ray's samples in that brick, while the five reach the top before its
   // region tables are loaded. So every front brick is read before any rear
   // one. The check needs pair sets that no other brick of the packet, nor a
-  // prefetch one step on from a front brick, shares.
+  // prefetch one step on from a front brick, shares. An 8 x 2 frame whose
+  // first packet misses whole is checked the same way, on its second packet.
+  //
+  // With THRESHOLD 4095 no ray ends early, so a front slot is free only after
+  // its brick has arrived and its ray has issued every sample in it, one
+  // issue slot in eight. No rear pair can be read before that.
   task automatic check_first_requests(input int frame);
     int     brick   [RAYS][3];
     int     pairs   [RAYS][8][3];
@@ -681,11 +686,28 @@ module vre_tb;
     longint front_start;
     longint rear_first;
     int     rear_ray;
+    int     first_x;
+    longint arrival;
+    longint slot_free;
+    longint position [3];
+    longint samples;
+    longint steps;
+    int     skipped  [3];
 
-    if (image_width(frame) != 4 || image_height(frame) != 2 || u_dram.region_errors)
+    if (image_height(frame) != 2 || u_dram.region_errors)
       return;
+    if (image_width(frame) == 8) begin
+      for (int ray = 0; ray < RAYS; ray++)
+        if (first_brick(frame, ray & 3, ray >> 2, skipped))
+          return;
+      first_x = 4;
+    end else if (image_width(frame) == 4) begin
+      first_x = 0;
+    end else begin
+      return;
+    end
     for (int ray = 0; ray < RAYS; ray++) begin
-      if (!first_brick(frame, ray & 3, ray >> 2, brick[ray]))
+      if (!first_brick(frame, first_x + (ray & 3), ray >> 2, brick[ray]))
         return;
       if (brick_empty(frame, brick[ray][0], brick[ray][1], brick[ray][2]))
         return;
@@ -744,6 +766,36 @@ module vre_tb;
                                  frame, rear_ray, rear_first, front_start));
     else
       $display("frame %0d: front bricks read by cycle %0d, rear bricks from cycle %0d", frame, front_start, rear_first);
+
+    // earliest free slot
+    if (frame_regs[frame][REG_THRESHOLD / 4][11:0] != 12'hFFF || rear_first < 0)
+      return;
+    slot_free = -1;
+    for (int ray = 0; ray < RAYS; ray++) begin
+      if (!front[ray])
+        continue;
+      arrival = 0;
+      for (int i = 0; i < count[ray]; i++) begin
+        read = u_dram.first_read(pairs[ray][i][0], pairs[ray][i][1], pairs[ray][i][2]);
+        if (read + 4 > arrival)
+          arrival = read + 4;
+      end
+      arrival += u_dram.latency;
+      void'(ray_setup(frame, first_x + (ray & 3), ray >> 2, position, steps));
+      samples = 0;
+      while (samples < steps && (position[0] + samples * step_of(frame, 0)) >> 14 == brick[ray][0]
+             && (position[1] + samples * step_of(frame, 1)) >> 14 == brick[ray][1]
+             && (position[2] + samples * step_of(frame, 2)) >> 14 == brick[ray][2])
+        samples++;
+      arrival += RAYS * (samples - 1);
+      if (slot_free < 0 || arrival < slot_free)
+        slot_free = arrival;
+    end
+    if (rear_first <= slot_free)
+      fail("requests", $sformatf("frame %0d: ray %0d's brick read in cycle %0d, but no front slot can be free before cycle %0d",
+                                 frame, rear_ray, rear_first, slot_free));
+    else
+      $display("frame %0d: first front slot free from cycle %0d", frame, slot_free);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1343,6 +1395,50 @@ module vre_tb;
     wait_irq();
     close_frame(1);
     expect_quiet(LONG_QUIET_CYCLES);
+
+    release_in_test_mode(1);
+    expect_quiet(LONG_QUIET_CYCLES);
+  endtask
+
+  // rst_n rises while test_mode is high, so the core leaves reset on the
+  // port's edge. test_mode falls two clk cycles later, once both
+  // synchronizer stages hold the release, and the core must stay out of
+  // reset. A start written during the reset then runs exactly once.
+  task automatic release_in_test_mode(input int frame);
+    logic [31:0] status;
+
+    prepare_frame(frame);
+    @(negedge clk);
+    #(period_ns / 8);
+    rst_n             = 1'b0;
+    frame_running     = 0;
+    start_outstanding = 0;
+    repeat (RESET_LAG + 2) @(posedge clk);
+
+    // start held by the lite side
+    u_dram.reads_allowed = 1;
+    start_cycle          = cycle;
+    write_register(REG_CONTROL, 32'd1);
+    frame_running     = 1;
+    start_outstanding = 1;
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_BUSY])
+      fail("status", "busy reads 0 with a start pending in the core reset");
+    while (core_reset_edges < RESET_CYCLES)
+      @(posedge clk);
+
+    // release in test mode
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    #(period_ns / 8);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    test_mode       = 1'b0;
+    irq_grace_until = cycle + 2 * RESET_LAG;
+
+    wait_irq();
+    close_frame(frame);
   endtask
 
   // Reads STATUS until a read is cut by the lite reset.
