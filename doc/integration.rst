@@ -115,7 +115,10 @@ capture     0        1          100 MHz   one capture cycle between shifts
 With test_mode at 1 every clock gate is open, so lite_clk follows clk and
 lite_clk_en is not used, and both resets bypass their synchronizers and act
 directly from the ports. In functional operation scan_en and test_mode must
-be held at 0.
+be held at 0. When test_mode falls, the synchronizers and the unit reset
+registers take over from the ports, so test_mode must stay at 1 for at
+least two clk cycles after the last change of rst_n or lite_rst_n. If it
+falls sooner, the core can pass through one more reset cycle.
 
 6 Software
 ==========

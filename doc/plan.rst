@@ -817,7 +817,9 @@ The core reset then passes one register for each unit (frame control,
 scheduler, each unit of the brick path, each streamer and collector, and
 the stream output), so that each unit's reset tree starts beside the unit.
 Every unit enters and leaves reset in the same cycle, three clk cycles after
-the port changes. In test_mode these registers are bypassed too. The core reset reaches the tiles
+the port changes. In test_mode these registers are bypassed too, and
+test_mode must stay high for two clk cycles after the last change of rst_n,
+so that both stages hold the port's value when it falls. The core reset reaches the tiles
 as the bus reset bit, registered at every hop. No port accepts a transfer
 while the logic behind it is in reset.
 
@@ -1200,17 +1202,19 @@ The runs are listed below, selected with +test=NAME.
        then frames back to back: two 8 x 4 frames on a 32 x 32 x 32
        volume with axis-aligned views, one packet on a 32 x 32 x 64 volume,
        the same packet on nine tiles at once, a 16 x 2 frame of opaque
-       entries, and two packets whose rays start in eight bricks each,
-       along +x and along -z
+       entries, two packets whose rays start in eight bricks each,
+       along +x and along -z, and an 8 x 2 frame whose second packet runs
+       alone on one tile, with a bound on its first rear request
      - smoke, R4, scheduler, tile request order
    * - faces
      - 100 x 16 x 40 volume, views leaving through each far face, three
        frames
      - R5, S3
    * - sizes
-     - 256 x 16 x 16, 16 x 256 x 16 and 16 x 16 x 256 volumes, the last
-       with a ray count capped at 4095, and a 44 x 4 x 4 volume whose rays
-       end on their first sample, four frames
+     - a 16 x 4 x 256 volume whose 32 rays along +z press four sets of
+       the tag store, 256 x 16 x 16, 16 x 256 x 16 and 16 x 16 x 256
+       volumes, the last with a ray count capped at 4095, and a 44 x 4 x 4
+       volume whose rays end on their first sample, five frames
      - R5, prefetch
    * - termination
      - threshold chosen from 1000 to 2000 for the most terminations at
@@ -1231,7 +1235,8 @@ The runs are listed below, selected with +test=NAME.
    * - core_reset
      - a full frame, then rst_n alone at minimum length in mid-traffic
        twice, the second time with a start written during the reset, and an
-       access in the first cycle after each
+       access in the first cycle after each, then a start held through a
+       reset released in test_mode
      - R7
    * - lite_reset
      - lite_rst_n alone at minimum length in mid-frame, access in the first
