@@ -13,18 +13,18 @@ vre_tile,setup_slack_ns,0.01874
 vre_tile,synth_cells,27568
 vre_tile,timed_endpoints,39274
 vre_tile,wire_length_um,249389
-vre_top,bench_cycles,15211
-vre_top,bench_samples_per_tile_cycle,0.5189
-vre_top,cell_area_um2,22159.2
-vre_top,core_area_um2,150615
-vre_top,die_area_um2,152333
-vre_top,excepted_endpoints,8122
+vre_top,bench_cycles,15243
+vre_top,bench_samples_per_tile_cycle,0.5178
+vre_top,cell_area_um2,24333.8
+vre_top,core_area_um2,152401
+vre_top,die_area_um2,154131
+vre_top,excepted_endpoints,8234
 vre_top,exceptions,15
-vre_top,hold_slack_ns,0.005441
+vre_top,hold_slack_ns,0.010297
 vre_top,max_delays_ns,5.7407
 vre_top,period_ns,0.7407
-vre_top,power_mw,131.196
-vre_top,setup_slack_ns,0.026374
-vre_top,synth_cells,111624
-vre_top,timed_endpoints,143669
-vre_top,wire_length_um,1.25942e+06
+vre_top,power_mw,243.622
+vre_top,setup_slack_ns,0.015118
+vre_top,synth_cells,117573
+vre_top,timed_endpoints,150408
+vre_top,wire_length_um,1.48411e+06

@@ -109,3 +109,57 @@ Placed slack reads -38.2 ps, 5.2% of the period, against the aim of about
 5% (37 ps). The worst endpoint is a way count behind the release register
 (-38.2 ps, 1 endpoint), then the slot record's pair compare
 (-36.8 ps, 2 endpoints).
+
+Sign-off
+--------
+
+The sign-off command ran whole on run 13 at commit a97a99e, with four jobs
+and --record, beside a tile run that was stopped once memory ran short. A
+first attempt at the same commit stopped when the build disk filled with
+older sign-off runs, and was started again after they were removed. It
+passed 28 items and failed levels: the tile's whole run on record (commit
+1693152) had passed, but its bench runs through the top's RTL, which
+commit 3f4400a changed.
+
+=====================================  ===============================
+Items                                  Result
+=====================================  ===============================
+lock, size, structure, design,         PASS
+placement, crossings, grid, equiv,
+coverage, power, electrical,
+parasitics, slack, corners, bench,
+macros, lvs, ir, rtl, gatesim,
+exceptions, constrained, clocks, sdc,
+routing, mutants, drc, goals
+levels                                 FAIL (tile run predates the
+                                       top's RTL)
+frozen, rebuilt, antenna, faults,      N/A
+record
+=====================================  ===============================
+
+Excerpts of the command's output:
+
+::
+
+    PASS  clocks       16 of 16 items passed, 4846 s
+    PASS  mutants      2 of 2 items passed, 6883 s
+    PASS  drc          3 of 3 items passed, 8032 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail vre_tile: build/signoff/vre_tile.full/report.json says PASS,
+            but changed since: rtl/vre_brick_cache.sv, rtl/vre_frame_control.sv,
+            rtl/vre_read_master.sv, rtl/vre_region_loader.sv,
+            rtl/vre_stream_output.sv
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vre_top (not signed off): 28 passed; failed: levels
+
+Mutants caught 26 of 30 (86.7%, bar 85%) and 16 of 20 in control logic;
+coverage 100% of lines and 99.9% of branches; the twelve runs took 33.9 s
+beside the tile run. The drc deck ran on 314 of the die's 1,568 windows
+with no violation. Power reads 243.6 mW, 180.6 mW of it in the macros (tiles and
+SRAMs).
+
+Setup reads +15.1 ps at the slow corner and hold +10.3 ps at the fast
+corner in func mode (shift mode +4,370.5 ps and +10.3 ps). Static IR drop
+is 7.2 mV on VDD (1.02%) and 11.9 mV on VSS (1.70%), against 2.4%. The
+clocks item passed 16 of 16; its port skew of 27.6 ps was read in the
+part run on the same layout before.

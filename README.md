@@ -19,11 +19,12 @@ step each one runs are in tools/README.rst.
 
 ## Status
 
-The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
-not. Every figure below comes from the run named beside it, and
-runs/runs.rst gives each run's commit. This commit builds tile run 3
-(layout unchanged since commit 7aa4f6f) and top run 13 (RTL of commit
-3f4400a, flow of commit 274a44a). RTL freeze was declared at commit
+The design is **not signed off**: the tile is (SIGNOFF PASS at commit
+1693152), and the top passed every item of the sign-off command but
+levels in one whole run. Every figure below comes from the run named
+beside it, and runs/runs.rst gives each run's commit. This commit builds
+tile run 3 (layout unchanged since commit 7aa4f6f) and top run 13 (RTL of
+commit 3f4400a, flow of commit 274a44a). RTL freeze was declared at commit
 26cee1d. Commits aa71e0e, 54da3c1 and 3f4400a then changed the top's RTL
 for placed timing and port skew only, and the tile's RTL is unchanged.
 
@@ -31,34 +32,36 @@ The table compares the requirements' targets with the measured figures.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup at 740.7 ps, slow corner (sign-off) | 0 ps | +18.7 ps | +22.1 ps | tile 3; top 12 |
-| Hold, fast corner (sign-off) | 0 ps | +6.1 ps | +10.1 ps | tile 3; top 12 |
+| Setup at 740.7 ps, slow corner (sign-off) | 0 ps | +18.7 ps | +15.1 ps | tile 3; top 13 |
+| Hold, fast corner (sign-off) | 0 ps | +6.1 ps | +10.3 ps | tile 3; top 13 |
 | Flat setup / hold across the hierarchy | 0 ps | n/a | +14.7 / +5.4 ps | top 13 |
 | Placed setup, slow corner | about -37 ps | -5.2 ps | -38.2 ps (5.2% of the period) | tile 3; top 13 |
 | Insertion delay, every flop and SRAM | 650 ps | 232.5 ps | 587.5 ps | tile 3; top 13 |
 | Flop skew across the array | 120 ps | 32.3 ps | 95.5 ps | tile 3; top 13 |
-| Port registers from their mean arrival | 37.0 ps | pass | 27.6 ps (sign-off clocks 16 of 16) | tile 3; top 13 |
+| Port registers from their mean arrival | 37.0 ps | pass | 27.6 ps | tile 3; top 13 |
 | Hold buffers, share of cell area | 7% | 1.91% | 5.82% | tile 3; top 13 |
 | SLVT cells, share | 32% | 11.24% | 7.36% | tile 3; top 13 |
 | Tile utilization at start | 68% | 68.0% | | tile 3 |
 | Tile aspect | 1:1.2 | 1:1.001 | | tile 3 |
 | Channels between tiles | 10 um | | 9.99 um | top 13 |
-| Static IR drop | tile 0.6%, top 2.4% | 0.19% | VDD 1.17%, VSS 1.41% | tile 3; top 12 |
-| Router violations, sign-off drc | 0 | 0, pass | 0; drc pass on 314 of 1,568 windows | tile 3; top 12 |
+| Static IR drop | tile 0.6%, top 2.4% | 0.19% | VDD 1.02%, VSS 1.70% | tile 3; top 13 |
+| Router violations, sign-off drc | 0 | 0, pass | 0; drc pass on 314 of 1,568 windows | tile 3; top 13 |
 | Scan chains shifted | all | 8 of 8 | 32 of 32 | tile 3; top 13 |
 | Throughput | 0.5 samples per tile per cycle | | 0.518 | workload run, commit 54da3c1 and later |
-| Coverage, lines and branches | 90% | 100% | 100% | sign-off runs at commit 1693152 |
-| Mutants caught (bar 26 of 30) | 26 | 27 | 23 (open) | sign-off runs at commit 1693152 |
-| Testbench runtime, all runs | 40 s | 33.0 s (35.7 s beside other runs) | 29.4 s (32.3 s beside other runs) | CI at commit a794ebf; sign-off runs at commit 1693152 |
+| Coverage, lines and branches | 90% | 100% | 100% lines, 99.9% branches | tile: sign-off run at commit 1693152; top: whole run at commit a97a99e |
+| Mutants caught (bar 26 of 30) | 26 | 27 | 26 (16 of 20 in control logic) | tile: sign-off run at commit 1693152; top: whole run at commit a97a99e |
+| Testbench runtime, all runs | 40 s | 33.0 s (35.7 s beside other runs) | 33.9 s | tile: CI at commit a794ebf; top: whole run at commit a97a99e, beside a tile run |
 
-The sign-off command ran whole on tile run 3 at commit 1693152 and read
-SIGNOFF PASS (27 items passed). On top run 13 its clocks item passed alone
-(16 of 16, port skew 27.6 ps), and its mutants item caught 23 of 30, the
-same draw as at run 12. The sign-off figures for setup, hold, IR drop and
-drc in the table are still those of top run 12 (vre_top_run12.rst), whose
-whole run passed every item but clocks and mutants. Cell counts at
-synthesis are 27,568 a tile and 117,592 at the top (synthesis report),
-365,704 with nine tiles, against the planned 320,000; TILE_ROWS stays 3.
+The sign-off command ran whole on top run 13 at commit a97a99e and passed
+28 items, among them slack, corners, clocks (port skew 27.6 ps), electrical,
+power, ir, drc (314 windows), lvs, gatesim, coverage, bench and mutants
+(26 of 30, and 16 of 20 in control logic). It failed levels only, because
+the tile's whole run on record (commit 1693152, SIGNOFF PASS) predates the
+top's RTL change of commit 3f4400a, and the tile's bench runs through the
+top's RTL. Its figures are now in runs/signoff.csv (vre_top_run13.rst).
+Cell counts at synthesis are 27,568 a tile and 117,592 at the top
+(synthesis report), 365,704 with nine tiles, against the planned 320,000;
+TILE_ROWS stays 3.
 
 Closed: the specification and review table, the reference model, the full
 RTL at its planned size, the testbench (twelve runs), the tile signed off,
@@ -66,18 +69,20 @@ the testbench runtime (under 40 s at both levels), the tile and the top
 to GDS through scan, designed clock trees with the tile clock pins
 balanced after global routing, placement regions for the port units,
 routing and the top's ECO stage, placed timing within about 5% of the
-period at both levels, the project's own checks in `make signoff`, and
-flat timing across the hierarchy.
+period at both levels, the project's own checks in `make signoff`, flat
+timing across the hierarchy, and every sign-off item of the top but
+levels.
 
 Open:
 
-- Mutants of the top: 23 of 30 caught (bar 26) and 15 of 20 in control
-  logic. The specification (section 12.5) gives each survivor. Mutant 4
-  (a tag-store way taken as invalid) could lose data, and no run reaches
-  it.
-- The top has no single verdict of the sign-off command on run 13 yet,
-  and runs/signoff.csv still holds top run 8's figures, which the record
-  item would find more than 2% away.
+- Levels of the top: the tile's whole run has to be repeated on the
+  current RTL before the top's levels item can pass. Its run at commit
+  2cb2d1d was started after the top's whole run and had not ended at the
+  stop.
+- Mutant 4 of the top is caught only with the simulator's seed 1, which
+  the sign-off command uses: the catch rests on the DRAM model's random
+  address gaps (seeds 1, 4 and 6 of 1 to 8 catch it). A change to the
+  random stream can bring the count back to 25 of 30.
 
 Every open item stands in signoff/pending with its figure.
 
