@@ -94,4 +94,7 @@ which balances the tile clock pins on the global routes
 (vre_top_run13.rst). It placed at -38.2 ps (TNS -0.32 ns), 5.2% of the
 period against the aim of about 5%, and the project's checks all pass:
 insertion delay 587.5 ps, flop skew 95.5 ps, flat setup +14.7 ps and hold
-+5.4 ps with no ECO swap.
++5.4 ps with no ECO swap. The sign-off command ran whole on it at commit
+a97a99e, whose testbench catches 26 of 30 mutants of the top, and passed
+28 items; it failed levels, because the tile's whole run on record
+predates the top's RTL change, which the tile's bench runs through.
