@@ -163,3 +163,13 @@ corner in func mode (shift mode +4,370.5 ps and +10.3 ps). Static IR drop
 is 7.2 mV on VDD (1.02%) and 11.9 mV on VSS (1.70%), against 2.4%. The
 clocks item passed 16 of 16; its port skew of 27.6 ps was read in the
 part run on the same layout before.
+
+The tile's whole run was then repeated at commit 2cb2d1d, alone, and read
+SIGNOFF PASS (27 items, mutants and record among them). The top's levels
+item, run alone on it, passed:
+
+::
+
+    SIGNOFF PASS vre_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  levels       1 of 1 items passed, 17 s
+

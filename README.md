@@ -19,9 +19,9 @@ step each one runs are in tools/README.rst.
 
 ## Status
 
-The design is **not signed off**: the tile is (SIGNOFF PASS at commit
-1693152), and the top passed every item of the sign-off command but
-levels in one whole run. Every figure below comes from the run named
+The design is **not signed off** as one verdict: the tile is (SIGNOFF
+PASS at commit 2cb2d1d), and the top passed every item of the sign-off
+command, 28 in one whole run and levels in a part run after the tile's. Every figure below comes from the run named
 beside it, and runs/runs.rst gives each run's commit. This commit builds
 tile run 3 (layout unchanged since commit 7aa4f6f) and top run 13 (RTL of
 commit 3f4400a, flow of commit 274a44a). RTL freeze was declared at commit
@@ -58,7 +58,10 @@ power, ir, drc (314 windows), lvs, gatesim, coverage, bench and mutants
 (26 of 30, and 16 of 20 in control logic). It failed levels only, because
 the tile's whole run on record (commit 1693152, SIGNOFF PASS) predates the
 top's RTL change of commit 3f4400a, and the tile's bench runs through the
-top's RTL. Its figures are now in runs/signoff.csv (vre_top_run13.rst).
+top's RTL. The tile's whole run was then repeated at commit 2cb2d1d
+(SIGNOFF PASS, 27 items), and the top's levels item passed on it
+in a part run. The top's figures are now in runs/signoff.csv
+(vre_top_run13.rst).
 Cell counts at synthesis are 27,568 a tile and 117,592 at the top
 (synthesis report), 365,704 with nine tiles, against the planned 320,000;
 TILE_ROWS stays 3.
@@ -70,15 +73,10 @@ to GDS through scan, designed clock trees with the tile clock pins
 balanced after global routing, placement regions for the port units,
 routing and the top's ECO stage, placed timing within about 5% of the
 period at both levels, the project's own checks in `make signoff`, flat
-timing across the hierarchy, and every sign-off item of the top but
-levels.
+timing across the hierarchy, and every sign-off item of the top.
 
 Open:
 
-- Levels of the top: the tile's whole run has to be repeated on the
-  current RTL before the top's levels item can pass. Its run at commit
-  2cb2d1d was started after the top's whole run and had not ended at the
-  stop.
 - Mutant 4 of the top is caught only with the simulator's seed 1, which
   the sign-off command uses: the catch rests on the DRAM model's random
   address gaps (seeds 1, 4 and 6 of 1 to 8 catch it). A change to the
