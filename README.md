@@ -48,9 +48,9 @@ The table compares the requirements' targets with the measured figures.
 | Router violations, sign-off drc | 0 | 0, pass | 0; drc pass on 314 of 1,568 windows | tile 3; top 13 |
 | Scan chains shifted | all | 8 of 8 | 32 of 32 | tile 3; top 13 |
 | Throughput | 0.5 samples per tile per cycle | | 0.518 | workload run, commit 54da3c1 and later |
-| Coverage, lines and branches | 90% | 100% | 100% lines, 99.9% branches | tile: sign-off run at commit 1693152; top: whole run at commit a97a99e |
-| Mutants caught (bar 26 of 30) | 26 | 27 | 26 (16 of 20 in control logic) | tile: sign-off run at commit 1693152; top: whole run at commit a97a99e |
-| Testbench runtime, all runs | 40 s | 33.0 s (35.7 s beside other runs) | 33.9 s | tile: CI at commit a794ebf; top: whole run at commit a97a99e, beside a tile run |
+| Coverage, lines and branches | 90% | 100% | 100% lines, 99.9% branches | tile: whole run at commit 2cb2d1d; top: whole run at commit a97a99e |
+| Mutants caught (bar 26 of 30) | 26 | 27 (18 of 20 in control logic) | 26 (16 of 20 in control logic) | tile: whole run at commit 2cb2d1d; top: whole run at commit a97a99e |
+| Testbench runtime, all runs | 40 s | 33.0 s | 33.9 s | tile: whole run at commit 2cb2d1d; top: whole run at commit a97a99e, beside a tile run |
 
 The sign-off command ran whole on top run 13 at commit a97a99e and passed
 28 items, among them slack, corners, clocks (port skew 27.6 ps), electrical,
@@ -75,14 +75,15 @@ routing and the top's ECO stage, placed timing within about 5% of the
 period at both levels, the project's own checks in `make signoff`, flat
 timing across the hierarchy, and every sign-off item of the top.
 
-Open:
+Open: a single whole run of the top that reads SIGNOFF PASS. signoff/pending
+is empty.
+
+Known weakness:
 
 - Mutant 4 of the top is caught only with the simulator's seed 1, which
   the sign-off command uses: the catch rests on the DRAM model's random
   address gaps (seeds 1, 4 and 6 of 1 to 8 catch it). A change to the
   random stream can bring the count back to 25 of 30.
-
-Every open item stands in signoff/pending with its figure.
 
 ## Building and testing
 
