@@ -74,7 +74,8 @@ Results
 -------
 
 Every testbench run passes, at 0.5178 samples per tile cycle in 15,243
-cycles, as at run 12.
+cycles, as at run 12. The layout picture of run 13 is runs/vre_top.png,
+drawn from its ECO database.
 
 ==========================  ==========  ==========
 Figure                      Run 12      Run 13
