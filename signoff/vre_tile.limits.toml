@@ -21,3 +21,9 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.7407
 uncertainty_ns = [0.010, 0.022]
+
+# Outline at RTL freeze: the core sized at 68% starting utilization,
+# 92.448 x 92.340 um with its pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 8540

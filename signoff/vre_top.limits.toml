@@ -57,3 +57,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_tile_cycle"
 min = 0.5
+
+# Outline at RTL freeze: three columns of three tiles at 68%, 10 um channels
+# and the south strip, about 317.2 x 485.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 155000
