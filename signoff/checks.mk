@@ -143,24 +143,33 @@ check-clocks-tile:
 check-clocks-top:
 	$(call record,vre_top,clocks,$(call clock_check,vre_top,$(TOP_LIBS),$(TOP_NETLIST),$(TOP_SPEF),$(TOP_SDC),$(TOP_BLOCKS)))
 
-# Flat timing reads the top with each tile's own netlist and SPEF, setup at
-# the slow corner and hold at the fast one, one corner to a session. The
-# FLAT_* settings may name another level for a dry run.
-FLAT_LEVEL   ?= vre_top
-FLAT_NETLIST ?= $(TOP_NETLIST)
-FLAT_SPEF    ?= $(TOP_SPEF)
-FLAT_SDC     ?= $(TOP_SDC)
-FLAT_BLOCKS  ?= $(TOP_BLOCKS)
+# Flat timing reads the top with each tile's own netlist and SPEF, setup and
+# hold at the slow and at the fast corner, in func and in shift mode, one
+# corner and mode to a session. The scan chains pass from tile to tile and
+# into the strip, so shift hold across a tile edge is a flat path that the
+# top's own timing, on the tile's Liberty, does not see. The FLAT_* settings
+# may name another level for a dry run.
+FLAT_LEVEL     ?= vre_top
+FLAT_NETLIST   ?= $(TOP_NETLIST)
+FLAT_SPEF      ?= $(TOP_SPEF)
+FLAT_SDC_func  ?= $(TOP_SDC)
+FLAT_SDC_shift ?= constraints/vre_top_shift.sdc
+FLAT_BLOCKS    ?= $(TOP_BLOCKS)
+FLAT_LIBS_slow := $(SLOW_LIBS)
+FLAT_LIBS_fast := $(FAST_LIBS)
+FLAT_SESSIONS  := slow_func fast_func slow_shift fast_shift
 
-# $(call flat_check,CORNER,LIBS,SIDE)
-flat_check = $(call session,$(FLAT_LEVEL),$(1),$(2) $(SRAM_LIB),$(FLAT_NETLIST),$(FLAT_SPEF),$(FLAT_SDC),$(FLAT_BLOCKS)) \
-             CHECK_SIDE=$(3) CHECK_SLACK_PS=$(FLAT_SLACK_PS) \
-             CHECK_REPORT=$(CHECKS)/$(FLAT_LEVEL)/flat_$(1).rpt \
+# $(call flat_check,CORNER,MODE)
+flat_check = $(call session,$(FLAT_LEVEL),$(1),$(FLAT_LIBS_$(1)) $(SRAM_LIB),$(FLAT_NETLIST),$(FLAT_SPEF),$(FLAT_SDC_$(2)),$(FLAT_BLOCKS)) \
+             CHECK_MODE=$(2) CHECK_SIDE=both CHECK_SLACK_PS=$(FLAT_SLACK_PS) \
+             CHECK_REPORT=$(CHECKS)/$(FLAT_LEVEL)/flat_$(1)_$(2).rpt \
              $(call layout_script,$(CHECK_DIR)/flat_timing.tcl)
 
-check-flat-top:
-	$(call record,$(FLAT_LEVEL),flat,$(call flat_check,slow,$(SLOW_LIBS),max); status=$$?; \
-	  $(call flat_check,fast,$(FAST_LIBS),min) || status=1; exit $$status)
+.PHONY: $(addprefix check-flat-top-,$(FLAT_SESSIONS))
+check-flat-top: $(addprefix check-flat-top-,$(FLAT_SESSIONS))
+
+$(addprefix check-flat-top-,$(FLAT_SESSIONS)): check-flat-top-%:
+	$(call record,$(FLAT_LEVEL),flat_$*,$(call flat_check,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*))))
 
 # -----------------------------------------------------------------------------
 # Cell mix of the final layouts
@@ -234,10 +243,10 @@ check-xreset-tile:
 TILE_CHECKS  := equiv-tile check-clocks-tile check-cells-tile check-scan-tile check-xreset-tile
 TOP_CHECKS   := equiv-top check-clocks-top check-flat-top check-cells-top check-scan-top check-xreset
 TILE_RESULTS := vre_tile:equiv_synth vre_tile:equiv_final vre_tile:clocks vre_tile:cells vre_tile:scan vre_tile:xreset
-TOP_RESULTS  := vre_top:equiv_synth vre_top:equiv_final vre_top:clocks vre_top:flat vre_top:cells vre_top:scan \
+TOP_RESULTS  := vre_top:equiv_synth vre_top:equiv_final vre_top:clocks $(addprefix vre_top:flat_,$(FLAT_SESSIONS)) vre_top:cells vre_top:scan \
                 vre_top:xreset
 
-$(TILE_CHECKS) $(TOP_CHECKS) equiv-tile-synth equiv-tile-final equiv-top-synth equiv-top-final: \
+$(TILE_CHECKS) $(TOP_CHECKS) $(addprefix check-flat-top-,$(FLAT_SESSIONS)) equiv-tile-synth equiv-tile-final equiv-top-synth equiv-top-final: \
   NUM_CORES = $(CHECK_THREADS)
 
 checks-tile:
