@@ -324,18 +324,24 @@ flow-top: flow-tile
 # Layout pictures for runs/
 # -----------------------------------------------------------------------------
 
-PICTURE_LEFS := $(KIT_LEFS)
+PICTURE_LEFS = $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_VIEWS)/vre_tile.lef)
 
-# $(call picture,DEF,PNG,WIDTH,EXTRA_LEFS) draws a layout with the open timer's viewer
-picture = LEF_FILES="$(PICTURE_LEFS) $(4)" DEF_FILE=$(1) IMAGE_FILE=$(2) IMAGE_WIDTH=$(3) \
-          QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW)/common/picture.tcl > $(BUILD)/$(notdir $(2)).log 2>&1
+# $(call picture,DEF,PNG,PIXELS_PER_UM,EXTRA) draws the blocks, the regions and
+# the logic density of a layout, with no wiring, so that the channels show
+picture = python3 $(FLOW)/common/layout_map.py $(1) $(2) $(PICTURE_LEFS) --scale $(3) $(4)
 
-.PHONY: picture-tile picture-top
+.PHONY: picture-tile picture-top congestion-top
 picture-tile:
-	$(call picture,$(BUILD)/vre_tile/final.def,runs/vre_tile.png,600,)
+	$(call picture,$(BUILD)/vre_tile/final.def,runs/vre_tile.png,4,)
 
 picture-top:
-	$(call picture,$(BUILD)/vre_top/$(PICTURE_TOP_DEF),runs/vre_top.png,700,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_VIEWS)/vre_tile.lef)
+	$(call picture,$(BUILD)/vre_top/$(PICTURE_TOP_DEF),runs/vre_top.png,1.5,--inner vre_tile=$(BUILD)/vre_tile/final.def)
+
+# Overflow of the top's global route after its last repair, over the strip
+congestion-top:
+	$(call picture,$(BUILD)/vre_top/routed.def,runs/vre_top_congestion.png,3, \
+	  --height 190 --congestion $(BUILD)/vre_top/reports/asap7/vre_top/base/congestion.rpt)
 
 PICTURE_TOP_DEF ?= eco.def
 
