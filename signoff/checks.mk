@@ -270,18 +270,29 @@ checks:
 # (the top's with four jobs, which its memory allows), then every project
 # check. A failing step stops nothing after it, and the target fails at the
 # end if any step failed. Misses are the next work and stand in
-# signoff/pending.
-SIGNOFF_OUT := $(BUILD)/signoff
+# signoff/pending. SIGNOFF_FLAGS passes options to both sign-off runs, such
+# as --record. Each step's wall time and the peak memory of its largest
+# process are written to times.txt.
+SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_TIMES := $(SIGNOFF_OUT)/times.txt
+
+# $(call timed,STEP,COMMAND)
+timed = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f '$(1): %e s wall, %M kB peak' $(2)
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_TIMES); \
 	status=0; \
-	$(MAKE) --no-print-directory gds-tile views-tile eco-top || status=1; \
-	signoff run signoff/vre_tile.toml --out $(SIGNOFF_OUT)/vre_tile.full > $(SIGNOFF_OUT)/vre_tile.full.log 2>&1 || status=1; \
+	$(call timed,tile layout,$(MAKE) --no-print-directory gds-tile views-tile) || status=1; \
+	$(call timed,top layout,$(MAKE) --no-print-directory eco-top) || status=1; \
+	$(call timed,tile sign-off,signoff run signoff/vre_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vre_tile.full) \
+	  > $(SIGNOFF_OUT)/vre_tile.full.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT)/vre_tile.full.log; \
-	signoff run signoff/vre_top.toml -D tile_views=$(TILE_VIEWS) -j 4 --out $(SIGNOFF_OUT)/vre_top.full > $(SIGNOFF_OUT)/vre_top.full.log 2>&1 || status=1; \
+	$(call timed,top sign-off,signoff run signoff/vre_top.toml -D tile_views=$(TILE_VIEWS) -j 4 $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/vre_top.full) > $(SIGNOFF_OUT)/vre_top.full.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT)/vre_top.full.log; \
 	$(MAKE) --no-print-directory -k check-floorplan-tile check-floorplan-top || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(call timed,project checks,$(MAKE) --no-print-directory checks) || status=1; \
+	cat $(SIGNOFF_TIMES); \
 	exit $$status
