@@ -5,8 +5,8 @@ Deseronto-VRE top-level layout
 1 Design
 ========
 
-vre_top is a rectangle with the twelve tiles in a regular grid of three
-columns and TILE_ROWS rows, and a strip along the south edge that holds the
+vre_top is a rectangle with nine tiles in a regular grid of three columns
+and TILE_ROWS = 3 rows, and a strip along the south edge that holds the
 top's logic and all ten SRAMs. Every port, the clock included, enters on the
 south edge. The tiles are hardened once and placed as fixed blocks with the
 same orientation, so their bus and return pins line up across each channel
@@ -42,24 +42,36 @@ die height             strip, channel, TILE_ROWS - 1 tile pitches, tile height, 
 core margin            1.08 um on every side
 =====================  ==================================================================
 
-With TILE_ROWS at 3, the tile views of the current tile layout
-(83.916 x 83.700 um) and the current top netlist, the rules give the
-figures below. They move with the tile and are reported by every
-floorplan run.
+The outline of top run 13 follows from the tile of tile run 3
+(92.448 x 92.340 um) and the top netlist of commit 3f4400a, whose cells
+take 21,336.2 um2 with scan flops. The floorplan log prints the figures
+below, and the derivation follows the table.
 
-=========================  =====================
-Figure                     Value
-=========================  =====================
-tile pitch                 93.744 x 93.690 um
-channels between tiles     9.828 um in x, 9.99 um in y
-die                        291.330 x 468.990 um
-strip height               177.92 um
-top cell area, scan flops  20,392 um2
-=========================  =====================
+=========================  ============================================
+Figure                     Value (top run 13)
+=========================  ============================================
+tile                       92.448 x 92.340 um, 8,536.6 um2
+tile pitch                 102.384 x 102.330 um
+channels between tiles     9.936 um in x, 9.99 um in y
+west, east, north channel  9.936 um, 9.990 um, 9.990 um
+strip height               169.01 um
+die                        317.142 x 486.000 um, 154,131 um2
+core                       314.982 x 483.840 um
+=========================  ============================================
 
-The strip is about 50 um higher than the first estimate of 120 um, because
-the top netlist has about 100,000 cells and 32,000 registers against the
-55,000 cells that were planned.
+The width is 9.936 + 2 x 102.384 + 92.448 + 9.990 = 317.142 um. The strip
+needs 21,336.2 / 0.55 = 38,793 um2 of rows for the logic and
+10 x 16.72 x 84 = 14,045 um2 for the SRAMs, which over the core width of
+314.982 um gives 167.75 um, above the floor of 84 + 16 = 100 um. The first
+tile row then starts at 1.08 + 167.75 + 10 = 178.83 um, rounded up to a row
+at 179.01 um, so the strip is 169.01 um high to its channel. The height is
+179.01 + 2 x 102.330 + 92.340 + 9.990 = 486.000 um.
+
+The outline goals set at RTL freeze are at most 8,540 um2 for the tile and
+155,000 um2 for the top, and the built outlines keep 3.4 um2 and 869 um2 of
+that. The strip is 49 um higher than the plan's 120 um, because the top
+synthesizes to 117,592 cells with 34,816 registers against the 55,000 cells
+that were planned.
 
 3 SRAM row
 ==========
@@ -70,39 +82,46 @@ they are placed in pairs whose pin edges face each other across a logic
 channel, the west macro of each pair mirrored (MY). Pairs stand back to
 back, and the outer macros are flush with the core edges, so that no row
 beside a macro is too short for a tap. The five pin channels share the
-width left over, 24.4 um each with the current tile layout.
+width left over, (314.982 - 10 x 16.72) / 5 = 29.556 um, rounded down to a
+site at 29.538 um in top run 13.
 
 The row sits above a south band that holds the AXI4 and AXI4-Stream logic,
-which takes 40% of the strip height left beside the SRAMs. The band above the
-row holds the assembler, the scheduler and the streamers, under the first
-tile row. SRAM origins are on a 2.16 um grid in y, where the M4 pin tracks
+which takes 40% of the strip height left beside the SRAMs. The band above
+the row holds the assembler, the scheduler and the streamers, under the
+first tile row. In top run 13 the row stands at y = 34.56 um, so the south
+band is 33.48 um high and the north band, from 118.56 um to the strip's
+edge, 50.45 um. SRAM origins are on a 2.16 um grid in y, where the M4 pin tracks
 meet the rows. The eight brick-cache SRAMs are placed in class order from
 the west, and the two region SRAMs form the east pair.
 
 4 Ports
 =======
 
-All 552 ports are placed on M5 along the south edge, 5 um clear of the
-corners, at an equal pitch (0.480 um with the current layout). Their order,
-west to east, is listed below. clk takes the middle slot of the edge.
+All 552 ports are placed on M5 along the south edge. The pitch is the edge
+less 5 um at each corner, shared among the ports in whole M5 tracks
+(0.048 um), and the row of pins is centred on the edge. In top run 13 this
+gives 0.528 um (11 tracks), from x = 13.116 um to 304.044 um. Their order,
+west to east, is listed below with the span of each group in top run 13.
+clk takes the middle slot of the edge, between m_axi_rdata[16] and
+m_axi_rdata[17].
 
-=====  =========================================================
-Order  Ports
-=====  =========================================================
-1      scan_in[15:0] and scan_out[15:0]
-2      s_axil_*, irq, lite_rst_n
-3      m_axis_*
-4      lite_clk_en, rst_n, scan_en, test_mode
-5      m_axi_ar*
-6      m_axi_r*
-7      scan_in[31:16] and scan_out[31:16]
-=====  =========================================================
+=====  ======================================  ====================
+Order  Ports                                   x (um)
+=====  ======================================  ====================
+1      scan_in[15:0] and scan_out[15:0]        13.116 to 29.484
+2      s_axil_*, irq, lite_rst_n               30.012 to 82.284
+3      m_axis_*                                82.812 to 117.660
+4      lite_clk_en, rst_n, scan_en, test_mode  118.188 to 119.772
+5      m_axi_ar*                               120.300 to 148.812
+6      m_axi_r*, with clk at 158.316           149.340 to 287.148
+7      scan_in[31:16] and scan_out[31:16]      287.676 to 304.044
+=====  ======================================  ====================
 
 5 Rows, taps and keep-outs
 ==========================
 
-Within each tile row the rows left in the vertical channels are 10 um long,
-too short to hold taps for both wells, so they are removed and the vertical
+Within each tile row the rows left in the vertical channels are under 10 um
+long, too short to hold taps for both wells, so they are removed and the vertical
 channels carry wires only. Hard placement blockages cover the same areas.
 The horizontal channels keep their rows and taps. Soft blockages keep the
 strip's logic out of the channels between tile rows and out of the north
@@ -112,11 +131,19 @@ buffers that turn the column scan chains south.
 
 Two placement regions hold the port units between the south edge and the
 SRAM row, under their ports. The AXI4-Lite registers and the stream output
-take the south-west (x = 20.9 to 126.7 um in top run 12), and the read
-master, bar the pair buffer that fills the SRAMs, the south-east (x = 176.7
-to 230.7 um). Each region takes its units' registers and the logic that
-feeds them or their output ports, and is as wide as those cells need at 60%
-density. Without them, global placement, which starts every cell at the
+take the south-west region, and the read master, bar the pair buffer that
+fills the SRAMs, the south-east. Both run from y = 1.08 um to the SRAM row
+at 34.56 um. Their extent in top run 13 is listed below.
+
+==========  ==================  =====  =========  =========
+Region      x (um)              Cells  Registers  Area
+==========  ==================  =====  =========  =========
+south_west  23.871 to 123.801   9,558  3,902      2,007 um2
+south_east  178.054 to 229.394  5,095  2,060      1,031 um2
+==========  ==================  =====  =========  =========
+
+Each region takes its units' registers and the logic that feeds them or
+their output ports, and is as wide as those cells need at 60% density. Without them, global placement, which starts every cell at the
 middle of the core, can leave a whole unit on the far side of the SRAM row.
 
 Taps stand 25 um apart in every row, and rows keep 2 um from every macro.
@@ -162,10 +189,25 @@ VSS   x 43.58, y 40       40 um      3.58 modulo 10
 ====  ==================  =========  ==========================
 
 Every site whose pad lies on the die and on a strap is listed in the
-sign-off configuration, 143 sites on the current die. ``make bumps-top``
-writes the list from the floorplan, and the flow gate of the top fails when
-the list and the floorplan differ, so the sources follow the die when the
-tile grows.
+sign-off configuration. The die of top run 13 holds 173 sites, 96 for VDD
+(8 columns of 12) and 77 for VSS (7 columns of 11), fed at 288 and 231
+points. ``make bumps-top`` writes the list from the floorplan, and the flow
+gate of the top fails when the list and the floorplan differ, so the
+sources follow the die when the tile grows.
+
+The whole sign-off run of top run 13 (commit a97a99e) reads the static drop
+below, with 243.6 mW on the workload at the typical corner, each tile at
+11.4 mW and each SRAM at its stated power. Both worst points lie at the
+south edge of the SRAM row, the furthest from the bumps' straps in the
+strip. The figures are estimates, since the SRAM's power is a stated figure
+and not a model.
+
+====  ===========  =====  =====  ======================
+Net   Worst drop   Share  Limit  Place (um)
+====  ===========  =====  =====  ======================
+VDD   7.15 mV      1.02%  2.4%   x 102.708, y 34.830
+VSS   11.90 mV     1.70%  2.4%   x 209.196, y 36.720
+====  ===========  =====  =====  ======================
 
 7 Clock
 =======
@@ -208,14 +250,18 @@ therefore come out level with the top's registers, and the tile pins about
 
 The tree builder balances the trunk inputs by placement estimates, which
 price a long trunk up a vertical channel higher than its route turns out.
-On the routed top of run 12 the tile clock pins of rows 1 and 2 arrived
-20 to 30 ps before those of row 0, and the earliest tile registers set the
-flop skew. After global routing, the flow times the tile clock pins on the
+Without a second balance the tile clock pins of rows 1 and 2 arrive 20 to
+30 ps before those of row 0, and the earliest tile registers set the flop
+skew (top run 12, given in its record). After global routing, the flow times the tile clock pins on the
 global routes and puts a BUFx12f stage in front of every tile pin that
 arrives more than 10 ps before the latest one, in up to three rounds, each
 timed again. The tiles of a column, which pass the bus from one to the
 next, are then clocked alike. The stages are kept as placed, and timing is
 repaired on the global routes once more afterwards.
+
+In top run 13 the stage found the tile pins at 306.9 to 353.5 ps on the
+global routes and put in 11 stages over three rounds. The pins then lay
+within 341.3 to 359.0 ps of the clk pin at the slow corner.
 
 7.4 SRAM clocks
 ---------------
@@ -226,7 +272,10 @@ own. Afterwards each SRAM is clocked about 50 ps before the mean arrival at
 the registers that drive its inputs. An early SRAM clock keeps hold at the
 1,380 SRAM inputs with few buffers and gives the time to the read path,
 whose clock-to-output is 240 ps. The input setup of the SRAM is met with
-the same margin, because those inputs come straight from registers.
+the same margin, because those inputs come straight from registers. On the
+final layout of top run 13 the SRAM clock pins arrive at 454.4 to 488.4 ps
+at the slow corner, against a mean of 523.6 ps over every flop (project
+clock check).
 
 The clock pin is tried on every net above those registers that lies within
 40 um of it and above any clock gate, and is timed on each. It is kept on
@@ -254,7 +303,10 @@ every flop and SRAM clock pin, the tile's own tree included, skew at most
 120 ps across the array, and registers on port paths within 30 ps of their
 clock's mean arrival. The project's clock check takes skew over the flops
 alone, because the SRAMs are clocked about 50 ps ahead of their input
-registers on purpose, and counts the SRAMs for insertion delay.
+registers on purpose, and counts the SRAMs for insertion delay. On top run
+13 the latest flop is a tag register of the brick cache at 587.5 ps and the
+earliest a register of tile (row 2, column 0) at 492.0 ps, both at the slow
+corner.
 
 8 Constraints
 =============
@@ -349,92 +401,46 @@ synchronizer.
 10 Routed top
 =============
 
-The top is taken to GDS on the tile's first views, which stay in use until
-the re-closed tile hands over new ones. The SRAM has no layout in the kit
-and stays an empty cell in the merged GDS, which holds the tile's layout. A
-typical tile view for sign-off is written from the same tile layout. Paths
-through the SRAM are estimates, since its timing view is typical only.
+Top run 13 builds the top from the RTL of commit 3f4400a with the flow of
+commit 274a44a, on the views of tile run 3, and its ECO stage found no cell
+to swap. The SRAM has no layout in the kit and stays an empty cell in the
+merged GDS, which holds the tile's layout. A typical tile view for sign-off
+is written from the same tile layout. Paths through the SRAM are estimates,
+since its timing view is typical only.
 
 The router's own buffering against crosstalk is turned off for the top, in
 the settings that stand with the tools. No limit of the specification asks
 for it, and at global routing it buffered about 29,000 nets that enter a
-tile or pass over the SRAM row, about a sixth of the top's cells. The grid keeps
-the top's straps 1 um clear of every tile edge, where they had met the
-signal wires at the tile pins in the first routed run.
+tile or pass over the SRAM row, about a sixth of the top's cells. The grid
+keeps the top's straps 1 um clear of every tile edge, where they had met
+the signal wires at the tile pins in the first routed run.
 
-The figures of each stage of top run 7 are listed below, at the slow corner
-for setup and the fast corner for hold, as the flow reports them. Placement
-is that of run 6, and the later stages ran on two threads. The flow takes
-about 4 minutes from the floorplan to GDS on six threads.
+The flow's own figures of top run 13 are listed below, at the slow corner
+for setup and the fast corner for hold. The global route row is taken after
+the tile clock balance and its repair. The stage's report before the
+balance read +8.4 ps.
 
-===============  ========  =========  ==========  ========  ===========  ==========  ==========
-Stage            Time (s)  WNS (ps)   TNS (ns)    Hold      Std cells    Rows used   Router
-===============  ========  =========  ==========  ========  ===========  ==========  ==========
-placement        49        -79.8      -4.96       -14.0     130,743      37.1%
-clock tree       270       +2.0       0           +6.2      137,751      38.6%
-global route     93        +26.6      0           +7.8      139,367      39.0%       4,386 ovfl.
-detailed route   66                                         139,367      39.0%       0
-final            37        +31.8      0           +7.8      139,367      39.0%
-===============  ========  =========  ==========  ========  ===========  ==========  ==========
+==============  =========  ========  ========
+Stage           WNS        TNS       Hold
+==============  =========  ========  ========
+placement       -38.2 ps   -0.32 ns
+clock tree      +0.3 ps    0
+global route    +17.2 ps   0
+final           +20.0 ps   0         +10.4 ps
+==============  =========  ========  ========
 
-The first pass of global routing leaves 4,386 tracks of overflow (3,626
-after repair) on M2, M4 and M6 along the south edge between x = 80 um and
-160 um, every edge with free tracks left, and the detailed router closes
-it. It rose from about 150 tracks to this figure
-once test_mode was left free in the flow and the chains were reordered in
-full, and its cause is not yet isolated. The router also reports 177
-uncounted faults between the top's M7 supply straps and the routing
-blockage over each tile, which is no shape of the GDS.
+The final layout holds 157,911 standard cells of 24,557 um2 by the flow's
+count. Global routing leaves 868 tracks of overflow after its own
+iterations and 338 after timing repair and the tile clock balance, all on
+edges with free tracks left, and the detailed router ends with no
+violation. The overflow lies where the south-west region's traffic meets
+the SRAM row at one pin channel, and the record of the top's global-route
+overflow gives its map and the attempts to remove it.
 
-The sign-off items that were run on top run 7, one group at a time, are
-listed below. Power and IR drop are estimates, because the tile and the
-SRAM enter them by their Liberty and stated power only. The tiles enter
-timing by their Liberty views. Clocks, DRC and LVS were not run on this
-layout, and the sdc, constrained and exceptions items were stopped
-unfinished.
-
-==========  ========  ============================================================
-Item        Verdict   Figures
-==========  ========  ============================================================
-slack       pass      setup +38.0 ps (slow), hold +5.7 ps (fast), every mode
-electrical  pass      13 of 13 items
-placement   pass      4 of 4 items
-grid        pass      7 of 7 items
-macros      pass      11 of 11 items
-routing     pass      5 of 5 items, 1.344 m of wire, 0 violations
-power       pass      132.1 mW on the workload, 1.56 mW leakage
-ir          pass      1.52% static drop (10.7 mV), against the top's 2.4%
-antenna     n/a       the kit has no antenna rules
-structure   pass      7 of 7 items, constant burst outputs and unread address bits listed
-crossings   pass      5 of 5 items
-corners     pass      11 of 11 items
-parasitics  pass      3 of 3 items
-==========  ========  ============================================================
-
-The project's own checks on the same layout are listed below, with the
-tile's first views and its netlist and SPEF inside each tile.
-
-====================  ==========  ==========  =======
-Check                 Figure      Limit       Verdict
-====================  ==========  ==========  =======
-insertion delay       535.5 ps    650 ps      pass
-skew                  135.4 ps    120 ps      fail
-flat setup, slow      -18.4 ps    0           fail
-flat hold, fast       +4.7 ps     0           pass
-hold buffer area      2.20%       7%          pass
-SLVT share            8.76%       32%         pass
-scan shift            32 chains   32          pass
-====================  ==========  ==========  =======
-
-The skew runs from the SRAM clock pins, which are clocked about 50 ps before
-the registers by design (400 ps at the earliest), to the read master's
-beat_word registers at 535.5 ps. The registers alone spread over about
-100 ps against the tree builder's aim of 40 ps, so the latest leaves must
-come in, or the SRAM lead must shrink at the cost of hold buffers at their
-inputs. The flat setup miss is a single path of 15 logic levels in the
-request queue (key2 to winner_idle), captured 56 ps before its launch.
-
-The run history and the reasons behind each fix are kept with the run
-records of top runs 5 to 7. The layout that the repository builds now is
-top run 12, whose figures are given in its run record and in the README.
-The sign-off results of runs 11 and 12 are given in their records.
+The sign-off command ran whole on top run 13 at commit a97a99e and passed
+28 items. It failed levels only, because the tile's whole run on record
+then predated the top's RTL change, and the levels item passed alone on
+the tile's later whole run at commit 2cb2d1d. Its figures, and those of
+the project's own checks, stand against their targets in the README's
+table of targets. The record of top run 13 gives the run, and the records
+of top runs 5 to 12 the layouts before it.
