@@ -5,11 +5,12 @@ Deseronto-VRE physical design
 1 Floorplan
 ===========
 
-The block is a rectangle of about 280 x 490 um on the ASAP7 PDK. A strip
-about 120 um high runs along the south edge and holds the top's logic and all
-ten SRAMs. The tiles stand above it in three columns of TILE_ROWS tiles, with
-plain 10 um channels between the columns, between the rows, between the strip
-and the first row, and along the west, east and north sides. Every interface
+The block is a rectangle of 317.142 x 486.000 um (154,131 um2) on the ASAP7
+PDK, in top run 13. A strip 169.01 um high runs along the south edge and
+holds the top's logic and all ten SRAMs. The tiles stand above it in three
+columns of TILE_ROWS = 3 tiles, with plain channels of at most 10 um between
+the columns (9.936 um), between the rows (9.99 um), between the strip and
+the first row, and along the west, east and north sides. Every interface
 and the clock enter on the south edge.
 
 The ten SRAMs (fakeram_256x128, 16.72 x 84 um) stand in one row across the
@@ -18,28 +19,32 @@ and AXI4-Stream logic lies between the south edge and the SRAM row. The
 assembler, scheduler and streamers lie between the SRAM row and the first
 tile row, each streamer under its own column.
 
-The outline follows from the tile and the channels. With the planned tile of
-80 x 80 um and four rows, the block is 3 x 80 + 4 x 10 = 280 um wide and
-120 + 4 x 80 + 5 x 10 = 490 um high. The five-slot tile of section 8 gives
-3 x 92.448 + 4 x 10 = 317.3 um and 120 + 4 x 92.340 + 5 x 10 = 539.4 um.
+The outline follows from the tile, the channels and the strip. The plan
+took a tile of 80 x 80 um, four rows and a strip of 120 um, which gave
+3 x 80 + 4 x 10 = 280 um by 120 + 4 x 80 + 5 x 10 = 490 um. The built block
+has three rows of the five-slot tile of section 2 (92.448 x 92.340 um) and
+the strip that the top's own cells need, 49 um higher than planned. The
+Deseronto-VRE top-level layout, section 2, derives the outline of top
+run 13 from the floorplan rules.
 
 The regions of the block are listed below.
 
 ===================  ==================  =====================================================
 Region               Size                Contents
 ===================  ==================  =====================================================
-South strip          full width x 120    AXI4 read master, stream output, SRAM row, assembler,
+South strip          317.142 x 169.01    AXI4 read master, stream output, SRAM row, assembler,
                                          scheduler, streamers, collectors, lite registers
 Tile array           3 x TILE_ROWS       identical tiles, each on its own clock buffer
-Vertical channels    10 um wide          clock trunks and scan returns, no cells
-Horizontal channels  10 um high          bus and return hops, one clock buffer under each tile
-North channel        10 um high          ties of the last row's return inputs, scan turn-back
+Vertical channels    9.936 um wide       clock trunks and scan returns, no cells
+Horizontal channels  9.99 um high        bus and return hops, one clock buffer under each tile
+North channel        9.99 um high        ties of the last row's return inputs, scan turn-back
 ===================  ==================  =====================================================
 
-Rows in the vertical channels are too short for taps, so these channels carry
-wires only. Nothing of the top routes over a tile. The column bus and the
-return chain cross each horizontal channel as straight 10 um wires, because a
-tile's in and out pins stand at the same offsets on its two edges.
+Rows in the vertical channels are too short for taps, so these channels
+carry wires only. Nothing of the top routes over a tile. The column bus and
+the return chain cross each horizontal channel as straight 9.99 um wires,
+because a tile's in and out pins stand at the same offsets on its two
+edges.
 
 The tiles route signals on M2 to M6, with M1 inside the cells, and their
 power pins are their M6 straps. The top routes signals on M2 to M7, and
@@ -69,7 +74,8 @@ Area with scan twins               5,534.6 um2
 Core area at 68%                   8,139 um2
 Rows                               334 (90.180 um)
 Sites                              1,672 (90.288 um)
-Die                                92.448 x 92.340 um
+Die                                92.448 x 92.340 um, 8,536.6 um2
+Die area goal at RTL freeze        at most 8,540 um2
 Aspect                             1:1.001 (limit 1:1.2)
 =================================  ==========================================
 
@@ -111,8 +117,8 @@ All others, west to east   bus fields (valid, kind, mask, index, tag, data, stop
 
 Tap cells stand at both ends of every row and on a 25 um grid between them,
 alternate rows taking alternate grid points. Sign-off found every cell within
-the kit's 30 um of a tap on both of its wells. The flow routes signals on M2 to M6 and the clock
-on M4 to M6. Nothing of the tile is drawn on M7 or above.
+the kit's 30 um of a tap on both of its wells. The flow routes signals on
+M2 to M6 and the clock on M4 to M6. Nothing of the tile is drawn on M7 or above.
 
 3 Power grid
 ============
@@ -140,8 +146,9 @@ three-slot tile), read a worst drop of 33 mV on VDD (5.3%) there, in the
 northern half of the tile. At 2.16 um the worst drop fell to 12.7 mV (2.0%).
 
 Sign-off feeds each net over its 21 M6 pin shapes and takes the power of the
-workload run on the final netlist at the typical corner, 11.6 mW on the tile
-of section 8. The worst static drop that it reads is listed below.
+workload run on the final netlist at the typical corner. The whole sign-off
+run on tile run 3 at commit 1693152 reads 11.4 mW and the worst static drop
+listed below. The top's sign-off takes each tile at the same 11.4 mW.
 
 =========  ============  =================  ==========
 Net        Worst drop    Share of 0.70 V    Limit
@@ -167,25 +174,36 @@ the block's clock pin to every flop and SRAM clock pin. The 650 ps cap comes
 from the scan converter and display engine beside the block, which balance to
 that figure.
 
-==================================  ==============  ==========================
-Item                                Budget          Measured (tile run 3)
-==================================  ==============  ==========================
-Trunk, block pin to tile pin        about 250 ps    not built yet
-Tile tree, tile pin to flops        about 150 ps    219.0 ps mean at SS
-Insertion delay                     650 ps at most  not built yet
-Skew across the array               120 ps at most  not built yet
-Skew inside one tile                30 ps           32.3 ps
-Neighbouring tiles' mean arrivals   40 ps           not built yet
-Port registers from the mean        30 ps           13.3 ps at SS
-Clock slew at registers, TT         60 ps           35.8 ps
-==================================  ==============  ==========================
+==================================  ==============  ===================  ===========
+Item                                Budget          Measured at SS       Run
+==================================  ==============  ===================  ===========
+Trunk, block pin to tile pin        about 250 ps    341.3 to 359.0 ps    top run 13
+Tile tree, tile pin to flops        about 150 ps    219.0 ps mean        tile run 3
+Insertion delay                     650 ps at most  587.5 ps             top run 13
+Skew across the array               120 ps at most  95.5 ps              top run 13
+Skew inside one tile                30 ps           32.3 ps              tile run 3
+Neighbouring tiles' mean arrivals   40 ps           17.7 ps at the pins  top run 13
+Port registers from the mean, tile  30 ps           13.3 ps              tile run 3
+Port registers from the mean, top   30 ps           27.6 ps              top run 13
+Clock slew at registers, TT         60 ps           35.8 ps, 43.4 ps     tile run 3,
+                                                                         top run 13
+==================================  ==============  ===================  ===========
+
+The trunk figures are the tile clock pins on the global routes after the
+flow's tile clock balance, and the spread between any two tile pins bounds
+the difference between neighbouring tiles. Insertion delay and skew come
+from the project's clock check on the final layout, and the port register
+and slew figures from the clocks item of the sign-off command (whole runs
+at commits 1693152 for the tile and a97a99e for the top).
 
 The tile tree is built with LVT buffers (BUFx4, BUFx8 and BUFx12) under a
 skew limit of 30 ps. In the five-slot tile it came out about 70 ps over its
-150 ps budget, with its latest flop at 232.5 ps, which leaves
-650 - 250 - 232.5 = 167.5 ps under the cap for the trunk's own error. Its
-skew came out 2.3 ps over the tile's budget of 30 ps, which the array's
-120 ps absorbs.
+150 ps budget, with its latest flop at 232.5 ps. Its skew came out 2.3 ps
+over the tile's budget of 30 ps, which the array's 120 ps absorbs. The
+trunks came out about 100 ps over their budget, because the top's tree
+brings the tile flops level with the strip's registers rather than keeping
+the tile pins early. The latest flop of the block is still 62.5 ps inside
+the 650 ps cap.
 
 The SRAM clock pins are joined to the register tree after it is built, about
 50 ps earlier than the registers that drive their inputs. Their inputs then
@@ -248,6 +266,18 @@ scan_out_en, scan_out_test          constant    constant    func and shift
 The shift mode keeps the functional hop budgets. A hop's delays do not depend
 on the period, and its hold check is the same in both modes.
 
+Flat timing of top run 13 reads the worst paths across a tile edge listed
+below, func mode. Each is a hop between a streamer or collector in the strip
+and a tile of row 0.
+
+=======  ======  =========  =====================================================
+Check    Corner  Slack      Path
+=======  ======  =========  =====================================================
+setup    slow    +76.0 ps   column 1 streamer bus_data[113] to the tile's bus stage
+hold     fast    +28.7 ps   tile (row 0, column 2) ret_out_req_brick[5] to the
+                            column 2 collector
+=======  ======  =========  =====================================================
+
 5.2 Scan controls
 -----------------
 
@@ -267,7 +297,9 @@ scan_in_test on its test enable, so all gates are open in shift mode. A tile
 holds eight chains, and each runs from its scan_in_data pin on the south
 edge to its scan_out_data pin on the north edge. The column's eight chains
 run north through all its tiles and turn back south in the north channel and
-a vertical channel. The top adds eight chains of its own, for 32 in all.
+a vertical channel. The top adds eight chains of its own, for 32 in all. A
+tile chain holds 1,171 flops, so a column chain of three tiles holds 3,513
+(project scan check on top run 13).
 
 The chains are built in three steps, listed below.
 
@@ -343,16 +375,16 @@ global routing, the flow's extraction at the end), and in the last row from
 sign-off on the final layout. Cells are counted without fill, taps
 included.
 
-========================  ==========  ==========  ========  ========  ======
-Stage                     Setup WNS   Setup TNS   Hold WS   Cells     Use
-========================  ==========  ==========  ========  ========  ======
-Synthesis (estimate)      -38.2 ps    -1.03 ns    n/a       27,568    n/a
-Placement                 -5.2 ps     -13.8 ps    n/a       31,205    70.9%
-Tree and repair           +25.8 ps    0           +6.2 ps   31,865    72.0%
-Global route and repair   +9.3 ps     0           +8.3 ps   33,826    74.1%
-Final                     +14.7 ps    0           +6.2 ps   33,826    74.1%
-Sign-off, final           +18.7 ps    0           +6.1 ps   33,826    74.1%
-========================  ==========  ==========  ========  ========  ======
+==========================  ==========  ==========  ========  ========  ======
+Stage                       Setup WNS   Setup TNS   Hold WS   Cells     Use
+==========================  ==========  ==========  ========  ========  ======
+Synthesis (estimate)        -38.2 ps    -1.03 ns    n/a       27,568    n/a
+Placement                   -5.2 ps     -13.8 ps    n/a       31,205    70.9%
+Tree and repair             +25.8 ps    0           +6.2 ps   31,865    72.0%
+Global route and repair     +9.3 ps     0           +8.3 ps   33,826    74.1%
+Final                       +14.7 ps    0           +6.2 ps   33,826    74.1%
+Sign-off, commit 1693152    +18.7 ps    0           +6.1 ps   33,826    74.1%
+==========================  ==========  ==========  ========  ========  ======
 
 Sign-off's worst setup path runs in the sampler from corner_fraction to
 x_voxel at the slow corner, and its worst hold path between two brick image
@@ -364,20 +396,17 @@ cell area. Of these, 1,346 are hold buffers (1.9% of the cell area) and
 floorplan check of section 7 and the equivalence of the synthesized and
 final netlists with the RTL.
 
-The whole sign-off run on this layout passed 23 checks, among them slack,
-clocks, electrical, routing, drc, lvs, power and ir, and failed four. Its
-structure check found bus_out_mask[3] constant, as the mask shift makes it,
-with no entry that allows it. Its netlist simulations stopped at the first
-clock edge from a random start, on an assertion of the ray scheduler that
-reset had not yet reached. Its mutants caught 23 of 30 in all modules
-against 26. The survivors change only the order and timing of requests,
-leaps and packet ends, which no pixel shows. The run table had no row for
-the tile.
+The sign-off command ran whole on this layout several times as the
+testbench and the top's RTL changed, and the record of tile runs 2 and 3
+gives each run. The last, at commit 2cb2d1d, read SIGNOFF PASS with 27
+items passed. The sign-off row above and the tile's power, IR drop and
+clock figures of sections 3 and 4 come from the whole run at commit
+1693152 on the same layout, which also read SIGNOFF PASS.
 
-8.2 Closure of the five-slot RTL
---------------------------------
+8.2 History: closure of the five-slot RTL
+-----------------------------------------
 
-Tile run 2 took the five-slot RTL through the flow unchanged. The tile grew
+This section keeps the history of tile runs 2 and 3. Tile run 2 took the five-slot RTL through the flow unchanged. The tile grew
 from 19,120 to 26,971 synthesized cells and placed at -18.9 ps, and the
 flow ended at +1.8 ps setup, short of the 10 ps kept for sign-off. The
 latest paths after placement were, in order:
@@ -409,19 +438,9 @@ output.
 * The pixel pick reads idle flags that are a cycle old and are cleared when
   a packet starts.
 
-The figures of the two runs are compared below.
-
-============================  ==============  ==============
-Figure                        Tile run 2      Tile run 3
-============================  ==============  ==============
-Synthesized cells             26,971          27,568
-Placement setup WNS           -18.9 ps        -5.2 ps
-Final setup WNS               +1.8 ps         +14.7 ps
-Final hold WS                 +5.7 ps         +6.2 ps
-Hold buffers, share of area   2.1%            1.9%
-SLVT cells                    20.7%           11.2%
-Workload samples a tile-cycle 0.5240          0.5246
-============================  ==============  ==============
+Placement went from -18.9 ps to -5.2 ps and the final setup slack from
++1.8 ps to +14.7 ps. The record of tile runs 2 and 3 compares the two runs
+in full.
 
 All twelve testbench runs pass on the RTL of tile run 3. A first version
 also registered the classifier's colour output and took the corner minimum
