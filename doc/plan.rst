@@ -29,9 +29,11 @@ parameter of vre_top only, planned at 4 and accepted from 2 to 4, and is set
 to 3 from the cell count of section 11.6. The tile has no parameters. Its
 number of brick slots is the package constant BRICK_SLOTS, which is 5.
 
-The block is a rectangle of about 280 x 400 um, with the strip about 120 um
-high along the south edge and the tiles, about 80 x 80 um each, in a regular
-grid above it. The floorplan, power grid, clock tree and timing budgets are
+The block is a rectangle of 317.142 x 486.000 um (154,131 um2, top run 13),
+with the strip 169.01 um high along the south edge and the tiles,
+92.448 x 92.340 um each (8,536.6 um2, tile run 3), in a regular grid above
+it. The outline goals set at RTL freeze are at most 155,000 um2 for the
+block and 8,540 um2 for a tile. The floorplan, power grid, clock tree and timing budgets are
 given in the Deseronto-VRE physical design, sections on floorplan and
 clocking.
 
@@ -1056,6 +1058,7 @@ commit 198c475         5            15,063        0.524
 commit 26cee1d         5            15,211        0.519
 commit aa71e0e         5            15,054        0.524
 commit 54da3c1         5            15,243        0.518
+commit 3f4400a         5            15,243        0.518
 =====================  ===========  ============  ===========
 
 The older RTL read 4,338 bursts in its frame against 621 to 623 for every
@@ -1068,7 +1071,10 @@ top cost 148 cycles, and at the RTL freeze (commit 26cee1d) the margin is
 issues each read two cycles later and gives 0.524, a margin of 4.9%. The
 second change (commit 54da3c1) registers the slot records and the fill
 notices at the assembler, so each reaches it a cycle later, and gives
-0.518, a margin of 3.6%. The workload run fails below 0.5.
+0.518, a margin of 3.6%. The third change (commit 3f4400a, the RTL of top
+run 13) keeps 15,243 cycles and 0.518 in the whole sign-off run at commit
+a97a99e, with 605 DRAM bursts in the frame. The workload run fails below
+0.5.
 
 11.5 Ray setup and table load
 -----------------------------
@@ -1088,21 +1094,23 @@ own logic, without the tiles, gave 98,000 to 112,000 cells, so three rows
 came to about 315,000 cells against the planned 320,000, where four would
 have given about 382,000. The counts of the tile are listed below.
 
-==================  =================  =====================  ===============
+==================  =================  =====================  ====================
 Tile                Cells per tile     Array of nine and top  Source
-==================  =================  =====================  ===============
+==================  =================  =====================  ====================
 three brick slots   about 22,500       about 315,000          first synthesis
-five brick slots    27,568             359,755                tile run 3, top run 8
-==================  =================  =====================  ===============
+five brick slots    27,568             365,704                synthesis at commit
+                                                              3f4400a (top run 13)
+==================  =================  =====================  ====================
 
-The five-slot counts are those of synthesis at commit 26cee1d, with the
-top's own logic at 111,643 cells. After placement, the tree and repair the
-tile holds 33,826 cells and the top 138,266 besides the tiles, about
-443,000 in all. With five slots two rows would come nearer the planned
-320,000 placed cells (about 333,000), but TILE_ROWS stays at 3, as set at
-the first synthesis, and the throughput of section 11 is measured with
-it. The counts are over the plan's estimate, and no function was taken
-out to meet it.
+The five-slot counts are those of the synthesis report of top run 13, with
+the top's own logic at 117,592 cells, 34,816 of them registers. The tile's
+count has not changed since tile run 3. After placement, the tree and
+repair the tile holds 32,654 cells besides its taps (tile run 3) and the
+top 150,249 besides fill, taps and tiles (top run 13), about 444,000 in
+all against the planned 320,000. Two rows would have come nearer that
+figure (about 346,000 with the top unchanged), but TILE_ROWS stays at 3,
+as set at the first synthesis, and the throughput of section 11 is
+measured with it. No function was taken out to meet the estimate.
 
 12 Verification
 ===============
