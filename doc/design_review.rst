@@ -13,13 +13,16 @@ revised plan was reviewed again, and that review found the four cases S1 to
 S4. Runs are named by their testbench run (+test=NAME) or by the sign-off or
 project check.
 
-The Status column gives the outcome of the covering runs made so far. All
-twelve testbench runs pass on the RTL of commit aa71e0e, which changed the
-top after the freeze at 26cee1d for placed timing only, and the workload
-run gives 0.524 samples per tile per cycle. Both levels have been taken to
-GDS (tile run 3, top runs 8 to 11), and the sign-off command has run whole
-on tile run 3 and top runs 8 and 11. A row whose covering run has not
-been made stands as planned.
+The Status column gives the outcome of the covering runs made so far. The
+layouts are tile run 3 and top run 13, whose RTL (commit 3f4400a) changed
+the top after the freeze at 26cee1d for placed timing and port skew only.
+The sign-off command read SIGNOFF PASS on tile run 3 at commit 2cb2d1d. On
+top run 13 at commit a97a99e it passed 28 items in one whole run and failed
+levels only, because the tile's run on record predated the top's RTL, and
+levels then passed alone on the tile's run at commit 2cb2d1d. In that
+whole run all twelve testbench runs pass on the RTL and on the synthesized
+and final netlists, and the workload run gives 0.518 samples per tile per
+cycle. A row whose covering run has not been made stands as planned.
 
 1 First review
 ==============
@@ -46,8 +49,8 @@ The findings of the first review are listed below.
        demand misses. Assemblies in any order once their pairs are present.
        Bandwidth and latency in the throughput derivation.
      - workload, with fill and hit counts
-     - passes on commit 198c475, 0.524 after the change of section 3
-       (0.236 before), bursts counted but not hits
+     - passes on top run 13 at commit a97a99e, 0.518 after the change of
+       section 3 (0.236 before), bursts counted (605) but not hits
    * - R2
      - A ray requests brick B and then terminates before B arrives. Its slot
        is freed and given to brick C, and B's voxels land in C's slot.
@@ -56,8 +59,9 @@ The findings of the first review are listed below.
        by brick coordinates, and unmatched ones are dropped.
      - termination, with an assertion that no delivery overwrites another
        brick's slot
-     - termination passes on commit 198c475, the assertion is not yet
-       written
+     - termination passes at commit a97a99e, and the tile asserts that a
+       delivery lands only in a slot that waits for its brick (since commit
+       b5f0fb6)
    * - R3
      - The stream sink holds tready low. The return chain cannot stall, so
        pixels overflow the FIFO, and brick requests queued behind them stop
@@ -66,7 +70,7 @@ The findings of the first review are listed below.
      - Separate request and pixel lanes, a pixel-stop bit with room for the
        round trip, and a source row raised at every hop.
      - stall
-     - stall passes on commit 198c475
+     - stall passes at commit a97a99e
    * - R4
      - Done rises while a request or read of the last packet is still out.
        The next start invalidates the cache, and the late data lands in the
@@ -76,7 +80,7 @@ The findings of the first review are listed below.
        start while busy is ignored and flagged. Tiles drop unmatched
        deliveries.
      - basic, termination, empty
-     - passes on commit 198c475
+     - the three runs pass at commit a97a99e
    * - R5
      - A ray leaving through the far face needs apron pairs past the end of
        the volume in DRAM, and an error response has no defined outcome.
@@ -84,7 +88,7 @@ The findings of the first review are listed below.
      - Pairs outside the volume are zeros and never read. An error fills its
        pair with zeros, sets a sticky bit, and the frame completes.
      - faces, sizes, errors
-     - passes on commit 198c475
+     - the three runs pass at commit a97a99e
    * - R6
      - Software writes the next frame's table during a frame. The region
        check reads the new table and skips bricks that the tiles still see
@@ -93,7 +97,7 @@ The findings of the first review are listed below.
      - Every frame register is copied at start, and the region check uses a
        zero-opacity mask of the copy.
      - empty
-     - empty passes on commit 198c475
+     - empty passes at commit a97a99e
    * - R7
      - rst_n alone is asserted with six bursts outstanding. After release the
        master expects nothing, and the next frame receives 24 stale beats.
@@ -101,7 +105,7 @@ The findings of the first review are listed below.
      - rst_n is the ARESETn of both master ports, so the SoC resets the far
        side with it. lite_rst_n is that of the slave.
      - core_reset
-     - core_reset passes on commit 198c475
+     - core_reset passes at commit a97a99e
    * - R8
      - The last row's return inputs must be tied and its scan chains turned
        back south, but no space was left north of that row.
@@ -109,14 +113,16 @@ The findings of the first review are listed below.
      - A 10 um channel along the north side holds the ties and the scan
        turnaround buffers.
      - floorplan check, scan shift simulation
-     - planned, the top is only placed
+     - passes on top run 13: the floorplan check on its placement, 228
+       ties in the north channel, and 256 bits shifted through each of the
+       32 chains
    * - R9
      - A one-cycle done pulse in a cycle with no lite_clk edge never sets
        irq, and a lite strobe seen for two clk cycles starts two frames.
      - minor
      - Four-phase handshakes between the clocks.
      - handshakes
-     - handshakes passes on commit 198c475
+     - handshakes passes at commit a97a99e
    * - R10
      - One serial divider needs 48 divisions a packet and caps the array at
        about 0.36 samples per tile per cycle.
@@ -124,7 +130,7 @@ The findings of the first review are listed below.
      - One pipelined divider per axis, at most 40 cycles a packet, with a
        descriptor queue.
      - workload, with an assertion that no free tile waits for a descriptor
-     - workload passes on commit 198c475, the assertion is not yet
+     - workload passes at commit a97a99e, the assertion is not yet
        written
    * - R11
      - The kit's SRAM model ORs writes into the old word, so every first
@@ -133,7 +139,9 @@ The findings of the first review are listed below.
      - The project's own SRAM model is named as the macro's model at both
        levels.
      - netlist simulation at the top
-     - planned
+     - passes at commit a97a99e: all twelve runs on the synthesized and
+       final netlists of top run 13, from three random states and all
+       ones
    * - R12
      - About 1,380 SRAM inputs need hold buffers at every corner, 3 to 8% of
        the top's area against the 7% limit.
@@ -141,7 +149,8 @@ The findings of the first review are listed below.
      - The plan clocked the SRAMs 50 ps late, which S4 showed to be wrong.
        They are now clocked about 50 ps early.
      - hold-buffer check, hold at the fast corner
-     - passes in top run 8: 2.5% of cell area, sign-off hold +5.4 ps
+     - passes on top run 13: 5.82% of cell area, sign-off hold +10.3 ps at
+       the fast corner
    * - R13
      - With bumps every 40 um taken as points, the drop under the SRAM row
        reaches 2.0 to 2.5% against the top's share.
@@ -149,14 +158,17 @@ The findings of the first review are listed below.
      - The budget is split 0.6% in a tile and 2.4% in the top, with bump
        sites every 40 um on each rail.
      - IR drop at both levels
-     - planned
+     - passes: 1.02% on VDD and 1.70% on VSS in the top (top run 13,
+       commit a97a99e), 0.16% and 0.19% in the tile (tile run 3, commit
+       1693152)
    * - R14
      - Registers on port paths must sit within 30 ps of their clock's mean
        arrival on ASAP7, and the plan did not say so.
      - minor
      - Stated in the physical design.
      - clock check at the top
-     - planned, waits for the top's clock tree
+     - passes on top run 13: 27.6 ps at the slow corner in the clocks item
+       of the whole run at commit a97a99e
 
 2 Second review
 ===============
@@ -181,7 +193,7 @@ The cases of the second review are listed below.
      - A 16-entry pixel FIFO and a stop bit for each column, with the
        threshold at the column's round trip.
      - stall
-     - stall passes on commit 198c475
+     - stall passes at commit a97a99e
    * - S2
      - An asynchronous reset assertion reaches synchronous-reset flops of a
        running domain at any point of the cycle, so some flops are reset a
@@ -190,8 +202,8 @@ The cases of the second review are listed below.
      - Both edges of each reset pass the two-stage synchronizer.
      - handshakes, core_reset, lite_reset, both_resets, four-state reset
        check
-     - the four runs pass on commit 198c475, and the four-state check
-       leaves no control output unknown after reset on top run 10
+     - the four runs pass at commit a97a99e, and the four-state check
+       leaves no control output unknown after reset on top run 13
    * - S3
      - A pair that is partly outside the volume (x from 96 to 103 with
        nx = 100) is read from DRAM, and its bytes beyond the volume are
@@ -199,7 +211,7 @@ The cases of the second review are listed below.
      - serious
      - The assembler sets every voxel at or above its axis length to 0.
      - faces
-     - faces passes on commit 198c475
+     - faces passes at commit a97a99e
    * - S4
      - Clocking the SRAMs late moves their capture edge after the launch of
        their input registers, which makes input hold worse, not better.
@@ -208,15 +220,11 @@ The cases of the second review are listed below.
        drive their inputs, which also gives the read path time. The
        hold-buffer budget is redone in the physical design.
      - hold-buffer check, hold at the fast corner, flat timing
-     - fixed: top run 8 clocks the SRAMs at 397 to 432 ps against a flop
-       mean of 468 ps, hold buffers take 2.5% of the top's cell area, and
-       sign-off hold at the fast corner is +5.4 ps. Top run 10 clocks them
-       at 454 to 482 ps against a flop mean of 517 ps, with 2.2% hold
-       buffers and +8.0 ps of hold. Top run 11 clocks them at 463 to
-       476 ps against a flop mean of 519 ps, with 2.4% hold buffers and
-       +3.7 ps of hold. Top run 12 clocks them at 451 to 476 ps against a
-       flop mean of 520 ps, with 6.2% hold buffers and +4.2 ps of flat
-       hold
+     - fixed: top run 13 clocks the SRAMs at 454.4 to 488.4 ps against a
+       flop mean of 523.6 ps, hold buffers take 5.82% of the top's cell
+       area, sign-off hold at the fast corner is +10.3 ps (commit a97a99e)
+       and flat hold +5.4 ps. The records of top runs 8 to 12 give the
+       earlier runs
 
 3 Throughput change
 ===================
@@ -295,9 +303,9 @@ listed.
      - Synthesize both levels again, size the tile at 68% from the new
        count, and restate the outline and the cell count of section 11.6.
      - tile and top layout runs on the five-slot RTL
-     - measured: tile run 3 is 92.4 um square at 68% (27,568 cells), and
-       top run 8 is 317.1 x 480.3 um; the specification's outline and
-       count follow
+     - measured: tile run 3 is 92.448 x 92.340 um at 68% (27,568 cells),
+       and top run 13 is 317.142 x 486.000 um (365,704 cells at
+       synthesis). The specification's outline and count follow
    * - C2
      - A request merges into an EMPTY entry in the cycle that the entry is
        taken for delivery, misses the mask that goes north, and its slot
