@@ -6,43 +6,81 @@
 Deseronto-VRE integration notes
 =================================
 
-Deseronto-VRE is hardened as vre_top, a rectangular block with every
-interface and its one clock pin on the south edge. It reads DRAM through an
-AXI4 read master, sends pixels on an AXI4-Stream master and is programmed
-through an AXI4-Lite slave. It never writes DRAM. The ports and registers are
-specified in the Deseronto-VRE interface, and the formats in the
-Deseronto-VRE specification.
+Deseronto-VRE is hardened as vre_top, a rectangle of 317.142 x 486.000 um
+with every interface and its one clock pin on the south edge. It reads DRAM
+through an AXI4 read master, sends pixels on an AXI4-Stream master and is
+programmed through an AXI4-Lite slave. It never writes DRAM. The ports and
+registers are specified in the Deseronto-VRE interface, and the formats in
+the Deseronto-VRE specification.
+
+Every figure below names the run that measured it. The layout is top run 13
+(RTL of commit 3f4400a) with nine copies of tile run 3, and the sign-off
+figures come from the whole sign-off run of top run 13 at commit a97a99e,
+unless a row says otherwise. The README's table of targets compares the
+same runs with every target.
 
 1 Clocks
 ========
 
+1.1 clk and lite_clk_en
+-----------------------
+
 The block takes one clock, clk, at 1.35 GHz (740.7 ps). The AXI4-Lite slave
-runs on lite_clk, which the block gates from clk with lite_clk_en. The SoC's
-clock controller must drive lite_clk_en from a register clocked by clk, high
-in every second cycle, and high in exactly those clk cycles that end at a
-rising edge of the SoC's 675 MHz clock. lite_clk then rises together with
-that clock, and the AXI4-Lite interconnect, the interrupt controller and the
-reset logic of lite_rst_n run on it. The two clocks are synchronous, and no
-path between them is synchronized.
+runs on lite_clk, which the block gates from clk with lite_clk_en through
+an integrated clock gate. The SoC's clock controller must drive
+lite_clk_en from a register clocked by clk, high in every second cycle, and
+high in exactly those clk cycles that end at a rising edge of the SoC's
+675 MHz clock. lite_clk then rises together with that clock, and the
+AXI4-Lite interconnect, the interrupt controller and the reset logic of
+lite_rst_n run on it. The two clocks are synchronous, and no path between
+them is synchronized.
 
-The clock tree inside the block is balanced to the figures below, because
-the scan converter and the display engine beside it balance to the same
-insertion delay.
+lite_clk_en is timed like any other clk input, with half the clk period
+(370.4 ps) left to the SoC after the mean clock arrival at the block's
+registers. The constraints define lite_clk on the gate's output as a pulse
+of half a clk period on every second rising edge of clk, so a lite_clk_en
+with any other pattern gives a clock that sign-off has not timed.
 
-=====================================================  ==============
-Quantity                                               Limit
-=====================================================  ==============
-insertion delay, clk pin to every flop and SRAM clock  650 ps at most
-skew across the array                                  120 ps at most
-port registers from the mean clock arrival             30 ps at most
-=====================================================  ==============
+1.2 Insertion delay
+-------------------
+
+The scan converter and the display engine beside the block balance their
+trees to 650 ps from their clock pins, and the block is held to at most
+650 ps from its clk pin to every flop and SRAM clock pin. The figures below
+are measured from the clk pin on the final layout of top run 13, with the
+tiles' own trees included.
+
+=======================================  =========  =========  =========  ============================
+Quantity                                 Slow       Typical    Fast       Source
+=======================================  =========  =========  =========  ============================
+latest flop                              587.5 ps   not run    not run    project clock check
+mean over all 119,138 clock sinks        523.6 ps   not run    not run    project clock check
+earliest flop                            492.0 ps   not run    not run    project clock check
+SRAM clock pins                          454.4 to   not run    not run    project clock check
+                                         488.4 ps
+flop skew                                95.5 ps    not run    not run    project clock check
+mean at the clk port registers           499.3 ps   372.3 ps   299.3 ps   sign-off clocks item
+mean at the lite_clk port registers      504.6 ps   374.2 ps   299.8 ps   sign-off clocks item
+port registers from their mean, clk      27.6 ps    21.9 ps    18.9 ps    sign-off clocks item
+port registers from their mean, lite     10.1 ps    8.0 ps     6.7 ps     sign-off clocks item
+clock slew at register pins, worst       not run    43.4 ps    not run    sign-off clocks item
+=======================================  =========  =========  =========  ============================
+
+The project's clock check runs at the slow corner only, so the latest flop
+and the skew were not measured at the typical and fast corners. The cap is
+met at the slow corner with 62.5 ps to spare. At that corner a block that
+balances to 650 ps clocks its registers 150.7 ps after the mean arrival at
+this block's clk port registers. The SoC must either add that delay in
+front of the clk pin or time the paths between the blocks with the figures
+above.
 
 2 Resets
 ========
 
 The block has two active-low resets, each asserted asynchronously and
 synchronized inside the block on both edges. The SoC may assert and release
-them at any time, but must hold each for its minimum length.
+them at any time, but must hold each for its minimum length. No port
+accepts a transfer while the logic behind it is in reset.
 
 ==========  ========  ===============================================  ========================
 Reset       Domain    Also the ARESETn of                              Minimum length
@@ -55,40 +93,152 @@ Because rst_n is the ARESETn of both master ports, the SoC must reset the far
 side of each with it: the interconnect path to DRAM, so that no read data for
 a burst issued before the reset can return after it, and the pixel stream
 sink. In the same way the AXI4-Lite interconnect must be reset with
-lite_rst_n. What each reset does alone, including to a frame in progress, is
-given in the Deseronto-VRE specification, section 9.2.
+lite_rst_n. Every unit of the core enters and leaves reset three clk cycles
+after rst_n changes at the port. What each reset does alone, including to a
+frame in progress, is given in the Deseronto-VRE specification, section 9.2.
 
-3 Port budgets
-==============
+Both reset ports are timed inside the block only, with one clk period from
+the port to the first synchronizer stage and no hold check, so the SoC can
+drive them from any register.
+
+In test mode both synchronizers and the unit reset registers are bypassed,
+and the resets act directly from the ports. When test_mode falls, the
+synchronizers take over again, so test_mode must stay at 1 for at least two
+clk cycles after the last change of rst_n or lite_rst_n. If it falls
+sooner, the core can pass through one more reset cycle.
+
+3 Ports
+=======
+
+3.1 Pin order
+-------------
+
+All 552 ports are placed on M5 along the south edge at a pitch of 0.528 um,
+and no port stands on another edge. Their order, west to east, is listed
+below with the span of each group in top run 13, measured from the die's
+south-west corner.
+
+=====  ======================================  ====================
+Order  Ports                                   x (um)
+=====  ======================================  ====================
+1      scan_in[15:0] and scan_out[15:0]        13.116 to 29.484
+2      s_axil_*, irq, lite_rst_n               30.012 to 82.284
+3      m_axis_*                                82.812 to 117.660
+4      lite_clk_en, rst_n, scan_en, test_mode  118.188 to 119.772
+5      m_axi_ar*                               120.300 to 148.812
+6      m_axi_r*, with clk at 158.316           149.340 to 287.148
+7      scan_in[31:16] and scan_out[31:16]      287.676 to 304.044
+=====  ======================================  ====================
+
+Within a group, buses stand in ascending bit order and the ports of one
+interface in the alphabetical order of their names. clk takes the middle
+slot of the edge, between m_axi_rdata[16] and m_axi_rdata[17].
+
+3.2 Port budgets
+----------------
 
 The block is constrained to leave the share of the period listed below to
 the SoC on each port path, as input and output delay. The share is counted
-from the mean clock arrival at the block's registers, which is the clk pin
-plus the insertion delay. The minimum input and output delay is 0, so the SoC
-must hold every input until the mean clock arrival.
+from the mean clock arrival at the block's registers of the port's clock,
+whose figures are given in section 1.2. The minimum input and output delay
+is 0, so the SoC must hold every input until that mean arrival.
 
 ==================  =============  ========  =========  =========  ==========
 Interface           Ports          Clock     Period     SoC share  SoC time
 ==================  =============  ========  =========  =========  ==========
-AXI4 read master    m_axi_*        clk       740.7 ps   40%        296 ps
-AXI4-Stream master  m_axis_*       clk       740.7 ps   45%        333 ps
-AXI4-Lite slave     s_axil_*, irq  lite_clk  1481.5 ps  50%        741 ps
-Clock gate enable   lite_clk_en    clk       740.7 ps   50%        370 ps
+AXI4 read master    m_axi_*        clk       740.7 ps   40%        296.3 ps
+AXI4-Stream master  m_axis_*       clk       740.7 ps   45%        333.3 ps
+AXI4-Lite slave     s_axil_*, irq  lite_clk  1481.5 ps  50%        740.7 ps
+Clock gate enable   lite_clk_en    clk       740.7 ps   50%        370.4 ps
 ==================  =============  ========  =========  =========  ==========
 
 Every input is taken as driven by a four-times buffer of the ASAP7 library
 (BUFx4_ASAP7_75t_L), and every output as loaded with 5 fF. rst_n and
-lite_rst_n are asynchronous and have no budget. The scan ports are timed in
-shift mode only.
+lite_rst_n are asynchronous and have no budget. The scan ports keep half
+the period in both modes, and are checked for setup in shift mode only.
+
+The worst port paths of the sign-off run are listed below.
+
+========================  ======  =========  ===============================================
+Check                     Corner  Slack      Path
+========================  ======  =========  ===============================================
+input setup               slow    +15.1 ps   m_axis_tready to the stream output's held flag
+output setup              slow    +143.1 ps  m_axis_tdata[59] from its port register
+output hold               fast    +38.3 ps   scan_out[31] from a brick cache flop
+========================  ======  =========  ===============================================
+
+3.3 Port registers
+------------------
+
+The registers of the three bus interfaces stand next to the south edge.
+Two placement regions hold the port units between the edge and the
+SRAM row, under their pins. The AXI4-Lite registers and the stream output
+take the south-west region, and the read master, bar the buffer that fills
+the SRAMs, the south-east. Their extent in top run 13 is listed below.
+
+==========  ==================  ================  =========
+Region      x (um)              y (um)            Registers
+==========  ==================  ================  =========
+south_west  23.871 to 123.801   1.080 to 34.560   3,902
+south_east  178.054 to 229.394  1.080 to 34.560   2,060
+==========  ==================  ================  =========
 
 4 AXI4 and AXI4-Stream connection
 =================================
 
+4.1 Read bursts
+---------------
+
 The read master has no ID, lock, cache, protection, QoS or region signals.
 The interconnect must supply its own values for them, and must return the
-responses of the block's bursts in order. Every burst is four beats of 32
-bytes at a 128-byte aligned address, so no burst crosses a 4 KB boundary,
-and at most 16 are outstanding.
+responses of the block's bursts in order. The master keeps the burst rules
+listed below.
+
+* Every burst is four beats of 32 bytes (ARLEN 3, ARSIZE 5, INCR) at a
+  128-byte aligned address, so no burst crosses a 4 KB boundary.
+* At most 16 bursts are outstanding, from the address handshake to the
+  handshake of the beat with rlast.
+* arvalid, once high, holds its address until arready. rready can be low in
+  any cycle, and the DRAM side must hold rvalid and the beat until rready.
+* At every start both region tables are read, 32 bursts each, before any
+  brick pair. Brick pairs then follow in any order, demand misses before
+  prefetches.
+* A burst with rresp other than 0 on any beat fills its 128 bytes with
+  zeros, sets STATUS.axi_error, and lets the frame complete.
+* Pairs that lie outside the volume are never read.
+
+On the sustained workload (32 x 32 pixels from a 128-cubed volume, the
+specification's section 11.1) the frame of the whole sign-off run reads
+605 bursts, 64 of them for the region tables, in 15,243 clk cycles. That is
+77,440 bytes in 11.29 us, 6.9 GB/s or 16% of the port's 43.2 GB/s, with
+all 16 bursts open at the peak. The testbench's DRAM returns the first beat
+100 cycles after the address.
+
+4.2 DRAM layout
+---------------
+
+Software writes the volume as brick pairs of 8 x 4 x 4 voxels, 128 bytes
+each, so that one burst carries exactly one pair. The layout is listed
+below, with NPX = ceil(nx / 8), NPY = ceil(ny / 4) and NPZ = ceil(nz / 4).
+
+=================  ==========================================================
+Quantity           Value
+=================  ==========================================================
+pair of voxel      px = x >> 3, py = y >> 2, pz = z >> 2
+pair address       VOLUME_ADDR + ((pz * NPY + py) * NPX + px) * 128
+parity class       c = (z & 1) << 2 | (y & 1) << 1 | (x & 1)
+class in the pair  bytes 16c to 16c + 15, in half c & 1 of beat c >> 1
+volume size        NPX x NPY x NPZ x 128 bytes, at most 16 MiB
+=================  ==========================================================
+
+The byte of each voxel within its class is given in the Deseronto-VRE
+specification, section 7.1. The region minimum and maximum tables are
+4096 bytes each, with region (rx, ry, rz) at byte (rz * 16 + ry) * 16 + rx,
+whatever the volume size. Every buffer is aligned to 128 bytes, and bytes
+of a pair that lie beyond the volume may hold any value.
+
+4.3 Pixel stream
+----------------
 
 The pixel stream carries the pixel's coordinates with its colour, and the
 order of pixels within a frame is not specified. The sink must place pixels
@@ -96,45 +246,11 @@ by coordinates and can use tlast to find the end of the frame. The sink may
 hold tready low at any time. The block then holds pixels in its tiles and
 keeps fetching bricks, so a slow sink slows the frame but loses nothing.
 
-5 Scan
-======
-
-The block has 32 scan chains, on scan_in[31:0] and scan_out[31:0]. Chains 0
-to 23 run through the tile columns, eight to a column, and chains 24 to 31
-through the top. The chains are stitched after placement, and their lengths
-are reported with the netlist. The test modes are listed below.
-
-==========  =======  =========  ========  ===============================================
-Mode        scan_en  test_mode  clk       Use
-==========  =======  =========  ========  ===============================================
-functional  0        0          1.35 GHz  normal operation
-shift       1        1          100 MHz   load and unload the chains
-capture     0        1          100 MHz   one capture cycle between shifts
-==========  =======  =========  ========  ===============================================
-
-With test_mode at 1 every clock gate is open, so lite_clk follows clk and
-lite_clk_en is not used, and both resets bypass their synchronizers and act
-directly from the ports. In functional operation scan_en and test_mode must
-be held at 0. When test_mode falls, the synchronizers and the unit reset
-registers take over from the ports, so test_mode must stay at 1 for at
-least two clk cycles after the last change of rst_n or lite_rst_n. If it
-falls sooner, the core can pass through one more reset cycle.
-
-6 Software
+5 Software
 ==========
 
-6.1 Volume and region tables
-----------------------------
-
-Before a frame, software writes three buffers into DRAM, each aligned to 128
-bytes.
-
-* The volume, in brick pairs of 8 x 4 x 4 voxels by the layout of the
-  Deseronto-VRE specification, section 7.1. It takes
-  NPX x NPY x NPZ x 128 bytes, at most 16 MiB for a 256 x 256 x 256 volume.
-  Bytes of a pair that lie beyond the volume may hold any value.
-* The region minimum table and the region maximum table, 4096 bytes each, by
-  the layout of section 7.2 of the specification.
+5.1 Region tables
+-----------------
 
 Each region entry covers the region's 16 voxels on each axis and one more on
 each high side, with every voxel beyond the volume taken as 0. Software can
@@ -158,7 +274,7 @@ A table that is too narrow lets the engine skip bricks that are not empty,
 so the tables must be rebuilt whenever the volume changes. A wider range than
 the true one is safe and only skips less.
 
-6.2 Frame sequence
+5.2 Frame sequence
 ------------------
 
 A frame is run as follows.
@@ -174,3 +290,159 @@ A frame is run as follows.
 The registers of the next frame can be written while a frame runs, since
 the frame works from its own copy. A start written while busy is ignored
 and sets STATUS.start_ignored.
+
+6 Power
+=======
+
+6.1 Power on the workload
+-------------------------
+
+The sign-off run takes the power of the sustained workload at the typical
+corner, with the activity of a simulation of the final netlist. The figures
+are listed below. They are estimates, because each SRAM enters by the power
+that its Liberty view and the sign-off configuration state (4 mW for each of
+the ten), each tile by the 11.4 mW of its own sign-off run (tile run 3,
+commit 1693152), and the activity leaves out glitches.
+
+=============================================  ==========
+Quantity                                       Value
+=============================================  ==========
+total                                          243.6 mW
+tiles and SRAMs                                180.6 mW
+top's own cells                                63.1 mW
+clock network of the top's own cells           18.8 mW
+energy of the workload run (12.2 us)           2,971 nJ
+=============================================  ==========
+
+Power at the slow and fast corners was not run.
+
+6.2 IR drop
+-----------
+
+The static IR drop limit of 3% of the supply on each rail is shared out as
+2.4% in the top and 0.6% in each tile, since the two drops add. Sign-off
+takes ideal supplies at the bump points of section 6.3, so the SoC's own
+grid and bumps are outside these figures. The worst drops, at 0.70 V, are
+listed below.
+
+====  =======================  ========================  ============  ============
+Net   Top (top run 13)         Tile (tile run 3,         Sum of both   Left of 3%
+                                commit 1693152)
+====  =======================  ========================  ============  ============
+VDD   7.15 mV, 1.02%           1.11 mV, 0.16%            1.18%         1.82%
+VSS   11.90 mV, 1.70%          1.32 mV, 0.19%            1.89%         1.11%
+====  =======================  ========================  ============  ============
+
+The shares of the limits take the whole 3%, so by budget nothing is left
+for the SoC grid. By the measured figures the SoC's drop to the bumps can
+take up to 1.82% on VDD and 1.11% on VSS before the block's 3% is used. The
+sum is a bound, since the top's worst points lie at the south edge of the
+SRAM row and not under a tile. Both figures are static estimates with the
+power of section 6.1.
+
+6.3 Bumps and sources
+---------------------
+
+The block is fed from bumps every 40 um on each rail, each pad 16 um across
+and centred over an M9 strap of its own net. The lattice is listed below,
+in um from the die's south-west corner.
+
+====  ====================  =====  ======================  =====
+Net   First site            Pitch  M9 strap centres        Sites
+====  ====================  =====  ======================  =====
+VDD   x 18.58, y 20.0       40 um  x = 8.58 modulo 10      96
+VSS   x 43.58, y 40.0       40 um  x = 3.58 modulo 10      77
+====  ====================  =====  ======================  =====
+
+The 96 VDD sites stand in 8 columns of 12 and the 77 VSS sites in 7 columns
+of 11, every site whose pad lies on the die. Sign-off feeds each bump at
+three points 6 um apart along its strap, 288 points on VDD and 231 on VSS.
+The SoC's bump map must supply every one of these sites, because the IR
+drop of section 6.2 rests on all of them.
+
+7 Physical
+==========
+
+The block's layers are listed below. M8 and M9 form a mesh of 1.6 um straps
+at a 10 um pitch over the whole die, so every layer from M1 to M9 is used
+inside the outline and the SoC must route nothing over the block.
+
+========  ====================================================================
+Layers    Use
+========  ====================================================================
+M1, M2    cell rails
+M2 to M6  tile signals, and the tiles' M5 and M6 power straps
+M2 to M7  the top's signals, never over a tile, and its M5 to M7 power straps
+M5        every port pin, on the south edge
+M8, M9    power mesh, with the bumps on M9
+========  ====================================================================
+
+The SRAMs are the kit's fakeram_256x128, which has no layout, so the merged
+GDS holds an empty cell for each of the ten.
+
+8 Scan
+======
+
+The block has 32 scan chains on scan_in[31:0] and scan_out[31:0]. Every flop
+of the block is a mux-scan flop, and test_mode opens every clock gate, 1,306
+in the top and 542 in each tile, the lite_clk gate among them. The chains
+of top run 13 are listed below, as the project's scan check shifted them.
+
+========  =====================================  ======  =============
+Chains    Path                                   Flops   Output
+========  =====================================  ======  =============
+8c to     north through the three tiles of       3,513   inverted
+8c + 7    column c, back in the north channel
+24 to 31  through the top's own flops            4,352   as shifted in
+========  =====================================  ======  =============
+
+The check shifted 256 bits through each chain of the final netlist in
+shift mode at 100 MHz, 119,128 flops in all, with no mismatch. The test
+modes are listed below.
+
+==========  =======  =========  ========  ===============================================
+Mode        scan_en  test_mode  clk       Use
+==========  =======  =========  ========  ===============================================
+functional  0        0          1.35 GHz  normal operation
+shift       1        1          100 MHz   load and unload the chains
+capture     0        1          100 MHz   one capture cycle between shifts
+==========  =======  =========  ========  ===============================================
+
+With test_mode at 1, lite_clk follows clk and lite_clk_en is not used. In
+functional operation scan_en and test_mode must be held at 0. Sign-off
+times shift mode at 100 MHz at the slow, typical and fast corners, with the
+worst hold at +10.3 ps (fast) and setup at +4,301.9 ps (slow). Capture is
+not a mode of the constraints, so it has been neither timed nor simulated.
+
+9 Known limits
+==============
+
+The release carries the limits listed below.
+
+* The block is not signed off as one verdict. The whole sign-off run of top
+  run 13 passed 28 items and failed levels only, because the tile's run on
+  record then predated the top's RTL, and levels passed alone on the tile's
+  whole run at commit 2cb2d1d (SIGNOFF PASS). One whole run of both levels
+  that reads SIGNOFF PASS is still to be made.
+* The SRAM has a typical timing view only. Its arcs are derated by 10%
+  early and late at every corner, and every path through an SRAM is an
+  estimate. Power and IR drop are estimates for the reasons of section 6.
+* The kit has no LVS deck for ASAP7, so LVS traces the metal and vias to
+  the cells' pins and extracts no device, and the tiles are traced to their
+  pins only. The DRC deck ran on 314 of the die's 1,568 windows, and
+  327,251 markers in 15 rules that stock blocks also break were not judged.
+* Equivalence of the final netlist with the RTL is proved with scan_en and
+  test_mode at 0. 25 of its 108,329 compare points rest on 20,000 random
+  cycles instead of a proof.
+* Global routing of top run 13 leaves 868 tracks of overflow, 338 after
+  repair, at the east face of the south-west region and the mouth of the
+  pin channel between SRAMs 2 and 3. The detailed router closes it with no
+  violation. Removing it would need a new port order on the south edge, and
+  the order of section 3.1 was kept (record of the top's global-route
+  overflow).
+* Mutant 4 of the top is caught only with the simulator's seed 1, which the
+  sign-off command uses. The catch rests on the random address gaps of the
+  testbench's DRAM (seeds 1, 4 and 6 of 1 to 8 catch it), so a change to the
+  random stream can bring the count back to 25 of 30.
+* The insertion delay at the typical and fast corners is known only as the
+  mean arrival at the port registers (section 1.2).
