@@ -252,16 +252,16 @@ The tree builder balances the trunk inputs by placement estimates, which
 price a long trunk up a vertical channel higher than its route turns out.
 Without a second balance the tile clock pins of rows 1 and 2 arrive 20 to
 30 ps before those of row 0, and the earliest tile registers set the flop
-skew (top run 12, given in its record). After global routing, the flow times the tile clock pins on the
-global routes and puts a BUFx12f stage in front of every tile pin that
-arrives more than 10 ps before the latest one, in up to three rounds, each
-timed again. The tiles of a column, which pass the bus from one to the
+skew (top run 12, given in its record). After global routing, the flow
+times the tile clock pins on the global routes and puts a BUFx12f stage in
+front of every tile pin that arrives more than 10 ps before the latest one,
+in up to three rounds, each timed again. The tiles of a column, which pass the bus from one to the
 next, are then clocked alike. The stages are kept as placed, and timing is
 repaired on the global routes once more afterwards.
 
 In top run 13 the stage found the tile pins at 306.9 to 353.5 ps on the
-global routes and put in 11 stages over three rounds. The pins then lay
-within 341.3 to 359.0 ps of the clk pin at the slow corner.
+global routes and put in 11 stages over three rounds. The pins then
+arrived at 341.3 to 359.0 ps from the clk pin at the slow corner.
 
 7.4 SRAM clocks
 ---------------
