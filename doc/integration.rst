@@ -99,7 +99,7 @@ frame in progress, is given in the Deseronto-VRE specification, section 9.2.
 
 Both reset ports are timed inside the block only, with one clk period from
 the port to the first synchronizer stage and no hold check, so the SoC can
-drive them from any register.
+drive them from any clock domain.
 
 In test mode both synchronizers and the unit reset registers are bypassed,
 and the resets act directly from the ports. When test_mode falls, the
@@ -207,8 +207,8 @@ listed below.
   zeros, sets STATUS.axi_error, and lets the frame complete.
 * Pairs that lie outside the volume are never read.
 
-On the sustained workload (32 x 32 pixels from a 128-cubed volume, the
-specification's section 11.1) the frame of the whole sign-off run reads
+On the sustained workload (32 x 32 pixels from a 128-cubed volume, given
+in the Deseronto-VRE specification, section 11.1) the frame of the whole sign-off run reads
 605 bursts, 64 of them for the region tables, in 15,243 clk cycles. That is
 77,440 bytes in 11.29 us, 6.9 GB/s or 16% of the port's 43.2 GB/s, with
 all 16 bursts open at the peak. The testbench's DRAM returns the first beat
@@ -298,7 +298,8 @@ and sets STATUS.start_ignored.
 -------------------------
 
 The sign-off run takes the power of the sustained workload at the typical
-corner, with the activity of a simulation of the final netlist. The figures
+corner, with the activity of the workload run simulated without cell
+delays. The figures
 are listed below. They are estimates, because each SRAM enters by the power
 that its Liberty view and the sign-off configuration state (4 mW for each of
 the ten), each tile by the 11.4 mW of its own sign-off run (tile run 3,
