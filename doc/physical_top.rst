@@ -198,8 +198,7 @@ sources follow the die when the tile grows.
 The whole sign-off run of top run 13 (commit a97a99e) reads the static drop
 below, with 243.6 mW on the workload at the typical corner, each tile at
 11.4 mW and each SRAM at its stated power. Both worst points lie at the
-south edge of the SRAM row, the furthest from the bumps' straps in the
-strip. The figures are estimates, since the SRAM's power is a stated figure
+south edge of the SRAM row. The figures are estimates, since the SRAM's power is a stated figure
 and not a model.
 
 ====  ===========  =====  =====  ======================
@@ -241,9 +240,9 @@ The tree builder builds the tree from clk to the strip's registers, the
 clock gates and the trunk inputs, from BUFx4, BUFx8 and BUFx12 cells with a
 skew aim of 40 ps. It takes each trunk input as a sink with the delay
 behind it, that is the repeaters, the tile buffer and the tile's own tree
-from its timing view (192 to 204 ps at the slow corner). The tile's flops
-therefore come out level with the top's registers, and the tile pins about
-200 ps earlier.
+from its timing view (192 to 204 ps at the slow corner in tile run 3). The
+tile's flops therefore come out level with the top's registers, and the
+tile pins about 200 ps earlier.
 
 7.3 Tile clock balance
 ----------------------
