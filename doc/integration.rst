@@ -207,12 +207,12 @@ listed below.
   zeros, sets STATUS.axi_error, and lets the frame complete.
 * Pairs that lie outside the volume are never read.
 
-On the sustained workload (32 x 32 pixels from a 128-cubed volume, given
-in the Deseronto-VRE specification, section 11.1) the frame of the whole sign-off run reads
-605 bursts, 64 of them for the region tables, in 15,243 clk cycles. That is
-77,440 bytes in 11.29 us, 6.9 GB/s or 16% of the port's 43.2 GB/s, with
-all 16 bursts open at the peak. The testbench's DRAM returns the first beat
-100 cycles after the address.
+On the sustained workload (32 x 32 pixels from a 128-cubed volume, given in
+the Deseronto-VRE specification, section 11.1) the frame of the whole
+sign-off run reads 605 bursts, 64 of them for the region tables, in 15,243
+clk cycles. That is 77,440 bytes in 11.29 us, 6.9 GB/s or 16% of the port's
+43.2 GB/s, with all 16 bursts open at the peak. The testbench's DRAM returns
+the first beat 100 cycles after the address.
 
 4.2 DRAM layout
 ---------------

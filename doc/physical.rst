@@ -116,9 +116,10 @@ All others, west to east   bus fields (valid, kind, mask, index, tag, data, stop
 ---------------------------
 
 Tap cells stand at both ends of every row and on a 25 um grid between them,
-alternate rows taking alternate grid points. Sign-off found every cell within
-the kit's 30 um of a tap on both of its wells. The flow routes signals on
-M2 to M6 and the clock on M4 to M6. Nothing of the tile is drawn on M7 or above.
+alternate rows taking alternate grid points. Sign-off found every cell
+within the kit's 30 um of a tap on both of its wells. The flow routes
+signals on M2 to M6 and the clock on M4 to M6. Nothing of the tile is drawn
+on M7 or above.
 
 3 Power grid
 ============
@@ -406,10 +407,11 @@ clock figures of sections 3 and 4 come from the whole run at commit
 8.2 History: closure of the five-slot RTL
 -----------------------------------------
 
-This section keeps the history of tile runs 2 and 3. Tile run 2 took the five-slot RTL through the flow unchanged. The tile grew
-from 19,120 to 26,971 synthesized cells and placed at -18.9 ps, and the
-flow ended at +1.8 ps setup, short of the 10 ps kept for sign-off. The
-latest paths after placement were, in order:
+This section keeps the history of tile runs 2 and 3. Tile run 2 took the
+five-slot RTL through the flow unchanged. The tile grew from 19,120 to
+26,971 synthesized cells and placed at -18.9 ps, and the flow ended at +1.8
+ps setup, short of the 10 ps kept for sign-off. The latest paths after
+placement were, in order:
 
 * the colour product of the compositor (weight times colour, 12 x 12 bits),
   at -18.9 ps, and the weight product beside it at -8.8 ps;

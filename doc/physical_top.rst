@@ -90,9 +90,9 @@ which takes 40% of the strip height left beside the SRAMs. The band above
 the row holds the assembler, the scheduler and the streamers, under the
 first tile row. In top run 13 the row stands at y = 34.56 um, so the south
 band is 33.48 um high and the north band, from 118.56 um to the strip's
-edge, 50.45 um. SRAM origins are on a 2.16 um grid in y, where the M4 pin tracks
-meet the rows. The eight brick-cache SRAMs are placed in class order from
-the west, and the two region SRAMs form the east pair.
+edge, 50.45 um. SRAM origins are on a 2.16 um grid in y, where the M4 pin
+tracks meet the rows. The eight brick-cache SRAMs are placed in class order
+from the west, and the two region SRAMs form the east pair.
 
 4 Ports
 =======
@@ -121,10 +121,10 @@ Order  Ports                                   x (um)
 ==========================
 
 Within each tile row the rows left in the vertical channels are under 10 um
-long, too short to hold taps for both wells, so they are removed and the vertical
-channels carry wires only. Hard placement blockages cover the same areas.
-The horizontal channels keep their rows and taps. Soft blockages keep the
-strip's logic out of the channels between tile rows and out of the north
+long, too short to hold taps for both wells, so they are removed and the
+vertical channels carry wires only. Hard placement blockages cover the same
+areas. The horizontal channels keep their rows and taps. Soft blockages keep
+the strip's logic out of the channels between tile rows and out of the north
 channel, which hold only the cells placed there on purpose: the clock
 buffers under the tiles, the ties of the last row's return inputs and the
 buffers that turn the column scan chains south.
@@ -143,8 +143,9 @@ south_east  178.054 to 229.394  5,095  2,060      1,031 um2
 ==========  ==================  =====  =========  =========
 
 Each region takes its units' registers and the logic that feeds them or
-their output ports, and is as wide as those cells need at 60% density. Without them, global placement, which starts every cell at the
-middle of the core, can leave a whole unit on the far side of the SRAM row.
+their output ports, and is as wide as those cells need at 60% density.
+Without them, global placement, which starts every cell at the middle of the
+core, can leave a whole unit on the far side of the SRAM row.
 
 Taps stand 25 um apart in every row, and rows keep 2 um from every macro.
 Routing blockages cover each tile so that no signal wire of the top passes
@@ -198,8 +199,8 @@ sources follow the die when the tile grows.
 The whole sign-off run of top run 13 (commit a97a99e) reads the static drop
 below, with 243.6 mW on the workload at the typical corner, each tile at
 11.4 mW and each SRAM at its stated power. Both worst points lie at the
-south edge of the SRAM row. The figures are estimates, since the SRAM's power is a stated figure
-and not a model.
+south edge of the SRAM row. The figures are estimates, since the SRAM's
+power is a stated figure and not a model.
 
 ====  ===========  =====  =====  ======================
 Net   Worst drop   Share  Limit  Place (um)
@@ -249,14 +250,14 @@ tile pins about 200 ps earlier.
 
 The tree builder balances the trunk inputs by placement estimates, which
 price a long trunk up a vertical channel higher than its route turns out.
-Without a second balance the tile clock pins of rows 1 and 2 arrive 20 to
-30 ps before those of row 0, and the earliest tile registers set the flop
-skew (top run 12, given in its record). After global routing, the flow
-times the tile clock pins on the global routes and puts a BUFx12f stage in
-front of every tile pin that arrives more than 10 ps before the latest one,
-in up to three rounds, each timed again. The tiles of a column, which pass the bus from one to the
-next, are then clocked alike. The stages are kept as placed, and timing is
-repaired on the global routes once more afterwards.
+Without a second balance the tile clock pins of rows 1 and 2 arrive 20 to 30
+ps before those of row 0, and the earliest tile registers set the flop skew
+(top run 12, given in its record). After global routing, the flow times the
+tile clock pins on the global routes and puts a BUFx12f stage in front of
+every tile pin that arrives more than 10 ps before the latest one, in up to
+three rounds, each timed again. The tiles of a column, which pass the bus
+from one to the next, are then clocked alike. The stages are kept as placed,
+and timing is repaired on the global routes once more afterwards.
 
 In top run 13 the stage found the tile pins at 306.9 to 353.5 ps on the
 global routes and put in 11 stages over three rounds. The pins then

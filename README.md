@@ -39,33 +39,33 @@ timing view or its stated power, and are estimates.
 | Throughput | Sustained workload, samples per tile per cycle | at least 0.5 | | 0.5178 (15,243 cycles) | whole sign-off run at commit a97a99e | pass |
 | Throughput | One sample per cycle while the brick is resident | 1 | not measured | | no run counts it | miss: not measured |
 | Throughput | Tiles per column | 2 to 4 | | 3 | RTL (TILE_ROWS) | pass |
-| Clocks | Setup at 740.7 ps, slow corner, 5% OCV | 0 ps | +18.7 ps | +15.1 ps *est.* | tile: whole sign-off run at commit 1693152; top: whole sign-off run at commit a97a99e | pass |
+| Clocks | Setup at 740.7 ps, slow corner, 5% OCV | 0 ps | +18.7 ps | +15.1 ps *est.* | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
 | Clocks | Hold, fast corner (slow corner) | 0 ps | +6.1 ps | +10.3 ps (+25.8 ps) *est.* | as above | pass |
 | Clocks | lite_clk divided from clk, synchronous, no asynchronous clock | timed, not synchronized | | 0 unlisted crossings, 2 reset synchronizers | whole sign-off run at commit a97a99e | pass |
 | Clocks | Scan shift at 100 MHz, setup and hold | 0 ps | | +4,301.9 ps, +10.3 ps | whole sign-off run at commit a97a99e | pass |
-| Clocks | Full scan and clock gating, chains shifted | every chain | 8 of 8 | 32 of 32, 119,128 flops | tile run 3; top run 13, project scan check | pass |
+| Clocks | Full scan and clock gating, chains shifted | every chain | 8 of 8 | 32 of 32, 119,128 flops | tile run 3 and top run 13, project scan check | pass |
 | Targets | Setup and hold uncertainty | 22 ps, 10 ps | applied | applied | constraints, sign-off sdc item | pass |
 | Targets | Port budgets: read master 40%, stream 45%, AXI4-Lite 50% | 0 ps | | input +15.1 ps, output +143.1 ps | whole sign-off run at commit a97a99e | pass |
-| Targets | Insertion delay, clk pin to every flop and SRAM, slow corner | 650 ps | 232.5 ps | 587.5 ps | tile run 3; top run 13, project clock check | pass |
-| Targets | Flop skew across the array, slow corner | 120 ps | 32.3 ps | 95.5 ps | tile run 3; top run 13, project clock check | pass |
-| Targets | Port registers from their mean arrival (sign-off limit 37.0 ps) | 30 ps | 13.3 ps | 27.6 ps | tile: whole sign-off run at commit 1693152; top: whole sign-off run at commit a97a99e | pass |
-| Targets | Hold buffers, share of cell area | under 7% | 1.91% | 5.82% | tile run 3; top run 13, project cell check | pass |
-| Targets | SLVT cells, share | at most 32% | 11.24% | 7.36% | tile run 3; top run 13, project cell check | pass |
+| Targets | Insertion delay, clk pin to every flop and SRAM, slow corner | 650 ps | 232.5 ps | 587.5 ps | tile run 3 and top run 13, project clock check | pass |
+| Targets | Flop skew across the array, slow corner | 120 ps | 32.3 ps | 95.5 ps | tile run 3 and top run 13, project clock check | pass |
+| Targets | Port registers from their mean arrival (sign-off limit 37.0 ps) | 30 ps | 13.3 ps | 27.6 ps | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
+| Targets | Hold buffers, share of cell area | under 7% | 1.91% | 5.82% | tile run 3 and top run 13, project cell check | pass |
+| Targets | SLVT cells, share | at most 32% | 11.24% | 7.36% | tile run 3 and top run 13, project cell check | pass |
 | Targets | Tile utilization at start | 68% | 68.0% | | tile run 3 | pass |
 | Targets | Plain channels between tiles | at most 10 um | | 9.936 um in x, 9.99 um in y | top run 13, floorplan log | pass |
-| Targets | Static IR drop per rail, VDD and VSS | tile 0.6%, top 2.4%, 3% in all | 0.16%, 0.19% *est.* | 1.02%, 1.70% *est.* | tile: whole sign-off run at commit 1693152; top: whole sign-off run at commit a97a99e | pass |
+| Targets | Static IR drop per rail, VDD and VSS | tile 0.6%, top 2.4%, 3% in all | 0.16%, 0.19% *est.* | 1.02%, 1.70% *est.* | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
 | Floorplan | Rectangle with the tiles in a regular grid | | | 317.142 x 486.000 um, 3 x 3 at 102.384 x 102.330 um | top run 13, floorplan log and check | pass |
-| Floorplan | Outline at RTL freeze | tile 8,540 um2, top 155,000 um2 | 8,536.6 um2 | 154,131 um2 | tile run 3; top run 13 | pass |
+| Floorplan | Outline at RTL freeze | tile 8,540 um2, top 155,000 um2 | 8,536.6 um2 | 154,131 um2 | tile run 3 and top run 13 | pass |
 | Floorplan | Strip on the south edge, every port and the clock on that edge | | | 169.01 um strip, 552 of 552 ports on the south edge | top run 13, floorplan log and DEF | pass |
 | Floorplan | Tile aspect | within 1:1.2 | 1:1.001 | | tile run 3 | pass |
-| Floorplan | Bus and return pins in line across each channel, nothing of the top over a tile | | pin sides and offsets checked | routing blockages over all 9 tiles | tile run 3, floorplan check; top run 13 | pass |
-| Floorplan | Routing layers: tile M1 to M6, top M1 to M7, M8 and M9 for power | | M6 at most | 0 nets above M7 | tile run 3; whole sign-off run at commit a97a99e | pass |
-| Exit 1 | SIGNOFF PASS at each level | PASS | SIGNOFF PASS (27 items) | 28 items pass, levels failed, then passed alone | tile: whole sign-off run at commit 2cb2d1d; top: whole sign-off run at commit a97a99e | miss: no single PASS of the top |
+| Floorplan | Bus and return pins in line across each channel, nothing of the top over a tile | | pin sides and offsets checked | routing blockages over all 9 tiles | tile run 3 (floorplan check) and top run 13 | pass |
+| Floorplan | Routing layers: tile M1 to M6, top M1 to M7, M8 and M9 for power | | M6 at most | 0 nets above M7 | tile run 3 and the whole sign-off run at commit a97a99e | pass |
+| Exit 1 | SIGNOFF PASS at each level | PASS | SIGNOFF PASS (27 items) | 28 items pass, levels failed, then passed alone | whole sign-off runs at commits 2cb2d1d (tile) and a97a99e (top) | miss: no single PASS of the top |
 | Exit 1 | Flat setup (slow) and hold (fast) across the hierarchy, func | 0 ps | | +14.7 ps, +5.4 ps *est.* | top run 13, project flat check | pass |
 | Exit 1 | Flat setup (fast) and hold (slow), func | 0 ps | | +192.5 ps, +19.5 ps *est.* | top run 13, project flat check | pass |
 | Exit 1 | Flat hold in shift mode, fast corner | 0 ps | | +6.2 ps *est.* | top run 13, project flat check | pass |
-| Exit 1 | Coverage, lines and branches (sign-off bar) | 90% | 100%, 100% | 100%, 99.9% | tile: whole sign-off run at commit 1693152; top: whole sign-off run at commit a97a99e | pass |
-| Exit 1 | Mutants caught (sign-off bar 85%) | 26 of 30 | 27 of 30 | 26 of 30 | tile: whole sign-off run at commit 1693152; top: whole sign-off run at commit a97a99e | pass |
+| Exit 1 | Coverage, lines and branches (sign-off bar) | 90% | 100%, 100% | 100%, 99.9% | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
+| Exit 1 | Mutants caught (sign-off bar 85%) | 26 of 30 | 27 of 30 | 26 of 30 | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
 | Exit 2 | Insertion delay and skew within their limits at every flop | 650 ps, 120 ps | | 587.5 ps, 95.5 ps at the slow corner only | top run 13, project clock check | pass |
 | Exit 3 | Sustained run meets the throughput target | at least 0.5 | | 0.5178 | whole sign-off run at commit a97a99e | pass |
 | Exit 4 | Hand-off views from one clean sign-off run | one run | | not yet made | | miss: open |
