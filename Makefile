@@ -350,6 +350,7 @@ check: check-model function-tile function-top flow-tile check-floorplan-tile ear
 	@echo "check: every step passed"
 
 include signoff/checks.mk
+include flow/handoff.mk
 
 .PHONY: clean-tile clean-top
 clean-tile:
