@@ -86,9 +86,81 @@ handoff-views-vre_top: handoff-views-vre_tile
 	$(call handoff_views,vre_top)
 
 # -----------------------------------------------------------------------------
+# Read-back checks
+# -----------------------------------------------------------------------------
+
+HANDOFF_CHECKS := $(HANDOFF)/checks
+HANDOFF_VIEWS  := gds lef lib_slow lib_typical lib_fast netlist spef_slow spef_typical spef_fast sdc_func sdc_shift
+HANDOFF_TESTS  := $(foreach level,$(HANDOFF_LEVELS),$(addprefix handoff-check-$(level)-,$(HANDOFF_VIEWS)))
+
+# The top's netlist links to the tile's hand-off abstract and views
+handoff_lefs = $(KIT_LEFS) $(if $(filter vre_top,$(1)),$(SRAM_LEF) $(HANDOFF)/vre_tile/vre_tile.lef)
+
+handoff_signal_vre_tile := M5
+handoff_signal_vre_top  := M5
+handoff_supply_vre_tile := M6
+handoff_supply_vre_top  := M9
+handoff_async_vre_tile  :=
+handoff_async_vre_top   := rst_n lite_rst_n
+handoff_empty_vre_tile  :=
+handoff_empty_vre_top   := -rd empty=fakeram_256x128
+
+handoff_gds = klayout -b -r $(HANDOFF_DIR)/check_gds.py -rd gds=$(HANDOFF)/$(1)/$(1).gds -rd top=$(1) $(handoff_empty_$(1))
+
+# $(call handoff_block,LEVEL,CORNER,NAME) loads the level's abstract and one
+# corner's timing view into a socket that holds the level once
+handoff_block = CHECK_LEVEL=$(1) CHECK_NAME=$(3) CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+                CHECK_SOCKET=$(HANDOFF_CHECKS)/$(1)/socket_$(3).v \
+                CHECK_LEFS="$(firstword $(KIT_LEFS)) $(HANDOFF)/$(1)/$(1).lef" CHECK_LIBS=$(HANDOFF)/$(1)/$(1)_$(2).lib \
+                CHECK_SIGNAL_LAYER=$(handoff_signal_$(1)) CHECK_SUPPLY_LAYER=$(handoff_supply_$(1)) \
+                $(call layout_script,$(HANDOFF_DIR)/check_block.tcl)
+
+handoff_netlist = CHECK_LEVEL=$(1) CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_LEFS="$(call handoff_lefs,$(1))" \
+                  CHECK_LIBS="$(call handoff_libs,$(1),slow)" $(call layout_script,$(HANDOFF_DIR)/check_netlist.tcl)
+
+handoff_spef = CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+               CHECK_LIBS="$(call handoff_libs,$(1),$(2))" CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+               $(call layout_script,$(HANDOFF_DIR)/check_spef.tcl)
+
+handoff_sdc = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=slow CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+              CHECK_LIBS="$(call handoff_libs,$(1),slow)" CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef \
+              CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc CHECK_ASYNC_INPUTS="$(handoff_async_$(1))" \
+              CHECK_REPORT=$(HANDOFF_CHECKS)/$(1)/inputs_$(2).rpt \
+              $(call layout_script,$(HANDOFF_DIR)/check_sdc.tcl)
+
+.PHONY: $(HANDOFF_TESTS)
+$(HANDOFF_TESTS): CHECKS := $(HANDOFF_CHECKS)
+$(HANDOFF_TESTS): NUM_CORES = $(CHECK_THREADS)
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-check-$(level)-gds: ; \
+  $$(call record,$(level),handoff_gds,$$(call handoff_gds,$(level)))))
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-check-$(level)-lef: ; \
+  $$(call record,$(level),handoff_lef,$$(call handoff_block,$(level),slow,lef))))
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow typical fast,$(eval handoff-check-$(level)-lib_$(corner): ; \
+  $$(call record,$(level),handoff_lib_$(corner),$$(call handoff_block,$(level),$(corner),lib_$(corner))))))
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-check-$(level)-netlist: ; \
+  $$(call record,$(level),handoff_netlist,$$(call handoff_netlist,$(level)))))
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow typical fast,$(eval handoff-check-$(level)-spef_$(corner): ; \
+  $$(call record,$(level),handoff_spef_$(corner),$$(call handoff_spef,$(level),$(corner))))))
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(eval handoff-check-$(level)-sdc_$(mode): ; \
+  $$(call record,$(level),handoff_sdc_$(mode),$$(call handoff_sdc,$(level),$(mode))))))
+
+# -----------------------------------------------------------------------------
 # Hand-off
 # -----------------------------------------------------------------------------
 
+# Views first, then every read-back check, each run even where one before it
+# failed. The target fails if a view cannot be written or any check fails.
 .PHONY: handoff
+handoff: CHECKS := $(HANDOFF_CHECKS)
 handoff: NUM_CORES = $(CHECK_THREADS)
-handoff: handoff-views-vre_top
+handoff:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views-vre_top
+	@rm -rf $(HANDOFF_CHECKS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(HANDOFF_TESTS); \
+	  $(call summarize,$(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level):handoff_,$(HANDOFF_VIEWS))))
