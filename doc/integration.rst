@@ -174,3 +174,119 @@ A frame is run as follows.
 The registers of the next frame can be written while a frame runs, since
 the frame works from its own copy. A start written while busy is ignored
 and sets STATUS.start_ignored.
+
+7 Hand-off views
+================
+
+The block is handed over as the views listed below, for the tile (vre_tile)
+and for the top (vre_top), whose name stands for LEVEL in each file name.
+``make handoff`` writes them to ``build/handoff/LEVEL/`` from the routed
+databases that sign-off reads, which are the tile's final layout and the
+top's ECO variant. It runs no layout stage. Where a database is missing it
+stops, names the file and the target that builds it (``make gds-tile`` or
+``make eco-top``). The views of each level are made by the target in the
+last column, which ``make handoff`` runs for the tile first.
+
+===================  ==========================  ======================  =========================
+View                 Corner or mode              File                    Target
+===================  ==========================  ======================  =========================
+GDSII layout                                     LEVEL.gds               ``handoff-views-LEVEL``
+LEF abstract                                     LEVEL.lef               ``handoff-views-LEVEL``
+Liberty timing view  slow (SS, 0.63 V, 100 C)    LEVEL_slow.lib          ``handoff-views-LEVEL``
+Liberty timing view  typical (TT, 0.70 V, 25 C)  LEVEL_typical.lib       ``handoff-views-LEVEL``
+Liberty timing view  fast (FF, 0.77 V, 0 C)      LEVEL_fast.lib          ``handoff-views-LEVEL``
+Verilog netlist                                  LEVEL.v                 ``handoff-views-LEVEL``
+SPEF parasitics      slow                        LEVEL_slow.spef         ``handoff-views-LEVEL``
+SPEF parasitics      typical                     LEVEL_typical.spef      ``handoff-views-LEVEL``
+SPEF parasitics      fast                        LEVEL_fast.spef         ``handoff-views-LEVEL``
+SDC constraints      func                        LEVEL_func.sdc          ``handoff-views-LEVEL``
+SDC constraints      shift                       LEVEL_shift.sdc         ``handoff-views-LEVEL``
+Notes                                            notes.txt               ``handoff-views-LEVEL``
+===================  ==========================  ======================  =========================
+
+7.1 Content
+-----------
+
+The GDS is the flow's merged layout. The top's holds the nine tiles. The
+kit has no layout of the SRAM, so fakeram_256x128 stays an empty cell in
+it and must be replaced by the memory's own layout.
+
+Each timing view is written in a session of its own, in which only its
+corner's cell libraries are loaded, because with several corners loaded the
+fast view takes the slow clock-to-output. At the top the session also holds
+the tile's view of the same corner and the SRAM's one view, which is
+typical. The constraints are the layout's final ones without
+set_driving_cell, since the driving cell's delay would otherwise enter
+every arc of the model. Clocks are propagated with a source latency of 0.
+The model leaves out path exceptions with -through or -to, so it can be
+tighter than the block on such paths.
+
+The extraction rules of the kit hold one RC set for every corner. The three
+SPEF files of a level are therefore the same extraction, written once under
+each corner's name.
+
+The SDC files are the constraint files of each mode that sign-off reads.
+They source the sign-off command's sdc.tcl, which places port delays at the
+mean clock arrival of the built tree, and take the mode from the variable
+SIGNOFF_MODE. The netlist is the final one of the layout, without supply
+connections.
+
+7.2 Abstracts and supply
+------------------------
+
+The two abstracts are summarized below.
+
+========  ==================  ===========================  ===================================
+Level     Size                Signal pins                  Supply pins
+========  ==================  ===========================  ===================================
+vre_tile  92.448 x 92.340 um  747 on M5, south and north   M6 straps, 21 VDD and 21 VSS,
+                              edges                        0.288 um wide
+vre_top   317.142 x 486 um    552 on M5, south edge        M9 straps, 31 VDD and 32 VSS,
+                                                           1.6 um wide
+========  ==================  ===========================  ===================================
+
+The tile's abstract blocks M1 to M6 over the whole tile. The top's blocks M1
+to M8 over the whole die and leaves M9 open, because M9 carries nothing but
+the supply straps. The flow's own abstract of the top gives every shape of
+the grid as a supply pin, from the cell rails up, so ``make handoff`` keeps
+only the M9 straps.
+
+The top's grid is meant to be fed by bumps on the lattice of the top-level
+layout (Deseronto-VRE top-level layout, section 6), each over an M9 strap of
+its own net. The current die holds 96 VDD and 77 VSS sites. notes.txt lists
+their pad centres, taken from the power sources of the top's sign-off
+configuration, which measured the static IR drop of top run 13 (VDD 1.02%,
+VSS 1.70%) with the grid fed at these sites alone. The SoC's bumps must
+therefore land on them, or the drop must be measured again.
+
+7.3 Read-back checks
+--------------------
+
+After writing, ``make handoff`` reads every view back in a tool that uses
+it and prints one result line a view. The target fails if any check fails.
+The checks and their figures from ``make handoff`` at commit 397a966, on
+tile run 3 and top run 13, are listed below.
+
+=================  ====================================================  ==================  ==================
+View               Check                                                 vre_tile            vre_top
+=================  ====================================================  ==================  ==================
+GDS                opened, one top cell, no empty cell but the SRAM      231 cells           299 cells
+LEF and Liberty    linked once into a socket with the netlist's ports,   747 pins,           552 pins,
+                   pins equal to the ports, arcs present, for each       1,492 arcs          1,035 arcs
+                   corner
+Netlist            linked to its cells' LEF and Liberty, at the top the  32,654 instances    150,268 instances
+                   tile's hand-off views, with no cell untimed
+SPEF               read at each corner, bare drivers only tie cells or   71 bare, all        1,260 bare, all
+                   drivers of unloaded nets                              unloaded            unloaded
+SDC                read as sign-off reads it, every port delayed but     1 clock             2 clocks
+                   rst_n and lite_rst_n
+=================  ====================================================  ==================  ==================
+
+The run took 1 min 41 s with four threads. Each check was seen to fail once
+on a damaged copy of its view (a LEF, Liberty, SPEF, GDS, netlist or SDC
+file cut short, a LEF without one pin, and a SPEF cut at the end of a net).
+
+The checks do not compare the abstract with the GDS or the timing views
+with flat timing of the layout. Flat timing across the hierarchy is judged
+by its own project check. The typical views and parasitics are read back
+but judged by no limit, since sign-off times the slow and fast corners only.
