@@ -226,7 +226,20 @@ def case_sizes():
                         u=(fixed(0.6), 0, fixed(7.9)), v=(0, 0, fixed(3.9)), step=(0, 0, vre.ONE),
                         threshold=vre.FULL, table=make_table(lambda i: 2 + i, *GREEN),
                         sphere=vre.Sphere(8, 2, 128, 400, 90), **addresses(4))
-    return [pressed, long_x, long_y, capped_z, short_x]
+
+    # Two rows of 32 rays along +x, one in the last z brick, whose bricks need
+    # pairs of pz 3 alone, and one in brick 1, each ray about two bricks
+    # ahead of the one before. Set 0 of bank 5 then has 32 live pairs for
+    # its 16 ways, and victims are chosen while most ways are pinned or
+    # pending. The test DRAM runs with a fixed latency and no gaps in this
+    # frame, and the frame comes first, straight after reset, so it runs
+    # the same under every seed.
+    steady_x = vre.Frame(dims=(256, 4, 16), width=32, height=2,
+                         origin=(fixed(1.3), fixed(1.5), fixed(13.5)),
+                         u=(fixed(7.9), 0, 0), v=(fixed(3.9), 0, fixed(-8)), step=(vre.ONE, 0, 0),
+                         threshold=vre.FULL, table=make_table(lambda i: 2 + i, *GREEN),
+                         sphere=vre.Sphere(128, 2, 8, 400, 90), steady_dram=True, **addresses(5))
+    return [steady_x, pressed, long_x, long_y, capped_z, short_x]
 
 
 def last_packet(frame):
@@ -488,6 +501,7 @@ def setup_words(frame, result):
              len(frame.error_pairs)]
     words += list(frame.error_pairs) + [0] * (MAX_ERROR_PAIRS - len(frame.error_pairs))
     words.append(frame.latency)
+    words.append(int(frame.steady_dram))
     return words + [0] * (SETUP_WORDS - len(words))
 
 

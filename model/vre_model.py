@@ -49,6 +49,7 @@ class Frame:
     region_max_addr: int = 0x0000_3000
     error_pairs: tuple = ()
     latency: int = DEFAULT_LATENCY
+    steady_dram: bool = False
 
 
 @dataclass

@@ -811,6 +811,7 @@ module vre_tb;
                             frame_file(frame, "region_min"), frame_file(frame, "region_max")))
       fail("case", $sformatf("region table files of frame %0d are short", frame));
     u_dram.latency = frame_setup[frame][15] > 0 ? int'(frame_setup[frame][15]) : 100;
+    u_dram.steady  = frame_setup[frame][16][0];
     u_dram.clear_counters();
     if (!u_sink.arm(frame_file(frame, "pixels"), image_width(frame), image_height(frame)))
       fail("case", $sformatf("pixel file of frame %0d is short", frame));

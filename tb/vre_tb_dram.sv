@@ -33,6 +33,7 @@ module vre_tb_dram (
   int    latency           = 100;
   int    ready_gap_percent = 0;
   int    beat_gap_percent  = 0;
+  bit    steady            = 0;
   bit    reads_allowed     = 0;
   bit    region_errors     = 0;
 
@@ -327,11 +328,11 @@ module vre_tb_dram (
         data_waits++;
       end
 
-      next_arready = open < MAX_OPEN && ($urandom_range(99) >= ready_gap_percent);
+      next_arready = open < MAX_OPEN && (steady || $urandom_range(99) >= ready_gap_percent);
       if (rvalid_q && !rready) begin
         next_rvalid = 1'b1;
       end else begin
-        next_rvalid = open > 0 && burst_due[head] <= cycle + 1 && ($urandom_range(99) >= beat_gap_percent);
+        next_rvalid = open > 0 && burst_due[head] <= cycle + 1 && (steady || $urandom_range(99) >= beat_gap_percent);
       end
     end
 
