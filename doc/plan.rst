@@ -1164,7 +1164,8 @@ Word      Meaning
 6         E, the number of error pairs (at most 8)
 7 to 14   linear indices (pz * NPY + py) * NPX + px of the error pairs
 15        first-beat latency of the test DRAM in cycles (100 normally)
-16 to 31  0
+16        1 when the test DRAM runs the frame with no address or beat gaps
+17 to 31  0
 ========  ============================================================
 
 Every read of an error pair gets SLVERR on all four beats, and the model
@@ -1211,10 +1212,12 @@ The runs are listed below, selected with +test=NAME.
        frames
      - R5, S3
    * - sizes
-     - a 16 x 4 x 256 volume whose 32 rays along +z press four sets of
-       the tag store, 256 x 16 x 16, 16 x 256 x 16 and 16 x 16 x 256
-       volumes, the last with a ray count capped at 4095, and a 44 x 4 x 4
-       volume whose rays end on their first sample, five frames
+     - a 256 x 4 x 16 volume whose 64 rays along +x press set 0 of bank
+       5, with the test DRAM at a fixed latency, a 16 x 4 x 256 volume
+       whose 32 rays along +z press four sets of the tag store,
+       256 x 16 x 16, 16 x 256 x 16 and 16 x 16 x 256 volumes, the last
+       with a ray count capped at 4095, and a 44 x 4 x 4 volume whose rays
+       end on their first sample, six frames
      - R5, prefetch
    * - termination
      - threshold chosen from 1000 to 2000 for the most terminations at
@@ -1298,16 +1301,28 @@ The draw of the top at commit 3f4400a is the one of commit 54da3c1, and
 three of its former survivors are caught by the checks below.
 
 * Mutant 4 of the top takes way 11 of bank 5, set 0 as replaceable while it
-  is pinned or its fill is on its way. Frame 0 of the sizes run sends 32 rays
-  along +z through a volume of 16 x 4 x 256 voxels, so every brick needs
-  pairs of the same four sets, each with up to 32 live pairs against 16
-  ways. With the run's address gaps a prefetch takes way 11 as the only way
-  without a mark, and a demand lookup about 15 cycles later takes it again
-  while its fill is on its way. The pair is then read a second time while its
-  first burst is outstanding, which section 6 of the Deseronto-VRE
-  interface forbids. The catch depends on the gaps, which come from the
-  simulator's random seed. The run failed on seeds 1, 4 and 6 of 1 to 8,
-  and the sign-off command runs seed 1.
+  is pinned or its fill is on its way. Frame 0 of the sizes run sends two
+  rows of 32 rays along +x through a volume of 256 x 4 x 16 voxels. One row
+  lies in the last z brick, whose bricks need pairs of pz 3 alone, and the
+  other in z brick 1, and each ray starts about two bricks ahead of the one
+  before. Set 0 of bank 5 then has 32 live pairs against 16 ways. The test
+  DRAM runs this frame at its fixed latency of 100 cycles with no address or
+  beat gaps (setup word 16), and the frame follows reset, so it runs the
+  same under every seed. With the mutant, demand lookups take way 11 while
+  it is pinned nine times in the frame. Two pairs are then read a second
+  time while their first burst is outstanding, which section 6 of the
+  Deseronto-VRE interface forbids, and five pixels are wrong. The run failed
+  in the same way under seeds 1 to 8, and the frame also caught the mutant
+  at every fixed latency tried from 40 to 600 cycles. The unchanged RTL
+  passes every run under seeds 1 to 8.
+
+  Note that the catch comes from the order of victims, not from a set that
+  is full. No frame was found in which all 16 ways of a set are pinned or
+  pending at once. With 16 bursts outstanding and miss queues of two
+  entries, set 0 of bank 5 held at most 14 such ways in the frames tried,
+  and 13 in this one.
+  The former frame 0, now frame 1, caught the mutant only under seeds 1, 4
+  and 6, through the address gaps.
 * Mutant 7 of the top lets tile (row 0, column 1) give up slot 0 while ray 0
   samples it. Frame 7 of the basic run is 8 x 2 pixels, and its first packet
   misses whole, so its second packet runs alone on that tile, with ray 0 in
@@ -1335,7 +1350,9 @@ output at all. Mutants 15 and 24 of the top and the tile's five change
 only when things happen inside the block, never the pixels, the reads or
 any other specified outcome. Where this specification fixes the cycle of
 an event, as the leap table or the slot bound above does, a timed check can
-still catch such a mutant, but none has been written for these.
+still catch such a mutant. It fixes no cycle that mutant 15 or 24 moves,
+for the reasons given after the table, so no timed check is written for
+them, and none has been written for the tile's five.
 
 =====  ======  ==============================================  ==============================================================
 Level  Number  Change                                          Why no run shows it
@@ -1366,6 +1383,20 @@ top    15      every EMPTY message also addresses the tile at  A tile drops a de
 top    24      pixel FIFO 0 reports two free entries more      The FIFO fills to 16 entries at most and never overflows, as
                than it has                                     derived below. Only the cycle in which pixels reach it moves.
 =====  ======  ==============================================  ==============================================================
+
+* Mutant 15 adds one EMPTY beat on column 0, so a later delivery on that
+  column can leave a cycle late. Only a latest cycle for a delivery could
+  catch that, and this specification gives none. The order between a
+  waiting descriptor and a waiting delivery is free (section 4.9), and the
+  request queue, the lookup and the assembler are specified by order and
+  priority only (sections 4.4 to 4.8).
+* Mutant 24 raises the stop bit of column 0 two entries later. The stop
+  level of section 8.5 is a number of free entries inside the top, which
+  no port shows. A pixel's cycle at the stream port follows from when each
+  tile inserts it, and section 3.5 and section 6 of the Deseronto-VRE
+  interface leave the order between tiles and between columns free.
+  Section 8.5 gives only an upper bound on the entries, that a FIFO never
+  overflows, which holds with the mutant as derived next.
 
 The stop margin of section 8.5 allows for a tile that inserts a pixel in
 every cycle, but a tile never inserts one in the cycle after it has sent
