@@ -160,7 +160,7 @@ with no violation. Power reads 243.6 mW, 180.6 mW of it in the macros (tiles and
 SRAMs).
 
 Setup reads +15.1 ps at the slow corner and hold +10.3 ps at the fast
-corner in func mode (shift mode +4,370.5 ps and +10.3 ps). Static IR drop
+corner in func mode (shift mode +4,301.9 ps and +10.3 ps). Static IR drop
 is 7.2 mV on VDD (1.02%) and 11.9 mV on VSS (1.70%), against 2.4%. The
 clocks item passed 16 of 16; its port skew of 27.6 ps was read in the
 part run on the same layout before.
