@@ -126,22 +126,34 @@ TILE_NETLIST = $(TILE_OUT)/6_final.v
 TILE_SPEF    = $(TILE_OUT)/6_final.spef
 TOP_NETLIST  = $(TOP_ECO)/6_final.v
 TOP_SPEF     = $(TOP_ECO)/6_final.spef
-TOP_LIBS     = $(SLOW_LIBS) $(SRAM_LIB)
 TOP_BLOCKS   = vre_tile $(TILE_VIEWS)/6_final.v $(TILE_VIEWS)/6_final.spef
 
 .PHONY: check-clocks-tile check-clocks-top check-flat-top
 
-# $(call clock_check,LEVEL,LIBS,NETLIST,SPEF,SDC,BLOCKS)
-clock_check = $(call session,$(1),slow,$(2),$(3),$(4),$(5),$(6)) CHECK_CLOCK_PORT=clk \
+# The clock check runs at every corner, each in a session of its own, and
+# each is held to the same limits. The slow corner's results keep the plain
+# record name.
+CLOCK_CORNERS := slow typical fast
+KIT_CORNER_slow    := SS
+KIT_CORNER_typical := TT
+KIT_CORNER_fast    := FF
+clock_record = clocks$(if $(filter-out slow,$(1)),_$(1))
+
+# $(call clock_check,LEVEL,CORNER,EXTRA_LIBS,NETLIST,SPEF,SDC,BLOCKS)
+clock_check = $(call session,$(1),$(2),$(call kit_libs,$(KIT_CORNER_$(2))) $(3),$(4),$(5),$(6),$(7)) CHECK_CLOCK_PORT=clk \
               CHECK_LATENCY_PS=$(CLOCK_LATENCY_PS) CHECK_SKEW_PS=$(CLOCK_SKEW_PS) \
-              CHECK_REPORT=$(CHECKS)/$(1)/clocks.rpt \
+              CHECK_REPORT=$(CHECKS)/$(1)/$(call clock_record,$(2)).rpt \
               $(call layout_script,$(CHECK_DIR)/clock_latency.tcl)
 
-check-clocks-tile:
-	$(call record,vre_tile,clocks,$(call clock_check,vre_tile,$(SLOW_LIBS),$(TILE_NETLIST),$(TILE_SPEF),$(TILE_SDC)))
+.PHONY: $(foreach corner,$(CLOCK_CORNERS),check-clocks-tile-$(corner) check-clocks-top-$(corner))
+check-clocks-tile: $(addprefix check-clocks-tile-,$(CLOCK_CORNERS))
+check-clocks-top: $(addprefix check-clocks-top-,$(CLOCK_CORNERS))
 
-check-clocks-top:
-	$(call record,vre_top,clocks,$(call clock_check,vre_top,$(TOP_LIBS),$(TOP_NETLIST),$(TOP_SPEF),$(TOP_SDC),$(TOP_BLOCKS)))
+$(addprefix check-clocks-tile-,$(CLOCK_CORNERS)): check-clocks-tile-%:
+	$(call record,vre_tile,$(call clock_record,$*),$(call clock_check,vre_tile,$*,,$(TILE_NETLIST),$(TILE_SPEF),$(TILE_SDC)))
+
+$(addprefix check-clocks-top-,$(CLOCK_CORNERS)): check-clocks-top-%:
+	$(call record,vre_top,$(call clock_record,$*),$(call clock_check,vre_top,$*,$(SRAM_LIB),$(TOP_NETLIST),$(TOP_SPEF),$(TOP_SDC),$(TOP_BLOCKS)))
 
 # Flat timing reads the top with each tile's own netlist and SPEF, setup and
 # hold at the slow and at the fast corner, in func and in shift mode, one
@@ -242,11 +254,12 @@ check-xreset-tile:
 
 TILE_CHECKS  := equiv-tile check-clocks-tile check-cells-tile check-scan-tile check-xreset-tile
 TOP_CHECKS   := equiv-top check-clocks-top check-flat-top check-cells-top check-scan-top check-xreset
-TILE_RESULTS := vre_tile:equiv_synth vre_tile:equiv_final vre_tile:clocks vre_tile:cells vre_tile:scan vre_tile:xreset
-TOP_RESULTS  := vre_top:equiv_synth vre_top:equiv_final vre_top:clocks $(addprefix vre_top:flat_,$(FLAT_SESSIONS)) vre_top:cells vre_top:scan \
+TILE_RESULTS := vre_tile:equiv_synth vre_tile:equiv_final $(foreach corner,$(CLOCK_CORNERS),vre_tile:$(call clock_record,$(corner))) vre_tile:cells vre_tile:scan vre_tile:xreset
+TOP_RESULTS  := vre_top:equiv_synth vre_top:equiv_final $(foreach corner,$(CLOCK_CORNERS),vre_top:$(call clock_record,$(corner))) $(addprefix vre_top:flat_,$(FLAT_SESSIONS)) vre_top:cells vre_top:scan \
                 vre_top:xreset
 
-$(TILE_CHECKS) $(TOP_CHECKS) $(addprefix check-flat-top-,$(FLAT_SESSIONS)) equiv-tile-synth equiv-tile-final equiv-top-synth equiv-top-final: \
+$(TILE_CHECKS) $(TOP_CHECKS) $(addprefix check-flat-top-,$(FLAT_SESSIONS)) \
+  $(foreach corner,$(CLOCK_CORNERS),check-clocks-tile-$(corner) check-clocks-top-$(corner)) equiv-tile-synth equiv-tile-final equiv-top-synth equiv-top-final: \
   NUM_CORES = $(CHECK_THREADS)
 
 checks-tile:

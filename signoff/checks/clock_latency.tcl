@@ -90,18 +90,21 @@ close $out
 # Verdict
 # -----------------------------------------------------------------------------
 
+# The slow corner's results keep their plain names
+set suffix [expr {$check_corner eq "slow" ? "" : "_$check_corner"}]
+
 set failed 0
 set verdict [expr {$latency <= $latency_limit && [llength $unclocked] == 0 ? "PASS" : "FAIL"}]
 if {$verdict eq "FAIL"} {
   set failed 1
 }
-puts [format "CHECK clock_latency %.1f %s %s" $latency $latency_limit $verdict]
+puts [format "CHECK clock_latency%s %.1f %s %s" $suffix $latency $latency_limit $verdict]
 
 set verdict [expr {$skew <= $skew_limit && [llength $unclocked] == 0 ? "PASS" : "FAIL"}]
 if {$verdict eq "FAIL"} {
   set failed 1
 }
-puts [format "CHECK clock_skew %.1f %s %s" $skew $skew_limit $verdict]
+puts [format "CHECK clock_skew%s %.1f %s %s" $suffix $skew $skew_limit $verdict]
 
 puts "Latest [lindex $latest 1], earliest [lindex $earliest 1], [llength $unclocked] unclocked"
 exit $failed
