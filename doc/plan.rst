@@ -1344,6 +1344,13 @@ three of its former survivors are caught by the checks below.
   cycles, because the unit reset registers take the synchronizer's output
   once it falls.
 
+The draw of 30 was also run with this testbench under the simulator's
+seeds 1 to 8. Each mutant ran first the run that caught it in the last
+whole sign-off run, then the others until one failed. Every seed caught
+26 of 30, with survivors 1, 10, 15 and 24 under each. The first run tried
+caught each mutant again under every seed, except mutant 3, which the
+faces run missed under seed 6 and the sizes run caught.
+
 The survivors listed below change nothing at the ports that the
 Deseronto-VRE interface specifies. Mutants 1 and 10 of the top change no
 output at all. Mutants 15 and 24 of the top and the tile's five change
