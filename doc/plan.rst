@@ -1349,7 +1349,11 @@ seeds 1 to 8. Each mutant ran first the run that caught it in the last
 whole sign-off run, then the others until one failed. Every seed caught
 26 of 30, with survivors 1, 10, 15 and 24 under each. The first run tried
 caught each mutant again under every seed, except mutant 3, which the
-faces run missed under seed 6 and the sizes run caught.
+faces run missed under seed 6 and the sizes run caught. The 20 mutants of
+control logic were run in the same way, and every seed caught 16 of 20,
+with survivors 90, 93, 94 and 103. The sign-off command, which runs seed 1,
+gives the same counts on this testbench (26 of 30 and 16 of 20), with the
+bench's twelve runs taking 31.5 s at the top and 34.1 s at the tile.
 
 The survivors listed below change nothing at the ports that the
 Deseronto-VRE interface specifies. Mutants 1 and 10 of the top change no
