@@ -49,6 +49,13 @@ module vre_tb_issue_check
     return {brick[17:14], brick[11:8], brick[5:2]};
   endfunction
 
+  // Some simulators go on after $error, so the run ends at the first fault
+  function automatic void violation(input string message);
+    fail("issue", $sformatf("%s %s", name, message));
+    $error("%s: %s", name, message);
+    $finish;
+  endfunction
+
   initial begin
     samples         = 0;
     leaps           = 0;
@@ -106,23 +113,14 @@ module vre_tb_issue_check
         judged++;
         if (compare_active && (compare_data || compare_empty))
           judged_resident++;
-        if (!compare_active && advanced) begin
-          fail("issue", $sformatf("%s ray %0d issued in its slot while not active", name, compare_ray));
-          $error("%s: ray %0d issued while not active", name, compare_ray);
-        end
-        if (compare_active && compare_empty && !leapt && !(compare_data && sampled)) begin
-          fail("issue", $sformatf("%s ray %0d did not leap, its region is covered by an empty slot",
-                                  name, compare_ray));
-          $error("%s: ray %0d did not leap through an empty region", name, compare_ray);
-        end
-        if (compare_active && compare_data && !compare_empty && !sampled) begin
-          fail("issue", $sformatf("%s ray %0d left a bubble with its brick resident", name, compare_ray));
-          $error("%s: ray %0d left a bubble with its brick resident", name, compare_ray);
-        end
-        if (compare_active && !compare_data && !compare_empty && advanced) begin
-          fail("issue", $sformatf("%s ray %0d issued without its brick", name, compare_ray));
-          $error("%s: ray %0d issued without its brick", name, compare_ray);
-        end
+        if (!compare_active && advanced)
+          violation($sformatf("ray %0d issued while not active", compare_ray));
+        if (compare_active && compare_empty && !leapt && !(compare_data && sampled))
+          violation($sformatf("ray %0d did not leap, its region is covered by an empty slot", compare_ray));
+        if (compare_active && compare_data && !compare_empty && !sampled)
+          violation($sformatf("ray %0d left a bubble with its brick resident", compare_ray));
+        if (compare_active && !compare_data && !compare_empty && advanced)
+          violation($sformatf("ray %0d issued without its brick", compare_ray));
       end
 
       if (compare_counted) begin
