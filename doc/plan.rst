@@ -1027,17 +1027,27 @@ assembly and four bus beats, which is longer than that warning. Misses must
 therefore be fetched by the neighbour prefetch before a tile asks, and in
 run A that held for all but 54 fills.
 
-The tiles' issue slots over the frame were spent as listed below (run B,
-against 9 x 15,063 tile cycles).
+The testbench measures how the tiles spend their issue slots with the
+issue-slot check of section 12.5. Its workload run at commit 61089f3 (RTL of
+commit 3f4400a) counts the slots of every tile over the 15,243 cycles of
+frame 0, 137,187 slots in all, which are listed below beside run B's split
+of commit 198c475 (9 x 15,063 tile cycles).
 
-=====================================  =====
-Issue slot                             Share
-=====================================  =====
-sample (including 976 squashed)        53.1%
-leap (9,086 leaps over 72,427 steps)   6.7%
-bubble, the ray's brick not resident   31.5%
-no active ray in the slot              8.7%
-=====================================  =====
+=====================================  ======================  ===========
+Issue slot                             Workload, 61089f3       Run B
+=====================================  ======================  ===========
+sample (squashed ones included)        52.5% (72,014, 977)     53.1% (976)
+leap                                   6.6% (9,086 leaps over  6.7%
+                                       72,427 steps)
+bubble, the ray's brick not resident   31.4% (43,088)          31.5%
+no active ray in the slot              9.5% (12,999)           8.7%
+=====================================  ======================  ===========
+
+Every one of the 81,100 slots in which an active ray had its brick or its
+empty region resident issued a sample or a leap (100%), so a tile retires
+one sample a cycle while its rays' bricks are resident. The bubbles are
+all slots whose brick had not landed, so the throughput can rise only by
+keeping more bricks resident.
 
 11.4 Brick slots
 ----------------
@@ -1288,7 +1298,78 @@ The testbench also applies the rules below.
   top before its region tables are loaded, while the other three wait for a
   free slot, which takes a delivery and the samples of a ray in its brick.
 
-12.5 Coverage and mutants
+12.5 Issue-slot check
+---------------------
+
+The issue rule of section 3.2 is checked in every tile and in every cycle
+by a second testbench top, vre_tb_issue_slots. It instantiates the
+testbench unchanged, takes the same twelve runs, and reads the state of
+each tile by hierarchical reference. The sign-off command fails a testbench
+that reaches inside the design, and its netlist runs have none of these
+names, so the check runs outside the command and never on a netlist.
+tests/issue_slots.py builds it in Verilator and runs it, and writes the
+file list for the simulator. No make target runs it, so CI and make
+signoff leave it out.
+
+The check keeps its own slot counter for each tile, cleared by the tile's
+core reset, and judges every slot over three cycles. The counter selects a
+ray in cycle n, the tile compares the ray's brick with the brick slots in
+cycle n + 1, and the sample reaches the sampler in cycle n + 2. A slot is
+not judged when a core reset or a FRAME message falls in cycle n or
+n + 1. The outcome that each slot must have is listed below. A ray whose
+brick is held with data and whose region is also covered by an EMPTY slot
+may sample or leap. The first slot with any other outcome ends the run with
+$error.
+
+=================================================  ==============================
+Ray in cycle n, slots in cycle n + 1               Outcome in cycle n + 2
+=================================================  ==============================
+not active                                         no sample and no advance
+active, its brick in a landed slot with data       sample
+active, its region in a landed slot marked empty   leap (an advance, no sample)
+active, neither                                    bubble (no sample, no advance)
+=================================================  ==============================
+
+The signals read in each tile (vre_tile) are listed below.
+
+=====================  ===================================================
+Signal                 Meaning
+=====================  ===================================================
+rst                    core reset, from the bus stage
+frame_clear            FRAME message on the column bus
+ray_active             active flag of each ray
+ray_brick              brick of each ray's position (p >> 14 on each axis)
+slot_valid             slot reserved
+slot_arrived           delivery landed in the slot
+slot_empty             the slot holds an EMPTY brick
+slot_brick             brick that the slot is reserved for
+sample_valid           sample sent to the sampler
+sample_ray             ray of that sample
+u_rays.update_valid    ray record advanced, by a sample or a leap
+u_rays.update_ray      ray of that advance
+u_rays.advance_length  steps of the advance, for the leap count only
+=====================  ===================================================
+
+The workload run also prints the split of section 11.3 over all tiles,
+counted in the cycles of frame 0 that FRAME_CYCLES counts (counting of
+u_frame_control at the top), and the share of slots with an active ray and
+a resident brick that issued. That share must be 100%. The run also fails
+when fewer samples issue than the model composites, since a tile would then
+go unwatched.
+
+At commit 61089f3 all twelve runs pass with the check, in 34.1 s of runs in
+Verilator and 39.0 s in the simulator, which compiles once for each run. The testbench
+alone, as the sign-off command runs it, is unchanged. The check was seen to
+fail on a copy of the RTL in the build folder, never committed, whose issue
+stage also holds a sample while the compositor ends a ray (do_sample gated
+by terminate_valid). The workload run stopped in both simulators at the
+first such slot, with the line below.
+
+::
+
+   [1577.680 ns] CHECK FAIL issue: tile (row 1, column 1) ray 0 left a bubble with its brick resident
+
+12.6 Coverage and mutants
 -------------------------
 
 The bench runs are also measured for line and branch coverage of the RTL and
@@ -1420,7 +1501,7 @@ with every pixel arriving once. A copy whose FIFO 0 margin is three entries
 short was not caught, so the run does not bring the peak about in every
 column.
 
-12.6 Project checks
+12.7 Project checks
 -------------------
 
 The checks below are the project's own scripts, for targets that the
