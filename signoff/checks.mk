@@ -247,15 +247,49 @@ check-xreset-tile:
 	  status=$$?; cat $(CHECKS)/vre_tile/xreset_sim.log; exit $$status)
 
 # -----------------------------------------------------------------------------
+# One sample per cycle while the brick is resident
+# -----------------------------------------------------------------------------
+
+# The issue-slot testbench wraps the sign-off testbench and watches every
+# tile's issue slots. It runs every run of the sign-off testbench, and its
+# workload run counts the slots whose ray was active with its brick resident
+# against those that issued, which must be all of them.
+ISSUE_SLOT_RUNS  := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("designs/vre_top.json"))["bench"]["plusargs"]))')
+ISSUE_SLOT_FILES := $(SRAM_MODEL) $(CELL_MODELS) $(TOP_RTL) \
+                    $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vre_top.json"))["bench"]["files"]))') tb/vre_tb_issue_check.sv tb/vre_tb_issue_slots.sv
+ISSUE_SLOT_DIR   := $(CHECKS)/vre_top/issue_slots
+
+define issue_slot_check
+mkdir -p $(ISSUE_SLOT_DIR); \
+status=0; \
+for run in $(ISSUE_SLOT_RUNS); do \
+  log=$(ISSUE_SLOT_DIR)/$$run.log; \
+  $(call simulate,vre_tb_issue_slots,$$log,$(ISSUE_SLOT_FILES) +test=$$run +period_ns=0.7407); \
+  if [ $$? -eq 0 ] && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
+  else verdict=FAIL; status=1; fi; \
+  echo "CHECK issue_slots_$$run 0 0 $$verdict"; \
+done; \
+share=$$(sed -n 's/^resident slots issued [0-9]* of [0-9]*, \([0-9.]*\)%$$/\1/p' $(ISSUE_SLOT_DIR)/workload.log); \
+if [ "$$share" = "100.00" ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+echo "CHECK issue_slots_resident_share $${share:-none} 100.00 $$verdict"; \
+exit $$status
+endef
+
+.PHONY: check-issue-slots
+check-issue-slots: cell-models
+	$(call record,vre_top,issue_slots,$(issue_slot_check))
+
+# -----------------------------------------------------------------------------
 # All checks of a level
 # -----------------------------------------------------------------------------
 
 .PHONY: checks checks-tile checks-top
 
 TILE_CHECKS  := equiv-tile check-clocks-tile check-cells-tile check-scan-tile check-xreset-tile
-TOP_CHECKS   := equiv-top check-clocks-top check-flat-top check-cells-top check-scan-top check-xreset
+TOP_CHECKS   := equiv-top check-clocks-top check-flat-top check-cells-top check-scan-top check-xreset \
+                check-issue-slots
 TILE_RESULTS := vre_tile:equiv_synth vre_tile:equiv_final $(foreach corner,$(CLOCK_CORNERS),vre_tile:$(call clock_record,$(corner))) vre_tile:cells vre_tile:scan vre_tile:xreset
-TOP_RESULTS  := vre_top:equiv_synth vre_top:equiv_final $(foreach corner,$(CLOCK_CORNERS),vre_top:$(call clock_record,$(corner))) $(addprefix vre_top:flat_,$(FLAT_SESSIONS)) vre_top:cells vre_top:scan \
+TOP_RESULTS  := vre_top:equiv_synth vre_top:equiv_final $(foreach corner,$(CLOCK_CORNERS),vre_top:$(call clock_record,$(corner))) $(addprefix vre_top:flat_,$(FLAT_SESSIONS)) vre_top:cells vre_top:scan vre_top:issue_slots \
                 vre_top:xreset
 
 $(TILE_CHECKS) $(TOP_CHECKS) $(addprefix check-flat-top-,$(FLAT_SESSIONS)) \
