@@ -1307,9 +1307,11 @@ testbench unchanged, takes the same twelve runs, and reads the state of
 each tile by hierarchical reference. The sign-off command fails a testbench
 that reaches inside the design, and its netlist runs have none of these
 names, so the check runs outside the command and never on a netlist.
-tests/issue_slots.py builds it in Verilator and runs it, and writes the
-file list for the simulator. No make target runs it, so CI and make
-signoff leave it out.
+``make check-issue-slots`` runs it in the simulator, one run after another,
+as a project check of ``make signoff``. Its workload run must show that
+every slot with an active ray and a resident brick issued.
+tests/issue_slots.py builds the same testbench in Verilator, as the
+sign-off command builds its own, for a run by hand.
 
 The check keeps its own slot counter for each tile, cleared by the tile's
 core reset, and judges every slot over three cycles. The counter selects a
