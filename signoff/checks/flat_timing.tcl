@@ -18,6 +18,22 @@ foreach side $sides {
 }
 set side_name [dict create max setup min hold]
 
+# The worst path of a side, through the given pins if any, printed in the log
+proc print_worst_path {side name label through} {
+  set options [list -path_delay $side -sort_by_slack -group_path_count 1]
+  if {$through ne ""} {
+    lappend options -through $through
+  }
+  set paths [find_timing_paths {*}$options]
+  if {[llength $paths] == 0} {
+    error "flat_timing.tcl: no $name path $label"
+  }
+  set path [lindex $paths 0]
+  puts [format "PATH %s %s %s%s: %s -> %s, slack %.1f" $name $::check_corner $::mode $label \
+          [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]] \
+          [get_property $path slack]]
+}
+
 # The pins of every hardened block's copies, where paths cross its edge
 set edge_pins {}
 foreach {module netlist spef} $check_blocks {
@@ -46,13 +62,7 @@ foreach side $sides {
   }
 
   # The worst path stands in the log as well as in the report
-  set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
-  if {[llength $paths] == 0} {
-    error "flat_timing.tcl: no $name path was found"
-  }
-  set path [lindex $paths 0]
-  puts [format "PATH %s %s %s: %s -> %s, slack %.1f" $name $check_corner $mode \
-          [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]] [get_property $path slack]]
+  print_worst_path $side $name "" {}
 
   set out [open $report a]
   puts $out ""
@@ -66,13 +76,7 @@ foreach side $sides {
   # Paths that cross a block's edge, such as the scan chains from tile to
   # tile, are named apart, since only a flat session times them whole.
   if {$edge_pins ne ""} {
-    set paths [find_timing_paths -path_delay $side -through $edge_pins -sort_by_slack -group_path_count 1]
-    if {[llength $paths] == 0} {
-      error "flat_timing.tcl: no $name path crosses a block edge"
-    }
-    set path [lindex $paths 0]
-    puts [format "PATH %s %s %s across a block edge: %s -> %s, slack %.1f" $name $check_corner $mode \
-            [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]] [get_property $path slack]]
+    print_worst_path $side $name " across a block edge" $edge_pins
     set out [open $report a]
     puts $out ""
     puts $out "Worst $name path across a block edge"
