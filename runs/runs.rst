@@ -26,6 +26,7 @@ top 10     top     ECO        +18.7      0         +7.9     151       0      22,
 top 11     top     ECO        +6.1       0         +5.7     500       0      22,958       fd342ab
 top 12     top     ECO        +14.0      0         +11.0    650       0      24,696       cc4d34a
 top 13     top     ECO        +20.0      0         +10.4    868       0      24,557       274a44a
+clean      both    sign-off   +20.0      0         +10.4    868       0      24,557       e004b76
 =========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
 Tile run 1 took the three-slot tile from RTL to GDS on its designed
@@ -98,3 +99,11 @@ insertion delay 587.5 ps, flop skew 95.5 ps, flat setup +14.7 ps and hold
 a97a99e, whose testbench catches 26 of 30 mutants of the top, and passed
 28 items; it failed levels, because the tile's whole run on record
 predates the top's RTL change, which the tile's bench runs through.
+
+The clean sign-off run cloned commit e004b76 afresh and ran ``make
+signoff`` on an empty build folder (clean_signoff.rst). It rebuilt tile
+run 3 and top run 13 byte for byte, and the tile read SIGNOFF PASS. The
+top's first whole run was stopped by the machine's out-of-memory killer
+while other jobs ran beside it, and the top's sign-off command was run
+again alone on the same checkout and build; its verdict is given in the
+record. Every project check passed.

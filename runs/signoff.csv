@@ -1,6 +1,6 @@
 name,figure,value
-vre_tile,bench_cycles,15211
-vre_tile,bench_samples_per_tile_cycle,0.5189
+vre_tile,bench_cycles,15243
+vre_tile,bench_samples_per_tile_cycle,0.5178
 vre_tile,cell_area_um2,5997.96
 vre_tile,core_area_um2,8142.17
 vre_tile,die_area_um2,8536.65
@@ -8,7 +8,7 @@ vre_tile,excepted_endpoints,0
 vre_tile,exceptions,3
 vre_tile,hold_slack_ns,0.006131
 vre_tile,period_ns,0.7407
-vre_tile,power_mw,11.3068
+vre_tile,power_mw,11.4016
 vre_tile,setup_slack_ns,0.01874
 vre_tile,synth_cells,27568
 vre_tile,timed_endpoints,39274
@@ -23,7 +23,7 @@ vre_top,exceptions,15
 vre_top,hold_slack_ns,0.010297
 vre_top,max_delays_ns,5.7407
 vre_top,period_ns,0.7407
-vre_top,power_mw,243.622
+vre_top,power_mw,243.621
 vre_top,setup_slack_ns,0.015118
 vre_top,synth_cells,117573
 vre_top,timed_endpoints,150408

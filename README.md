@@ -19,89 +19,88 @@ step each one runs are in tools/README.rst.
 
 ## Status
 
-The design is **not signed off** as one verdict: the tile is (SIGNOFF
-PASS at commit 2cb2d1d), and the top passed every item of the sign-off
-command, 28 in one whole run and levels in a part run after the tile's. Every figure below comes from the run named
-beside it, and runs/runs.rst gives each run's commit. This commit builds
-tile run 3 (layout unchanged since commit 7aa4f6f) and top run 13 (RTL of
-commit 3f4400a, flow of commit 274a44a). RTL freeze was declared at commit
-26cee1d. Commits aa71e0e, 54da3c1 and 3f4400a then changed the top's RTL
-for placed timing and port skew only, and the tile's RTL is unchanged.
+The design is signed off at commit e004b76 in one clean run: a fresh
+clone with an empty build folder ran `make signoff`, which rebuilt both
+levels byte for byte as tile run 3 and top run 13, and the sign-off
+command read SIGNOFF PASS at vre_tile and SIGNOFF PASS (29 items) at vre_top, with every
+project check passing (the clean sign-off run's record in runs/). The top's first whole run
+in that `make signoff` was stopped by the machine's out-of-memory killer
+while other jobs ran beside it; the top's sign-off command was then run
+again alone on the same checkout and build, and its verdict is the one
+given. The figures of that run are recorded in runs/signoff.csv. RTL
+freeze was declared at commit 26cee1d; commits aa71e0e, 54da3c1 and
+3f4400a then changed the top's RTL for placed timing and port skew only.
 
-The table compares every target with its measured figure. Tile figures
-come from tile run 3 (layout of commit 7aa4f6f) and top figures from top
-run 13 (RTL of commit 3f4400a, flow of commit 274a44a), each with the run
-named beside it. Figures marked *est.* rest on the SRAM's typical-only
-timing view or its stated power, and are estimates.
+The table compares every target with its measured figure, each with the
+run and commit that gave it. Figures marked *est.* rest on the SRAM's
+typical-only timing view or its stated power, and are estimates.
 
 | Section | Target | Limit | Tile | Top | Run and commit | Verdict |
 |---|---|---|---|---|---|---|
-| Throughput | Sustained workload, samples per tile per cycle | at least 0.5 | | 0.5178 (15,243 cycles) | whole sign-off run at commit a97a99e | pass |
-| Throughput | One sample per cycle while the brick is resident | 1 | not measured | | no run counts it | miss: not measured |
+| Throughput | Sustained workload, samples per tile per cycle | at least 0.5 | | 0.5178 (15,243 cycles) | clean run at commit e004b76 | pass |
+| Throughput | One sample per cycle while the brick is resident | every resident slot issues | 81,100 of 81,100 slots issued (100%), all nine tiles | | project issue-slot check on the RTL of commit e004b76, check of commit fd24db0 | pass |
 | Throughput | Tiles per column | 2 to 4 | | 3 | RTL (TILE_ROWS) | pass |
-| Clocks | Setup at 740.7 ps, slow corner, 5% OCV | 0 ps | +18.7 ps | +15.1 ps *est.* | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
+| Clocks | Setup at 740.7 ps, slow corner, 5% OCV | 0 ps | +18.7 ps | +15.1 ps *est.* | clean run at commit e004b76 | pass |
 | Clocks | Hold, fast corner (slow corner) | 0 ps | +6.1 ps | +10.3 ps (+25.8 ps) *est.* | as above | pass |
-| Clocks | lite_clk divided from clk, synchronous, no asynchronous clock | timed, not synchronized | | 0 unlisted crossings, 2 reset synchronizers | whole sign-off run at commit a97a99e | pass |
-| Clocks | Scan shift at 100 MHz, setup and hold | 0 ps | | +4,301.9 ps, +10.3 ps | whole sign-off run at commit a97a99e | pass |
+| Clocks | lite_clk divided from clk, synchronous, no asynchronous clock | timed, not synchronized | | 0 unlisted crossings, 2 reset synchronizers | clean run at commit e004b76 | pass |
+| Clocks | Scan shift at 100 MHz, setup and hold | 0 ps | | +4,301.9 ps, +10.3 ps | clean run at commit e004b76 | pass |
 | Clocks | Full scan and clock gating, chains shifted | every chain | 8 of 8 | 32 of 32, 119,128 flops | tile run 3 and top run 13, project scan check | pass |
 | Targets | Setup and hold uncertainty | 22 ps, 10 ps | applied | applied | constraints, sign-off sdc item | pass |
-| Targets | Port budgets: read master 40%, stream 45%, AXI4-Lite 50% | 0 ps | | input +15.1 ps, output +143.1 ps | whole sign-off run at commit a97a99e | pass |
+| Targets | Port budgets: read master 40%, stream 45%, AXI4-Lite 50% | 0 ps | | input +15.1 ps, output +143.1 ps | clean run at commit e004b76 | pass |
 | Targets | Insertion delay, clk pin to every flop and SRAM, slow corner | 650 ps | 232.5 ps | 587.5 ps | tile run 3 and top run 13, project clock check | pass |
 | Targets | Flop skew across the array, slow corner | 120 ps | 32.3 ps | 95.5 ps | tile run 3 and top run 13, project clock check | pass |
-| Targets | Port registers from their mean arrival (sign-off limit 37.0 ps) | 30 ps | 13.3 ps | 27.6 ps | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
+| Targets | Port registers from their mean arrival (sign-off limit 37.0 ps) | 30 ps | 13.3 ps | 27.6 ps | clean run at commit e004b76 | pass |
 | Targets | Hold buffers, share of cell area | under 7% | 1.91% | 5.82% | tile run 3 and top run 13, project cell check | pass |
 | Targets | SLVT cells, share | at most 32% | 11.24% | 7.36% | tile run 3 and top run 13, project cell check | pass |
 | Targets | Tile utilization at start | 68% | 68.0% | | tile run 3 | pass |
 | Targets | Plain channels between tiles | at most 10 um | | 9.936 um in x, 9.99 um in y | top run 13, floorplan log | pass |
-| Targets | Static IR drop per rail, VDD and VSS | tile 0.6%, top 2.4%, 3% in all | 0.16%, 0.19% *est.* | 1.02%, 1.70% *est.* | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
+| Targets | Static IR drop per rail, VDD and VSS | tile 0.6%, top 2.4%, 3% in all | 0.16%, 0.19% *est.* | 1.02%, 1.70% *est.* | clean run at commit e004b76 | pass |
 | Floorplan | Rectangle with the tiles in a regular grid | | | 317.142 x 486.000 um, 3 x 3 at 102.384 x 102.330 um | top run 13, floorplan log and check | pass |
 | Floorplan | Outline at RTL freeze | tile 8,540 um2, top 155,000 um2 | 8,536.6 um2 | 154,131 um2 | tile run 3 and top run 13 | pass |
 | Floorplan | Strip on the south edge, every port and the clock on that edge | | | 169.01 um strip, 552 of 552 ports on the south edge | top run 13, floorplan log and DEF | pass |
 | Floorplan | Tile aspect | within 1:1.2 | 1:1.001 | | tile run 3 | pass |
 | Floorplan | Bus and return pins in line across each channel, nothing of the top over a tile | | pin sides and offsets checked | routing blockages over all 9 tiles | tile run 3 (floorplan check) and top run 13 | pass |
-| Floorplan | Routing layers: tile M1 to M6, top M1 to M7, M8 and M9 for power | | M6 at most | 0 nets above M7 | tile run 3 and the whole sign-off run at commit a97a99e | pass |
-| Exit 1 | SIGNOFF PASS at each level | PASS | SIGNOFF PASS (27 items) | 28 items pass, levels failed, then passed alone | whole sign-off runs at commits 2cb2d1d (tile) and a97a99e (top) | miss: no single PASS of the top |
-| Exit 1 | Flat setup (slow) and hold (fast) across the hierarchy, func | 0 ps | | +14.7 ps, +5.4 ps *est.* | top run 13, project flat check | pass |
-| Exit 1 | Flat setup (fast) and hold (slow), func | 0 ps | | +192.5 ps, +19.5 ps *est.* | top run 13, project flat check | pass |
-| Exit 1 | Flat hold in shift mode, fast corner | 0 ps | | +6.2 ps *est.* | top run 13, project flat check | pass |
-| Exit 1 | Coverage, lines and branches (sign-off bar) | 90% | 100%, 100% | 100%, 99.9% | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
-| Exit 1 | Mutants caught (sign-off bar 85%) | 26 of 30 | 27 of 30 | 26 of 30 | whole sign-off runs at commits 1693152 (tile) and a97a99e (top) | pass |
-| Exit 2 | Insertion delay and skew within their limits at every flop | 650 ps, 120 ps | | 587.5 ps, 95.5 ps at the slow corner only | top run 13, project clock check | pass |
-| Exit 3 | Sustained run meets the throughput target | at least 0.5 | | 0.5178 | whole sign-off run at commit a97a99e | pass |
-| Exit 4 | Hand-off views from one clean sign-off run | one run | | not yet made | | miss: open |
+| Floorplan | Routing layers: tile M1 to M6, top M1 to M7, M8 and M9 for power | | M6 at most | 0 nets above M7 | tile run 3 and the clean run at commit e004b76 | pass |
+| Exit 1 | SIGNOFF PASS at each level | PASS | SIGNOFF PASS (27 items) | SIGNOFF PASS (29 items, levels and goals met) | clean run at commit e004b76 (make signoff; the top's run repeated alone after an out-of-memory stop) | pass |
+| Exit 1 | Flat setup and hold across the hierarchy, func, slow and fast corner | 0 ps | | setup +14.7 and +192.5 ps, hold +19.5 and +5.4 ps *est.* | clean run at commit e004b76, project flat check | pass |
+| Exit 1 | Flat setup and hold, shift, slow and fast corner | 0 ps | | setup +4,251.5 and +4,435.1 ps, hold +19.5 and +6.2 ps; across a tile edge hold +28.7 ps at fast *est.* | clean run at commit e004b76, project flat check | pass |
+| Exit 1 | Coverage, lines and branches (sign-off bar) | 90% | 100%, 100% | 100%, 99.9% | clean run at commit e004b76 | pass |
+| Exit 1 | Mutants caught (sign-off bar 85%) | 26 of 30 | 27 of 30 (18 of 20 control) | 26 of 30 (16 of 20 control), under every simulator seed 1 to 8 | clean run at commit e004b76; seeds 1 to 8 by hand on the same testbench | pass |
+| Exit 1 | Testbench runtime, all twelve runs | 40 s | 32.0 s | 35.1 s | clean run at commit e004b76 | pass |
+| Exit 2 | Insertion delay and skew within their limits at every flop | 650 ps, 120 ps | 232.5, 171.6, 136.7 ps; 32.3, 26.0, 24.2 ps | 587.5, 430.1, 340.7 ps; 95.5, 59.1, 46.6 ps (slow, typical, fast) | clean run at commit e004b76, project clock check (typical and fast with the check of commit be9c8c2) | pass |
+| Exit 3 | Sustained run meets the throughput target | at least 0.5 | | 0.5178 | clean run at commit e004b76 | pass |
+| Exit 4 | Hand-off views from one clean sign-off run | one run | written and read back | written and read back (44 checks) | make handoff on the clean run's build at commit e004b76; release 1.0 not yet made | miss: release open |
 
-The sign-off command ran whole on top run 13 at commit a97a99e and passed
-28 items, among them slack, corners, clocks (port skew 27.6 ps), electrical,
-power, ir, drc (314 windows), lvs, gatesim, coverage, bench and mutants
-(26 of 30, and 16 of 20 in control logic). It failed levels only, because
-the tile's whole run on record (commit 1693152, SIGNOFF PASS) predates the
-top's RTL change of commit 3f4400a, and the tile's bench runs through the
-top's RTL. The tile's whole run was then repeated at commit 2cb2d1d
-(SIGNOFF PASS, 27 items), and the top's levels item passed on it
-in a part run. The top's figures are now in runs/signoff.csv
-(vre_top_run13.rst).
-Cell counts at synthesis are 27,568 a tile and 117,592 at the top
-(synthesis report), 365,704 with nine tiles, against the planned 320,000;
-TILE_ROWS stays 3.
+Cell counts at synthesis are 27,568 a tile and 117,573 at the top (as the
+sign-off command counts them), 365,704 with nine tiles, against the planned
+320,000; TILE_ROWS stays 3.
 
 Closed: the specification and review table, the reference model, the full
-RTL at its planned size, the testbench (twelve runs), the tile signed off,
-the testbench runtime (under 40 s at both levels), the tile and the top
-to GDS through scan, designed clock trees with the tile clock pins
-balanced after global routing, placement regions for the port units,
-routing and the top's ECO stage, placed timing within about 5% of the
-period at both levels, the project's own checks in `make signoff`, flat
-timing across the hierarchy, and every sign-off item of the top.
+RTL at its planned size, the testbench (twelve runs) with a directed frame
+for top mutant 4 (26 of 30 caught under every simulator seed 1 to 8), the
+issue-slot check of one sample per cycle while the brick is resident, the
+tile and the top to GDS through scan and the ECO stage, designed clock
+trees, placed timing within about 5% of the period at both levels, flat
+timing at both corners in both modes, the clock check at three corners,
+the layout pictures, the hand-off views (`make handoff`), and one clean
+`make signoff` of both levels.
 
-Open: a single whole run of the top that reads SIGNOFF PASS. signoff/pending
-is empty.
+Open: release 1.0 (one commit with a clean `make signoff`, `make handoff`
+and the sign-off command's release run at each level). signoff/pending is
+empty.
 
-Known weakness:
+Known points:
 
-- Mutant 4 of the top is caught only with the simulator's seed 1, which
-  the sign-off command uses: the catch rests on the DRAM model's random
-  address gaps (seeds 1, 4 and 6 of 1 to 8 catch it). A change to the
-  random stream can bring the count back to 25 of 30.
+- The top's global route ends with 338 tracks of overflow after repair,
+  all around the pin channel between SRAMs 2 and 3 over the south-west
+  placement region; the detailed router closes it with no violation.
+  Five trials did not remove it without a cost (the overflow record in
+  runs/).
+- The top's whole sign-off run needs about 25 GB and must run alone: with
+  other jobs beside it the machine's out-of-memory killer stopped one.
+- Mutants 15 and 24 of the top move only the time of an event that the
+  specification does not bound, and 1 and 10 change no output; section
+  12.5 of the specification gives each reason.
 
 ## Building and testing
 
