@@ -109,11 +109,14 @@ model, runs the sign-off command's function items at both levels, takes
 the tile to GDS and its views, the top to GDS and through its ECO stage,
 and runs the floorplan, early sign-off and equivalence checks. `make
 signoff` builds both levels, runs the sign-off command whole on each, and
-then every project check (`make checks`). The top's whole run needs about
-25 GB of memory and must run alone.
+then every project check (`make checks`), with each step's wall time and
+peak memory in build/signoff/times.txt. The top's whole run needs up to
+35 GB of memory and must run alone. `make handoff` then writes the
+hand-off views of both levels from the same databases and reads each back
+(integration notes, section 10).
 
 The build needs the sign-off command `signoff`, OpenROAD-flow-scripts in
 `$FLOW_HOME` with the ASAP7 platform, Verilator, KLayout, Python 3 with
-NumPy, and the four tools named in tools/README.rst. Make build/ a link to a
+NumPy, GNU time, and the four tools named in tools/README.rst. Make build/ a link to a
 scratch folder first. Each stage keeps a digest of its inputs and reruns
 only when their content changes.
