@@ -15,6 +15,12 @@ the tile's synthesized netlist, final DEF and slow Liberty view, and the
 top's synthesized netlist and its placed, routed and ECO DEFs equal the
 files of those runs. Every layout figure of the two run records therefore
 holds for this run. The ECO stage chose no swap, as in top run 13.
+The pictures below (``make picture-top``, ``make picture-tile``) are of
+this layout: blocks, placement regions and logic density, with no wiring.
+
+.. image:: vre_top.png
+
+.. image:: vre_tile.png
 
 The wall time of each step and the peak memory of its largest process are
 listed below, from the run's times.txt.
