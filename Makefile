@@ -364,3 +364,29 @@ clean-tile:
 
 clean-top:
 	rm -rf $(BUILD)/vre_top
+
+# -----------------------------------------------------------------------------
+# Release
+# -----------------------------------------------------------------------------
+
+# One release from one checkout: make signoff with the sign-off command's
+# release bars at both levels (--release: no item may be open) and its
+# figures recorded in runs/signoff.csv, then make handoff, then the list of
+# the views written with their sizes and SHA-256 sums. Every step runs even
+# where one before it failed, and the target fails at the end if any did.
+RELEASE := $(BUILD)/release
+
+.PHONY: release
+release:
+	@mkdir -p $(RELEASE); status=0; \
+	git rev-parse HEAD > $(RELEASE)/commit.txt; \
+	git status --porcelain > $(RELEASE)/tree_status.txt; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	( cd $(HANDOFF) && for level in $(HANDOFF_LEVELS); do \
+	    for view in $$level/*; do \
+	      printf '%s %12d %s\n' "$$(sha256sum $$view | cut -c1-64)" "$$(stat -c %s $$view)" "$$view"; \
+	    done; \
+	  done ) > $(RELEASE)/views.txt || status=1; \
+	echo "release: commit $$(cat $(RELEASE)/commit.txt), $$(wc -l < $(RELEASE)/views.txt) views listed in $(RELEASE)/views.txt"; \
+	exit $$status
