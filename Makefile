@@ -370,8 +370,9 @@ clean-top:
 # -----------------------------------------------------------------------------
 
 # One release from one checkout: make signoff with the sign-off command's
-# release bars at both levels (--release: no item may be open) and its
-# figures recorded in runs/signoff.csv, then make handoff, then the list of
+# release bars at both levels (--release: no item may be open, and the
+# figures are compared with those recorded in runs/signoff.csv, which a
+# release run does not write), then make handoff, then the list of
 # the views written with their sizes and SHA-256 sums. Every step runs even
 # where one before it failed, and the target fails at the end if any did.
 RELEASE := $(BUILD)/release
@@ -381,7 +382,7 @@ release:
 	@mkdir -p $(RELEASE); status=0; \
 	git rev-parse HEAD > $(RELEASE)/commit.txt; \
 	git status --porcelain > $(RELEASE)/tree_status.txt; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	( cd $(HANDOFF) && for level in $(HANDOFF_LEVELS); do \
 	    for view in $$level/*; do \
