@@ -14,10 +14,11 @@ registers are specified in the Deseronto-VRE interface, and the formats in
 the Deseronto-VRE specification.
 
 Every figure below names the run that measured it. The layout is top run 13
-(RTL of commit 3f4400a) with nine copies of tile run 3, and the sign-off
-figures come from the whole sign-off run of top run 13 at commit a97a99e,
-unless a row says otherwise. The README's table of targets compares the
-same runs with every target.
+(RTL of commit 3f4400a) with nine copies of tile run 3. The release run of
+release 1.0 (commit 1e73cda, its run record in runs/) rebuilt both from a
+fresh clone byte for byte, and the sign-off and project-check figures come
+from that run unless a row says otherwise. The README's table of targets
+compares the same runs with every target.
 
 1 Clocks
 ========
@@ -53,12 +54,12 @@ tiles' own trees included.
 =======================================  =========  =========  =========  ============================
 Quantity                                 Slow       Typical    Fast       Source
 =======================================  =========  =========  =========  ============================
-latest flop                              587.5 ps   not run    not run    project clock check
-mean over all 119,138 clock sinks        523.6 ps   not run    not run    project clock check
-earliest flop                            492.0 ps   not run    not run    project clock check
-SRAM clock pins                          454.4 to   not run    not run    project clock check
-                                         488.4 ps
-flop skew                                95.5 ps    not run    not run    project clock check
+latest flop                              587.5 ps   430.1 ps   340.7 ps   project clock check
+mean over all 119,138 clock sinks        523.6 ps   390.3 ps   314.0 ps   project clock check
+earliest flop                            492.0 ps   370.9 ps   294.2 ps   project clock check
+SRAM clock pins                          454.4 to   338.8 to   271.8 to   project clock check
+                                         488.4 ps   362.8 ps   293.0 ps
+flop skew                                95.5 ps    59.1 ps    46.6 ps    project clock check
 mean at the clk port registers           499.3 ps   372.3 ps   299.3 ps   sign-off clocks item
 mean at the lite_clk port registers      504.6 ps   374.2 ps   299.8 ps   sign-off clocks item
 port registers from their mean, clk      27.6 ps    21.9 ps    18.9 ps    sign-off clocks item
@@ -66,13 +67,12 @@ port registers from their mean, lite     10.1 ps    8.0 ps     6.7 ps     sign-o
 clock slew at register pins, worst       not run    43.4 ps    not run    sign-off clocks item
 =======================================  =========  =========  =========  ============================
 
-The project's clock check runs at the slow corner only, so the latest flop
-and the skew were not measured at the typical and fast corners. The cap is
-met at the slow corner with 62.5 ps to spare. At that corner a block that
-balances to 650 ps clocks its registers 150.7 ps after the mean arrival at
-this block's clk port registers. The SoC must either add that delay in
-front of the clk pin or time the paths between the blocks with the figures
-above.
+The project's clock check runs once at each corner, with that corner's
+libraries alone loaded. The cap is met at the slow corner with 62.5 ps to
+spare. At that corner a block that balances to 650 ps clocks its
+registers 150.7 ps after the mean arrival at this block's clk port
+registers. The SoC must either add that delay in front of the clk pin or
+time the paths between the blocks with the figures above.
 
 2 Resets
 ========
@@ -418,35 +418,38 @@ not a mode of the constraints, so it has been neither timed nor simulated.
 9 Known limits
 ==============
 
-The release carries the limits listed below.
+Release 1.0 carries the limits listed below. signoff/pending has no row:
+no sign-off item is open at either level.
 
-* The block is not signed off as one verdict. The whole sign-off run of top
-  run 13 passed 28 items and failed levels only, because the tile's run on
-  record then predated the top's RTL, and levels passed alone on the tile's
-  whole run at commit 2cb2d1d (SIGNOFF PASS). One whole run of both levels
-  that reads SIGNOFF PASS is still to be made.
 * The SRAM has a typical timing view only. Its arcs are derated by 10%
   early and late at every corner, and every path through an SRAM is an
   estimate. Power and IR drop are estimates for the reasons of section 6.
+  The kit has no layout of the SRAM, so its cell is empty in the GDS.
 * The kit has no LVS deck for ASAP7, so LVS traces the metal and vias to
   the cells' pins and extracts no device, and the tiles are traced to their
-  pins only. The DRC deck ran on 314 of the die's 1,568 windows, and
-  327,251 markers in 15 rules that stock blocks also break were not judged.
+  pins only. The DRC deck runs on the windows that the sign-off command
+  draws, not on the whole die, and markers in rules that the kit's stock
+  blocks also break are not judged; the release run's counts are in its
+  record.
 * Equivalence of the final netlist with the RTL is proved with scan_en and
-  test_mode at 0. 25 of its 108,329 compare points rest on 20,000 random
-  cycles instead of a proof.
+  test_mode at 0, and scan outputs are not compared. Some compare points
+  rest on 20,000 random cycles instead of a proof; the release run's
+  counts are in its record.
+* Capture mode is neither timed nor simulated (section 8), and power was
+  taken at the typical corner only.
 * Global routing of top run 13 leaves 868 tracks of overflow, 338 after
   repair, at the east face of the south-west region and the mouth of the
   pin channel between SRAMs 2 and 3. The detailed router closes it with no
   violation. Removing it would need a new port order on the south edge, and
   the order of section 3.1 was kept (record of the top's global-route
   overflow).
-* Mutant 4 of the top is caught only with the simulator's seed 1, which the
-  sign-off command uses. The catch rests on the random address gaps of the
-  testbench's DRAM (seeds 1, 4 and 6 of 1 to 8 catch it), so a change to the
-  random stream can bring the count back to 25 of 30.
-* The insertion delay at the typical and fast corners is known only as the
-  mean arrival at the port registers (section 1.2).
+* The testbench catches 26 of 30 drawn mutants of the top (16 of 20 in
+  control logic) and 27 of 30 of the tile (18 of 20). The survivors change
+  no specified outcome, or only the cycle of an event that the
+  specification does not bound (Deseronto-VRE specification, section
+  12.6).
+* The top's whole sign-off run needs about 35 GB of memory and 2.3 hours,
+  and must run with no other large job beside it.
 
 10 Hand-off views
 =================
@@ -537,8 +540,9 @@ therefore land on them, or the drop must be measured again.
 
 After writing, ``make handoff`` reads every view back in a tool that uses
 it and prints one result line a view. The target fails if any check fails.
-The checks and their figures from ``make handoff`` at commit 397a966, on
-tile run 3 and top run 13, are listed below.
+The checks and their figures from ``make handoff`` in the release 1.0 run
+(commit 1e73cda), on tile run 3 and top run 13, are listed below; all 22
+passed, with the same figures as at commit 397a966.
 
 =================  ====================================================  ==================  ==================
 View               Check                                                 vre_tile            vre_top
@@ -555,7 +559,7 @@ SDC                read as sign-off reads it, every port delayed but     1 clock
                    rst_n and lite_rst_n
 =================  ====================================================  ==================  ==================
 
-The run took 1 min 41 s with four threads. Each check was seen to fail once
+The run at commit 397a966 took 1 min 41 s with four threads. Each check was seen to fail once
 on a damaged copy of its view (a LEF, Liberty, SPEF, GDS, netlist or SDC
 file cut short, a LEF without one pin, and a SPEF cut at the end of a net).
 

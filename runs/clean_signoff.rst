@@ -231,4 +231,4 @@ view, so both are not applicable. The antenna item does not apply to the
 kit. DRC ran on the windows that the sign-off command chooses, not on the
 whole die. Power and IR drop rest on the SRAM's typical view and stated
 power, and paths through the SRAM on its typical timing view, so those
-figures are estimates. The hand-off views were not part of ``make signoff``. ``make handoff`` was run afterwards on the same checkout and build, and its 44 read-back checks passed.
+figures are estimates. The hand-off views were not part of ``make signoff``. ``make handoff`` was run afterwards on the same checkout and build, and its 22 read-back checks (11 a level) passed. An earlier version of this record said 44, counting each result line twice, as the target prints it when it runs and again in its summary.

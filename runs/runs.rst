@@ -27,11 +27,12 @@ top 11     top     ECO        +6.1       0         +5.7     500       0      22,
 top 12     top     ECO        +14.0      0         +11.0    650       0      24,696       cc4d34a
 top 13     top     ECO        +20.0      0         +10.4    868       0      24,557       274a44a
 clean      both    sign-off   +20.0      0         +10.4    868       0      24,557       e004b76
+release    both    sign-off   +20.0      0         +10.4    868       0      24,557       1e73cda
 =========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
 Tile run 1 took the three-slot tile from RTL to GDS on its designed
 floorplan (75.7 x 75.6 um). Tile runs 2 and 3 took the five-slot RTL, and
-their record is vre_tile_run3.rst. Tile run 3 was rebuilt from commits
+their record is that of tile run 3. Tile run 3 was rebuilt from commits
 a789bdd and b5f0fb6 with identical figures; the whole sign-off run on it
 passed every check but mutants.
 
@@ -46,30 +47,30 @@ Top runs 2 to 7 ran while the top's flow was being written, and the commit
 of each was not kept. Each run record names the change that it tested.
 Top run 2 was the first routed top, with per-tile clock trunks and the
 SRAM clocks joined early. The runs from 4 to 7 have records of their own
-(vre_top_run5.rst to vre_top_run7.rst): crosstalk buffering turned off,
+(records of top runs 5 to 7): crosstalk buffering turned off,
 scan stitching and reordering repaired, and test_mode given a buffered
 tree.
 
 Top run 8 is the integration run on the five-slot tile (die 317.1 x
 480.3 um). It placed at -108.1 ps, met timing from the clock tree on
 (+5.7 ps after the tree, +18.6 ps after global routing) and routed with no
-violation. Its sign-off results are in vre_top_run8.rst. It was rebuilt
+violation. Its sign-off results are in the record of top run 8. It was rebuilt
 from commit dafd014 with identical figures, and the sign-off command ran
 whole on that layout: 26 items passed (drc on 314 of 1,568 windows
 among them), clocks failed on the skew of the port registers, levels
 failed because no tile run stood on this machine, and mutants stayed open.
 
 Top run 9 is run 8 through the new ECO stage, which mends flat timing by
-threshold swaps (vre_top_run9.rst). Top run 10 builds the tree with a
+threshold swaps (record of top run 9). Top run 10 builds the tree with a
 20 ps skew limit, for the port registers, and takes the ECO onto it
-(vre_top_run10.rst). The flow's final report reads the same slack before
+(record of top run 10). The flow's final report reads the same slack before
 and after the swaps, which shorten paths that its own session reads as
 met.
 
 Top run 11 takes the top's RTL change for its longest placed paths (read
 master, scheduler, region check and stream output) and two placement
 regions that hold the port units south of the SRAM row
-(vre_top_run11.rst). It placed at -104.9 ps, over the aim of about -37 ps,
+(record of top run 11). It placed at -104.9 ps, over the aim of about -37 ps,
 now on the reset tree into the read master's region and the brick cache's
 loop through the prefetch unit. The sign-off command's
 items ran on it in parts, after the machine's memory stopped a whole run,
@@ -79,7 +80,7 @@ Top run 12 takes a second RTL change for placed timing (commit 54da3c1): a
 core reset register for each unit, copies of the tag store's decision for
 each lookup stage, side-by-side victim searches, registered slot records
 and fill notices at the assembler, and an idle load of the streamers'
-message registers (vre_top_run12.rst). It placed at -67.3 ps (TNS
+message registers (record of top run 12). It placed at -67.3 ps (TNS
 -2.7 ns), still over the aim of about -37 ps, and its flow's hold margin
 is 15 ps, after the first routing with 6 ps left flat hold at -5.6 ps.
 Flop skew reads 130.5 ps, over the limit of 120 ps.
@@ -92,7 +93,7 @@ Top run 13 takes the RTL of commit 3f4400a, whose read data registers load
 in every cycle without a clock gate and which fixes the placed paths that
 run 12 and three trials after it showed, and the flow of commit 274a44a,
 which balances the tile clock pins on the global routes
-(vre_top_run13.rst). It placed at -38.2 ps (TNS -0.32 ns), 5.2% of the
+(record of top run 13). It placed at -38.2 ps (TNS -0.32 ns), 5.2% of the
 period against the aim of about 5%, and the project's checks all pass:
 insertion delay 587.5 ps, flop skew 95.5 ps, flat setup +14.7 ps and hold
 +5.4 ps with no ECO swap. The sign-off command ran whole on it at commit
@@ -101,9 +102,17 @@ a97a99e, whose testbench catches 26 of 30 mutants of the top, and passed
 predates the top's RTL change, which the tile's bench runs through.
 
 The clean sign-off run cloned commit e004b76 afresh and ran ``make
-signoff`` on an empty build folder (clean_signoff.rst). It rebuilt tile
+signoff`` on an empty build folder (record of the clean sign-off run). It rebuilt tile
 run 3 and top run 13 byte for byte, and the tile read SIGNOFF PASS. The
 top's first whole run was stopped by the machine's out-of-memory killer
 while other jobs ran beside it, and the top's sign-off command was run
 again alone on the same checkout and build; its verdict is given in the
 record. Every project check passed.
+
+Release 1.0 is commit 1e73cda. A fresh clone of it ran ``make release``
+on an empty build folder (record of the release 1.0 run): ``make signoff``
+with the sign-off command's release bars, ``make handoff`` and the list of
+views. It rebuilt tile run 3 and top run 13 byte for byte, both levels
+read SIGNOFF PASS with the record item comparing every main figure with
+the clean run's, every project check passed, and the 22 read-back checks
+of the views passed.
