@@ -22,7 +22,10 @@ levels only, because the tile's run on record predated the top's RTL, and
 levels then passed alone on the tile's run at commit 2cb2d1d. In that
 whole run all twelve testbench runs pass on the RTL and on the synthesized
 and final netlists, and the workload run gives 0.518 samples per tile per
-cycle. A row whose covering run has not been made stands as planned.
+cycle. The release 1.0 run at commit 1e73cda rebuilt the same layouts
+from a fresh clone and read SIGNOFF PASS at both levels in one run each,
+under the sign-off command's release bars, with the same figures. A row
+whose covering run has not been made stands as planned.
 
 1 First review
 ==============

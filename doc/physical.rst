@@ -402,7 +402,10 @@ testbench and the top's RTL changed, and the record of tile runs 2 and 3
 gives each run. The last, at commit 2cb2d1d, read SIGNOFF PASS with 27
 items passed. The sign-off row above and the tile's power, IR drop and
 clock figures of sections 3 and 4 come from the whole run at commit
-1693152 on the same layout, which also read SIGNOFF PASS.
+1693152 on the same layout, which also read SIGNOFF PASS. The release
+1.0 run at commit 1e73cda rebuilt the layout byte for byte from a fresh
+clone and read SIGNOFF PASS, 28 items, under the release bars, with the
+same figures.
 
 8.2 History: closure of the five-slot RTL
 -----------------------------------------

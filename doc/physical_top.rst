@@ -440,7 +440,10 @@ overflow gives its map and the attempts to remove it.
 The sign-off command ran whole on top run 13 at commit a97a99e and passed
 28 items. It failed levels only, because the tile's whole run on record
 then predated the top's RTL change, and the levels item passed alone on
-the tile's later whole run at commit 2cb2d1d. Its figures, and those of
+the tile's later whole run at commit 2cb2d1d. The release 1.0 run at
+commit 1e73cda rebuilt this layout byte for byte from a fresh clone, and
+the sign-off command read SIGNOFF PASS on it, 30 items, levels met by the
+tile's run of the same commit, with the same figures. Its figures, and those of
 the project's own checks, stand against their targets in the README's
 table of targets. The record of top run 13 gives the run, and the records
 of top runs 5 to 12 the layouts before it.
