@@ -26,27 +26,27 @@ timing view or its stated power, and are estimates.
 |---|---|---|---|---|---|---|
 | Throughput | Sustained workload, samples per tile per cycle | at least 0.5 | | 0.5178 (15,243 cycles) | release run, commit 1e73cda | pass |
 | Throughput | One sample per cycle while the brick is resident | every resident slot issues | 81,100 of 81,100 slots issued (100%), all nine tiles | | release run, commit 1e73cda, project issue-slot check | pass |
-| Throughput | Tiles per column | 2 to 4 | | 3 | RTL (TILE_ROWS) | pass |
+| Throughput | Tiles per column | 2 to 4 | | 3 | RTL of commit 1e73cda (TILE_ROWS) | pass |
 | Clocks | Setup at 740.7 ps, slow corner, 5% OCV | 0 ps | +18.7 ps | +15.1 ps *est.* | release run, commit 1e73cda | pass |
-| Clocks | Hold, fast corner (slow corner) | 0 ps | +6.1 ps | +10.3 ps (+25.8 ps) *est.* | as above | pass |
+| Clocks | Hold, fast corner (slow corner) | 0 ps | +6.1 ps | +10.3 ps (+25.8 ps) *est.* | release run, commit 1e73cda | pass |
 | Clocks | lite_clk divided from clk, synchronous, no asynchronous clock | timed, not synchronized | | 0 unlisted crossings, 2 reset synchronizers | release run, commit 1e73cda | pass |
 | Clocks | Scan shift at 100 MHz, setup and hold | 0 ps | | +4,301.9 ps, +10.3 ps | release run, commit 1e73cda | pass |
 | Clocks | Full scan and clock gating, chains shifted | every chain | 8 of 8 | 32 of 32, 119,128 flops | release run, commit 1e73cda, project scan check | pass |
-| Targets | Setup and hold uncertainty | 22 ps, 10 ps | applied | applied | constraints, sign-off sdc item | pass |
+| Targets | Setup and hold uncertainty | 22 ps, 10 ps | applied | applied | release run, commit 1e73cda, constraints and sign-off sdc item | pass |
 | Targets | Port budgets: read master 40%, stream 45%, AXI4-Lite 50% | 0 ps | | input +15.1 ps, output +143.1 ps | release run, commit 1e73cda | pass |
 | Targets | Insertion delay, clk pin to every flop and SRAM, slow corner | 650 ps | 232.5 ps | 587.5 ps | release run, commit 1e73cda, project clock check | pass |
 | Targets | Flop skew across the array, slow corner | 120 ps | 32.3 ps | 95.5 ps | release run, commit 1e73cda, project clock check | pass |
 | Targets | Port registers from their mean arrival (sign-off limit 37.0 ps) | 30 ps | 13.3 ps | 27.6 ps | release run, commit 1e73cda | pass |
 | Targets | Hold buffers, share of cell area | under 7% | 1.91% | 5.82% | release run, commit 1e73cda, project cell check | pass |
 | Targets | SLVT cells, share | at most 32% | 11.24% | 7.36% | release run, commit 1e73cda, project cell check | pass |
-| Targets | Tile utilization at start | 68% | 68.0% | | tile run 3 | pass |
-| Targets | Plain channels between tiles | at most 10 um | | 9.936 um in x, 9.99 um in y | top run 13, floorplan log | pass |
+| Targets | Tile utilization at start | 68% | 68.0% | | release run, commit 1e73cda (tile run 3 rebuilt), floorplan check | pass |
+| Targets | Plain channels between tiles | at most 10 um | | 9.936 um in x, 9.99 um in y | release run, commit 1e73cda (top run 13 rebuilt), floorplan log and check | pass |
 | Targets | Static IR drop per rail, VDD and VSS | tile 0.6%, top 2.4%, 3% in all | 0.16%, 0.19% *est.* | 1.02%, 1.70% *est.* | release run, commit 1e73cda | pass |
-| Floorplan | Rectangle with the tiles in a regular grid | | | 317.142 x 486.000 um, 3 x 3 at 102.384 x 102.330 um | top run 13, floorplan log and check | pass |
+| Floorplan | Rectangle with the tiles in a regular grid | | | 317.142 x 486.000 um, 3 x 3 at 102.384 x 102.330 um | release run, commit 1e73cda (top run 13 rebuilt), floorplan log and check | pass |
 | Floorplan | Outline at RTL freeze | tile 8,540 um2, top 155,000 um2 | 8,536.6 um2 | 154,131 um2 | release run, commit 1e73cda, goals items | pass |
-| Floorplan | Strip on the south edge, every port and the clock on that edge | | | 169.01 um strip, 552 of 552 ports on the south edge | top run 13, floorplan log and DEF | pass |
-| Floorplan | Tile aspect | within 1:1.2 | 1:1.001 | | tile run 3 | pass |
-| Floorplan | Bus and return pins in line across each channel, nothing of the top over a tile | | pin sides and offsets checked | routing blockages over all 9 tiles | tile run 3 (floorplan check) and top run 13 | pass |
+| Floorplan | Strip on the south edge, every port and the clock on that edge | | | 169.01 um strip, 552 of 552 ports on the south edge | release run, commit 1e73cda (top run 13 rebuilt), floorplan log and DEF | pass |
+| Floorplan | Tile aspect | within 1:1.2 | 1:1.001 | | release run, commit 1e73cda (tile run 3 rebuilt), floorplan check | pass |
+| Floorplan | Bus and return pins in line across each channel, nothing of the top over a tile | | pin sides and offsets checked | routing blockages over all 9 tiles | release run, commit 1e73cda (tile run 3 and top run 13 rebuilt), floorplan checks and DEF | pass |
 | Floorplan | Routing layers: tile M1 to M6, top M1 to M7, M8 and M9 for power | | M6 at most | 0 nets above M7 | release run, commit 1e73cda, routing items and floorplan checks | pass |
 | Exit 1 | SIGNOFF PASS at each level | PASS | SIGNOFF PASS (28 items) | SIGNOFF PASS (30 items, levels and goals met) | release run, commit 1e73cda, with the release bars | pass |
 | Exit 1 | Flat setup and hold across the hierarchy, func, slow and fast corner | 0 ps | | setup +14.7 and +192.5 ps, hold +19.5 and +5.4 ps *est.* | release run, commit 1e73cda, project flat check | pass |
