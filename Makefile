@@ -349,10 +349,12 @@ PICTURE_TOP_DEF ?= eco.def
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Everything that a landing must pass, in the order that fails soonest
+# Everything that a landing must pass, in the order that fails soonest. Each
+# level's synthesized netlist and the last netlist of its flow (the tile's
+# final, the top's ECO stage) are proved equal to the RTL.
 .PHONY: check
 check: check-model function-tile function-top flow-tile check-floorplan-tile early-tile equiv-tile \
-       flow-top check-floorplan-top early-top equiv-top-synth
+       flow-top check-floorplan-top early-top equiv-top
 	@echo "check: every step passed"
 
 include signoff/checks.mk
