@@ -25,7 +25,7 @@ clk             in   1      clock     core clock, 1.35 GHz, source of lite_clk
 lite_clk_en     in   1      clk       enable of the lite_clk gate, high every second cycle
 rst_n           in   1      async     core reset, ARESETn of m_axi and m_axis
 lite_rst_n      in   1      async     lite reset, ARESETn of s_axil
-m_axi_araddr    out  40     clk       byte address of a burst, bits [6:0] always 0
+m_axi_araddr    out  40     clk       byte address of a burst, bits [6:0] 0 whenever arvalid is 1
 m_axi_arlen     out  8      clk       always 3 (four beats)
 m_axi_arsize    out  3      clk       always 5 (32 bytes a beat)
 m_axi_arburst   out  2      clk       always 1 (INCR)
@@ -141,10 +141,16 @@ awaddr and araddr are ignored. The slave keeps the following rules.
 * Writes to an unmapped or read-only address change nothing and return
   SLVERR. Reads of an unmapped address return 0 with SLVERR. Every other
   access returns OKAY.
-* A read returns the register contents of the lite_clk cycle in which its
-  address is accepted, before any update at the end of that cycle, whether
-  by a write accepted in the same cycle or by an event.
+* A write is accepted in the lite_clk cycle of the later of its address and
+  data handshakes and acts at the end of the next cycle, at the edge at
+  which bvalid rises. A read returns the register contents of the cycle in
+  which its address is accepted, before any update at the end of that
+  cycle.
 * During lite reset awready, wready, arready, bvalid and rvalid are 0.
+* rvalid rises in the cycle after the read's address handshake, and bvalid
+  in the second cycle after the later of the write's two handshakes.
+  arready, or awready and wready, are high again in the cycle after the R or
+  B handshake.
 * irq is STATUS.done AND IRQ_ENABLE.done. It is driven from a lite_clk
   register and follows those two bits by at most one lite_clk cycle.
 
@@ -214,10 +220,16 @@ Bit  Name           Access  Meaning
 3    axi_error      W1C     sticky, set by a read burst with an error response
 ===  =============  ======  ============================================================
 
-busy rises at the lite_clk edge that ends the cycle in which a start write
-is accepted, and falls at the edge that sets done, so a completed frame
+busy rises at the edge at which the start write acts, and falls at the edge that sets done, so a completed frame
 never reads as busy 0 and done 0. It reads 0 while the core is in reset, unless a start is pending.
-A start does not clear done, start_ignored or axi_error.
+A start does not clear done, start_ignored or axi_error. With the core out
+of reset, the frame's first region-table burst raises m_axi_arvalid exactly
+4 lite_clk cycles (8 clk cycles) after the edge at which the start write
+acts. STATUS.done is set within the bound given in the Deseronto-VRE
+specification, section 2. STATUS.axi_error is set at most 3 lite_clk
+cycles after the handshake of the rlast beat of a burst with an error
+response on any beat. The beats between the error and rlast are paced by
+the DRAM side, so no bound from the error beat itself is given.
 
 FRAME_CYCLES counts clk cycles from the cycle in which the frame's first
 descriptor enters a column bus up to and including the cycle in which its
@@ -278,8 +290,9 @@ testbench must accept every one.
        turn, and each pixel carries its coordinates.
    * - CONTROL.start is written while STATUS.busy reads 1
      - The start is ignored and STATUS.start_ignored is set. busy is taken
-       as a read accepted in the same cycle would return it.
-   * - CONTROL.start is written in the cycle in which done is set
+       as a read accepted in the cycle at whose end the write acts would
+       return it.
+   * - A start write acts at the end of the cycle in which done is set
      - busy still reads 1 in that cycle, so the start is ignored and
        STATUS.start_ignored is set.
    * - CONTROL.start is written while the core is in reset
@@ -287,10 +300,11 @@ testbench must accept every one.
    * - A frame register or table entry is written during a frame
      - The frame keeps its copy. The new value reads back at once and acts
        from the next start.
-   * - A write and a read of AXI4-Lite are accepted in the same cycle, to
-       the same address
+   * - A read of AXI4-Lite is accepted in the cycle in which a write to the
+       same address is accepted, or in the cycle after
      - The read returns the value from before the write.
-   * - A write of 1 to STATUS.done in the cycle in which done is set
+   * - A write of 1 to STATUS.done acts at the end of the cycle in which
+       done is set
      - done wins and reads 1 afterwards. The same holds for start_ignored
        and axi_error against their own events.
    * - An error response on a pair that queued assemblies need

@@ -57,7 +57,12 @@ A frame runs as follows.
    tlast on the frame's last transfer.
 6. STATUS.done is set once every pixel has been accepted and the request
    queue, lookups, outstanding reads, prefetch queue, assembler and streamers
-   are all empty.
+   are all empty. While lite_rst_n stays high, it is set at most
+   61 x TILE_ROWS + 15 lite_clk cycles (198 with three rows) after the later
+   of the handshake of the frame's last pixel and that of its last read beat
+   (rlast). That bound allows for every brick request still open at that
+   point, at most 15 x TILE_ROWS of them, each of which adds up to four
+   lite_clk cycles to the TILE_ROWS + 15 taken with none open.
 
 All rays of a frame share one step vector. A ray ends after its last sample
 inside the volume, or after the sample that brings its opacity to the
@@ -846,9 +851,10 @@ What each reset does alone is listed below.
      - The AXI4-Lite slave and every lite register return to their reset
        values, so IRQ_ENABLE, the sticky bits, the view registers and the
        table read 0. A frame in progress continues with its shadow copy and
-       completes. Its done event is held by the core and sets STATUS.done
-       after release, and irq stays low because IRQ_ENABLE is 0. awready,
-       wready, arready, bvalid and rvalid are 0.
+       completes. Its done event and any axi_error event not yet
+       acknowledged are held by the core and set STATUS.done and
+       STATUS.axi_error after release, and irq stays low because IRQ_ENABLE
+       is 0. awready, wready, arready, bvalid and rvalid are 0.
 
 A reset that cuts a handshake between the clocks has one of two outcomes in
 each case below, and STATUS shows which after release.
@@ -862,9 +868,9 @@ each case below, and STATUS shows which after release.
   the frame runs (busy reads 1). Otherwise the request is lost and no frame
   runs (busy reads 0). The core takes a request in the first clk cycle after
   it is raised unless the core is in reset.
-* lite_rst_n during a done handshake. A done not yet acknowledged sets
-  STATUS.done after release. One already acknowledged is cleared by the
-  reset like every other lite register.
+* lite_rst_n during a done or axi_error handshake. An event not yet
+  acknowledged sets its STATUS bit after release. One already acknowledged
+  is cleared by the reset like every other lite register.
 
 9.3 Handshakes between clocks
 -----------------------------
@@ -958,12 +964,38 @@ groups with them, and clk at the middle of the south edge.
 
 A tile retires one sample a cycle while its rays' bricks are resident. The
 requirement is an average of at least 0.5 composited samples per tile per
-cycle on the sustained workload: a 128 x 128 x 128 volume, a 32 x 32 image,
-an oblique orthographic view along (0.6, 0.5, 0.62), a step and pixel
-spacing of half a voxel, and THRESHOLD 4000. The test DRAM returns the first
-beat 100 cycles after the address, then one beat a cycle, with up to 16
-bursts outstanding. The figure is the model's count of composited samples
-divided by 3 x TILE_ROWS x FRAME_CYCLES.
+cycle on the sustained workload, met and measured at TILE_ROWS = 3, the
+built size. The workload is a 128 x 128 x 128 test volume (section 12.2)
+with cx = cy = cz = 64, r2 = 2500 and bias 96, a 32 x 32 image, an oblique
+orthographic view along (0.6, 0.5, 0.62), a step and pixel spacing of half a
+voxel, and THRESHOLD 4000. The test DRAM returns the first beat 100 cycles
+after the address, then one beat a cycle, with up to 16 bursts outstanding.
+The figure is the model's count of composited samples divided by
+3 x TILE_ROWS x FRAME_CYCLES.
+
+Software writes the view and table registers below (vectors with 12
+fraction bits, in the order X, Y, Z).
+
+=============  ==============================================================
+Register       Value
+=============  ==============================================================
+ORIGIN         -48999, 44180, 2159
+U              1311, -1573, 0
+V              978, 815, -1604
+STEP           1232, 1027, 1273
+TABLE[0:3]     0x00000A28, 0x000A1835, 0x06142643, 0x091E3350
+TABLE[4:7]     0x0C28415E, 0x0F324F6B, 0x123C5D79, 0x15466A86
+TABLE[8:11]    0x18507894, 0x1B5A86A1, 0x1E6494AE, 0x216EA1BC
+TABLE[12:15]   0x2478AFC9, 0x2782BDD7, 0x2A8CCBE4, 0x2D96D8F2
+TABLE[16]      0x30A0E6FF
+=============  ==============================================================
+
+With these values the model composites 71,037 samples. The testbench's
+workload run (simulator seed 1, commit d5d45f3) read FRAME_CYCLES 15,243,
+or 0.518 samples per tile per cycle. The same run with vre_top's TILE_ROWS
+parameter set to 4 in the testbench's instance read
+FRAME_CYCLES 12,335, or 0.480, below the requirement, which is therefore not
+claimed at four rows.
 
 11.2 Measured figures
 ---------------------
