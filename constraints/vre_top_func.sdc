@@ -161,3 +161,13 @@ set_output_delay {*}$lite_outside -min 0            $lite_outputs
 # the hold check is dropped because the port has no clock.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n lite_rst_n}]
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]
+
+# Each AXI valid port is also held low by its own reset port, so that it is
+# low at the first edge at which that reset is. The path gets the cycle in
+# which the reset falls, less the port's output budget: a reset that falls
+# at the start of a clk cycle (a lite_clk cycle for s_axil) has the valid
+# low at the receiver by the edge that ends it.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] \
+  -to [get_ports {m_axi_arvalid m_axis_tvalid}]
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports lite_rst_n] \
+  -to [get_ports {s_axil_bvalid s_axil_rvalid}]

@@ -97,9 +97,21 @@ lite_rst_n. Every unit of the core enters and leaves reset three clk cycles
 after rst_n changes at the port. What each reset does alone, including to a
 frame in progress, is given in the Deseronto-VRE specification, section 9.2.
 
+The valid outputs of the AXI ports (m_axi_arvalid and m_axis_tvalid on
+rst_n, s_axil_bvalid and s_axil_rvalid on lite_rst_n) are held low by their
+reset port through a gate, so each is 0 from the first edge at which its
+reset is low, while the units behind them enter reset three clk cycles
+(core) or two lite_clk cycles (AXI4-Lite) later. The readies fall when
+their unit enters reset.
+
 Both reset ports are timed inside the block only, with one clk period from
 the port to the first synchronizer stage and no hold check, so the SoC can
-drive them from any clock domain.
+drive them from any clock domain. The path from each reset port to its
+valid outputs has a constraint of its own: the cycle in which the reset
+falls (one clk period for rst_n, one lite_clk period for lite_rst_n), less
+the port's output budget. A reset that reaches the port at the start of a
+cycle therefore has the valid low at the receiver by the edge that ends
+it.
 
 In test mode both synchronizers and the unit reset registers are bypassed,
 and the resets act directly from the ports. When test_mode falls, the

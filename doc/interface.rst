@@ -91,9 +91,11 @@ The master keeps the following rules.
   as 0 and STATUS.axi_error is set. The frame completes in both cases. Pixels
   of a frame with a region table error are not specified.
 * Pairs that lie outside the volume are never read.
-* While the core is in reset, arvalid and rready are 0. Since rst_n is also
-  the ARESETn of this port, no response to a burst issued before the reset
-  may arrive after it.
+* arvalid is 0 at every clk edge at which rst_n is low, because rst_n holds
+  the port low directly, and stays 0 until the core has left reset. rready
+  is 0 while the core is in reset. Since rst_n is also the ARESETn of this
+  port, no response to a burst issued before the reset may arrive after
+  it.
 
 At every start both region tables are read, 32 bursts each from
 REGION_MIN_ADDR and REGION_MAX_ADDR, before any brick pair. Brick pairs are
@@ -123,8 +125,9 @@ order that is not specified. Pixels carry their coordinates, so the sink must
 place them by x and y. m_axis_tlast is 1 on the frame's last transfer (the
 width x height-th) and 0 on every other. tvalid, once high, stays high with
 stable tdata and tlast until tready. There is no tkeep, tstrb, tid, tdest or
-tuser signal, and every byte of tdata is valid. While the core is in reset,
-tvalid is 0.
+tuser signal, and every byte of tdata is valid. tvalid is 0 at every clk
+edge at which rst_n is low, because rst_n holds the port low directly, and
+stays 0 until the core has left reset.
 
 4 AXI4-Lite slave
 =================
@@ -146,7 +149,9 @@ awaddr and araddr are ignored. The slave keeps the following rules.
   which bvalid rises. A read returns the register contents of the cycle in
   which its address is accepted, before any update at the end of that
   cycle.
-* During lite reset awready, wready, arready, bvalid and rvalid are 0.
+* bvalid and rvalid are 0 at every lite_clk edge at which lite_rst_n is
+  low, because lite_rst_n holds them low directly. awready, wready and
+  arready are 0 while the slave is in reset.
 * rvalid rises in the cycle after the read's address handshake, and bvalid
   in the second cycle after the later of the write's two handshakes.
   arready, or awready and wready, are high again in the cycle after the R or

@@ -828,7 +828,12 @@ the port changes. In test_mode these registers are bypassed too, and
 test_mode must stay high for two clk cycles after the last change of rst_n,
 so that both stages hold the port's value when it falls. The core reset reaches the tiles
 as the bus reset bit, registered at every hop. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. The AXI valid outputs (m_axi_arvalid,
+m_axis_tvalid, s_axil_bvalid and s_axil_rvalid) are also held low by their
+own reset port through a gate outside test_mode, so each is 0 from the
+first edge at which that reset is low, as the AXI reset rule asks of a
+reset that is asserted asynchronously. Release stays synchronous, because
+each unit's valid register is 0 until its synchronized reset lets it go.
 
 What each reset does alone is listed below.
 
@@ -843,8 +848,9 @@ What each reset does alone is listed below.
        brick cache, read master, assembler, streamers, collectors, stream
        output and every tile. A frame in progress is abandoned, none of its
        pixels is sent after release, and done is not set for it.
-       m_axi_arvalid, m_axi_rready and m_axis_tvalid are 0. FRAME_CYCLES is
-       cleared. The lite registers keep their values, and STATUS.busy reads
+       m_axi_arvalid and m_axis_tvalid are 0 from the first clk edge at
+       which rst_n is low, and m_axi_rready once the core is in reset.
+       FRAME_CYCLES is cleared. The lite registers keep their values, and STATUS.busy reads
        0 unless a start is pending. A start held in the lite domain is taken
        when the core leaves reset.
    * - lite_rst_n
@@ -854,7 +860,9 @@ What each reset does alone is listed below.
        completes. Its done event and any axi_error event not yet
        acknowledged are held by the core and set STATUS.done and
        STATUS.axi_error after release, and irq stays low because IRQ_ENABLE
-       is 0. awready, wready, arready, bvalid and rvalid are 0.
+       is 0. bvalid and rvalid are 0 from the first lite_clk edge at which
+       lite_rst_n is low, and awready, wready and arready once the slave is
+       in reset.
 
 A reset that cuts a handshake between the clocks has one of two outcomes in
 each case below, and STATUS shows which after release.

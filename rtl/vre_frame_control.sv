@@ -257,27 +257,41 @@ module vre_frame_control
   // Frame cycle count
   // ---------------------------------------------------------------------------
 
-  logic desc_seen;
-  logic counting;
+  // cycle_count runs from the frame's first descriptor to its last pixel;
+  // frame_cycles takes its value in the cycle that raises done_req and holds
+  // it until the next frame completes, so FRAME_CYCLES keeps the previous
+  // frame's count while a frame runs.
+  logic        desc_seen;
+  logic        counting;
+  logic        done_raise;
+  logic [31:0] cycle_count;
+
+  assign done_raise = (state == FRAME_FINISH) && !done_req && !done_ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_cycles <= '0;
-      desc_seen    <= 1'b0;
-      counting     <= 1'b0;
-    end else if (shadow_load) begin
-      frame_cycles <= '0;
+      cycle_count  <= '0;
       desc_seen    <= 1'b0;
       counting     <= 1'b0;
     end else begin
-      if (desc_sent && !desc_seen) begin
-        desc_seen <= 1'b1;
-        counting  <= 1'b1;
-      end else if (last_accepted) begin
-        counting <= 1'b0;
+      if (shadow_load) begin
+        cycle_count <= '0;
+        desc_seen   <= 1'b0;
+        counting    <= 1'b0;
+      end else begin
+        if (desc_sent && !desc_seen) begin
+          desc_seen <= 1'b1;
+          counting  <= 1'b1;
+        end else if (last_accepted) begin
+          counting <= 1'b0;
+        end
+        if (counting) begin
+          cycle_count <= cycle_count + 32'd1;
+        end
       end
-      if (counting) begin
-        frame_cycles <= frame_cycles + 32'd1;
+      if (done_raise) begin
+        frame_cycles <= cycle_count;
       end
     end
   end

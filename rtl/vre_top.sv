@@ -106,6 +106,26 @@ module vre_top
 
   assign unit_rst = test_mode ? {RESETS{!rst_n}} : unit_rst_q;
 
+  // Valid outputs in reset
+  //
+  // rst_n is the ARESETn of m_axi and m_axis, and lite_rst_n that of
+  // s_axil. The units see a reset through its synchronizer, two or three
+  // cycles after the port falls, so each valid port is also held low by its
+  // reset port directly: it is 0 from the first edge at which the reset
+  // port is low, and follows its unit again once the synchronized reset has
+  // cleared the unit. Release stays synchronous, since a unit's valid
+  // register is 0 until the synchronizer lets the unit go. In test_mode the
+  // reset ports act on the units directly and the hold is off.
+  logic arvalid_q;
+  logic tvalid_q;
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign m_axi_arvalid = arvalid_q && (rst_n || test_mode);
+  assign m_axis_tvalid = tvalid_q  && (rst_n || test_mode);
+  assign s_axil_bvalid = bvalid_q  && (lite_rst_n || test_mode);
+  assign s_axil_rvalid = rvalid_q  && (lite_rst_n || test_mode);
+
   // ---------------------------------------------------------------------------
   // AXI4-Lite registers
   // ---------------------------------------------------------------------------
@@ -145,14 +165,14 @@ module vre_top
     .s_axil_wvalid   (s_axil_wvalid),
     .s_axil_wready   (s_axil_wready),
     .s_axil_bresp    (s_axil_bresp),
-    .s_axil_bvalid   (s_axil_bvalid),
+    .s_axil_bvalid   (bvalid_q),
     .s_axil_bready   (s_axil_bready),
     .s_axil_araddr   (s_axil_araddr),
     .s_axil_arvalid  (s_axil_arvalid),
     .s_axil_arready  (s_axil_arready),
     .s_axil_rdata    (s_axil_rdata),
     .s_axil_rresp    (s_axil_rresp),
-    .s_axil_rvalid   (s_axil_rvalid),
+    .s_axil_rvalid   (rvalid_q),
     .s_axil_rready   (s_axil_rready),
     .irq             (irq),
     .start_req       (start_req),
@@ -347,7 +367,7 @@ module vre_top
     .m_axi_arlen     (m_axi_arlen),
     .m_axi_arsize    (m_axi_arsize),
     .m_axi_arburst   (m_axi_arburst),
-    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arvalid   (arvalid_q),
     .m_axi_arready   (m_axi_arready),
     .m_axi_rdata     (m_axi_rdata),
     .m_axi_rresp     (m_axi_rresp),
@@ -523,7 +543,7 @@ module vre_top
     .pixel_data        (pix_data),
     .stop              (stop),
     .m_axis_tdata      (m_axis_tdata),
-    .m_axis_tvalid     (m_axis_tvalid),
+    .m_axis_tvalid     (tvalid_q),
     .m_axis_tready     (m_axis_tready),
     .m_axis_tlast      (m_axis_tlast),
     .last_accepted     (last_accepted),

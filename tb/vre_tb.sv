@@ -23,6 +23,8 @@ module vre_tb;
   localparam int STALL_LEAD_STOP   = 600;
   localparam int STALL_PULSE_GAP   = 8;
   localparam int STALL_PULSES      = 48;
+  localparam int HELD_EDGES        = 3;
+  localparam int HOLD_LIMIT        = 2000;
 
   // ---------------------------------------------------------------------------
   // Clock, phase and resets
@@ -443,7 +445,22 @@ module vre_tb;
   int     last_frame_cycles   = 0;
   int     cycles_of_frame [MAX_FRAMES];
 
+  // FRAME_CYCLES while a frame runs
+  logic [31:0] frame_cycles_held = '0;
+  logic [31:0] late_counts [$];
+  int          core_resets       = 0;
+  int          zero_counts_read  = 0;
+  int          held_counts_read  = 0;
+
   task automatic finish_run();
+    if (frames_checked > 0) begin
+      $display("FRAME_CYCLES read in running frames: %0d as 0, %0d as the last frame's count", zero_counts_read,
+               held_counts_read);
+      if (zero_counts_read == 0)
+        fail("frame_cycles", "no read of FRAME_CYCLES in a frame before any completed one");
+      if (frames_checked > 1 && held_counts_read == 0)
+        fail("frame_cycles", "no read of FRAME_CYCLES in a frame after a completed one");
+    end
     if (failures == 0) begin
       $display("frames checked %0d, clk cycles %0d", frames_checked, cycle);
       $display("BENCH PASS");
@@ -521,6 +538,62 @@ module vre_tb;
     read_register(address, data);
     if (data != value)
       fail("register", $sformatf("0x%02h reads 0x%08h, expected 0x%08h (%s)", address, data, value, why));
+  endtask
+
+  // A read that ends before the last pixel is accepted must see the held
+  // count. One that ends later may see the new count as well, and is judged
+  // when the frame closes.
+  task automatic check_running_count(input string where);
+    logic [31:0] data;
+    int          resets;
+    resets = core_resets;
+    read_register(REG_FRAME_CYCLES, data);
+    if (core_resets != resets)
+      return;
+    if (u_sink.complete) begin
+      late_counts.push_back(data);
+      return;
+    end
+    if (frame_cycles_held == 0)
+      zero_counts_read++;
+    else
+      held_counts_read++;
+    if (data != frame_cycles_held)
+      fail("frame_cycles", $sformatf("FRAME_CYCLES reads %0d %s with %0d of %0d pixels accepted, expected %0d",
+                                     data, where, u_sink.received, u_sink.total, frame_cycles_held));
+  endtask
+
+  // Bounds of a completed frame's count. The frame's pixels lie inside it,
+  // and it begins after the start write.
+  function automatic longint least_count();
+    return u_sink.last_accept - u_sink.first_accept + 1;
+  endfunction
+
+  function automatic longint most_count();
+    return u_sink.last_accept - start_cycle + 1;
+  endfunction
+
+  function automatic bit count_in_bounds(input logic [31:0] count);
+    return longint'(count) >= least_count() && longint'(count) <= most_count();
+  endfunction
+
+  // Pixel counts at which a running frame has FRAME_CYCLES read
+  function automatic int count_mark(input int index);
+    case (index)
+      0:       return u_sink.total / 4;
+      1:       return u_sink.total / 2;
+      2:       return 3 * u_sink.total / 4;
+      3:       return u_sink.total - 1;
+      default: return u_sink.total + 1;
+    endcase
+  endfunction
+
+  task automatic check_count_marks(inout int mark);
+    if (u_sink.received < count_mark(mark) || u_sink.complete)
+      return;
+    while (u_sink.received >= count_mark(mark))
+      mark++;
+    check_running_count($sformatf("past %0d pixels", count_mark(mark - 1)));
   endtask
 
   task automatic set_irq_enable(input bit enable);
@@ -824,6 +897,7 @@ module vre_tb;
     start_cycle          = cycle;
     write_register(REG_CONTROL, 32'd1);
     start_outstanding    = 1;
+    check_running_count("after the start write");
   endtask
 
   function automatic void frame_ended();
@@ -844,9 +918,12 @@ module vre_tb;
 
   task automatic wait_irq();
     longint deadline;
+    int     mark;
     deadline = cycle + frame_limit;
+    mark     = 0;
     while (!irq) begin
       @(negedge clk);
+      check_count_marks(mark);
       if (cycle > deadline)
         abandon_run($sformatf("no irq within %0d cycles, %0d of %0d pixels accepted", frame_limit,
                               u_sink.received, u_sink.total));
@@ -866,9 +943,12 @@ module vre_tb;
     logic [31:0] status;
     longint      deadline;
     int          polls;
+    int          mark;
     deadline = cycle + frame_limit;
     polls    = 0;
+    mark     = 0;
     forever begin
+      check_count_marks(mark);
       read_register(REG_STATUS, status);
       if (status[STATUS_DONE])
         break;
@@ -908,8 +988,14 @@ module vre_tb;
       fail("frame", $sformatf("frame %0d read its region tables %0d times for one start", frame, u_dram.tables_begun));
 
     read_register(REG_FRAME_CYCLES, frame_cycles);
-    if (frame_cycles == 0 || longint'(frame_cycles) > u_sink.last_accept - start_cycle + 1)
-      fail("frame", $sformatf("FRAME_CYCLES %0d outside 1 to %0d", frame_cycles, u_sink.last_accept - start_cycle + 1));
+    if (!count_in_bounds(frame_cycles))
+      fail("frame", $sformatf("FRAME_CYCLES %0d outside %0d to %0d", frame_cycles, least_count(), most_count()));
+    foreach (late_counts[i])
+      if (late_counts[i] != frame_cycles_held && late_counts[i] != frame_cycles)
+        fail("frame_cycles", $sformatf("FRAME_CYCLES read %0d after the last pixel of frame %0d, neither %0d before it nor its own %0d",
+                                       late_counts[i], frame, frame_cycles_held, frame_cycles));
+    late_counts.delete();
+    frame_cycles_held       = frame_cycles;
     last_frame_cycles       = int'(frame_cycles);
     cycles_of_frame[frame]  = int'(frame_cycles);
     check_reads(frame);
@@ -1021,6 +1107,79 @@ module vre_tb;
     u_sink.hold_left = u_sink.hold_last;
   endtask
 
+  // Ends at a falling edge with a pixel offered and tready held low for the
+  // last HELD_EDGES edges, so that a reset placed next finds tvalid waiting.
+  task automatic hold_offered_pixel();
+    longint deadline;
+    int     held;
+    u_sink.stopped = 1;
+    deadline       = cycle + HOLD_LIMIT;
+    held           = 0;
+    while (held < HELD_EDGES) begin
+      @(negedge clk);
+      held = m_axis_tvalid && !m_axis_tready ? held + 1 : 0;
+      if (cycle > deadline)
+        abandon_run("no pixel offered to hold at the core reset");
+    end
+    $display("pixel held for the reset with %0d read bursts open", u_dram.open);
+  endtask
+
+  // A region table burst waits with arready held low when rst_n falls, and
+  // the frame is abandoned.
+  task automatic reset_waiting_address(input int frame);
+    longint deadline;
+    prepare_frame(frame);
+    program_frame(frame);
+    set_irq_enable(0);
+    u_dram.address_stop = 1;
+    start_frame();
+    deadline = cycle + HOLD_LIMIT;
+    while (!m_axi_arvalid) begin
+      @(negedge clk);
+      if (cycle > deadline)
+        abandon_run("no read burst offered to hold at the core reset");
+    end
+    repeat (HELD_EDGES) @(negedge clk);
+    if (!m_axi_arvalid)
+      fail("reset", "rst_n placed with no read address waiting, so arvalid in reset is not tested");
+    pulse_reset(1, 0, 0);
+    u_dram.address_stop  = 0;
+    u_dram.reads_allowed = 0;
+    u_sink.disarm();
+    expect_register(REG_STATUS, 32'd0, "first access after the core reset");
+    expect_quiet(QUIET_CYCLES);
+  endtask
+
+  // A lite reset while the slave offers a response that the master holds
+  // off. The write case places the reset just before a lite_clk edge and
+  // the read case a clk cycle earlier.
+  task automatic reset_held_response(input bit write_side);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    longint      deadline;
+    int          held;
+    u_lite.hold_responses = 1;
+    fork
+      if (write_side)
+        u_lite.write(REG_TABLE, 32'h5A5A_5A5A, 4'hF, response, done);
+      else
+        u_lite.read(REG_PARAMS, data, response, done);
+      begin
+        deadline = cycle + HOLD_LIMIT;
+        held     = 0;
+        while (held < 2 * HELD_EDGES || lite_clk_en != write_side) begin
+          @(negedge clk);
+          held = (write_side ? s_axil_bvalid : s_axil_rvalid) ? held + 1 : 0;
+          if (cycle > deadline)
+            abandon_run($sformatf("no %s response offered to hold at the lite reset", write_side ? "write" : "read"));
+        end
+        pulse_reset(0, 1, 0);
+      end
+    join
+    u_lite.hold_responses = 0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Monitors
   // ---------------------------------------------------------------------------
@@ -1032,6 +1191,22 @@ module vre_tb;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     if (lite_clk_en)
       lite_reset_edges = lite_rst_n ? 0 : lite_reset_edges + 1;
+
+    // Valids are low at every edge that samples their reset low, and an
+    // unknown valid counts as high. In test mode the resets act on the units
+    // directly and the valids fall one edge later, which pulse_reset checks.
+    if (!rst_n && !test_mode && (m_axi_arvalid !== 1'b0 || m_axis_tvalid !== 1'b0))
+      fail("reset", $sformatf("arvalid %b tvalid %b at clk edge %0d with rst_n low",
+                              m_axi_arvalid, m_axis_tvalid, core_reset_edges));
+    if (lite_clk_en && !lite_rst_n && !test_mode && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail("reset", $sformatf("bvalid %b rvalid %b at lite_clk edge %0d with lite_rst_n low",
+                              s_axil_bvalid, s_axil_rvalid, lite_reset_edges));
+  end
+
+  always @(negedge rst_n) begin
+    core_resets++;
+    frame_cycles_held = '0;
+    late_counts.delete();
   end
 
   // ports idle while their logic is in reset
@@ -1340,6 +1515,7 @@ module vre_tb;
     logic [31:0] status;
 
     need_frames(2);
+    reset_waiting_address(1);
 
     // a finished frame leaves FRAME_CYCLES set
     run_frame(1, 1);
@@ -1377,11 +1553,13 @@ module vre_tb;
     start_frame();
     program_frame(1);
     wait_mid_traffic();
+    hold_offered_pixel();
     expect_open_reads();
     fork
-      pulse_reset(1, 0);
+      pulse_reset(1, 0, 0);
       begin
         repeat (RESET_LAG + 2) @(posedge clk);
+        u_sink.stopped = 0;
         hold_last_pixel(0);
         prepare_frame(1);
         write_register(REG_CONTROL, 32'd1);
@@ -1454,6 +1632,11 @@ module vre_tb;
 
   task automatic run_lite_reset();
     need_frames(2);
+
+    // responses held off across the reset
+    reset_held_response(1);
+    expect_register(REG_TABLE, 32'd0, "written before the lite reset");
+    reset_held_response(0);
     hold_last_pixel(1);
     prepare_frame(0);
     program_frame(0);
@@ -1531,9 +1714,11 @@ module vre_tb;
   endtask
 
   // Outcome of a reset in the done handshake. The frame's pixels are all in,
-  // so only busy falling and done are left to settle.
-  task automatic settle_done(input string where);
+  // so only busy falling and done are left to settle. A core reset clears
+  // FRAME_CYCLES, and the frame's count stands after a lite reset.
+  task automatic settle_done(input string where, input bit core);
     logic [31:0] status;
+    logic [31:0] frame_cycles;
     int          polls;
     polls = 0;
     do begin
@@ -1544,6 +1729,13 @@ module vre_tb;
     if (status[STATUS_BUSY])
       fail("handshake", $sformatf("%s: busy still reads 1 after %0d polls", where, polls));
     $display("%s: done %0d", where, status[STATUS_DONE]);
+    read_register(REG_FRAME_CYCLES, frame_cycles);
+    if (core && frame_cycles != 0)
+      fail("frame_cycles", $sformatf("%s: FRAME_CYCLES reads %0d, not cleared", where, frame_cycles));
+    if (!core && !count_in_bounds(frame_cycles))
+      fail("frame_cycles", $sformatf("%s: FRAME_CYCLES %0d outside %0d to %0d", where, frame_cycles, least_count(),
+                                     most_count()));
+    frame_cycles_held = frame_cycles;
     write_register(REG_STATUS, 32'hE);
     irq_grace_until = cycle + IRQ_GRACE;
     done_uncleared  = 0;
@@ -1649,7 +1841,7 @@ module vre_tb;
         if (!u_sink.complete && kind == 1)
           fail("handshake", "the last pixel was not accepted around the lite reset");
         where = $sformatf("%s reset %0d cycles after the last pixel", kind_name[kind], base + 1 + offset - u_sink.last_accept);
-        settle_done(where);
+        settle_done(where, kind == 0);
         frames_checked++;
       end
   endtask

@@ -36,6 +36,7 @@ module vre_tb_dram (
   bit    steady            = 0;
   bit    reads_allowed     = 0;
   bit    region_errors     = 0;
+  bit    address_stop      = 0;
 
   // ---------------------------------------------------------------------------
   // Memory image
@@ -328,7 +329,7 @@ module vre_tb_dram (
         data_waits++;
       end
 
-      next_arready = open < MAX_OPEN && (steady || $urandom_range(99) >= ready_gap_percent);
+      next_arready = !address_stop && open < MAX_OPEN && (steady || $urandom_range(99) >= ready_gap_percent);
       if (rvalid_q && !rready) begin
         next_rvalid = 1'b1;
       end else begin

@@ -38,6 +38,7 @@ module vre_tb_lite_master (
 
   real    drive_delay_ns     = 0.1;
   int     response_delay_max = 0;
+  bit     hold_responses     = 0;
   int     writes             = 0;
   int     reads              = 0;
   int     aborted            = 0;
@@ -163,7 +164,7 @@ module vre_tb_lite_master (
         response_owed_b = 1;
         if (delay > 0)
           delay--;
-        else
+        else if (!hold_responses)
           bready_q = 1'b1;
       end
     end
@@ -224,7 +225,7 @@ module vre_tb_lite_master (
         response_owed_r = 1;
         if (delay > 0)
           delay--;
-        else
+        else if (!hold_responses)
           rready_q = 1'b1;
       end
     end

@@ -32,6 +32,7 @@ module vre_tb_stream_sink (
   int  pulse_gap        = 0;
   int  pulse_count      = 0;
   bit  check_values     = 1;
+  bit  stopped          = 0;
 
   // ---------------------------------------------------------------------------
   // Expected frame
@@ -50,6 +51,7 @@ module vre_tb_stream_sink (
 
   int     received       = 0;
   bit     complete       = 0;
+  longint first_accept   = 0;
   longint last_accept    = 0;
   longint last_activity  = 0;
   int     stall_cycles   = 0;
@@ -142,6 +144,8 @@ module vre_tb_stream_sink (
     if (check_values && data[31:0] != expected[index][31:0])
       fail("sink", $sformatf("pixel (%0d, %0d) is RGBA 0x%08h, expected 0x%08h", x, y, data[31:0], expected[index][31:0]));
     received++;
+    if (received == 1)
+      first_accept = cycle;
     if (last && received != total)
       fail("sink", $sformatf("TLAST on pixel %0d of %0d", received, total));
     if (!last && received == total)
@@ -220,6 +224,9 @@ module vre_tb_stream_sink (
         if (tvalid && !tready_q)
           second_left--;
       end
+
+      if (stopped)
+        next_ready = 1'b0;
     end
 
     #(drive_delay_ns);
