@@ -1241,7 +1241,13 @@ coordinates, checks that each appears once, and ends with BENCH PASS. The
 tile is tested where it stands. The workload run prints
 FIGURE samples_per_tile_cycle, the composited samples of the case divided by
 3 x TILE_ROWS x FRAME_CYCLES. Each run has a watchdog, and all twelve runs
-together take under 40 seconds in the simulator.
+together take under 40 seconds in the simulator. In every run a monitor
+fails m_axi_arvalid or m_axis_tvalid if it is not 0 at a clk edge that
+samples rst_n low, and s_axil_bvalid or s_axil_rvalid likewise at a
+lite_clk edge that samples lite_rst_n low. FRAME_CYCLES is read after every
+start write and at a quarter, half and three quarters of the pixels of
+every frame the bench waits on and before its last pixel, and must read 0
+before the first completed frame and the previous frame's count after it.
 
 The runs are listed below, selected with +test=NAME.
 
@@ -1294,14 +1300,16 @@ The runs are listed below, selected with +test=NAME.
        clean frame, then a frame in which every region burst fails
      - R5
    * - core_reset
-     - a full frame, then rst_n alone at minimum length in mid-traffic
-       twice, the second time with a start written during the reset, and an
-       access in the first cycle after each, then a start held through a
-       reset released in test_mode
+     - rst_n while a region-table burst waits on arready, a full frame,
+       then rst_n alone at minimum length in mid-traffic twice, the second
+       time with a pixel waiting on tready and a start written during the
+       reset, and an access in the first cycle after each, then a start
+       held through a reset released in test_mode
      - R7
    * - lite_reset
-     - lite_rst_n alone at minimum length in mid-frame, access in the first
-       cycle
+     - lite_rst_n while a write response waits on bready, and again while
+       a read response waits on rready, then alone at minimum length in
+       mid-frame, access in the first cycle
      - section 9.2
    * - both_resets
      - both resets together at minimum length in mid-traffic, then a full
