@@ -24,8 +24,12 @@ whole run all twelve testbench runs pass on the RTL and on the synthesized
 and final netlists, and the workload run gives 0.518 samples per tile per
 cycle. The release 1.0 run at commit 1e73cda rebuilt the same layouts
 from a fresh clone and read SIGNOFF PASS at both levels in one run each,
-under the sign-off command's release bars, with the same figures. A row
-whose covering run has not been made stands as planned.
+under the sign-off command's release bars, with the same figures. Commit
+eec4679 then changed the top's RTL (FRAME_CYCLES and the valid outputs in
+reset) and the testbench; its clean sign-off run read SIGNOFF PASS on the
+tile, and the top's whole run had not ended when this table was last
+brought up to date. A row whose covering run has not been made stands as
+planned.
 
 1 First review
 ==============

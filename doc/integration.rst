@@ -13,12 +13,14 @@ programmed through an AXI4-Lite slave. It never writes DRAM. The ports and
 registers are specified in the Deseronto-VRE interface, and the formats in
 the Deseronto-VRE specification.
 
-Every figure below names the run that measured it. The layout is top run 13
-(RTL of commit 3f4400a) with nine copies of tile run 3. The release run of
-release 1.0 (commit 1e73cda, its run record in runs/) rebuilt both from a
-fresh clone byte for byte, and the sign-off and project-check figures come
-from that run unless a row says otherwise. The README's table of targets
-compares the same runs with every target.
+Every figure below names the run that measured it. The layout is top run 14
+(commit eec4679) with nine copies of tile run 3. The clean sign-off run at
+commit eec4679 (its run record in runs/) built both from a fresh clone,
+and the sign-off and project-check figures come from that run unless a
+row says otherwise. The README's table of targets compares the same run
+with every target. Release 1.0 (commit 1e73cda) is the layout of top run
+13, whose RTL lacks the reset and FRAME_CYCLES behaviour of section 2 and
+the interface.
 
 1 Clocks
 ========
@@ -48,29 +50,33 @@ with any other pattern gives a clock that sign-off has not timed.
 The scan converter and the display engine beside the block balance their
 trees to 650 ps from their clock pins, and the block is held to at most
 650 ps from its clk pin to every flop and SRAM clock pin. The figures below
-are measured from the clk pin on the final layout of top run 13, with the
+are measured from the clk pin on the final layout of top run 14, with the
 tiles' own trees included.
 
 =======================================  =========  =========  =========  ============================
 Quantity                                 Slow       Typical    Fast       Source
 =======================================  =========  =========  =========  ============================
-latest flop                              587.5 ps   430.1 ps   340.7 ps   project clock check
-mean over all 119,138 clock sinks        523.6 ps   390.3 ps   314.0 ps   project clock check
-earliest flop                            492.0 ps   370.9 ps   294.2 ps   project clock check
-SRAM clock pins                          454.4 to   338.8 to   271.8 to   project clock check
-                                         488.4 ps   362.8 ps   293.0 ps
-flop skew                                95.5 ps    59.1 ps    46.6 ps    project clock check
-mean at the clk port registers           499.3 ps   372.3 ps   299.3 ps   sign-off clocks item
-mean at the lite_clk port registers      504.6 ps   374.2 ps   299.8 ps   sign-off clocks item
-port registers from their mean, clk      27.6 ps    21.9 ps    18.9 ps    sign-off clocks item
-port registers from their mean, lite     10.1 ps    8.0 ps     6.7 ps     sign-off clocks item
-clock slew at register pins, worst       not run    43.4 ps    not run    sign-off clocks item
+latest flop                              578.5 ps   433.2 ps   349.9 ps   project clock check
+mean over all 119,170 clock sinks        509.7 ps   380.0 ps   305.8 ps   project clock check
+earliest flop                            483.3 ps   357.7 ps   283.1 ps   project clock check
+SRAM clock pins, 8 of 10                 427.9 to   321.8 to   259.4 to   project clock check
+                                         450.0 ps   331.4 ps   268.2 ps
+flop skew                                95.1 ps    75.5 ps    66.8 ps    project clock check
+mean at the clk port registers           499.3 ps   372.3 ps   299.3 ps   clocks item, run 13 *
+mean at the lite_clk port registers      504.6 ps   374.2 ps   299.8 ps   clocks item, run 13 *
+port registers from their mean, clk      27.6 ps    21.9 ps    18.9 ps    clocks item, run 13 *
+port registers from their mean, lite     10.1 ps    8.0 ps     6.7 ps     clocks item, run 13 *
+clock slew at register pins, worst       not run    43.4 ps    not run    clocks item, run 13 *
 =======================================  =========  =========  =========  ============================
 
-The project's clock check runs once at each corner, with that corner's
-libraries alone loaded. The cap is met at the slow corner with 62.5 ps to
-spare. At that corner a block that balances to 650 ps clocks its
-registers 150.7 ps after the mean arrival at this block's clk port
+Rows marked * are those of top run 13 in the release 1.0 run. The clocks
+item passed on top run 14 in the clean run at commit eec4679, whose
+figures stand in its report once the run has ended. The project's clock
+check runs once at each corner, with that corner's libraries alone
+loaded. Its report lists the 20 earliest sinks, which hold
+8 of the 10 SRAM clock pins; the other two arrive later than those 20. The
+cap is met at the slow corner with 71.5 ps to spare. At that corner a block that balances to 650 ps clocks its
+registers 150.7 ps (top run 13) after the mean arrival at this block's clk port
 registers. The SoC must either add that delay in front of the clk pin or
 time the paths between the blocks with the figures above.
 
@@ -127,8 +133,8 @@ sooner, the core can pass through one more reset cycle.
 
 All 552 ports are placed on M5 along the south edge at a pitch of 0.528 um,
 and no port stands on another edge. Their order, west to east, is listed
-below with the span of each group in top run 13, measured from the die's
-south-west corner.
+below with the span of each group in top run 14 (the same as in top run
+13), measured from the die's south-west corner.
 
 =====  ======================================  ====================
 Order  Ports                                   x (um)
@@ -166,7 +172,8 @@ Clock gate enable   lite_clk_en    clk       740.7 ps   50%        370.4 ps
 
 Every input is taken as driven by a four-times buffer of the ASAP7 library
 (BUFx4_ASAP7_75t_L), and every output as loaded with 5 fF. rst_n and
-lite_rst_n are asynchronous and have no budget. The scan ports keep half
+lite_rst_n are asynchronous and have no budget; their paths to the valid
+outputs are bounded as section 2 gives. The scan ports keep half
 the period in both modes, and are checked for setup in shift mode only.
 
 The worst port paths of the sign-off run are listed below.
@@ -174,9 +181,10 @@ The worst port paths of the sign-off run are listed below.
 ========================  ======  =========  ===============================================
 Check                     Corner  Slack      Path
 ========================  ======  =========  ===============================================
-input setup               slow    +15.1 ps   m_axis_tready to the stream output's held flag
-output setup              slow    +143.1 ps  m_axis_tdata[59] from its port register
-output hold               fast    +38.3 ps   scan_out[31] from a brick cache flop
+input setup               slow    +36.4 ps   m_axis_tready to a clock gate of the stream output
+input hold                fast    +1.1 ps    scan_in[26] to a stream output flop's scan input
+output setup              slow    +134.9 ps  m_axis_tdata[0] from its port register
+output hold               fast    +51.7 ps   scan_out[29] from a read master flop
 ========================  ======  =========  ===============================================
 
 3.3 Port registers
@@ -186,13 +194,13 @@ The registers of the three bus interfaces stand next to the south edge.
 Two placement regions hold the port units between the edge and the
 SRAM row, under their pins. The AXI4-Lite registers and the stream output
 take the south-west region, and the read master, bar the buffer that fills
-the SRAMs, the south-east. Their extent in top run 13 is listed below.
+the SRAMs, the south-east. Their extent in top run 14 is listed below.
 
 ==========  ==================  ================  =========
 Region      x (um)              y (um)            Registers
 ==========  ==================  ================  =========
-south_west  23.871 to 123.801   1.080 to 34.560   3,902
-south_east  178.054 to 229.394  1.080 to 34.560   2,060
+south_west  24.021 to 123.651   1.080 to 34.560   3,902
+south_east  178.049 to 229.399  1.080 to 34.560   2,060
 ==========  ==================  ================  =========
 
 4 AXI4 and AXI4-Stream connection
@@ -311,8 +319,9 @@ and sets STATUS.start_ignored.
 
 The sign-off run takes the power of the sustained workload at the typical
 corner, with the activity of the workload run simulated without cell
-delays. The figures
-are listed below. They are estimates, because each SRAM enters by the power
+delays. The figures below are those of the release 1.0 run on top run 13;
+the power item passed on top run 14, and its figures stand in the report
+of the clean run at commit eec4679 once that run has ended. They are estimates, because each SRAM enters by the power
 that its Liberty view and the sign-off configuration state (4 mW for each of
 the ten), each tile by the 11.4 mW of its own sign-off run (tile run 3,
 commit 1693152), and the activity leaves out glitches.
@@ -339,16 +348,16 @@ grid and bumps are outside these figures. The worst drops, at 0.70 V, are
 listed below.
 
 ====  =======================  ========================  ============  ============
-Net   Top (top run 13)         Tile (tile run 3,         Sum of both   Left of 3%
+Net   Top (top run 14)         Tile (tile run 3,         Sum of both   Left of 3%
                                 commit 1693152)
 ====  =======================  ========================  ============  ============
-VDD   7.15 mV, 1.02%           1.11 mV, 0.16%            1.18%         1.82%
-VSS   11.90 mV, 1.70%          1.32 mV, 0.19%            1.89%         1.11%
+VDD   7.94 mV, 1.13%           1.11 mV, 0.16%            1.29%         1.71%
+VSS   9.73 mV, 1.39%           1.32 mV, 0.19%            1.58%         1.42%
 ====  =======================  ========================  ============  ============
 
 The shares of the limits take the whole 3%, so by budget nothing is left
 for the SoC grid. By the measured figures the SoC's drop to the bumps can
-take up to 1.82% on VDD and 1.11% on VSS before the block's 3% is used. The
+take up to 1.71% on VDD and 1.42% on VSS before the block's 3% is used. The
 sum is a bound, since the top's worst points lie at the south edge of the
 SRAM row and not under a tile. Both figures are static estimates with the
 power of section 6.1.
@@ -399,18 +408,18 @@ GDS holds an empty cell for each of the ten.
 The block has 32 scan chains on scan_in[31:0] and scan_out[31:0]. Every flop
 of the block is a mux-scan flop, and test_mode opens every clock gate, 1,306
 in the top and 542 in each tile, the lite_clk gate among them. The chains
-of top run 13 are listed below, as the project's scan check shifted them.
+of top run 14 are listed below, as the project's scan check shifted them.
 
 ========  =====================================  ======  =============
 Chains    Path                                   Flops   Output
 ========  =====================================  ======  =============
 8c to     north through the three tiles of       3,513   inverted
 8c + 7    column c, back in the north channel
-24 to 31  through the top's own flops            4,352   as shifted in
+24 to 31  through the top's own flops            4,356   as shifted in
 ========  =====================================  ======  =============
 
 The check shifted 256 bits through each chain of the final netlist in
-shift mode at 100 MHz, 119,128 flops in all, with no mismatch. The test
+shift mode at 100 MHz, 119,160 flops in all, with no mismatch. The test
 modes are listed below.
 
 ==========  =======  =========  ========  ===============================================
@@ -424,14 +433,17 @@ capture     0        1          100 MHz   one capture cycle between shifts
 With test_mode at 1, lite_clk follows clk and lite_clk_en is not used. In
 functional operation scan_en and test_mode must be held at 0. Sign-off
 times shift mode at 100 MHz at the slow, typical and fast corners, with the
-worst hold at +10.3 ps (fast) and setup at +4,301.9 ps (slow). Capture is
+worst hold at +1.1 ps (fast) and setup at +4,332.8 ps (slow) on top run 14. Capture is
 not a mode of the constraints, so it has been neither timed nor simulated.
 
 9 Known limits
 ==============
 
-Release 1.0 carries the limits listed below. signoff/pending has no row:
-no sign-off item is open at either level.
+The design at commit eec4679 carries the limits listed below.
+signoff/pending has no row. The tile is signed off at this commit; the
+top's whole sign-off run had not ended when these notes were written
+(record of the clean sign-off run at commit eec4679), and release 1.0
+(commit 1e73cda) is the last design signed off at both levels.
 
 * The SRAM has a typical timing view only. Its arcs are derated by 10%
   early and late at every corner, and every path through an SRAM is an
@@ -441,27 +453,42 @@ no sign-off item is open at either level.
   the cells' pins and extracts no device, and the tiles are traced to their
   pins only. The DRC deck runs on the windows that the sign-off command
   draws, not on the whole die, and markers in rules that the kit's stock
-  blocks also break are not judged; the release run's counts are in its
-  record.
+  blocks also break are not judged; the counts are in the run records.
 * Equivalence of the final netlist with the RTL is proved with scan_en and
   test_mode at 0, and scan outputs are not compared. Some compare points
-  rest on 20,000 random cycles instead of a proof; the release run's
-  counts are in its record.
+  rest on 20,000 random cycles instead of a proof (at the top 28 of
+  108,425 in the clean run at commit eec4679).
 * Capture mode is neither timed nor simulated (section 8), and power was
   taken at the typical corner only.
-* Global routing of top run 13 leaves 868 tracks of overflow, 338 after
+* Global routing of top run 14 leaves 538 tracks of overflow, 510 after
   repair, at the east face of the south-west region and the mouth of the
-  pin channel between SRAMs 2 and 3. The detailed router closes it with no
-  violation. Removing it would need a new port order on the south edge, and
-  the order of section 3.1 was kept (record of the top's global-route
-  overflow).
+  pin channel between SRAMs 2 and 3, as in top run 13. The detailed router
+  closes it with no violation. Removing it would need a new port order on
+  the south edge, and the order of section 3.1 was kept (record of the
+  top's global-route overflow, on top run 13).
+* A frame ends when every unit has been idle for two cycles, and the
+  collectors count as idle when their registers are empty. A brick request
+  still moving south on a return chain is not seen. A monitor run beside
+  the twelve testbench runs, and not kept in the project, saw each frame's
+  last brick request leave its tile at least 11 clk cycles before the
+  frame's last pixel was accepted, so no frame ended with a request in
+  flight, but the RTL does not enforce that margin. This was found by
+  reading the RTL and has not been seen to fail in a run.
 * The testbench catches 26 of 30 drawn mutants of the top (16 of 20 in
-  control logic) and 27 of 30 of the tile (18 of 20). The survivors change
+  control logic) and 27 of 30 of the tile (18 of 20), at release 1.0 and,
+  for the tile, at commit eec4679. The survivors change
   no specified outcome, or only the cycle of an event that the
   specification does not bound (Deseronto-VRE specification, section
   12.6).
-* The top's whole sign-off run needs about 35 GB of memory and 2.3 hours,
-  and must run with no other large job beside it.
+* The top's whole sign-off run needs up to about 44 GB of memory and must
+  run with no other large job beside it. It took 2.2 hours on the machine
+  of the release run. On the machine of the clean run at commit eec4679 it
+  had not ended after 2 hours, with its DRC windows passing at about one a
+  minute.
+* The twelve testbench runs took 45 to 49 s in the simulator on the
+  machine of the clean run at commit eec4679, over the 40 s of the
+  specification (section 12.4); the testbench of release 1.0 took as long
+  there.
 
 10 Hand-off views
 =================
@@ -543,8 +570,8 @@ The top's grid is meant to be fed by bumps on the lattice of the top-level
 layout (Deseronto-VRE top-level layout, section 6), each over an M9 strap of
 its own net. The current die holds 96 VDD and 77 VSS sites. notes.txt lists
 their pad centres, taken from the power sources of the top's sign-off
-configuration, which measured the static IR drop of top run 13 (VDD 1.02%,
-VSS 1.70%) with the grid fed at these sites alone. The SoC's bumps must
+configuration, which measured the static IR drop of top run 14 (VDD 1.13%,
+VSS 1.39%) with the grid fed at these sites alone. The SoC's bumps must
 therefore land on them, or the drop must be measured again.
 
 10.3 Read-back checks
@@ -552,20 +579,20 @@ therefore land on them, or the drop must be measured again.
 
 After writing, ``make handoff`` reads every view back in a tool that uses
 it and prints one result line a view. The target fails if any check fails.
-The checks and their figures from ``make handoff`` in the release 1.0 run
-(commit 1e73cda), on tile run 3 and top run 13, are listed below; all 22
-passed, with the same figures as at commit 397a966.
+The checks and their figures from ``make handoff`` on the build of the
+clean sign-off run at commit eec4679, on tile run 3 and top run 14, are
+listed below; all 22 passed.
 
 =================  ====================================================  ==================  ==================
 View               Check                                                 vre_tile            vre_top
 =================  ====================================================  ==================  ==================
-GDS                opened, one top cell, no empty cell but the SRAM      231 cells           299 cells
+GDS                opened, one top cell, no empty cell but the SRAM      231 cells           295 cells
 LEF and Liberty    linked once into a socket with the netlist's ports,   747 pins,           552 pins,
-                   pins equal to the ports, arcs present, for each       1,492 arcs          1,035 arcs
+                   pins equal to the ports, arcs present, for each       1,492 arcs          1,051 arcs
                    corner
-Netlist            linked to its cells' LEF and Liberty, at the top the  32,654 instances    150,268 instances
+Netlist            linked to its cells' LEF and Liberty, at the top the  32,654 instances    150,296 instances
                    tile's hand-off views, with no cell untimed
-SPEF               read at each corner, bare drivers only tie cells or   71 bare, all        1,260 bare, all
+SPEF               read at each corner, bare drivers only tie cells or   71 bare, all        1,280 bare, all
                    drivers of unloaded nets                              unloaded            unloaded
 SDC                read as sign-off reads it, every port delayed but     1 clock             2 clocks
                    rst_n and lite_rst_n

@@ -405,7 +405,10 @@ clock figures of sections 3 and 4 come from the whole run at commit
 1693152 on the same layout, which also read SIGNOFF PASS. The release
 1.0 run at commit 1e73cda rebuilt the layout byte for byte from a fresh
 clone and read SIGNOFF PASS, 28 items, under the release bars, with the
-same figures.
+same figures. The clean sign-off run at commit eec4679, whose top RTL
+changed but not the tile's, rebuilt it again and read SIGNOFF PASS, 26
+items (lock not applicable in the clone), with every figure the same but
+the testbench's wall time.
 
 8.2 History: closure of the five-slot RTL
 -----------------------------------------

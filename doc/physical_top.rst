@@ -401,12 +401,15 @@ synchronizer.
 10 Routed top
 =============
 
-Top run 13 builds the top from the RTL of commit 3f4400a with the flow of
-commit 274a44a, on the views of tile run 3, and its ECO stage found no cell
-to swap. The SRAM has no layout in the kit and stays an empty cell in the
-merged GDS, which holds the tile's layout. A typical tile view for sign-off
-is written from the same tile layout. Paths through the SRAM are estimates,
-since its timing view is typical only.
+Top run 14 builds the top from the RTL and flow of commit eec4679, on the
+views of tile run 3. It is the first layout of the RTL in which FRAME_CYCLES
+holds the last completed frame's count and the AXI valid outputs are held
+low by their reset ports; top run 13 is the layout of release 1.0. Its ECO
+stage gave 11 cells their faster twins, which took the flat setup slack at
+the slow corner from +2.7 ps to +14.7 ps. The SRAM has no layout in the kit
+and stays an empty cell in the merged GDS, which holds the tile's layout. A
+typical tile view for sign-off is written from the same tile layout. Paths
+through the SRAM are estimates, since its timing view is typical only.
 
 The router's own buffering against crosstalk is turned off for the top, in
 the settings that stand with the tools. No limit of the specification asks
@@ -415,35 +418,34 @@ tile or pass over the SRAM row, about a sixth of the top's cells. The grid
 keeps the top's straps 1 um clear of every tile edge, where they had met
 the signal wires at the tile pins in the first routed run.
 
-The flow's own figures of top run 13 are listed below, at the slow corner
+The flow's own figures of top run 14 are listed below, at the slow corner
 for setup and the fast corner for hold. The global route row is taken after
-the tile clock balance and its repair. The stage's report before the
-balance read +8.4 ps.
+the tile clock balance and its repair.
 
 ==============  =========  ========  ========
 Stage           WNS        TNS       Hold
 ==============  =========  ========  ========
-placement       -38.2 ps   -0.32 ns
-clock tree      +0.3 ps    0
-global route    +17.2 ps   0
-final           +20.0 ps   0         +10.4 ps
+placement       -50.8 ps   -1.56 ns
+clock tree      +2.0 ps    0
+global route    +17.6 ps   0
+final           +18.5 ps   0         +6.4 ps
 ==============  =========  ========  ========
 
-The final layout holds 157,911 standard cells of 24,557 um2 by the flow's
-count. Global routing leaves 868 tracks of overflow after its own
-iterations and 338 after timing repair and the tile clock balance, all on
+The final layout holds 157,939 standard cells of 24,439 um2 by the flow's
+count. Global routing leaves 538 tracks of overflow after its own
+iterations and 510 after timing repair and the tile clock balance, all on
 edges with free tracks left, and the detailed router ends with no
-violation. The overflow lies where the south-west region's traffic meets
-the SRAM row at one pin channel, and the record of the top's global-route
-overflow gives its map and the attempts to remove it.
+violation. As in top run 13, the overflow lies where the south-west
+region's traffic meets the SRAM row at one pin channel, and the record of
+the top's global-route overflow gives its map and the attempts to remove
+it on top run 13.
 
-The sign-off command ran whole on top run 13 at commit a97a99e and passed
-28 items. It failed levels only, because the tile's whole run on record
-then predated the top's RTL change, and the levels item passed alone on
-the tile's later whole run at commit 2cb2d1d. The release 1.0 run at
-commit 1e73cda rebuilt this layout byte for byte from a fresh clone, and
-the sign-off command read SIGNOFF PASS on it, 30 items, levels met by the
-tile's run of the same commit, with the same figures. Its figures, and those of
-the project's own checks, stand against their targets in the README's
-table of targets. The record of top run 13 gives the run, and the records
-of top runs 5 to 12 the layouts before it.
+The clean sign-off run at commit eec4679 built this layout from a fresh
+clone. The sign-off command's whole run on it had passed every item that
+it had finished, and none had failed, when this record was written; its
+mutants and DRC had not finished (record of that run). Every project
+check passed on it. Top run 13, the layout of release 1.0, read SIGNOFF
+PASS in the release 1.0 run at commit 1e73cda, 30 items, and its figures
+stand against their targets in the README's table of targets. The record
+of top run 13 gives that run, and the records of top runs 5 to 12 the
+layouts before it.

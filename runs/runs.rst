@@ -28,6 +28,7 @@ top 12     top     ECO        +14.0      0         +11.0    650       0      24,
 top 13     top     ECO        +20.0      0         +10.4    868       0      24,557       274a44a
 clean      both    sign-off   +20.0      0         +10.4    868       0      24,557       e004b76
 release    both    sign-off   +20.0      0         +10.4    868       0      24,557       1e73cda
+top 14     top     ECO        +18.5      0         +6.4     538       0      24,439       eec4679
 =========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
 Tile run 1 took the three-slot tile from RTL to GDS on its designed
@@ -116,3 +117,14 @@ views. It rebuilt tile run 3 and top run 13 byte for byte, both levels
 read SIGNOFF PASS with the record item comparing every main figure with
 the clean run's, every project check passed, and the 22 read-back checks
 of the views passed.
+
+Top run 14 lays out the RTL of commit eec4679, which mends two faults of
+release 1.0 in the top: FRAME_CYCLES read as a live count while a frame
+ran, and the AXI valid outputs stayed high for two or three edges after
+their reset port fell. The flow and its settings are those of top run 13,
+on tile run 3, rebuilt from the tile's unchanged RTL: every sign-off
+figure of the tile equals the release run's, and its hand-off views
+equal release 1.0's byte for byte but for the GDS date stamps. The ECO stage gave 11 cells their faster twins, and global
+routing leaves 510 tracks of overflow after repair, closed by the detailed
+router with no violation. The clean sign-off run at commit eec4679
+(record of that run) built it from a fresh clone.

@@ -10,17 +10,19 @@ master, the AXI4-Stream pixel output and the AXI4-Lite registers. The tile
 
 <img src="runs/vre_top.png" width="240" alt="Layout of vre_top: the nine tiles in three columns over the strip of ten SRAMs and the port units on the south edge">
 
-*Top run 13 as the release run rebuilt it: tiles, SRAMs, placement
-regions and logic density, drawn from the DEF with no wiring
-(`make picture-top`).*
+*Top run 14 as the clean sign-off run at commit eec4679 built it: tiles,
+SRAMs, placement regions and logic density, drawn from the DEF with no
+wiring (`make picture-top`).*
 
 ## Targets
 
 The table compares every target of the requirements and every exit
 criterion with its measured figure, each with the run and commit
 that gave it. "Release run" is the release run of release 1.0 at commit
-1e73cda (below). Figures marked *est.* rest on the SRAM's typical-only
-timing view or its stated power, and are estimates.
+1e73cda (below), the last design signed off at both levels. Figures marked
+*est.* rest on the SRAM's typical-only timing view or its stated power,
+and are estimates. The figures of the current commit, eec4679, measured
+so far follow the table.
 
 | Section | Target | Limit | Tile | Top | Run and commit | Verdict |
 |---|---|---|---|---|---|---|
@@ -58,41 +60,77 @@ timing view or its stated power, and are estimates.
 | Exit 3 | Sustained run meets the throughput target | at least 0.5 | | 0.5178 | release run, commit 1e73cda | pass |
 | Exit 4 | Hand-off views from one clean sign-off run | one run | 12 views written and read back (11 checks) | 12 views written and read back (11 checks) | release run, commit 1e73cda, make handoff inside make release | pass |
 
-Cell counts at synthesis are 27,568 a tile and 117,573 at the top (as the
-sign-off command counts them), 365,704 with nine tiles, against the planned
+The clean sign-off run of commit eec4679 (top run 14, tile run 3
+rebuilt) has measured the figures below so far; the sign-off items that
+it has not finished at the top (mutants, routing, DRC, levels, goals and record) are open for this commit.
+
+| Target | Limit | Tile | Top | Source | Verdict |
+|---|---|---|---|---|---|
+| Setup, slow corner (typical, fast) | 0 ps | +18.7 ps | +23.5 ps (+140.0, +187.5 ps) *est.* | slack item | pass |
+| Hold, fast corner (slow) | 0 ps | +6.1 ps | +1.1 ps (+15.8 ps) *est.* | slack item | pass |
+| Scan shift, setup and hold | 0 ps | +9,278.0, +6.1 ps | +4,332.8, +1.1 ps | slack item | pass |
+| Port budgets: read master 40%, stream 45%, AXI4-Lite 50% | 0 ps | | input +36.4 ps, output +134.9 ps | slack item | pass |
+| Reset port to valid port, slow corner | 0 ps | | +211.5 ps (m_axis_tvalid) to +486.0 ps (s_axil_rvalid) | slack item | pass |
+| Flat setup and hold, func, slow and fast | 0 ps | | setup +14.7, +184.1 ps, hold +18.7, +5.1 ps *est.* | project flat check | pass |
+| Flat setup and hold, shift, slow and fast | 0 ps | | setup +4,228.9, +4,388.4 ps, hold +18.7, +5.1 ps *est.* | project flat check | pass |
+| Insertion delay and skew, slow, typical, fast | 650 ps, 120 ps | 232.5, 171.6, 136.7 ps; 32.3, 26.0, 24.2 ps | 578.5, 433.2, 349.9 ps; 95.1, 75.5, 66.8 ps | project clock check | pass |
+| Hold buffers, SLVT share | under 7%, at most 32% | 1.91%, 11.24% | 5.59%, 7.23% | project cell check | pass |
+| Static IR drop, VDD and VSS | tile 0.6%, top 2.4% | 0.16%, 0.19% *est.* | 1.13%, 1.39% *est.* | ir item | pass |
+| Sustained workload | at least 0.5 | | 0.5178 (15,243 cycles) | bench item | pass |
+| Issue slots, scan chains, four-state reset | every slot, every chain, no unknown | 8 of 8 chains | 100% of slots, 32 of 32 chains | project checks | pass |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, one branch point uncovered | coverage item | pass |
+| Mutants caught | 26 of 30 | 27 of 30 (18 of 20 control) | not finished | mutants item | open |
+| Testbench runtime, all twelve runs | 40 s | 47.3 s | 45.9 s | bench item | miss |
+| Hand-off views from one clean sign-off run | one run | 12 views, 11 read-back checks pass | 12 views, 11 read-back checks pass | make handoff on the run's build | pass |
+| SIGNOFF PASS at each level | PASS | SIGNOFF PASS (26 items) | not finished | whole runs | open |
+
+Cell counts at synthesis in release 1.0 are 27,568 a tile and 117,573 at
+the top (as the sign-off command counts them), 365,704 with nine tiles, against the planned
 320,000; TILE_ROWS stays 3.
 
-## Release 1.0
+## Sign-off
 
-Release 1.0 is commit 1e73cda. It is signed off at both levels: a fresh
-clone of that commit, with build/ a link to an empty folder, ran
-`make release` on 2026-12-26, which ran `make signoff` with the sign-off
-command's release bars (`signoff run ... --release` at each level), then
-`make handoff`, then listed the views written. It rebuilt tile run 3 and
-top run 13 byte for byte, and the sign-off command read
+Commit eec4679 is the current design. It mends two faults of the top's
+RTL in release 1.0: FRAME_CYCLES read as a live count while a frame ran
+and was cleared by the next start, and the AXI valid outputs
+(m_axi_arvalid, m_axis_tvalid, s_axil_bvalid, s_axil_rvalid) stayed high
+for two or three edges after their reset port fell. The tile is
+unchanged. A fresh clone of eec4679, with build/ a link to an empty
+folder, ran `make signoff SIGNOFF_FLAGS=--record` on 2026-12-27. It laid
+out tile run 3 again and top run 14, and the sign-off command read
 
-    SIGNOFF PASS vre_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS vre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vre_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
-with the record item finding every main figure equal to runs/signoff.csv.
-Every project check passed (53 results) and both floorplan checks passed;
-`make handoff` wrote 12 views a level and its 22 read-back checks passed.
-The sign-off lines of every item at each level, the project checks, the
-views with their sizes and sums, and the step times are in the record of
-the release 1.0 run in runs/. Commits after 1e73cda record the release's
-figures and change no file that the build reads.
+on the tile, with every figure equal to release 1.0's but the bench's wall
+time (47.3 s). The clone had no lock folder beside it, so the lock item
+was not applicable there; it passed at both levels in the working
+checkout of the same commit. The top's whole run had passed 23 items
+(size, structure, design, grid, placement, crossings, equiv, macros, bench, power, coverage, electrical, parasitics, slack, corners, rtl, ir, gatesim, exceptions, clocks, constrained, sdc and lvs), with none failed, when this record was written, and was still
+running mutants, routing, DRC, levels, goals and record. Its DRC checks 314 windows of the die at about one a minute on this machine. Commit eec4679 is therefore not yet
+signed off at the top, and runs/signoff.csv still holds the figures of
+release 1.0. Every project check (53 results) and both floorplan checks
+passed on the clean run's build. The run record in runs/ gives the lines
+and figures so far, and the table of targets below them.
+
+Release 1.0 is commit 1e73cda, signed off on 2026-12-26 by its release
+run (record in runs/). It carries the two faults above, so it should not
+be integrated. No release has been cut from eec4679 yet: `make release`
+at eec4679 or later, after its recorded sign-off, cuts the next.
 
 Closed: the specification and review table, the reference model, the full
 RTL at its planned size, the testbench (twelve runs) with a directed frame
-for top mutant 4, the issue-slot check of one sample per cycle while the
-brick is resident, the tile and the top to GDS through scan and the ECO
-stage, designed clock trees, flat timing at both corners in both modes,
-the clock check at three corners, the layout pictures, the hand-off views
-and integration notes, and release 1.0 from one clean run.
+for top mutant 4 and checks of FRAME_CYCLES and of the valid outputs in
+reset, the issue-slot check of one sample per cycle while the brick is
+resident, the tile and the top to GDS through scan and the ECO stage,
+designed clock trees, flat timing at both corners in both modes, the
+clock check at three corners, the layout pictures, the hand-off views and
+integration notes, release 1.0 from one clean run, and CI's proof that
+the top's ECO netlist equals the RTL.
 
-Open: signoff/pending has no row, so no sign-off item is open at either
-level. The known limits of the release are listed in the integration
-notes (section 9); the main ones are these.
+Open: the top's whole sign-off run of commit eec4679 has not finished
+(above), so the current design is signed off at the tile only, and no
+release has been cut from it; signoff/pending has no row. The known limits are listed in the integration notes
+(section 9); the main ones are these.
 
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical
   timing view and stated power, and are estimates. The SRAM has no layout
@@ -100,17 +138,27 @@ notes (section 9); the main ones are these.
 - The kit has no LVS deck for ASAP7 (metal and vias are traced to the
   cells' pins), and the DRC deck runs on the windows that the sign-off
   command draws, not on the whole die.
-- The top's global route ends with 338 tracks of overflow after repair,
-  all around the pin channel between SRAMs 2 and 3 over the south-west
-  placement region; the detailed router closes it with no violation.
-  Five trials did not remove it without a cost (the overflow record in
-  runs/).
+- The top's global route ends with 510 tracks of overflow after repair in
+  top run 14 (338 in top run 13), all around the pin channel between
+  SRAMs 2 and 3 over the south-west placement region; the detailed router
+  closes it with no violation. Five trials on top run 13 did not remove it
+  without a cost (the overflow record in runs/).
 - Mutants 15 and 24 of the top move only the time of an event that the
   specification does not bound, and 1 and 10 change no output; section
   12.6 of the specification gives each reason.
-- The top's whole sign-off run needs about 35 GB and 2.3 hours, and must
-  run alone: with other jobs beside it the machine's out-of-memory killer
-  stopped one.
+- The twelve testbench runs took 45 to 49 s in the simulator on the
+  machine of this run, over the 40 s that the specification gives. The
+  testbench of release 1.0, on the mended RTL and the same machine, took
+  45.2 and 47.0 s, against 32.1 s on the machine of the release run, so
+  the machine and not the new checks sets the figure.
+- A frame's end test does not see a brick request still on a return
+  chain; the margin that keeps it safe in every run is not enforced by
+  the RTL (integration notes, section 9). This was found by reading the
+  RTL.
+- The top's whole sign-off run needs up to about 44 GB of memory in all
+  and must run alone: twice in this run a CI run beside it was stopped to
+  keep memory free. On this machine it takes over 2 hours before its DRC
+  windows are done.
 - Design review findings C3 to C6 (minor: a termination frame with a high
   threshold, and three throughput refinements that the workload run
   measures only as throughput) stay open, the assertion of finding R10
@@ -128,16 +176,18 @@ step that each one runs are given in tools/.
 Test command: `make check`, which CI runs through `.ci/run`. It checks the
 model, runs the sign-off command's function items at both levels, takes
 the tile to GDS and its views, the top to GDS and through its ECO stage,
-and runs the floorplan, early sign-off and equivalence checks. `make
+and runs the floorplan and early sign-off checks. It proves each level's
+synthesized netlist and the last netlist of its flow (the tile's final
+netlist, the top's after the ECO stage) equal to the RTL. `make
 signoff` builds both levels, runs the sign-off command whole on each, and
 then every project check (`make checks`), with each step's wall time and
 peak memory in build/signoff/times.txt. The top's whole run needs up to
-35 GB of memory and must run alone. `make handoff` then writes the
+about 44 GB of memory and must run alone. `make handoff` then writes the
 hand-off views of both levels from the same databases and reads each back
 (integration notes, section 10). `make release` runs `make signoff` under the sign-off
 command's release bars, then `make handoff`, and lists the views written
-with their sizes and SHA-256 sums in build/release/views.txt; it takes
-about 2 hours 45 minutes on eight threads. A release run compares its
+with their sizes and SHA-256 sums in build/release/views.txt; it took
+2 hours 45 minutes on eight threads for release 1.0. A release run compares its
 figures with runs/signoff.csv and does not write it: after a change that
 moves them, `make signoff SIGNOFF_FLAGS=--record` records them anew.
 
