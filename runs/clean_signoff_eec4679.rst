@@ -168,7 +168,7 @@ and they equal the committed ones, so the file is unchanged.
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS vre_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
-The top's whole run had not ended when this record was written. Its lines up to then are given below in the same way.
+The top's whole run had not ended when this record was written, and it was then stopped, because its DRC windows could not finish before the end of the session. Its lines up to then are given below in the same way.
 
 ::
 
