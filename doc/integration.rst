@@ -440,7 +440,8 @@ not a mode of the constraints, so it has been neither timed nor simulated.
 ==============
 
 The design at commit eec4679 carries the limits listed below.
-signoff/pending has no row. The tile is signed off at this commit; the
+signoff/pending holds one row, bench_seconds, for the testbench's wall
+time (last item below). The tile is signed off at this commit; the
 top's whole sign-off run had not ended when these notes were written
 (record of the clean sign-off run at commit eec4679), and release 1.0
 (commit 1e73cda) is the last design signed off at both levels.

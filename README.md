@@ -64,7 +64,7 @@ The clean sign-off run of commit eec4679 (top run 14, tile run 3
 rebuilt) has measured the figures below so far; the sign-off items that
 it has not finished at the top (mutants, routing, DRC, levels, goals and record) are open for this commit.
 
-| Target | Limit | Tile | Top | Source | Verdict |
+| Target | Limit | Tile | Top | Source, clean sign-off run at commit eec4679 | Verdict |
 |---|---|---|---|---|---|
 | Setup, slow corner (typical, fast) | 0 ps | +18.7 ps | +23.5 ps (+140.0, +187.5 ps) *est.* | slack item | pass |
 | Hold, fast corner (slow) | 0 ps | +6.1 ps | +1.1 ps (+15.8 ps) *est.* | slack item | pass |
@@ -80,7 +80,7 @@ it has not finished at the top (mutants, routing, DRC, levels, goals and record)
 | Issue slots, scan chains, four-state reset | every slot, every chain, no unknown | 8 of 8 chains | 100% of slots, 32 of 32 chains | project checks | pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, one branch point uncovered | coverage item | pass |
 | Mutants caught | 26 of 30 | 27 of 30 (18 of 20 control) | not finished | mutants item | open |
-| Testbench runtime, all twelve runs | 40 s | 47.3 s | 45.9 s | bench item | miss |
+| Testbench runtime, all twelve runs | 40 s | 47.3 s | 45.9 s | bench item; signoff/pending row bench_seconds | miss |
 | Hand-off views from one clean sign-off run | one run | 12 views, 11 read-back checks pass | 12 views, 11 read-back checks pass | make handoff on the run's build | pass |
 | SIGNOFF PASS at each level | PASS | SIGNOFF PASS (26 items) | not finished | whole runs | open |
 
@@ -129,7 +129,8 @@ the top's ECO netlist equals the RTL.
 
 Open: the top's whole sign-off run of commit eec4679 has not finished
 (above), so the current design is signed off at the tile only, and no
-release has been cut from it; signoff/pending has no row. The known limits are listed in the integration notes
+release has been cut from it. signoff/pending holds one row, bench_seconds,
+for the testbench's wall time over 40 s on this machine. The known limits are listed in the integration notes
 (section 9); the main ones are these.
 
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical
