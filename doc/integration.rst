@@ -476,8 +476,10 @@ top's whole sign-off run had not ended when these notes were written
   flight, but the RTL does not enforce that margin. This was found by
   reading the RTL and has not been seen to fail in a run.
 * The testbench catches 26 of 30 drawn mutants of the top (16 of 20 in
-  control logic) and 27 of 30 of the tile (18 of 20), at release 1.0 and,
-  for the tile, at commit eec4679. The survivors change
+  control logic) and 27 of 30 of the tile (18 of 20), at release 1.0 and
+  at commit eec4679 (the tile in its clean sign-off run, the top in the
+  function run of local CI at commit 5fb4e45, whose RTL and testbench are
+  those of eec4679). The survivors change
   no specified outcome, or only the cycle of an event that the
   specification does not bound (Deseronto-VRE specification, section
   12.6).

@@ -79,7 +79,7 @@ it has not finished at the top (mutants, routing, DRC, levels, goals and record)
 | Sustained workload | at least 0.5 | | 0.5178 (15,243 cycles) | bench item | pass |
 | Issue slots, scan chains, four-state reset | every slot, every chain, no unknown | 8 of 8 chains | 100% of slots, 32 of 32 chains | project checks | pass |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, one branch point uncovered | coverage item | pass |
-| Mutants caught | 26 of 30 | 27 of 30 (18 of 20 control) | not finished | mutants item | open |
+| Mutants caught | 26 of 30 | 27 of 30 (18 of 20 control) | 26 of 30 (16 of 20 control) in CI's function run at commit 5fb4e45, same RTL and testbench; the whole run's item did not finish | mutants item | pass |
 | Testbench runtime, all twelve runs | 40 s | 47.3 s | 45.9 s | bench item; signoff/pending row bench_seconds | miss |
 | Hand-off views from one clean sign-off run | one run | 12 views, 11 read-back checks pass | 12 views, 11 read-back checks pass | make handoff on the run's build | pass |
 | SIGNOFF PASS at each level | PASS | SIGNOFF PASS (26 items) | not finished | whole runs | open |
