@@ -27,8 +27,12 @@ from a fresh clone and read SIGNOFF PASS at both levels in one run each,
 under the sign-off command's release bars, with the same figures. Commit
 eec4679 then changed the top's RTL (FRAME_CYCLES and the valid outputs in
 reset) and the testbench; its clean sign-off run read SIGNOFF PASS on the
-tile, and the top's whole run had not ended when this table was last
-brought up to date. A row whose covering run has not been made stands as
+tile, and the top's whole run had not ended. The clean sign-off run at
+commit c23fc0c, with the same design, read SIGNOFF PASS on the tile again
+and passed every item of the top's whole run but levels, which failed
+because the tile's own run was made after the top's had started; every
+testbench run passes there on the RTL and on both netlists, with 0.518
+samples per tile per cycle. A row whose covering run has not been made stands as
 planned.
 
 1 First review

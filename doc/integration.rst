@@ -62,21 +62,22 @@ earliest flop                            483.3 ps   357.7 ps   283.1 ps   projec
 SRAM clock pins, 8 of 10                 427.9 to   321.8 to   259.4 to   project clock check
                                          450.0 ps   331.4 ps   268.2 ps
 flop skew                                95.1 ps    75.5 ps    66.8 ps    project clock check
-mean at the clk port registers           499.3 ps   372.3 ps   299.3 ps   clocks item, run 13 *
-mean at the lite_clk port registers      504.6 ps   374.2 ps   299.8 ps   clocks item, run 13 *
-port registers from their mean, clk      27.6 ps    21.9 ps    18.9 ps    clocks item, run 13 *
-port registers from their mean, lite     10.1 ps    8.0 ps     6.7 ps     clocks item, run 13 *
-clock slew at register pins, worst       not run    43.4 ps    not run    clocks item, run 13 *
+mean at the clk port registers           483.5 ps   358.3 ps   286.7 ps   clocks item
+mean at the lite_clk port registers      481.1 ps   355.7 ps   284.1 ps   clocks item
+port registers from their mean, clk      15.5 ps    15.5 ps    15.3 ps    clocks item
+port registers from their mean, lite     15.6 ps    13.4 ps    12.6 ps    clocks item
+clock slew at register pins, worst       not run    52.7 ps    not run    clocks item
 =======================================  =========  =========  =========  ============================
 
-Rows marked * are those of top run 13 in the release 1.0 run. The clocks
-item passed on top run 14 in the clean run at commit eec4679, whose
-figures stand in its report once the run has ended. The project's clock
+The project check's figures are those of the clean sign-off runs at
+commits eec4679 and c23fc0c, which agree; the clocks item's are those of
+the top's whole sign-off run at c23fc0c, in which the clocks item passed
+(the run failed its levels item only; README, section Sign-off). The project's clock
 check runs once at each corner, with that corner's libraries alone
 loaded. Its report lists the 20 earliest sinks, which hold
 8 of the 10 SRAM clock pins; the other two arrive later than those 20. The
 cap is met at the slow corner with 71.5 ps to spare. At that corner a block that balances to 650 ps clocks its
-registers 150.7 ps (top run 13) after the mean arrival at this block's clk port
+registers 166.5 ps (top run 14) after the mean arrival at this block's clk port
 registers. The SoC must either add that delay in front of the clk pin or
 time the paths between the blocks with the figures above.
 
@@ -319,9 +320,9 @@ and sets STATUS.start_ignored.
 
 The sign-off run takes the power of the sustained workload at the typical
 corner, with the activity of the workload run simulated without cell
-delays. The figures below are those of the release 1.0 run on top run 13;
-the power item passed on top run 14, and its figures stand in the report
-of the clean run at commit eec4679 once that run has ended. They are estimates, because each SRAM enters by the power
+delays. The figures below are those of top run 14, from the power item
+run on the build of the clean sign-off run at commit c23fc0c after the
+tile's whole run on that build (record of that run). They are estimates, because each SRAM enters by the power
 that its Liberty view and the sign-off configuration state (4 mW for each of
 the ten), each tile by the 11.4 mW of its own sign-off run (tile run 3,
 commit 1693152), and the activity leaves out glitches.
@@ -329,11 +330,11 @@ commit 1693152), and the activity leaves out glitches.
 =============================================  ==========
 Quantity                                       Value
 =============================================  ==========
-total                                          243.6 mW
+total                                          242.0 mW
 tiles and SRAMs                                180.6 mW
-top's own cells                                63.1 mW
-clock network of the top's own cells           18.8 mW
-energy of the workload run (12.2 us)           2,971 nJ
+top's own cells                                61.4 mW
+clock network of the top's own cells           18.3 mW
+energy of the workload run (12.2 us)           2,952 nJ
 =============================================  ==========
 
 Power at the slow and fast corners was not run.

@@ -128,3 +128,14 @@ equal release 1.0's byte for byte but for the GDS date stamps. The ECO stage gav
 routing leaves 510 tracks of overflow after repair, closed by the detailed
 router with no violation. The clean sign-off run at commit eec4679
 (record of that run) built it from a fresh clone.
+
+The clean sign-off run at commit c23fc0c, whose design is that of
+eec4679, rebuilt tile run 3 and top run 14 (the same final netlists and
+views but the GDS date stamps) and made the top's whole run first, with
+the tile's whole run beside it later (record of the clean sign-off run at
+c23fc0c). The tile read SIGNOFF PASS. The top passed every item but
+levels, which failed because the sign-off command had looked for the
+tile's own run before that run existed; the next whole run of the top
+must start after the tile's has ended. runs/signoff.csv took the top's
+figures of top run 14 from that run, and its power figure from the power
+item run alone after the tile's run.

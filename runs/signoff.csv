@@ -15,16 +15,16 @@ vre_tile,timed_endpoints,39274
 vre_tile,wire_length_um,249389
 vre_top,bench_cycles,15243
 vre_top,bench_samples_per_tile_cycle,0.5178
-vre_top,cell_area_um2,24333.8
+vre_top,cell_area_um2,24215.6
 vre_top,core_area_um2,152401
 vre_top,die_area_um2,154131
-vre_top,excepted_endpoints,8234
-vre_top,exceptions,15
-vre_top,hold_slack_ns,0.010297
-vre_top,max_delays_ns,5.7407
+vre_top,excepted_endpoints,8318
+vre_top,exceptions,17
+vre_top,hold_slack_ns,0.001068
+vre_top,max_delays_ns,7.2221
 vre_top,period_ns,0.7407
-vre_top,power_mw,243.621
-vre_top,setup_slack_ns,0.015118
-vre_top,synth_cells,117573
-vre_top,timed_endpoints,150408
-vre_top,wire_length_um,1.48411e+06
+vre_top,power_mw,242.033
+vre_top,setup_slack_ns,0.023483
+vre_top,synth_cells,117638
+vre_top,timed_endpoints,150540
+vre_top,wire_length_um,1.4895e+06
