@@ -34,7 +34,8 @@ power counted the tiles by their Liberty views alone, and its levels
 item, judged last, failed with "no run of its own has judged this GDS",
 although the tile's whole run on that GDS had read SIGNOFF PASS by then.
 ``make signoff`` runs the tile first, as the sign-off command's help on
-levels asks, and a top run started after the tile's does not meet this.
+levels asks, and a top run started after the tile's has ended is not
+affected.
 To let the levels item see the tile's run, the top's sign-off process was
 held (stopped by signal) from 13:28 UTC, with 301 of its 314 DRC windows
 done, until the tile's run ended at 14:18 UTC; the windows already started
@@ -65,13 +66,15 @@ top sign-off, whole                     14,665 s, of     33.9 GB
                                         which 2,982 s
                                         held
 tile sign-off, whole, beside the top    5,187 s          10.1 GB
+top power item alone, after the tile    1,200 s          8.6 GB
 project checks, beside the top          382 s            3.4 GB
 ======================================  ===============  ===========
 
 The peak memory is that of the largest process of each step, from GNU
 time. The top's sign-off process alone held 22 to 33 GB through its run,
-on a machine of 48 GB. Without the hold the top's run took about 11,700 s,
-its DRC (314 windows, four at a time) the last 2 hours of it.
+on a machine of 48 GB. Without the hold the top's run took about 11,700 s.
+Its DRC (314 windows, four at a time) ran beside the other items from the
+run's first half hour and alone for the last 77 minutes.
 
 2 Sign-off lines
 ================
