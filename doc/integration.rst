@@ -434,18 +434,21 @@ capture     0        1          100 MHz   one capture cycle between shifts
 With test_mode at 1, lite_clk follows clk and lite_clk_en is not used. In
 functional operation scan_en and test_mode must be held at 0. Sign-off
 times shift mode at 100 MHz at the slow, typical and fast corners, with the
-worst hold at +1.1 ps (fast) and setup at +4,332.8 ps (slow) on top run 14. Capture is
+worst hold at +1.1 ps (fast) and setup at +4,251.2 ps (slow) on top run 14
+(slack item of the top's whole run at commit c23fc0c). Capture is
 not a mode of the constraints, so it has been neither timed nor simulated.
 
 9 Known limits
 ==============
 
 The design at commit eec4679 carries the limits listed below.
-signoff/pending holds one row, bench_seconds, for the testbench's wall
-time (last item below). The tile is signed off at this commit; the
-top's whole sign-off run had not ended when these notes were written
-(record of the clean sign-off run at commit eec4679), and release 1.0
-(commit 1e73cda) is the last design signed off at both levels.
+signoff/pending holds two rows: bench_seconds, for the testbench's wall
+time (last item below), and vre_top:levels, for the levels item that
+failed in the top's whole run of the clean sign-off run at commit
+c23fc0c, because that run started before the tile's own whole run
+existed. The tile is signed off at this design; the top's whole run
+passed every other item, and release 1.0 (commit 1e73cda) is the last
+design signed off at both levels.
 
 * The SRAM has a typical timing view only. Its arcs are derated by 10%
   early and late at every corner, and every path through an SRAM is an

@@ -56,6 +56,10 @@ differ in their date stamps and have the same sizes. The layout figures in
 the record of the clean run at eec4679 (top run 14: WNS +18.5 ps, hold
 +6.4 ps, 157,939 cells, 510 tracks of global-route overflow after repair,
 11 ECO swaps, no detailed-route violation) therefore hold here.
+The picture below (``make picture-top``, drawn from the DEF of top run
+14 with no wiring) is of this layout.
+
+.. image:: vre_top.png
 
 ======================================  ===============  ===========
 Step                                    Wall time        Peak memory
@@ -325,7 +329,8 @@ The top is not signed off by this run: levels failed, and the power item
 did not count the tiles' power, because the tile's whole run was made
 after the top's had started. The next whole run of the top must start
 after the tile's has ended on the same build, as ``make signoff`` and
-``make release`` do. No release run was made of this commit. Power at
+``make release`` do. The failed levels item stands in signoff/pending as the row
+vre_top:levels, to be removed before that run. No release run was made of this commit. Power at
 the slow and fast corners and capture mode were not run, as in release
 1.0. The testbench gaps listed in the record of the clean run at eec4679
 stay open.
