@@ -442,11 +442,11 @@ not a mode of the constraints, so it has been neither timed nor simulated.
 ==============
 
 The design at commit eec4679 carries the limits listed below.
-signoff/pending holds two rows: bench_seconds, for the testbench's wall
-time (last item below), and vre_top:levels, for the levels item that
-failed in the top's whole run of the clean sign-off run at commit
-c23fc0c, because that run started before the tile's own whole run
-existed. The tile is signed off at this design; the top's whole run
+signoff/pending holds one row: bench_seconds, for the testbench's wall
+time (last item below). The levels item failed in the top's whole run of
+the clean sign-off run at commit c23fc0c, because that run started before
+the tile's own whole run existed; a whole run that starts after the
+tile's judges it again. The tile is signed off at this design; the top's whole run
 passed every other item, and release 1.0 (commit 1e73cda) is the last
 design signed off at both levels.
 

@@ -87,7 +87,7 @@ agree in every figure that both measured.
 | DRC on the drawn windows, routing | 0 | 0, 0 | 0 on 314 windows, 0 opens, shorts or violations | drc and routing items | pass |
 | Testbench runtime, all twelve runs | 40 s | 47.3 s (clean run at eec4679) | 45.9 s (clean run at eec4679) | bench item; signoff/pending row bench_seconds | miss |
 | Hand-off views from one clean sign-off run | one run | 12 views, 11 read-back checks pass | 12 views, 11 read-back checks pass | make handoff on the run's build | pass |
-| SIGNOFF PASS at each level | PASS | SIGNOFF PASS (27 items) | SIGNOFF FAIL: levels failed, every other item passed | whole runs; signoff/pending row vre_top:levels | open |
+| SIGNOFF PASS at each level | PASS | SIGNOFF PASS (27 items) | SIGNOFF FAIL: levels failed, every other item passed | whole runs at c23fc0c; a release run to judge the top again | open |
 
 Cell counts at synthesis in release 1.0 are 27,568 a tile and 117,573 at
 the top (as the sign-off command counts them), 365,704 with nine tiles, against the planned
@@ -133,8 +133,7 @@ checks (53 of 53 pass) and views (22 read-back checks pass).
 Release 1.0 is commit 1e73cda, signed off on 2026-12-26 by its release
 run (record in runs/). It carries the two faults above, so it should not
 be integrated. No release has been cut from the current design yet:
-`make release` at this commit or later, with the row vre_top:levels
-first removed from signoff/pending, cuts the next, and its top run
+`make release` at this commit or later cuts the next, and its top run
 also gives the top's sign-off (about 4 hours on the machine of these
 runs, alone).
 
@@ -150,12 +149,11 @@ the top's ECO netlist equals the RTL.
 
 Open: the top's sign-off of the current design (its whole run at c23fc0c
 failed levels only, above), so the current design is signed off at the
-tile only, and no release has been cut from it. signoff/pending holds two
-rows: bench_seconds, for the testbench's wall time over 40 s on this
-machine, and vre_top:levels, for the levels item that failed in the top's
-whole run at c23fc0c (above); the second is to be removed before the
-next whole run of the top, which starts after the tile's and is
-expected to pass it. The known limits are listed in the integration notes
+tile only, and no release has been cut from it. signoff/pending holds one
+row, bench_seconds, for the testbench's wall time over 40 s on this
+machine. The top's levels item, which failed at c23fc0c only through the
+order of the runs, is judged again by the next whole run of the top, which
+starts after the tile's. The known limits are listed in the integration notes
 (section 9); the main ones are these.
 
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical
