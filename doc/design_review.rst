@@ -141,8 +141,9 @@ The findings of the first review are listed below.
      - One pipelined divider per axis, at most 40 cycles a packet, with a
        descriptor queue.
      - workload, with an assertion that no free tile waits for a descriptor
-     - workload passes at commit a97a99e, the assertion is not yet
-       written
+     - workload passes; the descriptor-wait check of the specification,
+       section 12.5, fails on the RTL as built (1,837 tile cycles in which
+       a free tile waited behind ray setup), a listed miss
    * - R11
      - The kit's SRAM model ORs writes into the old word, so every first
        fill is unknown in netlist simulation.

@@ -1422,6 +1422,45 @@ first such slot, with the line below.
 
    [1577.680 ns] CHECK FAIL issue: tile (row 1, column 1) ray 0 left a bubble with its brick resident
 
+The same testbench top also checks the promise of section 4.3 that a tile
+does not wait for ray setup, with vre_tb_descriptor_check. It counts the
+packets and returned pixels of each tile from the scheduler's ports, as the
+scheduler does, so a tile is free when it is idle or can take a second
+descriptor. A free tile may wait two cycles (tile choice, then the column's
+valid register) for a complete descriptor. A violation is a cycle in which a
+free tile has waited longer while the descriptor at the head of the queue
+is incomplete and the frame still has packets to send, after the first
+fill (one descriptor for every tile and four more). Frame 0 of the workload
+run is judged. The check fails if it has any violation, if that frame does
+not end, or if no free tile was judged. Every run prints its waits, split
+into first fills, frame tails and waits behind ray setup. The results are
+listed below.
+
+==============================  ============  ===========  ================
+RTL                             Violating     Waits        Workload figure
+                                tile cycles
+==============================  ============  ===========  ================
+as built (queue of four)        1,837         50           0.5178
+queue of eight (trial copy)     0             0            0.5331
+no packet begun ahead           16,594        103          0.4590 (fails)
+division issued every 12th      93,310        119          0.3297 (fails)
+cycle
+==============================  ============  ===========  ================
+
+The RTL as built fails the check. Its queue counts the entries still in the
+dividers (about 52 cycles from a packet's start until its descriptor is
+complete) among its four, so the walk stops with four entries reserved while
+only one or two are complete. When several tiles come free within a few
+hundred cycles, the later ones wait, 904 of the 1,837 cycles with the tile
+idle. The first violation is shown below. The three trial copies changed
+vre_ray_scheduler only (QUEUE set to 8; a packet begun only when no entry is
+reserved; the dividers fed one ray every 12 cycles) and were kept outside
+the repository.
+
+::
+
+   [1687.940 ns] descriptor wait: tile (row 2, column 2) free for 3 cycles with the queue empty, cycle 1967 of the frame, 16 of 128 packets sent
+
 12.6 Coverage and mutants
 -------------------------
 

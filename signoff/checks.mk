@@ -253,10 +253,13 @@ check-xreset-tile:
 # The issue-slot testbench wraps the sign-off testbench and watches every
 # tile's issue slots. It runs every run of the sign-off testbench, and its
 # workload run counts the slots whose ray was active with its brick resident
-# against those that issued, which must be all of them.
+# against those that issued, which must be all of them. The same runs watch
+# the tiles that wait for a descriptor, and frame 0 of the workload run fails
+# if ray setup keeps a free tile waiting.
 ISSUE_SLOT_RUNS  := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("designs/vre_top.json"))["bench"]["plusargs"]))')
 ISSUE_SLOT_FILES := $(SRAM_MODEL) $(CELL_MODELS) $(TOP_RTL) \
-                    $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vre_top.json"))["bench"]["files"]))') tb/vre_tb_issue_check.sv tb/vre_tb_issue_slots.sv
+                    $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vre_top.json"))["bench"]["files"]))') tb/vre_tb_issue_check.sv \
+                    tb/vre_tb_descriptor_check.sv tb/vre_tb_issue_slots.sv
 ISSUE_SLOT_DIR   := $(CHECKS)/vre_top/issue_slots
 
 define issue_slot_check
@@ -272,6 +275,9 @@ done; \
 share=$$(sed -n 's/^resident slots issued [0-9]* of [0-9]*, \([0-9.]*\)%$$/\1/p' $(ISSUE_SLOT_DIR)/workload.log); \
 if [ "$$share" = "100.00" ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 echo "CHECK issue_slots_resident_share $${share:-none} 100.00 $$verdict"; \
+waits=$$(sed -n 's/^descriptor wait of frame 0: .*, \([0-9]*\) violating tile cycles .*/\1/p' $(ISSUE_SLOT_DIR)/workload.log); \
+if grep -q '^descriptor wait verdict PASS$$' $(ISSUE_SLOT_DIR)/workload.log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+echo "CHECK descriptor_wait_workload $${waits:-none} 0 $$verdict"; \
 exit $$status
 endef
 

@@ -49,7 +49,7 @@ with open(icg_model, "w") as model:
 files = [os.path.join(rtl, "models", "fakeram_256x128.v")]
 files += [source(path) for path in design["files"]]
 files += [source(path) for path in design["bench"]["files"]]
-files += [os.path.join(ROOT, "tb", "vre_tb_issue_check.sv"), os.path.join(ROOT, "tb", "vre_tb_issue_slots.sv")]
+files += [os.path.join(ROOT, "tb", name) for name in ("vre_tb_issue_check.sv", "vre_tb_descriptor_check.sv", "vre_tb_issue_slots.sv")]
 
 with open(os.path.join(args.out, "files.f"), "w") as listing:
     listing.write("\n".join(files) + "\n")

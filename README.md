@@ -187,9 +187,17 @@ starts after the tile's. The known limits are listed in the integration notes
   same build has ended.
 - Design review findings C3 to C6 (minor: a termination frame with a high
   threshold, and three throughput refinements that the workload run
-  measures only as throughput) stay open, the assertion of finding R10
-  that no free tile waits for a descriptor is not written, and C2 has no
-  directed run at every cycle offset; the review table in doc/ gives each.
+  measures only as throughput) stay open, and C2 has no directed run at
+  every cycle offset; the review table in doc/ gives each.
+- The descriptor-wait check of design review finding R10 (specification,
+  section 12.5) fails on the RTL: in frame 0 of the workload run a free
+  tile waits behind ray setup for 1,837 tile cycles, against the
+  specification's section 4.3, because the descriptor queue counts the
+  entries still in the dividers among its four. A trial copy with a queue
+  of eight passed the check and gave 0.5331 samples per tile per cycle.
+  The check is a project check of `make checks`, so `make signoff` and
+  `make release` fail on it from this commit on; signoff/pending lists
+  it as descriptor_wait.
 
 The specification, interface, integration notes and review table are in
 doc/, the reference model in model/, the RTL in rtl/, the testbench in tb/,
