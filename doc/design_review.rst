@@ -32,7 +32,9 @@ commit c23fc0c, with the same design, read SIGNOFF PASS on the tile again
 and passed every item of the top's whole run but levels, which failed
 because the tile's own run was made after the top's had started; every
 testbench run passes there on the RTL and on both netlists, with 0.518
-samples per tile per cycle. A row whose covering run has not been made stands as
+samples per tile per cycle. The release 1.1 run at commit 8523ae8 rebuilt
+that design from a fresh clone and read SIGNOFF PASS at both levels under
+the release bars, with the same figures. A row whose covering run has not been made stands as
 planned.
 
 1 First review

@@ -13,14 +13,14 @@ programmed through an AXI4-Lite slave. It never writes DRAM. The ports and
 registers are specified in the Deseronto-VRE interface, and the formats in
 the Deseronto-VRE specification.
 
-Every figure below names the run that measured it. The layout is top run 14
-(commit eec4679) with nine copies of tile run 3. The clean sign-off run at
-commit eec4679 (its run record in runs/) built both from a fresh clone,
-and the sign-off and project-check figures come from that run unless a
-row says otherwise. The README's table of targets compares the same run
-with every target. Release 1.0 (commit 1e73cda) is the layout of top run
-13, whose RTL lacks the reset and FRAME_CYCLES behaviour of section 2 and
-the interface.
+Every figure below names the run that measured it. Release 1.1 (commit
+8523ae8) is the layout of top run 14 with nine copies of tile run 3. Its
+release run (run record in runs/) built both from a fresh clone and
+signed off both levels, and the sign-off and project-check figures come
+from that run unless a row says otherwise. The README's table of targets
+compares the same run with every target. Release 1.0 (commit 1e73cda) is
+the layout of top run 13, whose RTL lacks the reset and FRAME_CYCLES
+behaviour of section 2 and the interface.
 
 1 Clocks
 ========
@@ -69,10 +69,9 @@ port registers from their mean, lite     15.6 ps    13.4 ps    12.6 ps    clocks
 clock slew at register pins, worst       not run    52.7 ps    not run    clocks item
 =======================================  =========  =========  =========  ============================
 
-The project check's figures are those of the clean sign-off runs at
-commits eec4679 and c23fc0c, which agree; the clocks item's are those of
-the top's whole sign-off run at c23fc0c, in which the clocks item passed
-(the run failed its levels item only; README, section Sign-off). The project's clock
+The project check's and the clocks item's figures are those of the
+release 1.1 run, and equal those of the clean sign-off runs at commits
+eec4679 and c23fc0c on the same layout. The project's clock
 check runs once at each corner, with that corner's libraries alone
 loaded. Its report lists the 20 earliest sinks, which hold
 8 of the 10 SRAM clock pins; the other two arrive later than those 20. The
@@ -320,12 +319,11 @@ and sets STATUS.start_ignored.
 
 The sign-off run takes the power of the sustained workload at the typical
 corner, with the activity of the workload run simulated without cell
-delays. The figures below are those of top run 14, from the power item
-run on the build of the clean sign-off run at commit c23fc0c after the
-tile's whole run on that build (record of that run). They are estimates, because each SRAM enters by the power
+delays. The figures below are those of top run 14 in the release 1.1
+run. They are estimates, because each SRAM enters by the power
 that its Liberty view and the sign-off configuration state (4 mW for each of
-the ten), each tile by the 11.4 mW of its own sign-off run (tile run 3,
-commit 1693152), and the activity leaves out glitches.
+the ten), each tile by the 11.4 mW of its own sign-off run in the same
+release run, and the activity leaves out glitches.
 
 =============================================  ==========
 Quantity                                       Value
@@ -349,8 +347,7 @@ grid and bumps are outside these figures. The worst drops, at 0.70 V, are
 listed below.
 
 ====  =======================  ========================  ============  ============
-Net   Top (top run 14)         Tile (tile run 3,         Sum of both   Left of 3%
-                                commit 1693152)
+Net   Top (top run 14)         Tile (tile run 3)         Sum of both   Left of 3%
 ====  =======================  ========================  ============  ============
 VDD   7.94 mV, 1.13%           1.11 mV, 0.16%            1.29%         1.71%
 VSS   9.73 mV, 1.39%           1.32 mV, 0.19%            1.58%         1.42%
@@ -441,14 +438,17 @@ not a mode of the constraints, so it has been neither timed nor simulated.
 9 Known limits
 ==============
 
-The design at commit eec4679 carries the limits listed below.
-signoff/pending holds one row: bench_seconds, for the testbench's wall
-time (last item below). The levels item failed in the top's whole run of
-the clean sign-off run at commit c23fc0c, because that run started before
-the tile's own whole run existed; a whole run that starts after the
-tile's judges it again. The tile is signed off at this design; the top's whole run
-passed every other item, and release 1.0 (commit 1e73cda) is the last
-design signed off at both levels.
+Release 1.1 (commit 8523ae8) is signed off at both levels and carries the
+limits listed below. signoff/pending holds one row, descriptor_wait, for
+the first of them.
+
+* A free tile can wait for a descriptor behind ray setup, against the
+  Deseronto-VRE specification, section 4.3. The descriptor-wait check of
+  section 12.5 of that specification, added after release 1.1, counts
+  1,837 such tile cycles in frame 0 of the workload run on the release's
+  RTL, 904 of them with the tile idle. The workload still gives 0.5178
+  samples per tile per cycle; a trial copy with a descriptor queue of
+  eight gave 0.5331 and passed the check.
 
 * The SRAM has a typical timing view only. Its arcs are derated by 10%
   early and late at every corner, and every path through an SRAM is an
@@ -462,7 +462,7 @@ design signed off at both levels.
 * Equivalence of the final netlist with the RTL is proved with scan_en and
   test_mode at 0, and scan outputs are not compared. Some compare points
   rest on 20,000 random cycles instead of a proof (at the top 28 of
-  108,425 in the clean run at commit eec4679).
+  108,425 in the release 1.1 run).
 * Capture mode is neither timed nor simulated (section 8), and power was
   taken at the typical corner only.
 * Global routing of top run 14 leaves 538 tracks of overflow, 510 after
@@ -480,22 +480,19 @@ design signed off at both levels.
   flight, but the RTL does not enforce that margin. This was found by
   reading the RTL and has not been seen to fail in a run.
 * The testbench catches 26 of 30 drawn mutants of the top (16 of 20 in
-  control logic) and 27 of 30 of the tile (18 of 20), at release 1.0 and
-  at commit eec4679 (the tile in its clean sign-off run, the top in the
-  function run of local CI at commit 5fb4e45, whose RTL and testbench are
-  those of eec4679). The survivors change
+  control logic) and 27 of 30 of the tile (18 of 20), in the release 1.1
+  run as in release 1.0's. The survivors change
   no specified outcome, or only the cycle of an event that the
   specification does not bound (Deseronto-VRE specification, section
   12.6).
 * The top's whole sign-off run needs up to about 44 GB of memory and must
-  run with no other large job beside it. It took 2.2 hours on the machine
-  of the release run. On the machine of the clean run at commit eec4679 it
-  had not ended after 2 hours, with its DRC windows passing at about one a
-  minute.
-* The twelve testbench runs took 45 to 49 s in the simulator on the
-  machine of the clean run at commit eec4679, over the 40 s of the
-  specification (section 12.4); the testbench of release 1.0 took as long
-  there.
+  run with no other large job beside it. It took 2 hours 18 minutes in the
+  release 1.1 run, and about 3 hours 15 minutes on the slower machine of
+  the clean runs at commits eec4679 and c23fc0c.
+* The twelve testbench runs took 33.4 s at the tile and 35.1 s at the top
+  in the release 1.1 run, within the 40 s of the specification (section
+  12.4), but 45 to 51 s on the machine of the clean runs at commits
+  eec4679 and c23fc0c.
 
 10 Hand-off views
 =================
@@ -586,9 +583,8 @@ therefore land on them, or the drop must be measured again.
 
 After writing, ``make handoff`` reads every view back in a tool that uses
 it and prints one result line a view. The target fails if any check fails.
-The checks and their figures from ``make handoff`` on the build of the
-clean sign-off run at commit eec4679, on tile run 3 and top run 14, are
-listed below; all 22 passed.
+The checks and their figures from ``make handoff`` in the release 1.1
+run, on tile run 3 and top run 14, are listed below; all 22 passed.
 
 =================  ====================================================  ==================  ==================
 View               Check                                                 vre_tile            vre_top

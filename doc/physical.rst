@@ -408,7 +408,9 @@ clone and read SIGNOFF PASS, 28 items, under the release bars, with the
 same figures. The clean sign-off run at commit eec4679, whose top RTL
 changed but not the tile's, rebuilt it again and read SIGNOFF PASS, 26
 items (lock not applicable in the clone), with every figure the same but
-the testbench's wall time.
+the testbench's wall time. The release 1.1 run at commit 8523ae8 rebuilt
+it once more and read SIGNOFF PASS, 28 items, under the release bars,
+with the same figures.
 
 8.2 History: closure of the five-slot RTL
 -----------------------------------------

@@ -440,13 +440,12 @@ region's traffic meets the SRAM row at one pin channel, and the record of
 the top's global-route overflow gives its map and the attempts to remove
 it on top run 13.
 
-The clean sign-off runs at commits eec4679 and c23fc0c built this layout
-from fresh clones. In the run at c23fc0c the sign-off command's whole run
-on it passed every item but levels (slack, clocks, IR, routing with no
-violation, DRC on 314 windows with none), and levels failed only because
-the tile's own run was made after the top's had started (record of that
-run). Every project check passed on it. Top run 13, the layout of release 1.0, read SIGNOFF
-PASS in the release 1.0 run at commit 1e73cda, 30 items, and its figures
-stand against their targets in the README's table of targets. The record
+Top run 14 is the layout of release 1.1. The release 1.1 run at commit
+8523ae8 built it from a fresh clone and read SIGNOFF PASS, 30 items,
+under the release bars, with every project check passing (record of
+that run), and its figures stand against their targets in the README's
+table of targets. The clean sign-off runs at commits eec4679 and c23fc0c
+had built the same layout before. Top run 13, the layout of release 1.0,
+read SIGNOFF PASS in the release 1.0 run at commit 1e73cda, 30 items. The record
 of top run 13 gives that run, and the records of top runs 5 to 12 the
 layouts before it.

@@ -1242,9 +1242,8 @@ tile is tested where it stands. The workload run prints
 FIGURE samples_per_tile_cycle, the composited samples of the case divided by
 3 x TILE_ROWS x FRAME_CYCLES. Each run has a watchdog. All twelve runs
 together are meant to take under 40 seconds in the simulator; they took
-32.1 s in the release 1.0 run, and 45 to 49 s on the slower machine of the
-clean run at commit eec4679, where the testbench of release 1.0 took as
-long. In every run a monitor
+35.1 s in the release 1.1 run, and 45 to 51 s on the slower machine of the
+clean runs at commits eec4679 and c23fc0c. In every run a monitor
 fails m_axi_arvalid or m_axis_tvalid if it is not 0 at a clk edge that
 samples rst_n low, and s_axil_bvalid or s_axil_rvalid likewise at a
 lite_clk edge that samples lite_rst_n low. FRAME_CYCLES is read after every

@@ -27,8 +27,9 @@ top 11     top     ECO        +6.1       0         +5.7     500       0      22,
 top 12     top     ECO        +14.0      0         +11.0    650       0      24,696       cc4d34a
 top 13     top     ECO        +20.0      0         +10.4    868       0      24,557       274a44a
 clean      both    sign-off   +20.0      0         +10.4    868       0      24,557       e004b76
-release    both    sign-off   +20.0      0         +10.4    868       0      24,557       1e73cda
+rel 1.0    both    sign-off   +20.0      0         +10.4    868       0      24,557       1e73cda
 top 14     top     ECO        +18.5      0         +6.4     538       0      24,439       eec4679
+rel 1.1    both    sign-off   +18.5      0         +6.4     538       0      24,439       8523ae8
 =========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
 Tile run 1 took the three-slot tile from RTL to GDS on its designed
@@ -139,3 +140,12 @@ tile's own run before that run existed; the next whole run of the top
 must start after the tile's has ended. runs/signoff.csv took the top's
 figures of top run 14 from that run, and its power figure from the power
 item run alone after the tile's run.
+
+Release 1.1 is commit 8523ae8, whose design is that of eec4679. A fresh
+clone of it ran ``make release`` on an empty build folder (record of the
+release 1.1 run). It rebuilt tile run 3 and top run 14 with the same
+netlists, DEFs and views as the clean sign-off run at c23fc0c, both levels
+read SIGNOFF PASS under the release bars with the record item comparing
+every main figure with runs/signoff.csv, levels passed on the tile's run
+of the same build, every project check passed, and the 22 read-back
+checks of the views passed.
