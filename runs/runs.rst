@@ -149,3 +149,9 @@ read SIGNOFF PASS under the release bars with the record item comparing
 every main figure with runs/signoff.csv, levels passed on the tile's run
 of the same build, every project check passed, and the 22 read-back
 checks of the views passed.
+
+The descriptor-wait check of design review finding R10, added at commit
+ec10f07, fails on the RTL of release 1.1 with 1,837 tile cycles in which a
+free tile waits behind ray setup (record of the descriptor-wait check).
+A trial copy with a descriptor queue of eight passed it and laid out with
+the same setup slack, but was not signed off.

@@ -61,8 +61,8 @@ and are estimates.
 | Exit 3 | Sustained run meets the throughput target | at least 0.5 | | 0.5178 | release run, commit 8523ae8 | pass |
 | Exit 4 | Hand-off views from one clean sign-off run | one run | 12 views written and read back (11 checks) | 12 views written and read back (11 checks) | release run, commit 8523ae8, make handoff inside make release | pass |
 
-Cell counts at synthesis are 27,568 a tile and 117,638 at the top (as the
-sign-off command counts them), 365,417 with nine tiles, against the
+Cell counts at synthesis in the release run are 27,568 a tile and 117,638
+at the top (as the sign-off command counts them), 365,417 with nine tiles, against the
 planned 320,000; TILE_ROWS stays 3.
 
 ## Sign-off
@@ -109,11 +109,13 @@ these.
 
 - The descriptor-wait check of design review finding R10 (specification,
   section 12.5) fails on the RTL of release 1.1: in frame 0 of the
-  workload run a free tile waits behind ray setup for 1,837 tile cycles,
-  against the specification's section 4.3, because the descriptor queue
-  counts the entries still in the dividers among its four. A trial copy
-  with a queue of eight passed the check and gave 0.5331 samples per tile
-  per cycle. The check is a project check of `make checks`, so `make
+  workload run a free tile waits behind ray setup for 1,837 tile cycles
+  (`make check-issue-slots` at commit ec10f07), against the
+  specification's section 4.3, because the descriptor queue counts the
+  entries still in the dividers among its four. A trial copy with a queue
+  of eight, not in the repository, passed the check, gave 0.5331 samples
+  per tile per cycle and laid out with the release's setup slack (record
+  of the descriptor-wait check in runs/). The check is a project check of `make checks`, so `make
   signoff` and `make release` fail on it until the queue is mended.
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical
   timing view and stated power, and are estimates. The SRAM has no layout
@@ -126,9 +128,10 @@ these.
   SRAMs 2 and 3 over the south-west placement region; the detailed router
   closes it with no violation. Five trials on top run 13 did not remove it
   without a cost (the overflow record in runs/).
-- Mutants 15 and 24 of the top move only the time of an event that the
-  specification does not bound, and 1 and 10 change no output; section
-  12.6 of the specification gives each reason.
+- Of the top's mutants in the release run, 15 and 24 survive because
+  they move only the time of an event that the specification does not
+  bound, and 1 and 10 because they change no output; section 12.6 of the
+  specification gives each reason.
 - The twelve testbench runs took 33.4 s and 35.1 s in the release run,
   under the specification's 40 s, but 45 to 51 s on the machine of the
   clean runs at eec4679 and c23fc0c; the figure follows the machine.
@@ -137,8 +140,8 @@ these.
   the RTL (integration notes, section 9). This was found by reading the
   RTL.
 - The top's whole sign-off run needs up to about 44 GB of memory in all
-  and must run alone beside at most small jobs; the sign-off process
-  itself holds up to 35 GB. It took 2 hours 18 minutes in the release
+  (clean sign-off run at c23fc0c) and must run alone beside at most small
+  jobs; the sign-off process itself held 35.3 GB in the release run. It took 2 hours 18 minutes in the release
   run, and it must start after the tile's whole run on the same build
   has ended.
 - Design review findings C3 to C6 (minor: a termination frame with a high
