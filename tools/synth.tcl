@@ -59,6 +59,10 @@ set_design_rules -same_polarity
 
 set_clock_gating -min_bits 3
 
+# The scheduler's descriptor queue (one entry a tile, up to 6,912 bits at
+# four rows) is built from registers and passes the default limit.
+set_memory_limit 8192
+
 read_rtl -top $top -language 1800-2017 {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
