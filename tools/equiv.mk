@@ -56,3 +56,7 @@ endef
 # cells' specify blocks off
 simulate = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS) --seed 1 \
            --top $(1) $(3) > $(2) 2>&1
+
+# $(call sim_parameter,NAME,VALUE) sets a parameter of the simulated top,
+# for the third argument of simulate
+sim_parameter = -G $(1)=$(2)
