@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module vre_tb;
+module vre_tb #(
+  parameter int TILE_ROWS = 3
+);
 
   import vre_tb_pkg::*;
 
@@ -18,6 +20,7 @@ module vre_tb;
   localparam int RAYS              = 8;
   localparam int BRICK_SLOTS       = 5;
   localparam real LEAST_SAMPLES    = 0.5;
+  localparam int CLAIMED_ROWS      = 3;
   localparam int QUIET_CYCLES      = 32;
   localparam int LONG_QUIET_CYCLES = 100;
   localparam int STALL_LEAD_STOP   = 600;
@@ -97,7 +100,9 @@ module vre_tb;
   logic         irq;
   logic [31:0]  scan_out;
 
-  vre_top dut (
+  vre_top #(
+    .TILE_ROWS (TILE_ROWS)
+  ) dut (
     .clk            (clk),
     .lite_clk_en    (lite_clk_en),
     .rst_n          (rst_n),
@@ -1259,11 +1264,18 @@ module vre_tb;
       abandon_run($sformatf("frame 0 of case %s is not the sustained workload", case_name));
     run_frame(0, 1);
     read_register(REG_PARAMS, params);
+    if (int'(params[7:0]) != TILE_ROWS)
+      fail("register", $sformatf("PARAMS reads 0x%08h with TILE_ROWS %0d", params, TILE_ROWS));
     tiles = int'(params[7:0]) * int'(params[15:8]);
     if (tiles == 0 || last_frame_cycles == 0)
       abandon_run("no throughput figure, PARAMS or FRAME_CYCLES reads 0");
     samples_per_tile_cycle = real'(frame_setup[0][5]) / (real'(tiles) * real'(last_frame_cycles));
-    if (samples_per_tile_cycle < LEAST_SAMPLES)
+
+    // The throughput is claimed at the built size only
+    if (TILE_ROWS != CLAIMED_ROWS)
+      $display("throughput bar of %0.1f not applied at TILE_ROWS %0d, since it is claimed at %0d rows only",
+               LEAST_SAMPLES, TILE_ROWS, CLAIMED_ROWS);
+    else if (samples_per_tile_cycle < LEAST_SAMPLES)
       fail("throughput", $sformatf("%0.4f samples per tile per cycle, below the required %0.1f",
                                    samples_per_tile_cycle, LEAST_SAMPLES));
     $display("tiles %0d, composited samples %0d", tiles, frame_setup[0][5]);
@@ -1295,7 +1307,7 @@ module vre_tb;
       if (address != REG_CONTROL && address != REG_PARAMS && is_mapped(8'(address)))
         expect_register(8'(address), 32'd0, "reset value");
     read_register(REG_PARAMS, data);
-    if (data[31:16] != 0 || data[15:8] != 8'd3 || data[7:0] < 8'd2 || data[7:0] > 8'd4)
+    if (data[31:16] != 0 || data[15:8] != 8'd3 || data[7:0] != 8'(TILE_ROWS))
       fail("register", $sformatf("PARAMS reads 0x%08h", data));
     expect_register(REG_CONTROL, 32'd0, "CONTROL reads 0");
 
@@ -1341,7 +1353,7 @@ module vre_tb;
     read_register(REG_PARAMS, params);
     tiles   = int'(params[7:0]) * int'(params[15:8]);
     packets = image_width(repeated) * image_height(repeated) / 8;
-    same    = image_width(single) * image_height(single) == 8 && packets > 1 && packets <= tiles;
+    same    = image_width(single) * image_height(single) == 8 && packets > 1;
     for (int address = 'h10; address < 'hC4; address += 4)
       if (address != REG_IMAGE_DIM && (address < 'h60 || address >= 'h80))
         same &= frame_regs[single][address / 4] == frame_regs[repeated][address / 4]
@@ -1349,6 +1361,9 @@ module vre_tb;
     if (!same)
       abandon_run($sformatf("frames %0d and %0d of case %s are not one packet and its copies on %0d tiles",
                             single, repeated, case_name, tiles));
+    if (packets > tiles)
+      abandon_run($sformatf("frame %0d of case %s has %0d packets for %0d tiles, so the bound cannot be judged",
+                            repeated, case_name, packets, tiles));
     $display("one packet in %0d cycles, %0d packets side by side in %0d cycles", cycles_of_frame[single], packets,
              cycles_of_frame[repeated]);
     if (2 * cycles_of_frame[repeated] > 3 * cycles_of_frame[single])
