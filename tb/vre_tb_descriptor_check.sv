@@ -7,8 +7,7 @@
 module vre_tb_descriptor_check
   import vre_pkg::COLUMNS, vre_pkg::ROW_W;
 #(
-  parameter int ROWS  = 3,
-  parameter int QUEUE = 4
+  parameter int ROWS = 3
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -17,8 +16,8 @@ module vre_tb_descriptor_check
   input  logic [9:0]               image_width,
   input  logic [9:0]               image_height,
 
-  input  logic [QUEUE-1:0]         queue_valid,
-  input  logic [$clog2(QUEUE)-1:0] head_entry,
+  input  bit                       head_ready,
+  input  int                       complete_entries,
   input  logic [COLUMNS-1:0]       desc_valid,
   input  logic [COLUMNS-1:0]       desc_taken,
   input  logic [ROW_W-1:0]         desc_row,
@@ -34,13 +33,18 @@ module vre_tb_descriptor_check
   // is taken onto its column bus. A violation is a cycle in which a free tile
   // has waited more than DISPATCH_CYCLES while the descriptor at the head of
   // the queue is incomplete and the frame has packets left to send, after
-  // the first fill (one descriptor for every tile and QUEUE more).
+  // the first fill (one descriptor for every tile and FILL_AHEAD more).
   //
   // Two cycles pass between a tile coming free and a complete descriptor
   // being taken for it (tile choice, then the column's valid register). The
   // bus stages add the same latency whatever the queue holds, and a brick or
   // FRAME message on the column holds up only a descriptor that is complete.
   localparam int DISPATCH_CYCLES = 2;
+
+  // The first fill counts four descriptors ahead whatever depth the
+  // scheduler's queue has, so a deeper queue cannot lengthen the stretch
+  // that goes unjudged.
+  localparam int FILL_AHEAD      = 4;
   localparam int TILES           = COLUMNS * ROWS;
   localparam int REPORTED        = 5;
 
@@ -55,6 +59,7 @@ module vre_tb_descriptor_check
   bit wait_failed [COLUMNS][ROWS];
 
   bit in_frame    = 0;
+  bit filled      = 0;
   int sent        = 0;
   int packet_sum  = 0;
   int frame_cycle = 0;
@@ -87,7 +92,6 @@ module vre_tb_descriptor_check
 
   // Read at the falling edge, where every register has settled
   always @(negedge clk) begin
-    bit head_ready;
     bit first_fill;
     bit unfinished;
     bit taken;
@@ -95,8 +99,8 @@ module vre_tb_descriptor_check
     int taken_column;
     int arrival_row;
 
-    head_ready   = queue_valid[head_entry];
-    first_fill   = sent + $countones(queue_valid) < TILES + QUEUE;
+    filled       = filled || sent + complete_entries >= TILES + FILL_AHEAD;
+    first_fill   = !filled;
     unfinished   = sent < packet_sum;
     taken        = |(desc_valid & desc_taken);
     taken_column = 0;
@@ -165,7 +169,8 @@ module vre_tb_descriptor_check
 
     // Counts for the next cycle
     if (rst || frame_go) begin
-      sent = 0;
+      sent   = 0;
+      filled = 0;
       for (int column = 0; column < COLUMNS; column++) begin
         for (int row = 0; row < ROWS; row++) begin
           packets[column][row]     = 0;

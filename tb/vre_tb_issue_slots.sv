@@ -4,15 +4,16 @@
 
 `timescale 1ns/1ps
 
-module vre_tb_issue_slots;
+module vre_tb_issue_slots #(
+  parameter int ROWS = 3
+);
 
   import vre_pkg::COLUMNS;
   import vre_tb_pkg::fail;
 
-  // TILE_ROWS of vre_top as the testbench builds it
-  localparam int ROWS = 3;
-
-  vre_tb bench ();
+  vre_tb #(
+    .TILE_ROWS (ROWS)
+  ) bench ();
 
   // ---------------------------------------------------------------------------
   // Counting window
@@ -96,24 +97,26 @@ module vre_tb_issue_slots;
   // Only frame 0 of the workload run is judged. Ray setup may limit a frame
   // whose packets end within a few cycles, such as the workload run's second
   // frame, in which every ray misses. State 2 of u_frame_control is FRAME_RUN.
+  // The queue's depth is left to the scheduler, so only the head entry's
+  // state and the number of complete entries are passed on.
   vre_tb_descriptor_check #(
     .ROWS (ROWS)
   ) u_descriptor_check (
-    .clk           (bench.clk),
-    .rst           (bench.dut.u_ray_scheduler.rst),
-    .frame_go      (bench.dut.u_ray_scheduler.frame_go),
-    .frame_running (bench.dut.u_frame_control.state == 2'd2),
-    .image_width   (bench.dut.u_ray_scheduler.image_width),
-    .image_height  (bench.dut.u_ray_scheduler.image_height),
-    .queue_valid   (bench.dut.u_ray_scheduler.queue_valid),
-    .head_entry    (bench.dut.u_ray_scheduler.head_entry),
-    .desc_valid    (bench.dut.u_ray_scheduler.desc_valid),
-    .desc_taken    (bench.dut.u_ray_scheduler.desc_taken),
-    .desc_row      (bench.dut.u_ray_scheduler.desc_row),
-    .pixel_valid   (bench.dut.u_ray_scheduler.pixel_valid),
-    .pixel_row     (bench.dut.u_ray_scheduler.pixel_row),
-    .judging       (workload_run && bench.frames_checked == 0),
-    .verdict_due   (workload_run)
+    .clk              (bench.clk),
+    .rst              (bench.dut.u_ray_scheduler.rst),
+    .frame_go         (bench.dut.u_ray_scheduler.frame_go),
+    .frame_running    (bench.dut.u_frame_control.state == 2'd2),
+    .image_width      (bench.dut.u_ray_scheduler.image_width),
+    .image_height     (bench.dut.u_ray_scheduler.image_height),
+    .head_ready       (bench.dut.u_ray_scheduler.queue_valid[bench.dut.u_ray_scheduler.head_entry]),
+    .complete_entries ($countones(bench.dut.u_ray_scheduler.queue_valid)),
+    .desc_valid       (bench.dut.u_ray_scheduler.desc_valid),
+    .desc_taken       (bench.dut.u_ray_scheduler.desc_taken),
+    .desc_row         (bench.dut.u_ray_scheduler.desc_row),
+    .pixel_valid      (bench.dut.u_ray_scheduler.pixel_valid),
+    .pixel_row        (bench.dut.u_ray_scheduler.pixel_row),
+    .judging          (workload_run && bench.frames_checked == 0),
+    .verdict_due      (workload_run)
   );
 
   // ---------------------------------------------------------------------------
