@@ -255,12 +255,26 @@ check-xreset-tile:
 # workload run counts the slots whose ray was active with its brick resident
 # against those that issued, which must be all of them. The same runs watch
 # the tiles that wait for a descriptor, and frame 0 of the workload run fails
-# if ray setup keeps a free tile waiting.
+# if ray setup keeps a free tile waiting. The workload run is repeated at
+# the other accepted sizes, where the throughput bar does not apply.
 ISSUE_SLOT_RUNS  := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("designs/vre_top.json"))["bench"]["plusargs"]))')
 ISSUE_SLOT_FILES := $(SRAM_MODEL) $(CELL_MODELS) $(TOP_RTL) \
                     $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vre_top.json"))["bench"]["files"]))') tb/vre_tb_issue_check.sv \
                     tb/vre_tb_descriptor_check.sv tb/vre_tb_issue_slots.sv
 ISSUE_SLOT_DIR   := $(CHECKS)/vre_top/issue_slots
+ISSUE_SLOT_ROWS  := 2 4
+
+# $(call bench_verdict,LOG) passes a run that ends in BENCH PASS alone
+bench_verdict = if [ $$? -eq 0 ] && grep -q 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1); then verdict=PASS; \
+                else verdict=FAIL; status=1; fi
+
+# $(call descriptor_wait,NAME,LOG) prints the descriptor-wait result of a
+# workload run. A count that cannot be read fails.
+define descriptor_wait
+waits=$$(sed -n 's/^descriptor wait of frame 0: .*, \([0-9]*\) violating tile cycles .*/\1/p' $(2)); \
+if [ "$$waits" = "0" ] && grep -q '^descriptor wait verdict PASS$$' $(2); then verdict=PASS; else verdict=FAIL; status=1; fi; \
+echo "CHECK $(1) $${waits:-none} 0 $$verdict"
+endef
 
 define issue_slot_check
 mkdir -p $(ISSUE_SLOT_DIR); \
@@ -268,16 +282,21 @@ status=0; \
 for run in $(ISSUE_SLOT_RUNS); do \
   log=$(ISSUE_SLOT_DIR)/$$run.log; \
   $(call simulate,vre_tb_issue_slots,$$log,$(ISSUE_SLOT_FILES) +test=$$run +period_ns=0.7407); \
-  if [ $$? -eq 0 ] && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
-  else verdict=FAIL; status=1; fi; \
+  $(call bench_verdict,$$log); \
   echo "CHECK issue_slots_$$run 0 0 $$verdict"; \
 done; \
 share=$$(sed -n 's/^resident slots issued [0-9]* of [0-9]*, \([0-9.]*\)%$$/\1/p' $(ISSUE_SLOT_DIR)/workload.log); \
 if [ "$$share" = "100.00" ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 echo "CHECK issue_slots_resident_share $${share:-none} 100.00 $$verdict"; \
-waits=$$(sed -n 's/^descriptor wait of frame 0: .*, \([0-9]*\) violating tile cycles .*/\1/p' $(ISSUE_SLOT_DIR)/workload.log); \
-if grep -q '^descriptor wait verdict PASS$$' $(ISSUE_SLOT_DIR)/workload.log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-echo "CHECK descriptor_wait_workload $${waits:-none} 0 $$verdict"; \
+$(call descriptor_wait,descriptor_wait_workload,$(ISSUE_SLOT_DIR)/workload.log); \
+for rows in $(ISSUE_SLOT_ROWS); do \
+  log=$(ISSUE_SLOT_DIR)/workload_rows_$$rows.log; \
+  $(call simulate,vre_tb_issue_slots,$$log,$(ISSUE_SLOT_FILES) $(call sim_parameter,ROWS,$$rows) +test=workload +period_ns=0.7407); \
+  $(call bench_verdict,$$log); \
+  if ! grep -q "^tiles $$((3 * rows)), " $$log; then verdict=FAIL; status=1; fi; \
+  echo "CHECK issue_slots_workload_rows_$$rows 0 0 $$verdict"; \
+  $(call descriptor_wait,descriptor_wait_rows_$$rows,$$log); \
+done; \
 exit $$status
 endef
 
