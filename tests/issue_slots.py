@@ -14,13 +14,17 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--out", default=os.path.join(ROOT, "build", "issue_slots"))
+parser.add_argument("--out", help="build folder, by default build/issue_slots with the size appended if not 3")
+parser.add_argument("--rows", type=int, default=3, choices=(2, 3, 4), help="TILE_ROWS of the testbench's vre_top")
 parser.add_argument("--rtl", help="folder that stands in for rtl/, such as a changed copy")
 parser.add_argument("--run", action="append", help="run only this one, such as workload")
 parser.add_argument("--jobs", type=int, default=2)
 parser.add_argument("--list-only", action="store_true", help="write the file list and stop")
 args = parser.parse_args()
 
+if not args.out:
+    folder = "issue_slots" if args.rows == 3 else f"issue_slots_rows_{args.rows}"
+    args.out = os.path.join(ROOT, "build", folder)
 os.makedirs(args.out, exist_ok=True)
 
 # -----------------------------------------------------------------------------
@@ -64,8 +68,8 @@ obj = os.path.join(args.out, "obj")
 generate = ["verilator", "--cc", "--main", "--exe", "--timing", "--timescale", "1ns/1ps",
             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
             "--x-initial", "unique", "--x-assign", "unique", "--output-split-cfuncs", "1000",
-            "--top-module", "vre_tb_issue_slots", "--Mdir", obj, "--prefix", "Vbench", "-o", "bench",
-            icg_model] + files
+            "--top-module", "vre_tb_issue_slots", f"-GROWS={args.rows}", "--Mdir", obj, "--prefix", "Vbench",
+            "-o", "bench", icg_model] + files
 
 start = time.time()
 with open(os.path.join(args.out, "build.log"), "w") as log:
@@ -108,6 +112,11 @@ def simulate(plusargs):
     printed = [line for line in text.splitlines() if line and not line.startswith("-")]
     passed = (status == 0 and "BENCH PASS" in printed and "BENCH FAIL" not in text
               and "%Error" not in text and "CHECK FAIL" not in text)
+
+    # The workload run also carries the descriptor-wait verdict and the tile count of its size
+    if "+test=workload" in plusargs:
+        passed = (passed and "descriptor wait verdict PASS" in printed
+                  and any(line.startswith(f"tiles {3 * args.rows}, ") for line in printed))
     return name, passed, seconds, path
 
 
