@@ -116,14 +116,19 @@ module vre_ray_scheduler
 
   // An entry is reserved when its packet starts to issue and freed when its
   // descriptor is sent. Issue, results and dispatch each keep a pointer.
-  localparam int QUEUE   = 4;
-  localparam int QUEUE_W = $clog2(QUEUE);
+  // The queue holds an entry for every tile, because a tile takes only one
+  // descriptor before pixels of it come back, and a new entry is complete
+  // only about 52 cycles after its packet starts. Tiles that come free
+  // together are then served from complete entries.
+  localparam int QUEUE      = COLUMNS * TILE_ROWS;
+  localparam int QUEUE_W    = $clog2(QUEUE);
+  localparam int RESERVED_W = $clog2(QUEUE + 1);
 
   logic [RECORD_W-1:0]   queue_record [QUEUE][RAYS];
   logic [TAG_W-1:0]      queue_tag    [QUEUE];
   logic [POSITION_W-1:0] queue_base   [QUEUE][AXES];
   logic [QUEUE-1:0]      queue_valid;
-  logic [QUEUE_W:0]      reserved;
+  logic [RESERVED_W-1:0] reserved;
   logic [QUEUE_W-1:0]    issue_entry;
   logic [QUEUE_W-1:0]    build_entry;
   logic [QUEUE_W-1:0]    head_entry;
@@ -157,7 +162,7 @@ module vre_ray_scheduler
 
   assign issue_ray         = issue_count[3:1];
   assign issue_half        = issue_count[0];
-  assign packet_begin      = (walk_state == WALK_WAIT) && running && (reserved != (QUEUE_W+1)'(QUEUE));
+  assign packet_begin      = (walk_state == WALK_WAIT) && running && (reserved != RESERVED_W'(QUEUE));
   assign packet_last_issue = (walk_state == WALK_ISSUE) && (issue_count == 4'd15);
   assign last_packet       = (packet_x == last_packet_x) && (packet_y == last_packet_y);
 
@@ -633,17 +638,17 @@ module vre_ray_scheduler
         reserved <= reserved - 1'b1;
       end
       if (packet_begin) begin
-        issue_entry <= issue_entry + 1'b1;
+        issue_entry <= (issue_entry == QUEUE_W'(QUEUE - 1)) ? '0 : issue_entry + 1'b1;
       end
       if (entry_done) begin
-        build_entry <= build_entry + 1'b1;
+        build_entry <= (build_entry == QUEUE_W'(QUEUE - 1)) ? '0 : build_entry + 1'b1;
       end
       if (stage6_valid && stage6_last) begin
         queue_valid[stage6_entry] <= 1'b1;
       end
       if (dispatch_taken) begin
         queue_valid[head_entry] <= 1'b0;
-        head_entry              <= head_entry + 1'b1;
+        head_entry              <= (head_entry == QUEUE_W'(QUEUE - 1)) ? '0 : head_entry + 1'b1;
       end
     end
   end
