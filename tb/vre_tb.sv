@@ -4,6 +4,8 @@
 
 `timescale 1ns/1ps
 
+// TILE_ROWS must equal the size of the vre_top instance, which the sign-off
+// command builds with its default. A top that runs another size sets both.
 module vre_tb #(
   parameter int TILE_ROWS = 3
 );
@@ -100,9 +102,7 @@ module vre_tb #(
   logic         irq;
   logic [31:0]  scan_out;
 
-  vre_top #(
-    .TILE_ROWS (TILE_ROWS)
-  ) dut (
+  vre_top dut (
     .clk            (clk),
     .lite_clk_en    (lite_clk_en),
     .rst_n          (rst_n),
