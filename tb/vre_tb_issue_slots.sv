@@ -16,8 +16,11 @@ module vre_tb_issue_slots #(
   ) bench ();
 
   // The sign-off command refuses a testbench that overrides the design's
-  // parameters, so the size is set from here.
+  // parameters, so the size is set from here. Verilator takes no defparam
+  // this deep, and its build script sizes a copy of the testbench instead.
+`ifndef VERILATOR
   defparam bench.dut.TILE_ROWS = ROWS;
+`endif
 
   // ---------------------------------------------------------------------------
   // Counting window

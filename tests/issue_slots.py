@@ -50,9 +50,23 @@ with open(icg_model, "w") as model:
                 "  assign GCLK = CLK & open;\n"
                 "endmodule\n")
 
+# Verilator takes no defparam below the next level, so the issue-slot top
+# leaves it out there, and a run-time copy of the testbench sets the size on
+# its vre_top instance.
+bench_files = [source(path) for path in design["bench"]["files"]]
+testbench = os.path.join(ROOT, "tb", "vre_tb.sv")
+if args.rows != 3:
+    text = open(testbench).read()
+    if text.count("  vre_top dut (") != 1:
+        sys.exit("issue_slots.py: no single vre_top instance in tb/vre_tb.sv")
+    sized = os.path.join(args.out, "vre_tb.sv")
+    with open(sized, "w") as copy:
+        copy.write(text.replace("  vre_top dut (", "  vre_top #(.TILE_ROWS(TILE_ROWS)) dut ("))
+    bench_files = [sized if path == testbench else path for path in bench_files]
+
 files = [os.path.join(rtl, "models", "fakeram_256x128.v")]
 files += [source(path) for path in design["files"]]
-files += [source(path) for path in design["bench"]["files"]]
+files += bench_files
 files += [os.path.join(ROOT, "tb", name) for name in ("vre_tb_issue_check.sv", "vre_tb_descriptor_check.sv", "vre_tb_issue_slots.sv")]
 
 with open(os.path.join(args.out, "files.f"), "w") as listing:
