@@ -30,6 +30,8 @@ clean      both    sign-off   +20.0      0         +10.4    868       0      24,
 rel 1.0    both    sign-off   +20.0      0         +10.4    868       0      24,557       1e73cda
 top 14     top     ECO        +18.5      0         +6.4     538       0      24,439       eec4679
 rel 1.1    both    sign-off   +18.5      0         +6.4     538       0      24,439       8523ae8
+top 15     top     ECO        +5.3       0         +5.4     453       0      26,096       949fac2
+clean      both    sign-off   +5.3       0         +5.4     453       0      26,096       949fac2
 =========  ======  =========  =========  ========  =======  ========  =====  ===========  ==========
 
 Tile run 1 took the three-slot tile from RTL to GDS on its designed
@@ -155,3 +157,11 @@ ec10f07, fails on the RTL of release 1.1 with 1,837 tile cycles in which a
 free tile waits behind ray setup (record of the descriptor-wait check).
 A trial copy with a descriptor queue of eight passed it and laid out with
 the same setup slack, but was not signed off.
+
+Top run 15 lays out the descriptor queue of one entry for every tile
+(commit c350e28) with the flow of release 1.1 and tile run 3. The clean
+sign-off run at commit 949fac2 built both levels from a fresh clone with
+``--record`` (record of the clean sign-off run at 949fac2): the tile read
+SIGNOFF PASS, and the top passed every item but its outline goal, since
+the strip, sized for the top's cells at 55% utilization, grew the die to
+156,871 um2 against 155,000. runs/signoff.csv took that run's figures.
