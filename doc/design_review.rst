@@ -141,11 +141,11 @@ The findings of the first review are listed below.
        about 0.36 samples per tile per cycle.
      - minor
      - One pipelined divider per axis, at most 40 cycles a packet, with a
-       descriptor queue.
+       descriptor queue of one entry for every tile.
      - workload, with an assertion that no free tile waits for a descriptor
      - workload passes; the descriptor-wait check of the specification,
-       section 12.5, fails on the RTL as built (1,837 tile cycles in which
-       a free tile waited behind ray setup), a listed miss
+       section 12.5, passes at TILE_ROWS 2, 3 and 4 at commit 949fac2
+       (``make check-issue-slots``, 0 violating tile cycles at each size)
    * - R11
      - The kit's SRAM model ORs writes into the old word, so every first
        fill is unknown in netlist simulation.

@@ -22,6 +22,15 @@ compares the same run with every target. Release 1.0 (commit 1e73cda) is
 the layout of top run 13, whose RTL lacks the reset and FRAME_CYCLES
 behaviour of section 2 and the interface.
 
+The design at commit 949fac2 mends the ray scheduler's descriptor queue
+(section 9). Its layout is top run 15 with the same tile run 3. The clean
+sign-off run at that commit (run record in runs/) signed off the tile,
+and the top failed only its outline goal (section 9), so it is not cut as
+a release. Its ports, pin order and hand-off formats are those of
+release 1.1, and its die is 8.64 um taller (317.142 x 494.640 um). Where a
+figure below is given for release 1.1 alone, the README's table of
+targets gives that of top run 15.
+
 1 Clocks
 ========
 
@@ -438,17 +447,20 @@ not a mode of the constraints, so it has been neither timed nor simulated.
 9 Known limits
 ==============
 
-Release 1.1 (commit 8523ae8) is signed off at both levels and carries the
-limits listed below. signoff/pending holds one row, descriptor_wait, for
-the first of them.
-
-* A free tile can wait for a descriptor behind ray setup, against the
-  Deseronto-VRE specification, section 4.3. The descriptor-wait check of
-  section 12.5 of that specification, added after release 1.1, counts
-  1,837 such tile cycles in frame 0 of the workload run on the release's
-  RTL, 904 of them with the tile idle. The workload still gives 0.5178
-  samples per tile per cycle; a trial copy with a descriptor queue of
-  eight gave 0.5331 and passed the check.
+The design at commit 949fac2 (tile run 3 and top run 15) was taken through
+a clean sign-off run at that commit. The tile read SIGNOFF PASS. The top
+passed every item but its outline goal, and so is not signed off: its
+die is 317.142 x 494.640 um (156,871 um2) against the 155,000 um2 set at
+RTL freeze, because the strip is sized for the top's cells at 55%
+utilization and the larger descriptor queue raised their area by 7%.
+signoff/pending lists that miss (vre_top:goals) and the testbench's wall
+time (bench_seconds). The limits below hold for that design. Release 1.1
+(commit 8523ae8) carries the same limits and one fault more: its
+descriptor queue of four counts the entries still in the dividers, so a
+free tile can wait behind ray setup, against the Deseronto-VRE
+specification, section 4.3 (1,837 tile cycles in frame 0 of the workload
+run, no pixel wrong). The queue of one entry for every tile at commit
+949fac2 mends it.
 
 * The SRAM has a typical timing view only. Its arcs are derated by 10%
   early and late at every corner, and every path through an SRAM is an
@@ -465,9 +477,10 @@ the first of them.
   108,425 in the release 1.1 run).
 * Capture mode is neither timed nor simulated (section 8), and power was
   taken at the typical corner only.
-* Global routing of top run 14 leaves 538 tracks of overflow, 510 after
-  repair, at the east face of the south-west region and the mouth of the
-  pin channel between SRAMs 2 and 3, as in top run 13. The detailed router
+* Global routing of top run 15 leaves 453 tracks of overflow, 427 after
+  repair (538 and 510 in top run 14), at the east face of the south-west
+  region and the mouth of the pin channel between SRAMs 2 and 3, as in
+  top run 13. The detailed router
   closes it with no violation. Removing it would need a new port order on
   the south edge, and the order of section 3.1 was kept (record of the
   top's global-route overflow, on top run 13).
@@ -479,20 +492,24 @@ the first of them.
   frame's last pixel was accepted, so no frame ended with a request in
   flight, but the RTL does not enforce that margin. This was found by
   reading the RTL and has not been seen to fail in a run.
-* The testbench catches 26 of 30 drawn mutants of the top (16 of 20 in
-  control logic) and 27 of 30 of the tile (18 of 20), in the release 1.1
-  run as in release 1.0's. The survivors change
+* The testbench catches 26 of 30 drawn mutants of the top (18 of 20 in
+  control logic) and 27 of 30 of the tile (18 of 20) in the clean run at
+  commit 949fac2 (16 of 20 control mutants of the top in the release 1.1
+  run). The survivors change
   no specified outcome, or only the cycle of an event that the
   specification does not bound (Deseronto-VRE specification, section
   12.6).
 * The top's whole sign-off run needs up to about 44 GB of memory and must
   run with no other large job beside it. It took 2 hours 18 minutes in the
-  release 1.1 run, and about 3 hours 15 minutes on the slower machine of
-  the clean runs at commits eec4679 and c23fc0c.
-* The twelve testbench runs took 33.4 s at the tile and 35.1 s at the top
-  in the release 1.1 run, within the 40 s of the specification (section
-  12.4), but 45 to 51 s on the machine of the clean runs at commits
-  eec4679 and c23fc0c.
+  release 1.1 run, 2 hours 56 minutes in the clean run at commit 949fac2,
+  and about 3 hours 15 minutes on the slower machine of the clean runs at
+  commits eec4679 and c23fc0c.
+* The twelve testbench runs took 36.9 s at the tile and 42.5 s at the top
+  in the clean run at commit 949fac2, the top's over the 40 s of the
+  specification (section 12.4), with the sign-off command's other items
+  running beside them. They took 33.4 s and 35.1 s in the release 1.1 run,
+  and 45 to 51 s on the machine of the clean runs at commits eec4679 and
+  c23fc0c.
 
 10 Hand-off views
 =================

@@ -73,6 +73,15 @@ that. The strip is 49 um higher than the plan's 120 um, because the top
 synthesizes to 117,592 cells with 34,816 registers against the 55,000 cells
 that were planned.
 
+Top run 15 takes the top netlist of commit c350e28, whose cells take
+22,836.9 um2 with scan flops for the descriptor queue of one entry for
+every tile. The same rules give a strip of 177.65 um and a die of
+317.142 x 494.640 um (156,871 um2), 1,871 um2 over the goal, which the
+clean sign-off run at commit 949fac2 fails. A strip at 58% utilization
+gives 22,836.9 / 0.58 + 14,045 = 53,419 um2 of rows, a strip of
+169.59 um, a first tile row at 180.90 um and a die of 317.142 x 487.890 um
+(154,730 um2). A trial layout with that setting has not been signed off.
+
 3 SRAM row
 ==========
 
@@ -418,29 +427,37 @@ tile or pass over the SRAM row, about a sixth of the top's cells. The grid
 keeps the top's straps 1 um clear of every tile edge, where they had met
 the signal wires at the tile pins in the first routed run.
 
-The flow's own figures of top run 14 are listed below, at the slow corner
-for setup and the fast corner for hold. The global route row is taken after
-the tile clock balance and its repair.
+The flow's own figures of top run 15, the layout of the descriptor queue
+with one entry for every tile (commit 949fac2), and of top run 14, the
+layout of release 1.1, are listed below, at the slow corner for setup and
+the fast corner for hold. The global route row is taken after the tile
+clock balance and its repair, and the final row after the ECO stage.
 
-==============  =========  ========  ========
-Stage           WNS        TNS       Hold
-==============  =========  ========  ========
-placement       -50.8 ps   -1.56 ns
-clock tree      +2.0 ps    0
-global route    +17.6 ps   0
-final           +18.5 ps   0         +6.4 ps
-==============  =========  ========  ========
+==============  ====================  ====================  ========  ========
+Stage           WNS, TNS (top run 15) WNS, TNS (top run 14) Hold 15   Hold 14
+==============  ====================  ====================  ========  ========
+placement       -52.8 ps, -0.61 ns    -50.8 ps, -1.56 ns
+clock tree      +1.8 ps, 0            +2.0 ps, 0
+global route    +19.4 ps, 0           +17.6 ps, 0
+final           +5.3 ps, 0            +18.5 ps, 0           +5.4 ps   +6.4 ps
+==============  ====================  ====================  ========  ========
 
-The final layout holds 157,939 standard cells of 24,439 um2 by the flow's
-count. Global routing leaves 538 tracks of overflow after its own
-iterations and 510 after timing repair and the tile clock balance, all on
-edges with free tracks left, and the detailed router ends with no
-violation. As in top run 13, the overflow lies where the south-west
-region's traffic meets the SRAM row at one pin channel, and the record of
-the top's global-route overflow gives its map and the attempts to remove
-it on top run 13.
+Top run 15 holds 165,794 standard cells of 26,096 um2 by the flow's count
+(top run 14: 157,939 of 24,439 um2), since the queue adds five entries of
+576 bits. Its final layout read -0.6 ps before the ECO stage, whose flat
+sessions gave 29 cells their threshold twins and left flat setup at
++5.9 ps (slow) and hold at +5.4 ps (fast). Global routing leaves 453 tracks
+of overflow after its own iterations and 427 after timing repair and the
+tile clock balance (538 and 510 in top run 14), all on edges with free
+tracks left, and the detailed router ends with no violation. As in top
+runs 13 and 14, the overflow lies where the south-west region's traffic
+meets the SRAM row at one pin channel, and the record of the top's
+global-route overflow gives its map and the attempts to remove it on top
+run 13.
 
-Top run 14 is the layout of release 1.1. The release 1.1 run at commit
+The clean sign-off run at commit 949fac2 built top run 15 from a fresh
+clone and passed 28 checks; the outline goal (goals) failed at
+156,871 um2 (section 2). Top run 14 is the layout of release 1.1. The release 1.1 run at commit
 8523ae8 built it from a fresh clone and read SIGNOFF PASS, 30 items,
 under the release bars, with every project check passing (record of
 that run), and its figures stand against their targets in the README's

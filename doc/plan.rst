@@ -282,7 +282,12 @@ defined in the Deseronto-VRE interface, section 5.
 Packets are walked in raster order, with the packet column fastest. Each ray
 is set up by the rules of section 6.2, with one pipelined divider for each
 axis, in at most 40 cycles a packet. Descriptors are computed ahead into a
-queue of four, so a tile does not wait for ray setup.
+queue with one entry for every tile (nine at TILE_ROWS = 3), so a tile does
+not wait for ray setup. An entry is taken when its packet starts to issue,
+and its descriptor is complete about 52 cycles later. A tile takes one
+descriptor and then none until pixels of that packet come back, so tiles
+that come free together never ask for more descriptors than there are
+tiles, and each is served from a complete entry.
 
 The scheduler counts the packets that each tile holds and the pixels of the
 older one that have reached the top. A tile is idle when it holds no packet,
@@ -999,11 +1004,13 @@ TABLE[16]      0x30A0E6FF
 =============  ==============================================================
 
 With these values the model composites 71,037 samples. The testbench's
-workload run (simulator seed 1, commit d5d45f3) read FRAME_CYCLES 15,243,
-or 0.518 samples per tile per cycle. The same run with vre_top's TILE_ROWS
-parameter set to 4 in the testbench's instance read
-FRAME_CYCLES 12,335, or 0.480, below the requirement, which is therefore not
-claimed at four rows.
+workload run (simulator seed 1, RTL of commit c350e28) reads FRAME_CYCLES
+14,805, or 0.533 samples per tile per cycle. The testbench's TILE_ROWS
+parameter (3 by default, the size that the sign-off command runs) sets the
+size of its vre_top instance. At four rows the same run reads FRAME_CYCLES
+11,990, or 0.494, below the requirement, which is therefore not claimed at
+four rows, and at two rows it reads 20,244, or 0.585. The testbench applies
+the bar of 0.5 at three rows only.
 
 11.2 Measured figures
 ---------------------
@@ -1123,8 +1130,10 @@ second change (commit 54da3c1) registers the slot records and the fill
 notices at the assembler, so each reaches it a cycle later, and gives
 0.518, a margin of 3.6%. The third change (commit 3f4400a, the RTL of top
 run 13) keeps 15,243 cycles and 0.518 in the whole sign-off run at commit
-a97a99e, with 605 DRAM bursts in the frame. The workload run fails below
-0.5.
+a97a99e, with 605 DRAM bursts in the frame. The descriptor queue of one
+entry for every tile (commit c350e28, section 4.3) gives 14,805 cycles and
+0.533 with 603 bursts, because tiles no longer wait behind ray setup. The
+workload run fails below 0.5.
 
 11.5 Ray setup and table load
 -----------------------------
@@ -1240,9 +1249,13 @@ AXI4-Stream sink chosen backpressure. It checks every pixel by its
 coordinates, checks that each appears once, and ends with BENCH PASS. The
 tile is tested where it stands. The workload run prints
 FIGURE samples_per_tile_cycle, the composited samples of the case divided by
-3 x TILE_ROWS x FRAME_CYCLES. Each run has a watchdog. All twelve runs
+3 x TILE_ROWS x FRAME_CYCLES. The testbench's parameter TILE_ROWS (3 by
+default) sizes its vre_top instance, and the workload run applies the bar
+of 0.5 only at three rows (section 11.1). Each run has a watchdog. All twelve runs
 together are meant to take under 40 seconds in the simulator; they took
-35.1 s in the release 1.1 run, and 45 to 51 s on the slower machine of the
+35.1 s in the release 1.1 run, 42.5 s in the clean run at commit 949fac2
+with the sign-off command's other items beside them, and 45 to 51 s on
+the slower machine of the
 clean runs at commits eec4679 and c23fc0c. In every run a monitor
 fails m_axi_arvalid or m_axis_tvalid if it is not 0 at a clk edge that
 samples rst_n low, and s_axil_bvalid or s_axil_rvalid likewise at a
@@ -1425,40 +1438,38 @@ The same testbench top also checks the promise of section 4.3 that a tile
 does not wait for ray setup, with vre_tb_descriptor_check. It counts the
 packets and returned pixels of each tile from the scheduler's ports, as the
 scheduler does, so a tile is free when it is idle or can take a second
-descriptor. A free tile may wait two cycles (tile choice, then the column's
-valid register) for a complete descriptor. A violation is a cycle in which a
-free tile has waited longer while the descriptor at the head of the queue
+descriptor. From the queue it reads only whether the head entry is complete
+and how many entries are complete, so it does not depend on the queue's
+depth. A free tile may wait two cycles (tile choice, then the column's
+valid register) for a complete descriptor. A violation is a cycle in which
+a free tile has waited longer while the descriptor at the head of the queue
 is incomplete and the frame still has packets to send, after the first
-fill (one descriptor for every tile and four more). Frame 0 of the workload
-run is judged. The check fails if it has any violation, if that frame does
-not end, or if no free tile was judged. Every run prints its waits, split
-into first fills, frame tails and waits behind ray setup. The results are
-listed below.
+fill. The first fill ends when the descriptors sent and the complete
+entries together reach one for every tile and four more, and it stays
+ended until the next start. Frame 0 of the workload run is judged. The
+check fails if it has any violation, if that frame does not end, or if no
+free tile was judged, and its result passes only on a count of 0 read from
+the log. Every run prints its waits, split into first fills, frame tails
+and waits behind ray setup. Longer waits with a complete head descriptor,
+held by a brick or FRAME message on the column, are not violations.
 
-==============================  ============  ===========  ================
-RTL                             Violating     Waits        Workload figure
-                                tile cycles
-==============================  ============  ===========  ================
-as built (queue of four)        1,837         50           0.5178
-queue of eight (trial copy)     0             0            0.5331
-no packet begun ahead           16,594        103          0.4590 (fails)
-division issued every 12th      93,310        119          0.3297 (fails)
-cycle
-==============================  ============  ===========  ================
+``make check-issue-slots`` also runs the workload with the testbench at
+TILE_ROWS 2 and 4 (parameter ROWS of the issue-slot top). There the check
+applies as at three rows, and so does every check of the run except the
+throughput bar. The results on the RTL of commit c350e28 are listed below.
 
-The RTL as built fails the check. Its queue counts the entries still in the
-dividers (about 52 cycles from a packet's start until its descriptor is
-complete) among its four, so the walk stops with four entries reserved while
-only one or two are complete. When several tiles come free within a few
-hundred cycles, the later ones wait, 904 of the 1,837 cycles with the tile
-idle. The first violation is shown below. The three trial copies changed
-vre_ray_scheduler only (QUEUE set to 8; a packet begun only when no entry is
-reserved; the dividers fed one ray every 12 cycles) and were kept outside
-the repository.
+========  ============  ===========  ============  ============  ===========
+TILE_ROWS Free tile     Longest      Violating     FRAME_CYCLES  Samples per
+          cycles judged wait         tile cycles                 tile cycle
+========  ============  ===========  ============  ============  ===========
+2         141           4 cycles     0             20,244        0.5848
+3         188           9 cycles     0             14,805        0.5331
+4         235           14 cycles    0             11,990        0.4937
+========  ============  ===========  ============  ============  ===========
 
-::
-
-   [1687.940 ns] descriptor wait: tile (row 2, column 2) free for 3 cycles with the queue empty, cycle 1967 of the frame, 16 of 128 packets sent
+The check fails on the RTL of release 1.1, whose queue of four counted the
+entries still in the dividers, with 27, 1,837 and 4,542 violating tile
+cycles at two, three and four rows (record of the descriptor-wait check).
 
 12.6 Coverage and mutants
 -------------------------
@@ -1613,6 +1624,8 @@ sign-off command does not measure. Each fails when its target is missed.
 Check             Target
 ================  ============================================================
 scan shift        a pattern shifted through each of the 32 chains in shift mode
+issue slots       every resident slot issues; no free tile waits behind ray
+                  setup at TILE_ROWS 2, 3 and 4 (section 12.5)
 four-state reset  no valid, ready, last or irq output is unknown after reset
 flat timing       setup and hold across tile and top, slow and fast corners
 clock insertion   at most 650 ps from the clk pin to every flop and SRAM

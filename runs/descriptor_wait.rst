@@ -1,5 +1,5 @@
-Descriptor-wait check at commit ec10f07
-=======================================
+Descriptor-wait check and the descriptor queue
+==============================================
 
 Design review finding R10 is covered by the workload run and by a check
 that no free tile waits for a descriptor while the queue is being filled.
@@ -87,3 +87,55 @@ The trial was not signed off, and its RTL is not in the repository. Its
 cell count is 3.7% above the recorded figure, past the 2% that a release
 run allows, so the mended design needs a whole sign-off run with
 ``--record`` before a release.
+
+3 Check at every tile count
+===========================
+
+The specification accepts TILE_ROWS from 2 to 4, and the promise of its
+section 4.3 holds at each. Commits bd89cc4 to 662c054 let the testbench
+run at each size, end the check's first fill at one descriptor for every
+tile and four more whatever the queue's depth, and make ``make
+check-issue-slots`` repeat the workload run at two and four rows. On the
+RTL of release 1.1 the check fails at every size (logs of
+``make check-issue-slots`` on that RTL, the other checks of each run
+passing).
+
+::
+
+    CHECK vre_top.descriptor_wait_workload 1837 0 FAIL
+    CHECK vre_top.issue_slots_workload_rows_2 0 0 PASS
+    CHECK vre_top.descriptor_wait_rows_2 27 0 FAIL
+    CHECK vre_top.issue_slots_workload_rows_4 0 0 PASS
+    CHECK vre_top.descriptor_wait_rows_4 4542 0 FAIL
+
+A queue of eight, as in the trial above, still fails at four rows with 479
+violating tile cycles in 26 waits (89 with the tile idle, longest wait 59
+cycles), so a fixed depth chosen for nine tiles leaves the cause standing
+at twelve.
+
+4 Mend
+======
+
+A tile takes one descriptor and then none until pixels of that packet
+come back, so tiles that come free together ask for at most one descriptor
+a tile. Commit c350e28 gives the queue COLUMNS x TILE_ROWS entries, with
+pointers that wrap at that depth, and commit 7fb5141 raises the synthesis
+memory limit to 8,192 bits for it. The check's results, from
+``make check-issue-slots`` at commit 949fac2, are listed below.
+
+=========  =======================  =======================  ==============
+TILE_ROWS  Queue of four            One entry a tile         Figure, after
+           (violating cycles)       (violating cycles)       (FRAME_CYCLES)
+=========  =======================  =======================  ==============
+2          27 in 4 waits            0 (queue of 6)           0.5848 (20,244)
+3          1,837 in 50 waits        0 (queue of 9)           0.5331 (14,805)
+4          4,542 in 77 waits        0 (queue of 12)          0.4937 (11,990)
+=========  =======================  =======================  ==============
+
+The figure at two rows is unchanged and rises at three and four rows. At
+three rows the resident share stays 100% (81,082 of 81,082 slots). The
+top's synthesis grows from 117,657 to 123,968 cells. A top layout in the
+working build, with the tile rebuilt unchanged, routed with no violation,
+and its ECO stage (29 swaps) left flat setup at +5.9 ps (slow corner) and
+hold at +5.4 ps (fast corner). The whole sign-off run of the mended design
+has a record of its own.
