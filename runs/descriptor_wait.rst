@@ -108,6 +108,14 @@ passing).
     CHECK vre_top.issue_slots_workload_rows_4 0 0 PASS
     CHECK vre_top.descriptor_wait_rows_4 4542 0 FAIL
 
+The sign-off command refuses a testbench that overrides the design's
+parameters (its design item failed on the first form of this change), so
+from commit 949fac2 the issue-slot top sets the size of the testbench's
+vre_top instance by a defparam, and the testbench itself builds vre_top
+at its default. Verilator takes no defparam that deep, so its build
+script for the same top (commit 2685a2b) sizes a run-time copy of the
+testbench instead; at four rows it read the simulator's figures.
+
 A queue of eight, as in the trial above, still fails at four rows with 479
 violating tile cycles in 26 waits (89 with the tile idle, longest wait 59
 cycles), so a fixed depth chosen for nine tiles leaves the cause standing
