@@ -19,6 +19,8 @@ target exited 2, because the top's sign-off failed on one item.
 1 Layouts
 =========
 
+.. image:: vre_top.png
+
 The rebuilt tile is tile run 3: its synthesized netlist and final DEF have
 the same SHA-256 sums as those of the working build on the release's
 tile. The top is top run 15, laid out from the new RTL through the
@@ -82,6 +84,16 @@ testbench runs, tile and top             33.4 s, 35.1 s  36.9 s, 42.5 s
 die, top                                 154,131 um2     156,871 um2
 tile power                               11.4 mW         11.5 mW
 =======================================  ==============  ==============
+
+The slow-corner setup report of the top's timing lists the paths from
+the reset ports to the valid outputs first, each with its own constraint.
+
+::
+
+    Startpoint: rst_n (input port)       Endpoint: m_axis_tvalid   0.2368   slack (MET)
+    Startpoint: rst_n (input port)       Endpoint: m_axi_arvalid   0.2551   slack (MET)
+    Startpoint: lite_rst_n (input port)  Endpoint: s_axil_rvalid   0.3320   slack (MET)
+    Startpoint: lite_rst_n (input port)  Endpoint: s_axil_bvalid   0.3353   slack (MET)
 
 The IR drop on VSS rose to 2.16% against the top's limit of 2.4%, at a
 clock gate in the strip near (209.4, 37.3) um. The twelve testbench runs

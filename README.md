@@ -37,7 +37,7 @@ estimates.
 | Clocks | Full scan and clock gating, chains shifted | every chain | 8 of 8 | 32 of 32, 122,456 flops | clean run, commit 949fac2, project scan check | pass |
 | Targets | Setup and hold uncertainty | 22 ps, 10 ps | applied | applied | clean run, commit 949fac2, constraints and sign-off sdc item | pass |
 | Targets | Port budgets: read master 40%, stream 45%, AXI4-Lite 50% | 0 ps | output +69.9 ps | output +133.9 ps, every path from an input within the worst setup of +5.5 ps | clean run, commit 949fac2 | pass |
-| Targets | Reset port to valid port, slow corner | 0 ps | | +211.5 ps (m_axis_tvalid) to +486.0 ps (s_axil_rvalid) | slack item, clean sign-off run at eec4679 (same design) | pass |
+| Targets | Reset port to valid port, slow corner | 0 ps | | +236.8 ps (rst_n to m_axis_tvalid) to +335.3 ps (lite_rst_n to s_axil_bvalid) | clean run, commit 949fac2, slow-corner setup report of the sign-off command's timing | pass |
 | Targets | Insertion delay, clk pin to every flop and SRAM, slow corner | 650 ps | 232.5 ps | 601.8 ps | clean run, commit 949fac2, project clock check | pass |
 | Targets | Flop skew across the array, slow corner | 120 ps | 32.3 ps | 99.9 ps | clean run, commit 949fac2, project clock check | pass |
 | Targets | Port registers from their mean arrival (sign-off limit 37.0 ps) | 30 ps | 13.3 ps | 21.3 ps (clk), 6.9 ps (lite_clk) | clean run, commit 949fac2, clocks item | pass |
